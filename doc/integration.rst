@@ -1,0 +1,45 @@
+Integration notes
+=================
+
+Opotiki-WLR is delivered as the top ``wlr_top`` with eight copies of the
+hardened partition ``wlr_part`` inside it. Chip integration sees the top's
+ports only (``interface.rst``).
+
+Placement at the chip
+---------------------
+
+- The block is tall, about 242 by 450 um, and must be placed with its east
+  edge facing controllers 0 to 3 and its west edge facing controllers 4 to 7,
+  since each snoop port sits beside its partition.
+- The link PHY connects at the south edge, with ``core_clk``, ``lnk_clk``,
+  ``scan_clk``, ``core_rst_n`` and ``lnk_rst_n``. The checkpoint sideband and
+  the test ports are on the north edge.
+- The 30 by 30 um keep-out on the spine's centre line, a third of the way up,
+  is reserved for the chipset's thermal sensor and process monitor. The block
+  puts no cell and no wire in it on any layer.
+
+Clocks and resets
+-----------------
+
+- ``core_clk`` comes from the chipset PLL, ``mc_clkN`` from controller N and
+  ``lnk_clk`` from the link PHY. They are asynchronous to each other, and the
+  block synchronizes every crossing itself.
+- Each reset may be asserted alone at any time. Its effects are in the
+  specification (``spec.rst``, Resets). Asserting ``core_rst_n`` and
+  ``lnk_rst_n`` together also clears the generation.
+- ``test_mode`` is static. With it at 1, every root mux takes ``scan_clk``.
+
+Power
+-----
+
+- The top's grid uses M6 and M7 over the whole die and is fed from above on
+  M7. The partition's supply pins are M5 straps, reached from the top in a
+  macro grid.
+- The static IR-drop budget of 3% per rail is shared as 1.0% inside the
+  partition and 2.0% at the top.
+
+Status
+------
+
+The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not built yet.
+The sign-off state of each level is in the README and ``signoff/pending``.
