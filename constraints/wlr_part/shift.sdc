@@ -1,0 +1,46 @@
+# CLOCKS
+# In shift the top's root muxes drive scan_clk into both clock ports, so one
+# clock is defined on the two of them and every chain shifts on it.
+create_clock -name scan_clk -period 10000 [get_ports {mc_clk core_clk}]
+set_clock_uncertainty -setup 37 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# MODE
+# The tester holds test_mode high, which bypasses the reset synchronizers. The
+# value is set on the port alone and reaches the inner muxes by propagation
+# (PrimeTime User Guide, "Case and Mode Analysis").
+set_case_analysis 1 [get_ports test_mode]
+
+# Scan enable is high through the whole shift, so every scan flop takes SI and
+# the functional D checks drop out.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# SCAN PORTS
+# The tester strobes and drives at 40% of the scan period.
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 4000 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan_outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+
+# FUNCTIONAL PORTS
+# Functional outputs toggle during shift and are timed like the scan outputs,
+# so that no endpoint is left unconstrained.
+set functional_inputs [get_ports {snp_valid snp_first snp_addr* snp_data* log_grant cfg_* ep_toggle ep_epoch*}]
+set_input_delay {*}$scan_outside -max 4000 $functional_inputs
+set_input_delay {*}$scan_outside -min 0 $functional_inputs
+set functional_outputs [get_ports {snp_credit log_avail log_valid log_row* cfg_drop* ep_ack ep_discard* wake}]
+set_output_delay {*}$scan_outside -max 4000 $functional_outputs
+set_output_delay {*}$scan_outside -min 0 $functional_outputs

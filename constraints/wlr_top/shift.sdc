@@ -1,0 +1,51 @@
+# CLOCKS
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 37 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# MODE
+# The tester holds test_mode high, so each of the ten root muxes passes
+# scan_clk and every regional gate is held open through its test pin. The
+# constant is set on the port alone and reaches the mux selects and gate test
+# pins by propagation, where no direct value on an inner pin can override it
+# (PrimeTime User Guide, "Case and Mode Analysis").
+set_case_analysis 1 [get_ports test_mode]
+
+# Scan enable is high through the whole shift, so every scan flop takes SI and
+# the functional D checks drop out.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM models are typical only, so their arcs carry 10% each way.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# SCAN PORTS
+# The tester drives and strobes at 40% of the scan period.
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 4000 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan_outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+
+# FUNCTIONAL PORTS
+# Functional outputs toggle during shift and are timed like the scan outputs,
+# so that no endpoint is left unconstrained.
+set functional_inputs [get_ports {snp*_valid snp*_first snp*_addr* snp*_data* lnk_tx_ready lnk_rx_* sb_ckpt_req}]
+set_input_delay {*}$scan_outside -max 4000 $functional_inputs
+set_input_delay {*}$scan_outside -min 0 $functional_inputs
+set functional_outputs [get_ports {snp*_credit lnk_tx_* sb_ckpt_ack sb_epoch*}]
+set_output_delay {*}$scan_outside -max 4000 $functional_outputs
+set_output_delay {*}$scan_outside -min 0 $functional_outputs
