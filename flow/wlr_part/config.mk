@@ -1,0 +1,33 @@
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = wlr_part
+export DESIGN_NICKNAME = wlr_part
+export PLATFORM = asap7
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/common/*.v)) \
+                        $(sort $(wildcard $(PROJECT)/rtl/part/*.v))
+export SDC_FILE ?= $(PROJECT)/constraints/wlr_part/func.sdc
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# SYNTHESIS
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
+export CORE_UTILIZATION = 58
+export CORE_ASPECT_RATIO = 1.6
+export FOOTPRINT_TCL = $(PROJECT)/flow/wlr_part/floorplan.tcl
+export PDN_TCL = $(PROJECT)/flow/wlr_part/pdn.tcl
+export MAX_ROUTING_LAYER = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.66
