@@ -1,0 +1,2048 @@
+`timescale 1ns/1ps
+
+module wlr_tb;
+
+  import wlr_tb_pkg::*;
+
+  // Core cycles from the bank write to the first data flit taken on an idle, ungated packer
+  localparam real LOG_TO_LINK_CYCLES = 8.0;
+
+  localparam real MC_PERIOD = 1.25;
+  localparam real LINK_PERIOD = 1.0;
+  localparam real SCAN_PERIOD = 10.0;
+  localparam real FILTER_SETTLE_NS = 100.0;
+  localparam real WATCHDOG_NS = 30000.0;
+  localparam int HISTORY = 2048;
+  localparam int MAX_ERRORS = 10;
+
+  // RUN CONTROL
+
+  string test_name = "workload";
+  real core_period = 0.889;
+  int seed = 1;
+  int verbose = 0;
+  int errors = 0;
+  logic [63:0] random_state;
+  logic clocks_ready = 1'b0;
+
+  // DUT PORTS
+
+  logic         core_clk = 1'b0;
+  logic [7:0]   mc_clk = 8'd0;
+  logic         lnk_clk = 1'b0;
+  logic         scan_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic [7:0]   mc_rst_n = 8'd0;
+  logic         lnk_rst_n = 1'b0;
+
+  logic         snp_valid [8];
+  logic         snp_first [8];
+  logic [39:0]  snp_addr [8];
+  logic [255:0] snp_data [8];
+  wire  [7:0]   snp_credit;
+
+  wire          lnk_tx_valid;
+  wire  [1:0]   lnk_tx_kind;
+  wire  [255:0] lnk_tx_flit;
+  logic         lnk_tx_ready = 1'b1;
+  logic         lnk_rx_valid = 1'b0;
+  logic [1:0]   lnk_rx_kind = 2'd0;
+  logic [63:0]  lnk_rx_data = 64'd0;
+
+  logic         sb_ckpt_req = 1'b0;
+  wire          sb_ckpt_ack;
+  wire  [13:0]  sb_epoch;
+
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [34:0]  scan_in = 35'd0;
+  wire  [34:0]  scan_out;
+
+  wlr_top dut (
+    .core_clk      (core_clk),
+@MC_CLK@
+    .lnk_clk       (lnk_clk),
+    .scan_clk      (scan_clk),
+    .core_rst_n    (core_rst_n),
+@MC_RST@
+    .lnk_rst_n     (lnk_rst_n),
+@SNOOP@
+    .lnk_tx_valid  (lnk_tx_valid),
+    .lnk_tx_kind   (lnk_tx_kind),
+    .lnk_tx_flit   (lnk_tx_flit),
+    .lnk_tx_ready  (lnk_tx_ready),
+    .lnk_rx_valid  (lnk_rx_valid),
+    .lnk_rx_kind   (lnk_rx_kind),
+    .lnk_rx_data   (lnk_rx_data),
+    .sb_ckpt_req   (sb_ckpt_req),
+    .sb_ckpt_ack   (sb_ckpt_ack),
+    .sb_epoch      (sb_epoch),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RANDOM NUMBERS
+
+  function automatic logic [63:0] random64();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int bound);
+    return int'(random64() % 64'(bound));
+  endfunction
+
+  function automatic logic chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic logic [255:0] random256();
+    return {random64(), random64(), random64(), random64()};
+  endfunction
+
+  function automatic real random_real(real low, real high);
+    return low + (high - low) * real'(random_below(1000000)) / 1000000.0;
+  endfunction
+
+  // REPORTING
+
+  function automatic void finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string what);
+    errors++;
+    $display("CHECK FAILED at %0.3f ns (%s): %s", $realtime, test_name, what);
+    if (errors >= MAX_ERRORS) begin
+      $display("stopping after %0d failed checks", errors);
+      finish_bench();
+    end
+  endfunction
+
+  initial begin : watchdog
+    wait (clocks_ready);
+    #(WATCHDOG_NS);
+    fail("watchdog expired");
+    finish_bench();
+  end
+
+  // CLOCKS
+
+  real core_phase;
+  real link_phase;
+  real scan_phase;
+  real mc_phase [8];
+
+  initial begin : core_clock
+    real high;
+    wait (clocks_ready);
+    high = $floor(core_period * 500.0 + 0.5) / 1000.0;
+    #(core_phase);
+    forever begin
+      core_clk = 1'b1;
+      #(high);
+      core_clk = 1'b0;
+      #(core_period - high);
+    end
+  end
+
+  initial begin : link_clock
+    wait (clocks_ready);
+    #(link_phase);
+    forever begin
+      lnk_clk = 1'b1;
+      #(LINK_PERIOD / 2.0);
+      lnk_clk = 1'b0;
+      #(LINK_PERIOD / 2.0);
+    end
+  end
+
+  // scan_clk runs at its own period in every run, with test_mode held at 0
+  initial begin : scan_clock
+    wait (clocks_ready);
+    #(scan_phase);
+    forever begin
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b0;
+      #(SCAN_PERIOD / 2.0);
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_mc_clock
+    initial begin
+      wait (clocks_ready);
+      #(mc_phase[c]);
+      forever begin
+        mc_clk[c] = 1'b1;
+        #(MC_PERIOD / 2.0);
+        mc_clk[c] = 1'b0;
+        #(MC_PERIOD / 2.0);
+      end
+    end
+  end
+
+  // CONFIGURATION MODEL
+
+  filter_t filter_model;
+  filter_t filter_sets [$];
+  real filter_times [$];
+  filter_t sticky_filter;
+  real sticky_until = 0.0;
+  logic [7:0] written_ctrl;
+
+  filter_t default_filter;
+
+  function automatic void filter_changed();
+    filter_sets.push_back(filter_model);
+    filter_times.push_back($realtime);
+    if (sticky_until > 1.0e17 && core_rst_n) begin
+      sticky_until = $realtime + FILTER_SETTLE_NS;
+    end
+    while (filter_sets.size() > 2 && filter_times[1] < $realtime - 4.0 * FILTER_SETTLE_NS) begin
+      void'(filter_sets.pop_front());
+      void'(filter_times.pop_front());
+    end
+  endfunction
+
+  function automatic void model_register_write(logic [7:0] address, logic [31:0] value);
+    int r;
+    r = (address - REG_RANGE) / 4;
+    if (address == REG_CTRL) begin
+      filter_model.channel_enable = value[7:0];
+      filter_changed();
+    end else if (address >= REG_RANGE && address < REG_RANGE + 16) begin
+      case (address[1:0])
+        2'd0: filter_model.base[r][31:0] = value;
+        2'd1: begin
+          filter_model.base[r][33:32] = value[1:0];
+          filter_model.range_enable[r] = value[31];
+        end
+        2'd2: filter_model.limit[r][31:0] = value;
+        default: filter_model.limit[r][33:32] = value[1:0];
+      endcase
+      filter_changed();
+    end
+  endfunction
+
+  // 2 logged, 1 either, 0 filtered
+  function automatic int filter_outcome(int c, logic [33:0] line);
+    logic passes;
+    logic pass_any;
+    logic pass_all;
+    pass_any = 1'b0;
+    pass_all = 1'b1;
+    for (int i = filter_sets.size() - 1; i >= 0; i--) begin
+      passes = filter_passes(filter_sets[i], c, line);
+      pass_any = pass_any | passes;
+      pass_all = pass_all & passes;
+      if (filter_times[i] <= $realtime - FILTER_SETTLE_NS) begin
+        break;
+      end
+    end
+    if ($realtime < sticky_until) begin
+      passes = filter_passes(sticky_filter, c, line);
+      pass_any = pass_any | passes;
+      pass_all = pass_all & passes;
+    end
+    if (pass_all) begin
+      return 2;
+    end
+    if (pass_any) begin
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // SCOREBOARD
+
+  typedef struct packed {
+    logic [33:0]  line;
+    logic [511:0] data;
+    logic         required;
+    logic [13:0]  epoch_low;
+    logic [13:0]  epoch_high;
+    logic [31:0]  number;
+    logic [63:0]  time_ps;
+  } entry_t;
+
+  entry_t scoreboard [8][$];
+
+  int credit_limit = 0;
+  int credits [8];
+  int traffic_percent [8];
+  int send_requests [8];
+  int address_mode = 0;
+  int trailer_like_percent = 10;
+  logic beat1_pending [8];
+  logic [33:0] pending_line [8];
+  logic [511:0] pending_data [8];
+  int mc_reset_cycles [8];
+  int lines_sent [8];
+  int lines_logged [8];
+  int drop_certain [8];
+  int drop_unsure [8];
+  int mc_resets_since_close [8];
+  int line_number = 0;
+
+  logic [13:0] open_epoch = 14'd0;
+  logic checkpoint_open = 1'b0;
+  logic [13:0] checkpoint_epoch = 14'd0;
+
+  real core_assert_time = 0.0;
+  real core_release_time = 0.0;
+  real link_assert_time = 0.0;
+  real link_release_time = 0.0;
+
+  // Data whose low half looks like a sealed trailer, to show that kinds come from the FIFO
+  function automatic logic [511:0] pick_data();
+    logic [511:0] data;
+    logic [255:0] fake;
+    data = {random256(), random256()};
+    if (chance(trailer_like_percent)) begin
+      fake = '0;
+      fake[31:0] = random64();
+      fake[35:32] = 4'(1 + random_below(8));
+      fake[49:36] = open_epoch;
+      fake[57:50] = random64();
+      data[255:0] = seal_status(fake);
+    end
+    return data;
+  endfunction
+
+  function automatic logic [33:0] line_in_range(int r);
+    logic [63:0] span;
+    span = 64'(filter_model.limit[r]) - 64'(filter_model.base[r]) + 64'd1;
+    return filter_model.base[r] + 34'(random64() % span);
+  endfunction
+
+  function automatic logic [33:0] pick_line(int c);
+    int r;
+    int choice;
+    r = random_below(4);
+    if (address_mode == 0) begin
+      for (int i = 0; i < 4; i++) begin
+        if (default_filter.range_enable[(r + i) % 4]) begin
+          r = (r + i) % 4;
+          break;
+        end
+      end
+      return line_in_range(r);
+    end
+    choice = random_below(10);
+    case (choice)
+      0: return filter_model.base[r] - 34'd1;
+      1: return filter_model.limit[r] + 34'd1;
+      2: return filter_model.base[r];
+      3: return filter_model.limit[r];
+      4: return 34'(random64());
+      default: return line_in_range(r);
+    endcase
+  endfunction
+
+  function automatic void log_line(int c, logic [33:0] line, logic [511:0] data);
+    entry_t entry;
+    logic unsure;
+    int outcome;
+    line_number++;
+    lines_sent[c]++;
+    unsure = 1'b0;
+    if (!core_rst_n) begin
+      if ($realtime - core_assert_time > 6.0) begin
+        drop_certain[c]++;
+        return;
+      end
+      drop_unsure[c]++;
+      unsure = 1'b1;
+    end else if ($realtime - core_release_time < 8.0) begin
+      drop_unsure[c]++;
+      unsure = 1'b1;
+    end
+    outcome = filter_outcome(c, line);
+    if (outcome == 0) begin
+      return;
+    end
+    entry.line = line;
+    entry.data = data;
+    entry.required = outcome == 2 && !unsure;
+    entry.number = line_number;
+    entry.time_ps = 64'($realtime * 1000.0);
+    if (unsure || $realtime - core_release_time < FILTER_SETTLE_NS) begin
+      entry.epoch_low = 14'd0;
+      entry.epoch_high = open_epoch + 14'(checkpoint_open);
+    end else begin
+      entry.epoch_low = open_epoch;
+      entry.epoch_high = open_epoch + 14'(checkpoint_open);
+    end
+    scoreboard[c].push_back(entry);
+    lines_logged[c]++;
+    if (verbose > 1) begin
+      $display("%0.3f line %0d channel %0d line %h required %0d", $realtime, line_number, c, line, entry.required);
+    end
+  endfunction
+
+  function automatic void make_optional(int c);
+    for (int i = 0; i < scoreboard[c].size(); i++) begin
+      scoreboard[c][i].required = 1'b0;
+    end
+  endfunction
+
+  function automatic int required_waiting(int c);
+    int count;
+    count = 0;
+    for (int i = 0; i < scoreboard[c].size(); i++) begin
+      if (scoreboard[c][i].required) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // SNOOP DRIVERS
+
+  task automatic snoop_cycle(int c);
+    if (!mc_rst_n[c]) begin
+      if (snp_credit[c] !== 1'b0 && mc_reset_cycles[c] > 1) begin
+        fail($sformatf("snp%0d_credit pulsed while mc_rst_n%0d is asserted", c, c));
+      end
+      mc_reset_cycles[c]++;
+      credits[c] = 0;
+      beat1_pending[c] = 1'b0;
+      snp_valid[c] <= 1'b0;
+      return;
+    end
+    mc_reset_cycles[c] = 0;
+
+    if (snp_credit[c] === 1'b1) begin
+      credits[c]++;
+      if (credits[c] > (credit_limit > 0 ? credit_limit : 6)) begin
+        fail($sformatf("channel %0d holds %0d credits, more than XFIFO_DEPTH (%0d)", c, credits[c], credit_limit));
+      end
+    end else if (snp_credit[c] !== 1'b0) begin
+      fail($sformatf("snp%0d_credit is unknown", c));
+    end
+
+    if (beat1_pending[c]) begin
+      log_line(c, pending_line[c], pending_data[c]);
+      snp_valid[c] <= 1'b1;
+      snp_first[c] <= 1'b0;
+      snp_addr[c] <= random64();
+      snp_data[c] <= pending_data[c][511:256];
+      beat1_pending[c] = 1'b0;
+    end else if (credits[c] > 0 && (send_requests[c] > 0 || (traffic_percent[c] > 0 && chance(traffic_percent[c])))) begin
+      if (send_requests[c] > 0) begin
+        send_requests[c]--;
+      end
+      credits[c]--;
+      pending_line[c] = pick_line(c);
+      pending_data[c] = pick_data();
+      snp_valid[c] <= 1'b1;
+      snp_first[c] <= 1'b1;
+      snp_addr[c] <= {pending_line[c], 6'(random64())};
+      snp_data[c] <= pending_data[c][255:0];
+      beat1_pending[c] = 1'b1;
+    end else begin
+      snp_valid[c] <= 1'b0;
+      snp_first[c] <= 1'(random64());
+      snp_addr[c] <= random64();
+      snp_data[c] <= random256();
+    end
+  endtask
+
+  for (genvar c = 0; c < 8; c++) begin : g_snoop
+    initial begin
+      snp_valid[c] = 1'b0;
+      snp_first[c] = 1'b0;
+      snp_addr[c] = '0;
+      snp_data[c] = '0;
+    end
+
+    always @(posedge mc_clk[c]) begin
+      snoop_cycle(c);
+    end
+  end
+
+  // STANDBY STATE
+
+  logic [5119:0] frame_bits;
+  int frame_flits = 0;
+  logic [31:0] frame_crc = 32'hFFFFFFFF;
+  logic gen_known = 1'b0;
+  logic [7:0] current_gen = 8'd0;
+  logic [7:0] gen_base = 8'd0;
+  logic [7:0] gen_pending [$];
+  logic [7:0] gen_last_released = 8'd0;
+  logic [31:0] next_seq = 32'd0;
+  logic [639:0] history [HISTORY];
+  logic [13:0] last_epoch = 14'd0;
+  logic expect_marker_first = 1'b1;
+  logic restart_needed = 1'b0;
+  logic restart_seen = 1'b0;
+  logic restart_confirmed = 1'b0;
+  real restart_confirm_time = 0.0;
+  int restart_count = 0;
+  real disorder_time = -1000.0;
+  logic disorder = 1'b0;
+  logic core_reset_seen = 1'b0;
+
+  typedef struct packed {
+    logic [13:0]  epoch;
+    logic [31:0]  boundary;
+    logic [63:0]  discards;
+    logic         confirmed;
+    logic [63:0]  confirm_ps;
+    logic [15:0]  count;
+  } close_t;
+
+  close_t closes [$];
+  logic [13:0] closes_expected [$];
+
+  int ack_policy = 1;
+  int confirm_policy = 1;
+  int ready_percent = 100;
+  logic inject_sequence_error = 1'b0;
+  logic [31:0] acked_floor = 32'd0;
+  logic [31:0] marker_floor = 32'd0;
+  logic marker_floor_set = 1'b0;
+
+  longint link_cycles = 0;
+  int records_delivered = 0;
+  int duplicates = 0;
+  int frames = 0;
+  int frames_cut = 0;
+  int markers = 0;
+  int sequence_errors_caught = 0;
+  int status_flits = 0;
+  int naks_sent = 0;
+  int naks_exact = 0;
+  int stale_acks_sent = 0;
+  logic counters_exact = 1'b1;
+
+  logic read_waiting = 1'b0;
+  logic [7:0] read_address = 8'd0;
+  logic [31:0] read_value = 32'd0;
+  int read_answers = 0;
+  int read_burst = 0;
+
+  logic latency_probe = 1'b0;
+  logic [255:0] latency_data;
+  real latency_start = 0.0;
+  real latency_end = 0.0;
+  logic [255:0] rate_probe_flit;
+
+  // PACKETS TO THE DUT
+
+  logic [65:0] packet_queue [$];
+
+  function automatic void send_packet(logic [1:0] kind, logic [63:0] data);
+    packet_queue.push_back({kind, data});
+  endfunction
+
+  function automatic void send_ack(logic [31:0] sequence_number, logic [7:0] gen);
+    send_packet(PACKET_ACK, {24'd0, gen, sequence_number});
+  endfunction
+
+  function automatic void send_nak(logic [7:0] gen);
+    send_packet(PACKET_NAK, {24'd0, gen, 32'd0});
+  endfunction
+
+  function automatic void send_write(logic [7:0] address, logic [31:0] value);
+    send_packet(PACKET_WRITE, {16'd0, address, 8'd0, value});
+  endfunction
+
+  function automatic logic link_path_settled();
+    return core_rst_n && lnk_rst_n && $realtime - core_release_time > 40.0 && $realtime - link_release_time > 40.0;
+  endfunction
+
+  function automatic void note_packet(logic [65:0] packet);
+    logic [1:0] kind;
+    logic [63:0] data;
+    kind = packet[65:64];
+    data = packet[63:0];
+    if (!link_path_settled()) begin
+      counters_exact = 1'b0;
+    end
+    case (kind)
+      PACKET_ACK: begin
+        if (link_path_settled() && data[39:32] == current_gen) begin
+          acked_floor = data[31:0];
+        end
+      end
+      PACKET_NAK: begin
+        naks_sent++;
+        if (link_path_settled()) begin
+          naks_exact++;
+          if (!marker_floor_set) begin
+            marker_floor = acked_floor;
+            marker_floor_set = 1'b1;
+          end
+        end
+        disorder = 1'b1;
+        disorder_time = $realtime;
+      end
+      PACKET_WRITE: begin
+        model_register_write(data[47:40], data[31:0]);
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  always @(posedge lnk_clk) begin
+    logic [65:0] packet;
+    if (lnk_rst_n && packet_queue.size() > 0) begin
+      packet = packet_queue.pop_front();
+      note_packet(packet);
+      lnk_rx_valid <= 1'b1;
+      lnk_rx_kind <= packet[65:64];
+      lnk_rx_data <= packet[63:0];
+    end else begin
+      lnk_rx_valid <= 1'b0;
+      lnk_rx_kind <= 2'(random64());
+      lnk_rx_data <= random64();
+    end
+  end
+
+  // STANDBY CHECKS
+
+  function automatic void drop_frame();
+    frame_flits = 0;
+    frame_crc = 32'hFFFFFFFF;
+  endfunction
+
+  function automatic void confirm_closes();
+    for (int i = 0; i < closes.size(); i++) begin
+      if (!closes[i].confirmed && confirm_policy != 0 && next_seq >= closes[i].boundary) begin
+        send_write(REG_NOTICE, {2'd0, closes[i].epoch, 14'd0, 2'b10});
+        closes[i].confirmed = 1'b1;
+        closes[i].confirm_ps = 64'($realtime * 1000.0);
+      end
+    end
+  endfunction
+
+  function automatic void confirm_restart();
+    if (restart_seen && !restart_confirmed && confirm_policy != 0) begin
+      send_write(REG_NOTICE, {16'd0, current_gen, 8'h01});
+      restart_confirmed = 1'b1;
+      restart_confirm_time = $realtime;
+    end
+  endfunction
+
+  function automatic void match_record(logic [639:0] record, logic [31:0] sequence_number);
+    logic [33:0] line;
+    logic [511:0] data;
+    logic [13:0] epoch;
+    int found_channel;
+    int found_index;
+    entry_t entry;
+    line = record_line(record);
+    data = record_data(record);
+    epoch = record_epoch(record);
+    found_channel = -1;
+    found_index = -1;
+    for (int c = 0; c < 8 && found_channel < 0; c++) begin
+      for (int i = 0; i < scoreboard[c].size(); i++) begin
+        if (scoreboard[c][i].line == line && scoreboard[c][i].data == data) begin
+          found_channel = c;
+          found_index = i;
+          break;
+        end
+        if (scoreboard[c][i].required) begin
+          break;
+        end
+      end
+    end
+    if (found_channel < 0) begin
+      for (int c = 0; c < 8; c++) begin
+        for (int i = 0; i < scoreboard[c].size(); i++) begin
+          if (scoreboard[c][i].line == line && scoreboard[c][i].data == data) begin
+            fail($sformatf("record %0d (line %h) is line %0d of channel %0d but %0d earlier logged lines of that channel are missing, first line %0d",
+                           sequence_number, line, scoreboard[c][i].number, c, i, scoreboard[c][0].number));
+            return;
+          end
+        end
+      end
+      fail($sformatf("record %0d (line %h, epoch %0d) matches no line sent to a logging channel", sequence_number, line, epoch));
+      return;
+    end
+    for (int i = 0; i < found_index; i++) begin
+      void'(scoreboard[found_channel].pop_front());
+    end
+    entry = scoreboard[found_channel].pop_front();
+    if (epoch < entry.epoch_low || epoch > entry.epoch_high) begin
+      fail($sformatf("record %0d (channel %0d line %0d) has epoch %0d, expected %0d to %0d",
+                     sequence_number, found_channel, entry.number, epoch, entry.epoch_low, entry.epoch_high));
+    end
+    if (latency_probe && data[255:0] == latency_data) begin
+      latency_probe = 1'b0;
+      latency_start = real'(entry.time_ps) / 1000.0;
+    end
+  endfunction
+
+  function automatic void check_record(logic [639:0] record, logic [31:0] sequence_number, logic [13:0] frame_epoch);
+    logic [33:0] line;
+    logic [511:0] data;
+    logic [13:0] epoch;
+    line = record_line(record);
+    data = record_data(record);
+    epoch = record_epoch(record);
+    if (epoch != frame_epoch) begin
+      fail($sformatf("record %0d has epoch %0d inside a frame of epoch %0d", sequence_number, epoch, frame_epoch));
+    end
+    if (record[271:256] != record_crc16(line, data)) begin
+      fail($sformatf("record %0d CRC-16 is %h, expected %h", sequence_number, record[271:256], record_crc16(line, data)));
+    end
+    if (record[639:576] != record_check_bits(data)) begin
+      fail($sformatf("record %0d check bits are %h, expected %h", sequence_number, record[639:576], record_check_bits(data)));
+    end
+
+    if (sequence_number < next_seq) begin
+      duplicates++;
+      if (next_seq - sequence_number <= HISTORY && history[sequence_number % HISTORY] != record) begin
+        fail($sformatf("replayed record %0d differs from its first delivery", sequence_number));
+      end
+      return;
+    end
+    if (sequence_number != next_seq) begin
+      fail($sformatf("record %0d arrived while %0d was expected; records are lost", sequence_number, next_seq));
+      return;
+    end
+
+    match_record(record, sequence_number);
+    if (epoch < last_epoch) begin
+      fail($sformatf("record %0d of epoch %0d follows a record of epoch %0d", sequence_number, epoch, last_epoch));
+    end
+    foreach (closes[i]) begin
+      if (epoch <= closes[i].epoch && sequence_number >= closes[i].boundary) begin
+        fail($sformatf("record %0d of epoch %0d is at or past B = %0d of closed epoch %0d",
+                       sequence_number, epoch, closes[i].boundary, closes[i].epoch));
+      end
+      if (epoch > closes[i].epoch && sequence_number < closes[i].boundary) begin
+        fail($sformatf("record %0d of epoch %0d is before B = %0d of epoch %0d", sequence_number, epoch, closes[i].boundary, closes[i].epoch));
+      end
+    end
+    last_epoch = epoch;
+    history[sequence_number % HISTORY] = record;
+    next_seq = next_seq + 32'd1;
+    records_delivered++;
+  endfunction
+
+  function automatic void receive_data(logic [255:0] flit);
+    if (restart_needed) begin
+      fail("data flit before the restart notice of the new generation");
+    end
+    if (frame_flits >= 20) begin
+      fail("frame longer than 20 data flits");
+      drop_frame();
+    end
+    frame_bits[256*frame_flits +: 256] = flit;
+    frame_flits++;
+    frame_crc = crc32_bits(frame_crc, flit, 256);
+    if (latency_probe && flit == latency_data) begin
+      latency_end = $realtime;
+    end
+  endfunction
+
+  function automatic void receive_trailer(logic [255:0] flit);
+    logic [31:0] crc;
+    logic [31:0] first;
+    logic [13:0] epoch;
+    logic injected;
+    int count;
+    logic [31:0] start_seq;
+    int new_records;
+
+    injected = inject_sequence_error;
+    if (injected) begin
+      flit[5] = ~flit[5];
+      inject_sequence_error = 1'b0;
+    end
+    crc = crc32_bits(frame_crc, {32'd0, flit[223:0]}, 224) ^ 32'hFFFFFFFF;
+    if (injected) begin
+      if (crc == flit[255:224]) begin
+        fail("CRC-32 did not catch a single-bit error in the trailer sequence number");
+      end else begin
+        sequence_errors_caught++;
+        $display("%0.3f trailer with a flipped sequence bit rejected by CRC-32, NAK sent", $realtime);
+        send_nak(current_gen);
+      end
+      drop_frame();
+      return;
+    end
+    if (crc != flit[255:224]) begin
+      fail($sformatf("trailer CRC-32 is %h, expected %h over %0d data flits", flit[255:224], crc, frame_flits));
+      drop_frame();
+      return;
+    end
+
+    count = flit[35:32];
+    first = flit[31:0];
+    epoch = flit[49:36];
+    if (frame_flits == 0) begin
+      fail("trailer without data flits");
+    end
+    if (count < 1 || count > 8) begin
+      fail($sformatf("trailer record count %0d", count));
+      drop_frame();
+      return;
+    end
+    if (frame_flits != (5 * count + 1) / 2) begin
+      fail($sformatf("frame of %0d records has %0d data flits", count, frame_flits));
+      drop_frame();
+      return;
+    end
+    if (flit[223:58] != '0) begin
+      fail("trailer bits 223:58 are not zero");
+    end
+    if (flit[57:50] != current_gen) begin
+      fail($sformatf("trailer generation %0d, expected %0d", flit[57:50], current_gen));
+    end
+    for (int b = 640 * count; b < 256 * frame_flits; b++) begin
+      if (frame_bits[b] !== 1'b0) begin
+        fail("last data flit is not padded with zeros");
+        break;
+      end
+    end
+
+    start_seq = next_seq;
+    for (int k = 0; k < count; k++) begin
+      check_record(frame_bits[640*k +: 640], first + 32'(k), epoch);
+    end
+    new_records = int'(next_seq - start_seq);
+    frames++;
+    if (verbose > 0) begin
+      $display("%0.3f frame seq %0d count %0d epoch %0d gen %0d, %0d new", $realtime, first, count, epoch, flit[57:50], new_records);
+    end
+    if (new_records > 0) begin
+      confirm_closes();
+      if (ack_policy != 0) begin
+        send_ack(next_seq, current_gen);
+      end
+    end
+    drop_frame();
+  endfunction
+
+  function automatic void receive_close(logic [255:0] flit);
+    close_t entry;
+    logic [13:0] epoch;
+    logic [31:0] boundary;
+    int index;
+    epoch = flit[29:16];
+    boundary = flit[63:32];
+    index = -1;
+    foreach (closes[i]) begin
+      if (closes[i].epoch == epoch) begin
+        index = i;
+      end
+    end
+    if (index >= 0) begin
+      closes[index].count++;
+      if (closes[index].boundary != boundary || closes[index].discards != flit[127:64]) begin
+        fail($sformatf("resent close of epoch %0d differs from the first one", epoch));
+      end
+      if (closes[index].confirmed && $realtime - real'(closes[index].confirm_ps) / 1000.0 > 300.0) begin
+        fail($sformatf("close of epoch %0d resent long after its confirmation", epoch));
+      end
+      return;
+    end
+    if (closes_expected.size() == 0 || closes_expected[0] != epoch) begin
+      if (!core_reset_seen) begin
+        fail($sformatf("close notice of epoch %0d that no checkpoint asked for", epoch));
+      end
+      return;
+    end
+    void'(closes_expected.pop_front());
+    if (!disorder && next_seq != boundary) begin
+      fail($sformatf("close of epoch %0d with B = %0d arrived after record %0d", epoch, boundary, next_seq));
+    end
+    if (boundary > next_seq + 32'd600) begin
+      fail($sformatf("close of epoch %0d names B = %0d, far past the last record %0d", epoch, boundary, next_seq));
+    end
+    for (int s = 0; s < HISTORY && s < int'(next_seq); s++) begin
+      logic [31:0] sequence_number;
+      logic [13:0] record_epoch_value;
+      sequence_number = next_seq - 32'd1 - 32'(s);
+      record_epoch_value = record_epoch(history[sequence_number % HISTORY]);
+      if ((record_epoch_value <= epoch) != (sequence_number < boundary)) begin
+        fail($sformatf("record %0d of epoch %0d lies on the wrong side of B = %0d for epoch %0d",
+                       sequence_number, record_epoch_value, boundary, epoch));
+        break;
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      logic [7:0] discarded;
+      discarded = flit[64 + 8*c +: 8];
+      if (mc_resets_since_close[c] == 0 && discarded != 8'd0) begin
+        fail($sformatf("close of epoch %0d reports %0d discarded lines on channel %0d, which was not reset", epoch, discarded, c));
+      end
+      if (discarded > 8'(credit_limit * mc_resets_since_close[c] + mc_resets_since_close[c])) begin
+        fail($sformatf("close of epoch %0d reports %0d discarded lines on channel %0d after %0d resets",
+                       epoch, discarded, c, mc_resets_since_close[c]));
+      end
+      if (discarded != 0) begin
+        $display("%0.3f close of epoch %0d: channel %0d discarded %0d lines", $realtime, epoch, c, discarded);
+      end
+      mc_resets_since_close[c] = 0;
+    end
+    entry.epoch = epoch;
+    entry.boundary = boundary;
+    entry.discards = flit[127:64];
+    entry.confirmed = 1'b0;
+    entry.confirm_ps = '0;
+    entry.count = 16'd1;
+    closes.push_back(entry);
+    if (verbose > 0) begin
+      $display("%0.3f close of epoch %0d, B = %0d", $realtime, epoch, boundary);
+    end
+    confirm_closes();
+  endfunction
+
+  function automatic void receive_status(logic [255:0] flit);
+    logic [7:0] status_type;
+    status_type = flit[7:0];
+    status_flits++;
+    if (status_crc32(flit) != flit[255:224]) begin
+      fail($sformatf("status flit type %0d CRC-32 is %h, expected %h", status_type, flit[255:224], status_crc32(flit)));
+      return;
+    end
+    if (frame_flits != 0 && !disorder) begin
+      fail($sformatf("status flit type %0d inside a frame after %0d data flits", status_type, frame_flits));
+    end
+    if (!gen_known) begin
+      fail("status flit before the first replay marker");
+      return;
+    end
+    if (flit[15:8] != current_gen) begin
+      if (!core_reset_seen) begin
+        fail($sformatf("status flit type %0d of generation %0d, expected %0d", status_type, flit[15:8], current_gen));
+      end
+      return;
+    end
+    case (status_type)
+      STATUS_RESTART: begin
+        if (flit[223:16] != '0) begin
+          fail("restart notice has non-zero reserved bits");
+        end
+        restart_count++;
+        if (restart_confirmed && $realtime - restart_confirm_time > 300.0) begin
+          fail("restart notice resent long after its confirmation");
+        end
+        restart_seen = 1'b1;
+        restart_needed = 1'b0;
+        confirm_restart();
+      end
+      STATUS_CLOSE: begin
+        if (flit[223:128] != '0 || flit[31:30] != 2'd0) begin
+          fail("close notice has non-zero reserved bits");
+        end
+        receive_close(flit);
+      end
+      STATUS_READ_DATA: begin
+        if (flit[223:64] != '0 || flit[31:24] != 8'd0) begin
+          fail("read data has non-zero reserved bits");
+        end
+        if (!read_waiting && read_burst == 0) begin
+          fail($sformatf("read data for register %h that was not asked for", flit[23:16]));
+        end else if (flit[23:16] != read_address) begin
+          fail($sformatf("read data for register %h, expected %h", flit[23:16], read_address));
+        end
+        read_value = flit[63:32];
+        read_waiting = 1'b0;
+        read_answers++;
+      end
+      default: begin
+        fail($sformatf("status flit of unknown type %h", status_type));
+      end
+    endcase
+  endfunction
+
+  function automatic void receive_marker(logic [255:0] flit);
+    logic [7:0] gen;
+    logic [31:0] sequence_number;
+    int pending_index;
+    gen = flit[15:8];
+    sequence_number = flit[63:32];
+    if (status_crc32(flit) != flit[255:224]) begin
+      fail($sformatf("replay marker CRC-32 is %h, expected %h", flit[255:224], status_crc32(flit)));
+    end
+    if (flit[7:0] != STATUS_MARKER || flit[223:64] != '0 || flit[31:16] != 16'd0) begin
+      fail($sformatf("replay marker layout wrong: bits 63:0 are %h", flit[63:0]));
+    end
+    if (frame_flits != 0) begin
+      frames_cut++;
+    end
+    drop_frame();
+    markers++;
+    expect_marker_first = 1'b0;
+    if ($realtime - disorder_time > 60.0) begin
+      disorder = 1'b0;
+    end
+
+    pending_index = -1;
+    foreach (gen_pending[i]) begin
+      if (gen_pending[i] == gen) begin
+        pending_index = i;
+      end
+    end
+    if (!gen_known || pending_index >= 0) begin
+      if (!gen_known) begin
+        gen_base = gen;
+      end
+      for (int i = 0; i <= pending_index; i++) begin
+        void'(gen_pending.pop_front());
+      end
+      if (gen_known && verbose > 0) begin
+        $display("%0.3f generation %0d starts", $realtime, gen);
+      end
+      gen_known = 1'b1;
+      current_gen = gen;
+      if (sequence_number != 32'd0) begin
+        fail($sformatf("first marker of generation %0d names record %0d, expected 0", gen, sequence_number));
+      end
+      next_seq = 32'd0;
+      last_epoch = 14'd0;
+      acked_floor = 32'd0;
+      marker_floor_set = 1'b0;
+      closes.delete();
+      restart_needed = 1'b1;
+      restart_seen = 1'b0;
+      restart_confirmed = 1'b0;
+      if (gen_pending.size() == 0) begin
+        core_reset_seen = 1'b0;
+      end
+      return;
+    end
+    if (gen != current_gen) begin
+      fail($sformatf("replay marker of generation %0d, expected %0d", gen, current_gen));
+      return;
+    end
+    if (sequence_number > next_seq) begin
+      fail($sformatf("replay marker names record %0d, past the next expected record %0d", sequence_number, next_seq));
+    end
+    if (marker_floor_set && sequence_number < marker_floor) begin
+      fail($sformatf("replay marker names record %0d, behind the head %0d that an ACK set", sequence_number, marker_floor));
+    end
+    marker_floor_set = 1'b0;
+    if (verbose > 0) begin
+      $display("%0.3f replay marker from record %0d", $realtime, sequence_number);
+    end
+  endfunction
+
+  function automatic void receive_flit(logic [1:0] kind, logic [255:0] flit);
+    if (^{kind, flit} === 1'bx) begin
+      fail("lnk_tx_kind or lnk_tx_flit is unknown while lnk_tx_valid is 1");
+      return;
+    end
+    if (expect_marker_first && kind != KIND_MARKER) begin
+      if (!(core_reset_seen && gen_known)) begin
+        fail($sformatf("flit of kind %0d before the replay marker that follows a reset", kind));
+      end
+    end
+    case (kind)
+      KIND_DATA: receive_data(flit);
+      KIND_TRAILER: receive_trailer(flit);
+      KIND_STATUS: receive_status(flit);
+      default: receive_marker(flit);
+    endcase
+  endfunction
+
+  // LINK MONITOR
+
+  logic previous_valid = 1'b0;
+  logic previous_ready = 1'b1;
+  logic [1:0] previous_kind;
+  logic [255:0] previous_flit;
+  int link_reset_cycles = 0;
+
+  always @(posedge lnk_clk) begin
+    if (!lnk_rst_n) begin
+      link_reset_cycles++;
+      if (lnk_tx_valid !== 1'b0 && link_reset_cycles > 1) begin
+        fail("lnk_tx_valid is not 0 while lnk_rst_n is asserted");
+      end
+      previous_valid = 1'b0;
+    end else begin
+      link_cycles++;
+      link_reset_cycles = 0;
+      if (lnk_tx_valid === 1'bx) begin
+        fail("lnk_tx_valid is unknown");
+      end
+      if (previous_valid && !previous_ready && (lnk_tx_valid !== 1'b1 || lnk_tx_kind !== previous_kind || lnk_tx_flit !== previous_flit)) begin
+        fail("flit or kind changed while lnk_tx_ready was 0");
+      end
+      if (lnk_tx_valid === 1'b1 && lnk_tx_ready) begin
+        if (verbose > 2) begin
+          $display("%0.3f flit kind %0d %h", $realtime, lnk_tx_kind, lnk_tx_flit[63:0]);
+        end
+        receive_flit(lnk_tx_kind, lnk_tx_flit);
+      end
+      previous_valid = lnk_tx_valid === 1'b1;
+      previous_ready = lnk_tx_ready;
+      previous_kind = lnk_tx_kind;
+      previous_flit = lnk_tx_flit;
+    end
+    lnk_tx_ready <= chance(ready_percent);
+  end
+
+  // SIDEBAND MONITOR
+
+  logic previous_ack = 1'b0;
+  logic request_fell = 1'b0;
+  int core_reset_cycles = 0;
+  int checkpoints_acked = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_cycles++;
+      if (sb_ckpt_ack !== 1'b0 && core_reset_cycles > 2) begin
+        fail("sb_ckpt_ack is not 0 while core_rst_n is asserted");
+      end
+      if (sb_epoch !== 14'd0 && core_reset_cycles > 2) begin
+        fail($sformatf("sb_epoch is %0d while core_rst_n is asserted", sb_epoch));
+      end
+      previous_ack = 1'b0;
+    end else begin
+      core_reset_cycles = 0;
+      if (sb_ckpt_ack === 1'b1 && !previous_ack) begin
+        if (!sb_ckpt_req) begin
+          fail("sb_ckpt_ack rose without a request");
+        end
+        if (sb_epoch !== checkpoint_epoch + 14'd1) begin
+          fail($sformatf("sb_epoch is %0d when sb_ckpt_ack rises, expected %0d", sb_epoch, checkpoint_epoch + 14'd1));
+        end
+        closes_expected.push_back(checkpoint_epoch);
+        open_epoch = sb_epoch;
+        checkpoint_open = 1'b0;
+        request_fell = 1'b0;
+        checkpoints_acked++;
+      end else if (sb_ckpt_ack === 1'b0 && previous_ack && !request_fell) begin
+        fail("sb_ckpt_ack fell before sb_ckpt_req fell");
+      end else if (sb_ckpt_ack !== 1'b0 && sb_ckpt_ack !== 1'b1) begin
+        fail("sb_ckpt_ack is unknown");
+      end else if (sb_epoch !== open_epoch && $realtime - core_release_time > 20.0) begin
+        fail($sformatf("sb_epoch moved to %0d without a checkpoint", sb_epoch));
+        open_epoch = sb_epoch;
+      end
+      if (previous_ack && !sb_ckpt_req) begin
+        request_fell = 1'b1;
+      end
+      previous_ack = sb_ckpt_ack === 1'b1;
+    end
+  end
+
+  // STIMULUS TASKS
+
+  task automatic wait_ns(real delay);
+    #(delay);
+  endtask
+
+  task automatic wait_link(int count);
+    repeat (count) @(posedge lnk_clk);
+  endtask
+
+  task automatic set_traffic(int percent);
+    for (int c = 0; c < 8; c++) begin
+      traffic_percent[c] = percent;
+    end
+  endtask
+
+  task automatic wait_drivers_idle();
+    for (int c = 0; c < 8; c++) begin
+      while (beat1_pending[c] || send_requests[c] > 0) begin
+        @(posedge mc_clk[c]);
+        if (!mc_rst_n[c]) begin
+          send_requests[c] = 0;
+        end
+      end
+    end
+  endtask
+
+  task automatic register_read(logic [7:0] address, output logic [31:0] value);
+    real deadline;
+    deadline = $realtime + 3000.0;
+    while (read_waiting && $realtime < deadline) begin
+      @(posedge lnk_clk);
+    end
+    read_waiting = 1'b1;
+    read_address = address;
+    send_packet(PACKET_READ, {16'd0, address, 40'd0});
+    while (read_waiting && $realtime < deadline) begin
+      @(posedge lnk_clk);
+    end
+    if (read_waiting) begin
+      fail($sformatf("no read data for register %h", address));
+      read_waiting = 1'b0;
+    end
+    value = read_value;
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] mask, logic [31:0] expected);
+    logic [31:0] value;
+    register_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
+    end
+  endtask
+
+  task automatic write_filter(filter_t filter);
+    for (int r = 0; r < 4; r++) begin
+      send_write(REG_RANGE + 8'(4 * r), filter.base[r][31:0]);
+      send_write(REG_RANGE + 8'(4 * r + 1), {filter.range_enable[r], 29'd0, filter.base[r][33:32]});
+      send_write(REG_RANGE + 8'(4 * r + 2), filter.limit[r][31:0]);
+      send_write(REG_RANGE + 8'(4 * r + 3), {30'd0, filter.limit[r][33:32]});
+    end
+    send_write(REG_CTRL, {24'd0, filter.channel_enable});
+    while (packet_queue.size() > 0) begin
+      @(posedge lnk_clk);
+    end
+  endtask
+
+  task automatic wait_restart(real timeout);
+    real deadline;
+    deadline = $realtime + timeout;
+    while (!(gen_known && restart_seen && gen_pending.size() == 0) && $realtime < deadline) begin
+      @(posedge lnk_clk);
+    end
+    if (!(gen_known && restart_seen && gen_pending.size() == 0)) begin
+      fail("no replay marker and restart notice after the core reset");
+    end
+  endtask
+
+  task automatic configure();
+    write_filter(default_filter);
+    wait_ns(FILTER_SETTLE_NS);
+  endtask
+
+  task automatic request_checkpoint();
+    @(posedge core_clk);
+    sb_ckpt_req <= 1'b1;
+    checkpoint_epoch = sb_ckpt_ack ? open_epoch : open_epoch;
+    checkpoint_open = 1'b1;
+  endtask
+
+  task automatic complete_checkpoint(real timeout);
+    real deadline;
+    deadline = $realtime + timeout;
+    while (sb_ckpt_ack !== 1'b1 && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    if (sb_ckpt_ack !== 1'b1) begin
+      fail($sformatf("checkpoint of epoch %0d not acknowledged within %0.0f ns", checkpoint_epoch, timeout));
+    end
+    @(posedge core_clk);
+    sb_ckpt_req <= 1'b0;
+    deadline = $realtime + 200.0;
+    while (sb_ckpt_ack !== 1'b0 && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    if (sb_ckpt_ack !== 1'b0) begin
+      fail("sb_ckpt_ack stays 1 after sb_ckpt_req fell");
+    end
+  endtask
+
+  task automatic checkpoint();
+    request_checkpoint();
+    complete_checkpoint(4000.0);
+  endtask
+
+  task automatic mc_reset(int c, real width);
+    mc_rst_n[c] = 1'b0;
+    make_optional(c);
+    mc_resets_since_close[c]++;
+    drop_certain[c] = 0;
+    drop_unsure[c] = 0;
+    #(width);
+    mc_rst_n[c] = 1'b1;
+  endtask
+
+  function automatic void core_reset_assert();
+    core_rst_n = 1'b0;
+    core_assert_time = $realtime;
+    core_reset_seen = 1'b1;
+    for (int c = 0; c < 8; c++) begin
+      make_optional(c);
+    end
+    if (sticky_until < 1.0e17) begin
+      sticky_filter = filter_model;
+    end
+    sticky_until = 1.0e18;
+    filter_model = '0;
+    filter_sets.push_back(filter_model);
+    filter_times.push_back($realtime);
+    open_epoch = 14'd0;
+    checkpoint_open = sb_ckpt_req;
+    checkpoint_epoch = 14'd0;
+    closes_expected.delete();
+    read_waiting = 1'b0;
+    expect_marker_first = 1'b1;
+    counters_exact = 1'b0;
+    disorder = 1'b1;
+    disorder_time = $realtime;
+  endfunction
+
+  function automatic void core_reset_release(logic joint);
+    core_rst_n = 1'b1;
+    core_release_time = $realtime;
+    gen_last_released = joint ? gen_base : gen_last_released + 8'd1;
+    gen_pending.push_back(gen_last_released);
+    counters_exact = 1'b1;
+    naks_exact = 0;
+    stale_acks_sent = 0;
+  endfunction
+
+  task automatic core_reset(real width);
+    logic joint;
+    core_reset_assert();
+    joint = !lnk_rst_n;
+    #(width);
+    joint = joint | !lnk_rst_n;
+    core_reset_release(joint);
+  endtask
+
+  task automatic link_reset(real width);
+    lnk_rst_n = 1'b0;
+    link_assert_time = $realtime;
+    read_waiting = 1'b0;
+    expect_marker_first = 1'b1;
+    disorder = 1'b1;
+    disorder_time = $realtime;
+    counters_exact = 1'b0;
+    #(width);
+    lnk_rst_n = 1'b1;
+    link_release_time = $realtime;
+    disorder_time = $realtime;
+  endtask
+
+  // Bring up: all resets asserted together from time 0, then released in random order
+  task automatic start_up();
+    fork
+      begin
+        for (int c = 0; c < 8; c++) begin
+          fork
+            automatic int channel = c;
+            begin
+              #(random_real(20.0, 30.0));
+              mc_rst_n[channel] = 1'b1;
+            end
+          join_none
+        end
+      end
+      begin
+        #(random_real(20.0, 30.0));
+        lnk_rst_n = 1'b1;
+        link_release_time = $realtime;
+      end
+      begin
+        #(random_real(20.0, 30.0));
+        core_rst_n = 1'b1;
+        core_release_time = $realtime;
+      end
+    join
+    wait (mc_rst_n == 8'hFF);
+    wait_ns(120.0);
+
+    credit_limit = credits[0];
+    for (int c = 0; c < 8; c++) begin
+      if (credits[c] != credits[0]) begin
+        fail($sformatf("channel %0d returned %0d credits after reset, channel 0 returned %0d", c, credits[c], credits[0]));
+      end
+    end
+    if (credit_limit < 4 || credit_limit > 6) begin
+      fail($sformatf("%0d credits returned after reset, XFIFO_DEPTH must be 4 to 6", credit_limit));
+      credit_limit = 6;
+    end
+    $display("XFIFO_DEPTH seen at the snoop ports: %0d", credit_limit);
+
+    wait_restart(2000.0);
+    configure();
+  endtask
+
+  // Drain: every logged line delivered, every close received, credits back, registers consistent
+  task automatic finish_run();
+    real deadline;
+    int waiting;
+    logic [31:0] status;
+    set_traffic(0);
+    ready_percent = 100;
+    ack_policy = 1;
+    confirm_policy = 1;
+    wait_drivers_idle();
+    confirm_restart();
+    confirm_closes();
+
+    deadline = $realtime + 5000.0;
+    waiting = 1;
+    while (waiting > 0 && $realtime < deadline) begin
+      wait_ns(20.0);
+      waiting = closes_expected.size();
+      for (int c = 0; c < 8; c++) begin
+        waiting += required_waiting(c);
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (required_waiting(c) > 0) begin
+        for (int i = 0; i < scoreboard[c].size(); i++) begin
+          if (scoreboard[c][i].required) begin
+            fail($sformatf("channel %0d: %0d logged lines never arrived, first is line %0d (address line %h)",
+                           c, required_waiting(c), scoreboard[c][i].number, scoreboard[c][i].line));
+            break;
+          end
+        end
+      end
+    end
+    if (closes_expected.size() > 0) begin
+      fail($sformatf("close notice of epoch %0d never arrived", closes_expected[0]));
+    end
+
+    wait_ns(150.0);
+    for (int c = 0; c < 8; c++) begin
+      if (mc_rst_n[c] && credits[c] != credit_limit) begin
+        fail($sformatf("channel %0d holds %0d credits when idle, expected %0d", c, credits[c], credit_limit));
+      end
+    end
+    register_read(REG_STATUS, status);
+    if (status[9:0] != 10'd0) begin
+      fail($sformatf("STATUS shows %0d records held after every record was acknowledged", status[9:0]));
+    end
+    if (status[17:10] != current_gen) begin
+      fail($sformatf("STATUS shows generation %0d, expected %0d", status[17:10], current_gen));
+    end
+    if (status[31:18] != open_epoch) begin
+      fail($sformatf("STATUS shows epoch %0d, expected %0d", status[31:18], open_epoch));
+    end
+    expect_register(REG_HEAD, 32'hFFFFFFFF, next_seq);
+    if (counters_exact) begin
+      expect_register(REG_NAK_COUNT, 32'hFFFFFFFF, 32'(naks_exact));
+    end
+    $display("records %0d, duplicates %0d, frames %0d, cut frames %0d, markers %0d, status flits %0d, NAKs %0d, checkpoints %0d",
+             records_delivered, duplicates, frames, frames_cut, markers, status_flits, naks_sent, checkpoints_acked);
+  endtask
+
+  // Rate over a window of delivered records, in link cycles per eight records
+  task automatic measure_rate(int skip, int window, output real rate);
+    int start_records;
+    longint start_cycles;
+    real deadline;
+    deadline = $realtime + 8000.0;
+    start_records = records_delivered + skip;
+    while (records_delivered < start_records && $realtime < deadline) begin
+      @(posedge lnk_clk);
+    end
+    start_records = records_delivered;
+    start_cycles = link_cycles;
+    while (records_delivered < start_records + window && $realtime < deadline) begin
+      @(posedge lnk_clk);
+    end
+    if (records_delivered < start_records + window) begin
+      fail("rate window did not complete");
+      rate = 0.0;
+    end else begin
+      rate = 8.0 * real'(link_cycles - start_cycles) / real'(records_delivered - start_records);
+    end
+  endtask
+
+  // CODE CHECKS
+
+  task automatic check_codes();
+    logic [639:0] message;
+    logic [255:0] flit;
+    message = '0;
+    message[71:0] = "123456789";
+    if (crc16_bits(16'hFFFF, message, 72) != 16'h29B1) begin
+      fail("bench CRC-16 misses its check value 0x29B1");
+    end
+    flit = '0;
+    flit[71:0] = "123456789";
+    if ((crc32_bits(32'hFFFFFFFF, flit, 72) ^ 32'hFFFFFFFF) != 32'hFC891918) begin
+      fail("bench CRC-32 misses its check value 0xFC891918");
+    end
+    if (HSIAO_COLUMNS[0] != 8'h07 || HSIAO_COLUMNS[55] != 8'hE0 || HSIAO_COLUMNS[56] != 8'h1F || HSIAO_COLUMNS[63] != 8'h57) begin
+      fail("bench Hsiao columns are wrong");
+    end
+  endtask
+
+  // TESTS
+
+  task automatic test_workload();
+    real rate;
+    set_traffic(100);
+    measure_rate(200, 640, rate);
+    $display("FIGURE link_cycles_per_8_records %0.2f", rate);
+    if (rate > 21.0) begin
+      fail($sformatf("sustained rate is %0.2f link cycles per 8 records, the goal is 21", rate));
+    end
+
+    set_traffic(0);
+    traffic_percent[0] = 100;
+    measure_rate(120, 160, rate);
+    $display("one channel alone: %0.2f link cycles per 8 records", rate);
+    finish_run();
+  endtask
+
+  // Latency runs from the snoop port's beat 0 edge to the link edge that takes the record's first data flit
+  task automatic test_latency();
+    int channels [4] = '{0, 3, 5, 6};
+    real worst;
+    real cycles;
+    real deadline;
+    trailer_like_percent = 0;
+    worst = 0.0;
+    foreach (channels[i]) begin
+      wait_ns(400.0);
+      latency_probe = 1'b1;
+      latency_end = 0.0;
+      latency_data = '0;
+      send_requests[channels[i]] = 1;
+      @(posedge mc_clk[channels[i]]);
+      while (!beat1_pending[channels[i]]) begin
+        @(posedge mc_clk[channels[i]]);
+      end
+      latency_data = pending_data[channels[i]][255:0];
+      deadline = $realtime + 500.0;
+      while (latency_probe && $realtime < deadline) begin
+        @(posedge lnk_clk);
+      end
+      if (latency_probe || latency_end == 0.0) begin
+        fail($sformatf("latency probe on channel %0d never reached the link", channels[i]));
+        latency_probe = 1'b0;
+      end else begin
+        cycles = (latency_end - latency_start) / core_period;
+        $display("channel %0d: beat 0 to first data flit %0.2f ns, %0.2f core cycles", channels[i], latency_end - latency_start, cycles);
+        if (cycles > worst) begin
+          worst = cycles;
+        end
+      end
+    end
+    $display("end-to-end latency, worst of %0d channels: %0.2f core cycles", $size(channels), worst);
+    $display("FIGURE first_beat_latency_cycles %0.2f", worst - LOG_TO_LINK_CYCLES);
+    if (worst - LOG_TO_LINK_CYCLES > 18.0) begin
+      fail($sformatf("first beat reaches the log after %0.2f core cycles, the goal is 18", worst - LOG_TO_LINK_CYCLES));
+    end
+    finish_run();
+  endtask
+
+  task automatic test_checkpoint();
+    int closes_before;
+    set_traffic(100);
+    wait_ns(300.0);
+    checkpoint();
+    wait_ns(200.0);
+
+    // a second request raised while the first acknowledgment is still high waits for it to fall
+    request_checkpoint();
+    complete_checkpoint(4000.0);
+    @(posedge core_clk);
+    sb_ckpt_req <= 1'b1;
+    checkpoint_epoch = open_epoch;
+    checkpoint_open = 1'b1;
+    complete_checkpoint(4000.0);
+
+    // unconfirmed close resent after a NAK
+    confirm_policy = 0;
+    wait_ns(100.0);
+    checkpoint();
+    closes_before = closes.size();
+    wait_ns(300.0);
+    send_nak(current_gen);
+    wait_ns(400.0);
+    if (closes.size() == 0 || closes[closes.size() - 1].count < 2) begin
+      fail("unconfirmed close notice was not resent after a NAK");
+    end
+    confirm_policy = 1;
+    confirm_closes();
+    wait_ns(200.0);
+    checkpoint();
+    finish_run();
+  endtask
+
+  task automatic test_replay();
+    int markers_before;
+    int answers_before;
+    logic [31:0] value;
+    set_traffic(100);
+    ready_percent = 75;
+    wait_ns(300.0);
+
+    for (int i = 0; i < 3; i++) begin
+      send_nak(current_gen);
+      wait_ns(random_real(150.0, 300.0));
+    end
+
+    // NAK after the eighth data flit, with the link held so the frame is cut
+    while (frame_flits != 8) begin
+      @(posedge lnk_clk);
+    end
+    markers_before = markers;
+    ready_percent = 0;
+    send_nak(current_gen);
+    wait_link(40);
+    ready_percent = 100;
+    wait_ns(300.0);
+    if (markers != markers_before + 1) begin
+      fail($sformatf("%0d markers after one NAK that cut a frame", markers - markers_before));
+    end
+    if (frames_cut == 0) begin
+      fail("the NAK after eight data flits did not cut the frame");
+    end
+    ready_percent = 75;
+
+    // trailer with a flipped sequence bit
+    inject_sequence_error = 1'b1;
+    wait_ns(400.0);
+    if (sequence_errors_caught != 1) begin
+      fail("no trailer with a flipped sequence bit was checked");
+    end
+
+    // read data queued when a NAK arrives goes out exactly once
+    for (int i = 0; i < 3; i++) begin
+      answers_before = read_answers;
+      read_waiting = 1'b1;
+      read_address = REG_ID;
+      send_packet(PACKET_READ, {16'd0, REG_ID, 40'd0});
+      wait_link(2 + 3 * i);
+      send_nak(current_gen);
+      wait_ns(600.0);
+      if (read_answers != answers_before + 1) begin
+        fail($sformatf("a read answer queued at a NAK arrived %0d times", read_answers - answers_before));
+      end
+      if (read_value != ID_VALUE) begin
+        fail($sformatf("ID reads %h", read_value));
+      end
+      read_waiting = 1'b0;
+    end
+    finish_run();
+  endtask
+
+  task automatic test_logfull();
+    logic [31:0] status;
+    real deadline;
+    int credits_total;
+    ack_policy = 0;
+    set_traffic(100);
+    deadline = $realtime + 4000.0;
+    while (next_seq < 32'd512 && $realtime < deadline) begin
+      @(posedge lnk_clk);
+    end
+    wait_ns(300.0);
+    if (next_seq != 32'd512) begin
+      fail($sformatf("%0d records arrived without an ACK, expected the log to stop at 512", next_seq));
+    end
+    credits_total = 0;
+    for (int c = 0; c < 8; c++) begin
+      credits_total += credits[c];
+    end
+    if (credits_total != 0) begin
+      fail($sformatf("%0d credits held while the log is full", credits_total));
+    end
+    register_read(REG_STATUS, status);
+    if (status[9:0] != 10'd512) begin
+      fail($sformatf("STATUS shows %0d records held with the log full", status[9:0]));
+    end
+
+    // every partition now holds records; a checkpoint starts and channel 4 is disabled
+    request_checkpoint();
+    wait_ns(100.0);
+    send_write(REG_CTRL, {24'd0, default_filter.channel_enable & 8'hEF});
+    wait_ns(200.0);
+    if (sb_ckpt_ack !== 1'b0) begin
+      fail("checkpoint completed while partitions still held records behind a full log");
+    end
+
+    ack_policy = 1;
+    send_ack(next_seq, current_gen);
+    complete_checkpoint(4000.0);
+    wait_ns(300.0);
+    send_write(REG_CTRL, {24'd0, default_filter.channel_enable});
+    wait_ns(300.0);
+    finish_run();
+  endtask
+
+  task automatic test_credits();
+    // one channel at full rate, using each credit in the cycle after it arrives
+    traffic_percent[1] = 100;
+    wait_ns(400.0);
+    set_traffic(100);
+    wait_ns(300.0);
+    set_traffic(0);
+    wait_drivers_idle();
+    wait_ns(500.0);
+
+    // idle design with non-zero pointers: mc reset, then one line at the first credit
+    for (int c = 0; c < 8; c++) begin
+      if (credits[c] != credit_limit) begin
+        fail($sformatf("channel %0d idle with %0d credits", c, credits[c]));
+      end
+    end
+    mc_reset(2, 12.0);
+    send_requests[2] = 1;
+    wait_ns(400.0);
+    if (lines_logged[2] == 0 || required_waiting(2) != 0) begin
+      fail("line sent at the first credit after mc_rst_n2 did not arrive");
+    end
+
+    // idle link reset, then one line
+    wait_ns(400.0);
+    link_reset(15.0);
+    send_ack(next_seq, current_gen);
+    wait_ns(200.0);
+    send_requests[5] = 1;
+    wait_ns(300.0);
+    if (required_waiting(5) != 0) begin
+      fail("line after the idle link reset did not arrive");
+    end
+    finish_run();
+  endtask
+
+  task automatic test_config();
+    filter_t filter;
+    int dropped_before;
+    int answers_before;
+    int naks_before;
+    logic [31:0] value;
+    expect_register(REG_ID, 32'hFFFFFFFF, ID_VALUE);
+    send_write(REG_ID, 32'h12345678);
+    expect_register(REG_ID, 32'hFFFFFFFF, ID_VALUE);
+    expect_register(8'h30, 32'hFFFFFFFF, 32'd0);
+    send_write(8'h30, 32'hFFFFFFFF);
+    expect_register(8'h30, 32'hFFFFFFFF, 32'd0);
+    expect_register(8'hFF, 32'hFFFFFFFF, 32'd0);
+    expect_register(REG_CTRL, 32'h000000FF, {24'd0, default_filter.channel_enable});
+
+    // ranges read back
+    for (int r = 0; r < 4; r++) begin
+      expect_register(REG_RANGE + 8'(4 * r), 32'hFFFFFFFF, default_filter.base[r][31:0]);
+      expect_register(REG_RANGE + 8'(4 * r + 1), 32'h80000003, {default_filter.range_enable[r], 29'd0, default_filter.base[r][33:32]});
+      expect_register(REG_RANGE + 8'(4 * r + 2), 32'hFFFFFFFF, default_filter.limit[r][31:0]);
+      expect_register(REG_RANGE + 8'(4 * r + 3), 32'h00000003, {30'd0, default_filter.limit[r][33:32]});
+    end
+
+    // boundaries and strays, then writes against traffic
+    address_mode = 1;
+    set_traffic(60);
+    wait_ns(500.0);
+    filter = default_filter;
+    filter.channel_enable = 8'h5A;
+    filter.range_enable = 4'b1011;
+    filter.base[1] = 34'h1_2345_8000;
+    write_filter(filter);
+    wait_ns(400.0);
+    filter.channel_enable = 8'hFF;
+    filter.range_enable = 4'b1111;
+    filter.limit[0] = 34'h0_0000_2000;
+    write_filter(filter);
+    wait_ns(400.0);
+
+    // reads beyond the one outstanding are dropped, and a NAK behind them still acts
+    expect_register(REG_READ_DROPPED, 32'hFFFFFFFF, 32'd0);
+    register_read(REG_NAK_COUNT, value);
+    naks_before = int'(value);
+    answers_before = read_answers;
+    read_burst = 1;
+    read_address = REG_ID;
+    for (int i = 0; i < 12; i++) begin
+      send_packet(PACKET_READ, {16'd0, REG_ID, 40'd0});
+    end
+    send_nak(current_gen);
+    wait_ns(600.0);
+    read_burst = 0;
+    if (read_answers - answers_before < 1) begin
+      fail("no answer to twelve reads in a row");
+    end
+    if (read_value != ID_VALUE) begin
+      fail($sformatf("ID reads %h", read_value));
+    end
+    expect_register(REG_READ_DROPPED, 32'hFFFFFFFF, 32'(12 - (read_answers - answers_before)));
+    expect_register(REG_NAK_COUNT, 32'hFFFFFFFF, 32'(naks_before + 1));
+
+    write_filter(default_filter);
+    address_mode = 0;
+    wait_ns(300.0);
+    finish_run();
+  endtask
+
+  task automatic test_mcreset();
+    set_traffic(100);
+    wait_ns(200.0);
+    for (int c = 0; c < 8; c++) begin
+      wait_ns(random_real(40.0, 120.0));
+      mc_reset(c, random_real(6.0, 20.0));
+    end
+    wait_ns(300.0);
+
+    // reset edge swept across the grant of one record on channel 2
+    traffic_percent[2] = 0;
+    for (int step = 0; step < 28; step++) begin
+      wait_drivers_idle();
+      while (credits[2] == 0) begin
+        @(posedge mc_clk[2]);
+      end
+      send_requests[2] = 1;
+      while (!beat1_pending[2]) begin
+        @(posedge mc_clk[2]);
+      end
+      @(posedge mc_clk[2]);
+      wait_ns(3.0 + 0.5 * step);
+      mc_reset(2, 4.0);
+      wait_ns(30.0);
+    end
+    traffic_percent[2] = 100;
+    wait_ns(300.0);
+    checkpoint();
+    finish_run();
+  endtask
+
+  task automatic test_linkreset();
+    int count_before;
+    set_traffic(100);
+    wait_ns(300.0);
+    for (int i = 0; i < 2; i++) begin
+      link_reset(random_real(8.0, 30.0));
+      @(posedge lnk_clk);
+      send_ack(next_seq, current_gen);
+      wait_ns(400.0);
+    end
+
+    // a link reset takes the close notice out of the FIFO before it is sent
+    confirm_policy = 0;
+    checkpoint();
+    link_reset(10.0);
+    wait_ns(600.0);
+    if (closes.size() == 0) begin
+      fail("close notice emptied by a link reset was never sent again");
+    end
+    confirm_policy = 1;
+    confirm_closes();
+    wait_ns(200.0);
+
+    // the same for the restart notice
+    confirm_policy = 0;
+    core_reset(10.0);
+    wait_ns(random_real(0.0, 8.0));
+    link_reset(10.0);
+    wait_restart(1500.0);
+    count_before = restart_count;
+    link_reset(10.0);
+    wait_ns(500.0);
+    if (restart_count == count_before) begin
+      fail("unconfirmed restart notice was not sent again after a link reset");
+    end
+    confirm_policy = 1;
+    confirm_restart();
+    configure();
+    wait_ns(300.0);
+    finish_run();
+  endtask
+
+  task automatic test_corereset();
+    logic [31:0] value;
+    set_traffic(100);
+    wait_ns(300.0);
+
+    // mid-traffic, with a checkpoint request in the first core cycle after release
+    core_reset(random_real(10.0, 30.0));
+    @(posedge core_clk);
+    sb_ckpt_req <= 1'b1;
+    checkpoint_epoch = 14'd0;
+    checkpoint_open = 1'b1;
+    wait_restart(1500.0);
+    configure();
+    complete_checkpoint(2000.0);
+    wait_ns(200.0);
+    for (int c = 0; c < 8; c++) begin
+      register_read(REG_DROP_CORE + 8'(c), value);
+      if (value[7:0] < 8'(drop_certain[c]) || value[7:0] > 8'(drop_certain[c] + drop_unsure[c])) begin
+        fail($sformatf("DROP_CORE%0d reads %0d, expected %0d to %0d", c, value[7:0], drop_certain[c], drop_certain[c] + drop_unsure[c]));
+      end
+    end
+
+    // a request held high through a core reset closes epoch 0 after release
+    request_checkpoint();
+    wait_ns(2.0);
+    core_reset(15.0);
+    checkpoint_open = 1'b1;
+    checkpoint_epoch = 14'd0;
+    wait_restart(1500.0);
+    configure();
+    complete_checkpoint(2000.0);
+
+    // core reset 0 to 30 link cycles after a NAK
+    for (int step = 0; step <= 30; step += 6) begin
+      wait_ns(200.0);
+      send_nak(current_gen);
+      wait_link(step);
+      core_reset(10.0);
+      wait_restart(1500.0);
+      configure();
+    end
+    wait_ns(300.0);
+    finish_run();
+  endtask
+
+  task automatic test_generation();
+    logic [7:0] old_gen;
+    logic [7:0] older_gen;
+    logic [31:0] head;
+    logic [31:0] ignored_before;
+    int markers_before;
+    int stale;
+    set_traffic(100);
+    wait_ns(300.0);
+
+    // stale ACKs of the old generation for 1 us after a core reset, then a NAK
+    old_gen = current_gen;
+    core_reset(20.0);
+    wait_restart(1500.0);
+    ack_policy = 0;
+    configure();
+    register_read(REG_ACK_IGNORED, ignored_before);
+    stale = 0;
+    for (int i = 0; i < 25; i++) begin
+      send_ack(next_seq, old_gen);
+      stale++;
+      wait_ns(40.0);
+    end
+    register_read(REG_HEAD, head);
+    if (head != 32'd0) begin
+      fail($sformatf("HEAD moved to %0d on ACKs of the old generation", head));
+    end
+    expect_register(REG_ACK_IGNORED, 32'hFFFFFFFF, ignored_before + 32'(stale));
+    markers_before = markers;
+    send_nak(current_gen);
+    wait_ns(300.0);
+    if (markers == markers_before) begin
+      fail("no replay marker after the NAK that follows stale ACKs");
+    end
+    ack_policy = 1;
+    send_ack(next_seq, current_gen);
+    wait_ns(300.0);
+
+    // a NAK of the old generation still replays
+    old_gen = current_gen;
+    core_reset(15.0);
+    wait_restart(1500.0);
+    configure();
+    wait_ns(200.0);
+    markers_before = markers;
+    send_nak(old_gen);
+    wait_ns(300.0);
+    if (markers == markers_before) begin
+      fail("NAK of the old generation did not replay");
+    end
+
+    // two core resets, then an ACK of the generation two resets back
+    older_gen = current_gen;
+    core_reset(12.0);
+    wait_ns(random_real(20.0, 60.0));
+    core_reset(12.0);
+    wait_restart(1500.0);
+    ack_policy = 0;
+    configure();
+    wait_ns(300.0);
+    register_read(REG_ACK_IGNORED, ignored_before);
+    send_ack(next_seq, older_gen);
+    register_read(REG_HEAD, head);
+    if (head != 32'd0) begin
+      fail($sformatf("HEAD moved to %0d on an ACK from two generations back", head));
+    end
+    expect_register(REG_ACK_IGNORED, 32'hFFFFFFFF, ignored_before + 32'd1);
+    ack_policy = 1;
+    send_ack(next_seq, current_gen);
+
+    // core reset against a checkpoint in progress, then both resets together
+    wait_ns(200.0);
+    request_checkpoint();
+    @(posedge core_clk);
+    core_reset(12.0);
+    @(posedge core_clk);
+    sb_ckpt_req <= 1'b0;
+    checkpoint_open = 1'b0;
+    wait_restart(1500.0);
+    configure();
+    wait_ns(300.0);
+    if (sb_ckpt_ack !== 1'b0) begin
+      fail("sb_ckpt_ack rose for a checkpoint abandoned by a core reset");
+    end
+    checkpoint();
+
+    fork
+      link_reset(15.0);
+      core_reset(15.0);
+    join
+    wait_restart(1500.0);
+    if (current_gen != gen_base) begin
+      fail($sformatf("generation after core and link resets together is %0d, expected %0d as after power-up", current_gen, gen_base));
+    end
+    configure();
+    wait_ns(300.0);
+    finish_run();
+  endtask
+
+  // MAIN
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("verbose=%d", verbose));
+    void'($value$plusargs("period_ns=%f", core_period));
+    random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'h2545F4914F6CDD1D);
+    for (int i = 0; i < 8; i++) begin
+      void'(random64());
+    end
+    core_phase = random_real(0.0, core_period);
+    link_phase = random_real(0.0, LINK_PERIOD);
+    scan_phase = random_real(0.0, SCAN_PERIOD);
+    for (int c = 0; c < 8; c++) begin
+      mc_phase[c] = random_real(0.0, MC_PERIOD);
+      traffic_percent[c] = 0;
+      send_requests[c] = 0;
+      beat1_pending[c] = 1'b0;
+      credits[c] = 0;
+    end
+    $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period);
+
+    default_filter = '0;
+    default_filter.channel_enable = 8'hFF;
+    default_filter.range_enable = 4'b1111;
+    default_filter.base[0] = 34'h0_0000_1000;
+    default_filter.limit[0] = 34'h0_0FFF_FFFF;
+    default_filter.base[1] = 34'h1_2345_0000;
+    default_filter.limit[1] = 34'h1_2345_FFFF;
+    default_filter.base[2] = 34'h3_FFFF_F000;
+    default_filter.limit[2] = 34'h3_FFFF_FFFF;
+    default_filter.base[3] = 34'h2_0000_0000;
+    default_filter.limit[3] = 34'h2_0000_0000;
+    filter_model = '0;
+    filter_sets.push_back(filter_model);
+    filter_times.push_back(0.0);
+
+    check_codes();
+    clocks_ready = 1'b1;
+    start_up();
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "checkpoint": test_checkpoint();
+      "replay": test_replay();
+      "logfull": test_logfull();
+      "credits": test_credits();
+      "config": test_config();
+      "mcreset": test_mcreset();
+      "linkreset": test_linkreset();
+      "corereset": test_corereset();
+      "generation": test_generation();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
