@@ -35,3 +35,5 @@ synth-top: views-part
 
 place-top: synth-top
 	$(TOP_FLOW) place
+
+include ci.mk

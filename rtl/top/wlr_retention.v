@@ -1,0 +1,188 @@
+// Log pointers, acknowledgment handling and the generation count.
+module wlr_retention (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        link_running,
+  input  wire        grant,
+  input  wire        commit,
+  input  wire        replay_advance,
+  input  wire        replay_jump,
+  input  wire        replay_taken,
+  input  wire        lnk_down,
+  input  wire        rx_valid,
+  input  wire [1:0]  rx_kind,
+  input  wire [63:0] rx_data,
+  output reg         packet_valid,
+  output reg  [1:0]  packet_kind,
+  output reg  [63:0] packet_data,
+  output reg  [31:0] tail,
+  output reg  [31:0] head,
+  output reg  [31:0] replay,
+  output reg  [9:0]  held,
+  output wire        log_full,
+  output reg         pending,
+  output reg         passed,
+  output reg         replay_request,
+  output reg  [7:0]  generation,
+  output reg         ready,
+  output reg  [31:0] ack_ignored,
+  output reg  [31:0] nak_count,
+  output wire        busy
+);
+
+  localparam KIND_ACK = 2'd0;
+  localparam KIND_NAK = 2'd1;
+
+  // GENERATION
+
+  // The count lives through a core reset. It clears when the link reset was
+  // seen at any point of the core reset, and steps when the core reset ends.
+  reg together;
+
+  always @(posedge clk) begin
+    ready <= rst_n;
+    if (!rst_n) begin
+      together <= (ready ? 1'b0 : together) | ~link_running;
+    end
+    if (rst_n && !ready) begin
+      generation <= together ? 8'd0 : generation + 8'd1;
+    end
+  end
+
+  // RECEIVED PACKET
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      packet_valid <= 1'b0;
+    end else begin
+      packet_valid <= rx_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    packet_kind <= rx_kind;
+    packet_data <= rx_data;
+  end
+
+  // ACK DISTANCES
+
+  reg        ack_valid;
+  reg        nak_valid;
+  reg        ack_generation_ok;
+  reg [31:0] ack_value;
+  reg [31:0] distance_from_head;
+  reg [31:0] distance_from_previous;
+  reg [31:0] distance_to_commit;
+  reg        previous_taken;
+  reg [31:0] commit_point;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ack_valid <= 1'b0;
+      nak_valid <= 1'b0;
+    end else begin
+      ack_valid <= packet_valid & (packet_kind == KIND_ACK);
+      nak_valid <= packet_valid & (packet_kind == KIND_NAK);
+    end
+  end
+
+  always @(posedge clk) begin
+    ack_generation_ok <= packet_data[39:32] == generation;
+    ack_value <= packet_data[31:0];
+    distance_from_head <= packet_data[31:0] - head;
+    distance_from_previous <= packet_data[31:0] - ack_value;
+    distance_to_commit <= commit_point - packet_data[31:0];
+  end
+
+  // ACK DECISION
+
+  // A head moved by the previous packet is not yet in distance_from_head, so
+  // the distance from that packet's value is used instead.
+  wire [31:0] distance = previous_taken ? distance_from_previous : distance_from_head;
+  wire        in_window = (|distance) & ~distance[31] & ~distance_to_commit[31];
+  wire        ack_taken = ack_valid & ack_generation_ok & in_window;
+  wire        ack_refused = ack_valid & ~ack_taken;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      previous_taken <= 1'b0;
+    end else begin
+      previous_taken <= ack_taken;
+    end
+  end
+
+  // POINTERS
+
+  wire replay_reset = lnk_down | replay_request | nak_valid | replay_jump;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tail <= 32'd0;
+      commit_point <= 32'd0;
+      head <= 32'd0;
+      replay <= 32'd0;
+      replay_request <= 1'b0;
+    end else begin
+      if (grant) begin
+        tail <= tail + 32'd1;
+      end
+      if (commit) begin
+        commit_point <= commit_point + 32'd1;
+      end
+      if (ack_taken) begin
+        head <= ack_value;
+      end
+      if (replay_reset) begin
+        replay <= head;
+      end else if (replay_advance) begin
+        replay <= replay + 32'd1;
+      end
+      if (nak_valid) begin
+        replay_request <= 1'b1;
+      end else if (replay_taken) begin
+        replay_request <= 1'b0;
+      end
+    end
+  end
+
+  // DERIVED FLAGS
+
+  // The pointers stay within 512 of each other, so their low bits decide.
+  // A flag is cleared for one cycle after replay is reloaded, since it was
+  // computed from the old value.
+  wire [9:0]  held_next = tail[9:0] - head[9:0];
+  wire [10:0] ahead = head[10:0] - replay[10:0];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 10'd0;
+      pending <= 1'b0;
+      passed <= 1'b0;
+    end else begin
+      held <= held_next;
+      pending <= ~replay_reset & (commit_point[9:0] != replay[9:0]);
+      passed <= ~replay_reset & (|ahead) & ~ahead[10];
+    end
+  end
+
+  assign log_full = held[9];
+
+  // COUNTERS
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ack_ignored <= 32'd0;
+      nak_count <= 32'd0;
+    end else begin
+      if (ack_refused && !(&ack_ignored)) begin
+        ack_ignored <= ack_ignored + 32'd1;
+      end
+      if (nak_valid && !(&nak_count)) begin
+        nak_count <= nak_count + 32'd1;
+      end
+    end
+  end
+
+  assign busy = packet_valid | ack_valid | nak_valid | replay_request;
+
+endmodule
