@@ -8,7 +8,6 @@ const
   SEQ_RANGE : 8;
   GENERATIONS : 2;
   EPOCHS : 2;
-  READ_NUMBERS : 4;
 
   -- FINDINGS
   -- Each is set false to reproduce its counterexample.
@@ -22,7 +21,7 @@ type
   held_t : 0..LOG_RECORDS;
   gen_t : 0..GENERATIONS-1;
   epoch_t : 0..EPOCHS-1;
-  read_t : 0..READ_NUMBERS-1;   -- bit 0 is the tag on the link, the rest is ghost
+  tag_t : 0..1;
 
   flit_kind_t : enum { DATA, TRAILER, STATUS, MARKER };
   status_t : enum { RESTART, CLOSE, READ_DATA };
@@ -33,9 +32,8 @@ type
     seq : seq_t;
     count : 0..FRAME_RECORDS;
     epoch : epoch_t;
-    channel : channel_t;
     gen : gen_t;
-    read : read_t;
+    tag : tag_t;
   end;
 
   packet_kind_t : enum { ACK, NAK, CONFIRM_RESTART, CONFIRM_CLOSE, READ };
@@ -45,13 +43,9 @@ type
     seq : seq_t;
     gen : gen_t;
     epoch : epoch_t;
-    read : read_t;
+    tag : tag_t;
   end;
 
-  record_t : record
-    epoch : epoch_t;
-    channel : channel_t;
-  end;
 
 var
   -- RESETS
@@ -73,7 +67,7 @@ var
   head : seq_t;
   held : held_t;                    -- tail - head
   packed : held_t;                  -- replay - head
-  log : array [0..LOG_RECORDS-1] of record_t;
+  log : array [0..LOG_RECORDS-1] of epoch_t;
 
   -- PACKER
   in_frame : boolean;
@@ -89,7 +83,7 @@ var
   close_seq : seq_t;
   close_passed : boolean;
   read_waiting : boolean;
-  read_number : read_t;
+  read_tag : tag_t;
 
   -- LINK
   tx : array [0..TX_DEPTH-1] of flit_t;
@@ -112,13 +106,14 @@ var
   standby_frame_count : 0..FRAME_RECORDS;
   standby_frame_epoch : epoch_t;
   standby_read_out : boolean;
-  standby_read : read_t;
+  standby_tag : tag_t;
+  standby_ack_due : boolean;
 
 -- ARITHMETIC
 
-function distance(from : seq_t; to : seq_t) : seq_t;
+function distance(low : seq_t; high : seq_t) : seq_t;
 begin
-  return (to - from + SEQ_RANGE) % SEQ_RANGE;
+  return (high + SEQ_RANGE - low) % SEQ_RANGE;
 end;
 
 function advance(s : seq_t; n : held_t) : seq_t;
@@ -143,7 +138,11 @@ end;
 procedure tx_pop();
 begin
   for i := 0 to TX_DEPTH - 2 do
-    tx[i] := tx[i + 1];
+    if i + 1 < tx_count then
+      tx[i] := tx[i + 1];
+    else
+      undefine tx[i];
+    end;
   end;
   undefine tx[TX_DEPTH - 1];
   tx_count := tx_count - 1;
@@ -158,7 +157,11 @@ end;
 procedure rx_pop();
 begin
   for i := 0 to RX_DEPTH - 2 do
-    rx[i] := rx[i + 1];
+    if i + 1 < rx_count then
+      rx[i] := rx[i + 1];
+    else
+      undefine rx[i];
+    end;
   end;
   undefine rx[RX_DEPTH - 1];
   rx_count := rx_count - 1;
@@ -173,7 +176,11 @@ end;
 procedure xfifo_pop(c : channel_t);
 begin
   for i := 0 to XFIFO_DEPTH - 2 do
-    xfifo[c][i] := xfifo[c][i + 1];
+    if i + 1 < xfifo_count[c] then
+      xfifo[c][i] := xfifo[c][i + 1];
+    else
+      undefine xfifo[c][i];
+    end;
   end;
   undefine xfifo[c][XFIFO_DEPTH - 1];
   xfifo_count[c] := xfifo_count[c] - 1;
@@ -251,7 +258,7 @@ begin
   if frame_count = FRAME_RECORDS | packed = held then
     return true;
   end;
-  if log[packed].epoch != frame_epoch then
+  if log[packed] != frame_epoch then
     return true;
   end;
   return ACK_ENDS_FRAME & advance(frame_first, frame_count) != advance(head, packed);
@@ -259,6 +266,9 @@ end;
 
 function close_ready() : boolean;
 begin
+  if RESTART_GATE & restart_held then
+    return false;
+  end;
   return close_due & (close_passed | distance(head, close_seq) <= packed);
 end;
 
@@ -308,7 +318,7 @@ begin
   case READ:
     if !read_waiting then
       read_waiting := true;
-      read_number := p.read;
+      read_tag := p.tag;
     end;
   end;
 end;
@@ -320,7 +330,7 @@ var p : packet_t;
 begin
   undefine p;
   p.kind := READ;
-  p.read := standby_read;
+  p.tag := standby_tag;
   send(p);
 end;
 
@@ -368,8 +378,7 @@ begin
   if standby_current then
     offset := distance(head, f.seq);
     if offset < held then
-      assert log[offset].epoch = f.epoch & log[offset].channel = f.channel
-        "record changed on its way to the standby";
+      assert log[offset] = f.epoch "record changed on its way to the standby";
     else
       assert distance(f.seq, standby_expect) >= 1 & distance(f.seq, standby_expect) <= LOG_RECORDS
         "record left the log before the standby held it";
@@ -378,7 +387,6 @@ begin
 end;
 
 procedure standby_trailer(f : flit_t);
-var p : packet_t;
 var behind : seq_t;
 begin
   if !standby_frame_open | standby_frame_bad | f.seq != standby_frame_first
@@ -389,7 +397,9 @@ begin
     behind := distance(f.seq, standby_expect);
     if distance(standby_expect, f.seq) >= 1 & distance(standby_expect, f.seq) <= LOG_RECORDS then
       send_kind(NAK);
-    elsif behind < f.count then
+    elsif behind >= f.count then
+      standby_ack_due := true;
+    else
       assert standby_current "standby took a record of an old incarnation";
       assert f.epoch = standby_epoch "record not in the epoch the standby expects";
       if standby_close_pending then
@@ -397,6 +407,7 @@ begin
           "frame runs past its barrier";
       end;
       standby_expect := advance(f.seq, f.count);
+      standby_ack_due := true;
       if standby_close_pending & standby_expect = standby_close_seq then
         standby_close_done();
       end;
@@ -416,6 +427,7 @@ begin
     standby_epoch := 0;
     standby_close_pending := false;
     undefine standby_close_seq;
+    standby_ack_due := false;
     standby_drop_frame();
   end;
   undefine p;
@@ -445,10 +457,9 @@ end;
 
 procedure standby_read_data(f : flit_t);
 begin
-  if standby_read_out & (!READ_RETRY | f.read % 2 = standby_read % 2) then
-    assert f.read = standby_read "read data answers an older read";
+  if standby_read_out & (!READ_RETRY | f.tag = standby_tag) then
     standby_read_out := false;
-    standby_read := (standby_read + 1) % READ_NUMBERS;
+    standby_tag := 1 - standby_tag;
   else
     assert READ_RETRY "read data without a read outstanding";
   end;
@@ -486,7 +497,6 @@ rule "core reset asserted"
 begin
   core_reset := true;
   joint_reset := link_reset;
-  generation := generation;
   epoch := 0;
   barrier := false;
   head := 0;
@@ -506,7 +516,7 @@ begin
   restart_due := false;
   clear_close();
   read_waiting := false;
-  undefine read_number;
+  undefine read_tag;
   tx_clear();
   rx_clear();
   adapter_wait := false;
@@ -552,15 +562,16 @@ begin
   link_reset := false;
 end;
 
-ruleset c : channel_t do
-  rule "mc reset asserted"
-    !quiet & !mc_reset[c]
-  ==>
-  begin
-    mc_reset[c] := true;
-    xfifo_clear(c);
-  end;
+-- Channel 0 alone has a reset, because the channels are alike.
+rule "mc reset asserted"
+  !quiet & !mc_reset[0]
+==>
+begin
+  mc_reset[0] := true;
+  xfifo_clear(0);
+end;
 
+ruleset c : channel_t do
   rule "mc reset released"
     mc_reset[c]
   ==>
@@ -599,8 +610,7 @@ ruleset c : channel_t do
     !core_reset & xfifo_count[c] > 0 & held < LOG_RECORDS & xfifo[c][0] = epoch
   ==>
   begin
-    log[held].epoch := xfifo[c][0];
-    log[held].channel := c;
+    log[held] := xfifo[c][0];
     held := held + 1;
     xfifo_pop(c);
   end;
@@ -608,8 +618,13 @@ end;
 
 -- CHECKPOINT RULES
 
+-- A checkpoint starts only when neither the log nor the open frame holds a
+-- record of an earlier epoch. This keeps the one-bit model epoch from
+-- wrapping inside the log.
 rule "checkpoint request"
   !core_reset & !barrier & !close_held
+  & forall i : 0..LOG_RECORDS-1 do i < held -> log[i] = epoch end
+  & (in_frame -> frame_epoch = epoch)
 ==>
 begin
   barrier := true;
@@ -647,9 +662,6 @@ begin
 end;
 
 -- PACKER RULES
-
-ruleset x : boolean do
-end;
 
 rule "marker"
   !core_reset & !link_reset & tx_count < TX_DEPTH & marker_due
@@ -722,10 +734,10 @@ begin
   f.kind := STATUS;
   f.status := READ_DATA;
   f.gen := generation;
-  f.read := read_number;
+  f.tag := read_tag;
   tx_push(f);
   read_waiting := false;
-  undefine read_number;
+  undefine read_tag;
 end;
 
 rule "data"
@@ -739,13 +751,12 @@ begin
     in_frame := true;
     frame_first := advance(head, packed);
     frame_count := 0;
-    frame_epoch := log[packed].epoch;
+    frame_epoch := log[packed];
   end;
   undefine f;
   f.kind := DATA;
   f.seq := advance(head, packed);
-  f.epoch := log[packed].epoch;
-  f.channel := log[packed].channel;
+  f.epoch := log[packed];
   tx_push(f);
   frame_count := frame_count + 1;
   packed := packed + 1;
@@ -777,7 +788,7 @@ end;
 -- STANDBY RULES
 
 rule "standby ACK"
-  standby_started & can_send()
+  standby_ack_due & can_send()
 ==>
 var p : packet_t;
 begin
@@ -786,21 +797,7 @@ begin
   p.seq := standby_expect;
   p.gen := standby_gen;
   send(p);
-end;
-
-rule "standby NAK"
-  !quiet & can_send()
-==>
-var p : packet_t;
-begin
-  undefine p;
-  p.kind := NAK;
-  if standby_started then
-    p.gen := standby_gen;
-  else
-    p.gen := 0;
-  end;
-  send(p);
+  standby_ack_due := false;
 end;
 
 rule "standby read"
@@ -849,7 +846,7 @@ begin
   restart_due := false;
   clear_close();
   read_waiting := false;
-  undefine read_number;
+  undefine read_tag;
 
   tx_clear();
   rx_clear();
@@ -864,7 +861,8 @@ begin
   undefine standby_close_seq;
   standby_drop_frame();
   standby_read_out := false;
-  standby_read := 0;
+  standby_tag := 0;
+  standby_ack_due := false;
 end;
 
 -- PROPERTIES

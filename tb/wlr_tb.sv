@@ -35,10 +35,10 @@ module wlr_tb;
   logic [7:0]   mc_rst_n = 8'd0;
   logic         lnk_rst_n = 1'b0;
 
-  logic         snp_valid [8];
-  logic         snp_first [8];
-  logic [39:0]  snp_addr [8];
-  logic [255:0] snp_data [8];
+  logic         snp_valid [8] = '{default: 1'b0};
+  logic         snp_first [8] = '{default: 1'b0};
+  logic [39:0]  snp_addr [8] = '{default: 40'd0};
+  logic [255:0] snp_data [8] = '{default: 256'd0};
   wire  [7:0]   snp_credit;
 
   wire          lnk_tx_valid;
@@ -60,13 +60,66 @@ module wlr_tb;
 
   wlr_top dut (
     .core_clk      (core_clk),
-@MC_CLK@
+    .mc_clk0      (mc_clk[0]),
+    .mc_clk1      (mc_clk[1]),
+    .mc_clk2      (mc_clk[2]),
+    .mc_clk3      (mc_clk[3]),
+    .mc_clk4      (mc_clk[4]),
+    .mc_clk5      (mc_clk[5]),
+    .mc_clk6      (mc_clk[6]),
+    .mc_clk7      (mc_clk[7]),
     .lnk_clk       (lnk_clk),
     .scan_clk      (scan_clk),
     .core_rst_n    (core_rst_n),
-@MC_RST@
+    .mc_rst_n0    (mc_rst_n[0]),
+    .mc_rst_n1    (mc_rst_n[1]),
+    .mc_rst_n2    (mc_rst_n[2]),
+    .mc_rst_n3    (mc_rst_n[3]),
+    .mc_rst_n4    (mc_rst_n[4]),
+    .mc_rst_n5    (mc_rst_n[5]),
+    .mc_rst_n6    (mc_rst_n[6]),
+    .mc_rst_n7    (mc_rst_n[7]),
     .lnk_rst_n     (lnk_rst_n),
-@SNOOP@
+    .snp0_valid   (snp_valid[0]),
+    .snp0_first   (snp_first[0]),
+    .snp0_addr    (snp_addr[0]),
+    .snp0_data    (snp_data[0]),
+    .snp0_credit  (snp_credit[0]),
+    .snp1_valid   (snp_valid[1]),
+    .snp1_first   (snp_first[1]),
+    .snp1_addr    (snp_addr[1]),
+    .snp1_data    (snp_data[1]),
+    .snp1_credit  (snp_credit[1]),
+    .snp2_valid   (snp_valid[2]),
+    .snp2_first   (snp_first[2]),
+    .snp2_addr    (snp_addr[2]),
+    .snp2_data    (snp_data[2]),
+    .snp2_credit  (snp_credit[2]),
+    .snp3_valid   (snp_valid[3]),
+    .snp3_first   (snp_first[3]),
+    .snp3_addr    (snp_addr[3]),
+    .snp3_data    (snp_data[3]),
+    .snp3_credit  (snp_credit[3]),
+    .snp4_valid   (snp_valid[4]),
+    .snp4_first   (snp_first[4]),
+    .snp4_addr    (snp_addr[4]),
+    .snp4_data    (snp_data[4]),
+    .snp4_credit  (snp_credit[4]),
+    .snp5_valid   (snp_valid[5]),
+    .snp5_first   (snp_first[5]),
+    .snp5_addr    (snp_addr[5]),
+    .snp5_data    (snp_data[5]),
+    .snp5_credit  (snp_credit[5]),
+    .snp6_valid   (snp_valid[6]),
+    .snp6_first   (snp_first[6]),
+    .snp6_addr    (snp_addr[6]),
+    .snp6_data    (snp_data[6]),
+    .snp6_credit  (snp_credit[6]),
+    .snp7_valid   (snp_valid[7]),
+    .snp7_first   (snp_first[7]),
+    .snp7_addr    (snp_addr[7]),
+    .snp7_data    (snp_data[7]),
+    .snp7_credit  (snp_credit[7]),
     .lnk_tx_valid  (lnk_tx_valid),
     .lnk_tx_kind   (lnk_tx_kind),
     .lnk_tx_flit   (lnk_tx_flit),
@@ -459,13 +512,6 @@ module wlr_tb;
   endtask
 
   for (genvar c = 0; c < 8; c++) begin : g_snoop
-    initial begin
-      snp_valid[c] = 1'b0;
-      snp_first[c] = 1'b0;
-      snp_addr[c] = '0;
-      snp_data[c] = '0;
-    end
-
     always @(posedge mc_clk[c]) begin
       snoop_cycle(c);
     end
@@ -1093,7 +1139,13 @@ module wlr_tb;
     lnk_tx_ready <= chance(ready_percent);
   end
 
-  // SIDEBAND MONITOR
+  // SIDEBAND
+
+  logic request_level = 1'b0;
+
+  always @(posedge core_clk) begin
+    sb_ckpt_req <= request_level;
+  end
 
   logic previous_ack = 1'b0;
   logic request_fell = 1'b0;
@@ -1224,7 +1276,7 @@ module wlr_tb;
 
   task automatic request_checkpoint();
     @(posedge core_clk);
-    sb_ckpt_req <= 1'b1;
+    request_level = 1'b1;
     checkpoint_epoch = sb_ckpt_ack ? open_epoch : open_epoch;
     checkpoint_open = 1'b1;
   endtask
@@ -1239,7 +1291,7 @@ module wlr_tb;
       fail($sformatf("checkpoint of epoch %0d not acknowledged within %0.0f ns", checkpoint_epoch, timeout));
     end
     @(posedge core_clk);
-    sb_ckpt_req <= 1'b0;
+    request_level = 1'b0;
     deadline = $realtime + 200.0;
     while (sb_ckpt_ack !== 1'b0 && $realtime < deadline) begin
       @(posedge core_clk);
@@ -1279,7 +1331,7 @@ module wlr_tb;
     filter_sets.push_back(filter_model);
     filter_times.push_back($realtime);
     open_epoch = 14'd0;
-    checkpoint_open = sb_ckpt_req;
+    checkpoint_open = request_level;
     checkpoint_epoch = 14'd0;
     closes_expected.delete();
     read_waiting = 1'b0;
@@ -1541,7 +1593,7 @@ module wlr_tb;
     request_checkpoint();
     complete_checkpoint(4000.0);
     @(posedge core_clk);
-    sb_ckpt_req <= 1'b1;
+    request_level = 1'b1;
     checkpoint_epoch = open_epoch;
     checkpoint_open = 1'b1;
     complete_checkpoint(4000.0);
@@ -1850,7 +1902,7 @@ module wlr_tb;
     // mid-traffic, with a checkpoint request in the first core cycle after release
     core_reset(random_real(10.0, 30.0));
     @(posedge core_clk);
-    sb_ckpt_req <= 1'b1;
+    request_level = 1'b1;
     checkpoint_epoch = 14'd0;
     checkpoint_open = 1'b1;
     wait_restart(1500.0);
@@ -1963,7 +2015,7 @@ module wlr_tb;
     @(posedge core_clk);
     core_reset(12.0);
     @(posedge core_clk);
-    sb_ckpt_req <= 1'b0;
+    request_level = 1'b0;
     checkpoint_open = 1'b0;
     wait_restart(1500.0);
     configure();

@@ -42,14 +42,17 @@ module wlr_tx_fifo (
   // WRITE SIDE
 
   reg  [6:0] write_pointer;
+  reg  [6:0] write_pointer_plus_one;
   reg  [6:0] read_pointer_seen;
   wire [6:0] read_gray_synced;
   wire [6:0] read_gray_binary;
   reg  [1:0] kind_array [0:63];
 
   wire       write_take = wr_valid & wr_ready;
-  wire [6:0] write_pointer_next = write_pointer + {6'd0, write_take};
-  wire       write_full_next = (write_pointer_next[5:0] == read_pointer_seen[5:0]) & (write_pointer_next[6] != read_pointer_seen[6]);
+  wire [6:0] write_pointer_next = write_take ? write_pointer_plus_one : write_pointer;
+  wire       full_after_take = (write_pointer_plus_one[5:0] == read_pointer_seen[5:0]) & (write_pointer_plus_one[6] != read_pointer_seen[6]);
+  wire       full_after_idle = (write_pointer[5:0] == read_pointer_seen[5:0]) & (write_pointer[6] != read_pointer_seen[6]);
+  wire       write_full_next = write_take ? full_after_take : full_after_idle;
 
   wlr_sync #(
     .WIDTH (7)
@@ -69,11 +72,13 @@ module wlr_tx_fifo (
   always @(posedge clk_core) begin
     if (!write_reset_n) begin
       write_pointer <= 7'd0;
+      write_pointer_plus_one <= 7'd1;
       write_gray <= 7'd0;
       read_pointer_seen <= 7'd0;
       wr_ready <= 1'b0;
     end else begin
       write_pointer <= write_pointer_next;
+      write_pointer_plus_one <= write_pointer_next + 7'd1;
       write_gray <= write_pointer_next ^ {1'b0, write_pointer_next[6:1]};
       read_pointer_seen <= read_gray_binary;
       wr_ready <= !write_full_next;
@@ -89,13 +94,20 @@ module wlr_tx_fifo (
   // READ SIDE
 
   reg  [6:0] read_pointer;
+  reg  [6:0] read_pointer_plus_one;
   reg  [6:0] write_pointer_seen;
   wire [6:0] write_gray_synced;
   wire [6:0] write_gray_binary;
 
+  // Both candidate heads are looked up ahead of rd_pop, which arrives late
+  // from the adapter and only selects between them.
   wire       read_take = rd_pop & rd_valid;
-  wire [6:0] read_pointer_next = read_pointer + {6'd0, read_take};
-  wire       read_fetch = read_pointer_next != write_pointer_seen;
+  wire [6:0] read_pointer_next = read_take ? read_pointer_plus_one : read_pointer;
+  wire       fetch_after_take = read_pointer_plus_one != write_pointer_seen;
+  wire       fetch_after_idle = read_pointer != write_pointer_seen;
+  wire       read_fetch = read_take ? fetch_after_take : fetch_after_idle;
+  wire [1:0] kind_after_take = kind_array[read_pointer_plus_one[5:0]];
+  wire [1:0] kind_after_idle = kind_array[read_pointer[5:0]];
 
   wlr_sync #(
     .WIDTH (7)
@@ -115,11 +127,13 @@ module wlr_tx_fifo (
   always @(posedge clk_lnk) begin
     if (!read_reset_n) begin
       read_pointer <= 7'd0;
+      read_pointer_plus_one <= 7'd1;
       read_gray <= 7'd0;
       write_pointer_seen <= 7'd0;
       rd_valid <= 1'b0;
     end else begin
       read_pointer <= read_pointer_next;
+      read_pointer_plus_one <= read_pointer_next + 7'd1;
       read_gray <= read_pointer_next ^ {1'b0, read_pointer_next[6:1]};
       write_pointer_seen <= write_gray_binary;
       rd_valid <= read_fetch;
@@ -130,7 +144,7 @@ module wlr_tx_fifo (
   // flit never depends on the macro holding its output between reads.
   always @(posedge clk_lnk) begin
     if (read_fetch) begin
-      rd_kind <= kind_array[read_pointer_next[5:0]];
+      rd_kind <= read_take ? kind_after_take : kind_after_idle;
     end
   end
 
