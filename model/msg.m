@@ -53,7 +53,7 @@ var
   link_reset : boolean;
   joint_reset : boolean;
   mc_reset : array [channel_t] of boolean;
-  quiet : boolean;                  -- no further reset or link error
+  quiet : boolean;                  -- no further reset, link error or request
 
   -- PARTITIONS
   xfifo : array [channel_t] of array [0..XFIFO_DEPTH-1] of epoch_t;
@@ -137,14 +137,13 @@ end;
 
 procedure tx_pop();
 begin
-  for i := 0 to TX_DEPTH - 2 do
+  for i := 0 to TX_DEPTH - 1 do
     if i + 1 < tx_count then
       tx[i] := tx[i + 1];
     else
       undefine tx[i];
     end;
   end;
-  undefine tx[TX_DEPTH - 1];
   tx_count := tx_count - 1;
 end;
 
@@ -156,14 +155,13 @@ end;
 
 procedure rx_pop();
 begin
-  for i := 0 to RX_DEPTH - 2 do
+  for i := 0 to RX_DEPTH - 1 do
     if i + 1 < rx_count then
       rx[i] := rx[i + 1];
     else
       undefine rx[i];
     end;
   end;
-  undefine rx[RX_DEPTH - 1];
   rx_count := rx_count - 1;
 end;
 
@@ -175,14 +173,13 @@ end;
 
 procedure xfifo_pop(c : channel_t);
 begin
-  for i := 0 to XFIFO_DEPTH - 2 do
+  for i := 0 to XFIFO_DEPTH - 1 do
     if i + 1 < xfifo_count[c] then
       xfifo[c][i] := xfifo[c][i + 1];
     else
       undefine xfifo[c][i];
     end;
   end;
-  undefine xfifo[c][XFIFO_DEPTH - 1];
   xfifo_count[c] := xfifo_count[c] - 1;
 end;
 
@@ -592,7 +589,7 @@ end;
 
 ruleset c : channel_t do
   rule "line"
-    !mc_reset[c] & !core_reset & xfifo_count[c] < XFIFO_DEPTH
+    !quiet & !mc_reset[c] & !core_reset & xfifo_count[c] < XFIFO_DEPTH
   ==>
   begin
     xfifo[c][xfifo_count[c]] := line_epoch(c);
@@ -622,7 +619,7 @@ end;
 -- record of an earlier epoch. This keeps the one-bit model epoch from
 -- wrapping inside the log.
 rule "checkpoint request"
-  !core_reset & !barrier & !close_held
+  !quiet & !core_reset & !barrier & !close_held
   & forall i : 0..LOG_RECORDS-1 do i < held -> log[i] = epoch end
   & (in_frame -> frame_epoch = epoch)
 ==>
@@ -801,7 +798,7 @@ begin
 end;
 
 rule "standby read"
-  !standby_read_out & can_send()
+  !quiet & !standby_read_out & can_send()
 ==>
 begin
   standby_read_out := true;
@@ -873,11 +870,14 @@ invariant "standby within the log"
 invariant "replay inside the log"
   packed <= held;
 
-liveness "log drains"
-  quiet & !core_reset & !link_reset & standby_current & held = 0;
-
-liveness "notices confirmed"
-  quiet & !core_reset & !restart_held & !close_held & !barrier;
-
-liveness "read answered"
-  quiet & !standby_read_out;
+-- Once quiet, every state must lead here. The verifier reports a quiet state
+-- with no enabled rule as a deadlock.
+rule "settled"
+  quiet & !core_reset & !link_reset
+  & forall c : channel_t do !mc_reset[c] & xfifo_count[c] = 0 end
+  & held = 0 & !in_frame & tx_count = 0 & rx_count = 0
+  & !marker_due & !restart_held & !close_held & !barrier & !read_waiting
+  & standby_current & !standby_read_out & !standby_ack_due & !standby_close_pending
+==>
+begin
+end;

@@ -1504,9 +1504,24 @@ module wlr_tb;
 
   // CODE CHECKS
 
+  logic [563:0] crc16_cases [256];
+  logic [71:0] hsiao_cases [256];
+  logic [1207:0] record_cases [64];
+  logic [259:0] frame_cases [512];
+  logic [259:0] status_cases [64];
+  logic [323:0] range_cases [64];
+
   task automatic check_codes();
     logic [639:0] message;
     logic [255:0] flit;
+    logic [31:0] crc;
+    logic [5119:0] stream;
+    logic [639:0] record;
+    filter_t filter;
+    int cases;
+    int flits;
+    int count;
+
     message = '0;
     message[71:0] = "123456789";
     if (crc16_bits(16'hFFFF, message, 72) != 16'h29B1) begin
@@ -1517,9 +1532,120 @@ module wlr_tb;
     if ((crc32_bits(32'hFFFFFFFF, flit, 72) ^ 32'hFFFFFFFF) != 32'hFC891918) begin
       fail("bench CRC-32 misses its check value 0xFC891918");
     end
-    if (HSIAO_COLUMNS[0] != 8'h07 || HSIAO_COLUMNS[55] != 8'hE0 || HSIAO_COLUMNS[56] != 8'h1F || HSIAO_COLUMNS[63] != 8'h57) begin
-      fail("bench Hsiao columns are wrong");
+
+    // reference vectors; an all-ones word marks the end of each list
+    crc16_cases = '{default: '1};
+    hsiao_cases = '{default: '1};
+    record_cases = '{default: '1};
+    frame_cases = '{default: '1};
+    status_cases = '{default: '1};
+    range_cases = '{default: '1};
+    $readmemh("tests/cases/crc16.hex", crc16_cases);
+    $readmemh("tests/cases/hsiao.hex", hsiao_cases);
+    $readmemh("tests/cases/record.hex", record_cases);
+    $readmemh("tests/cases/frame.hex", frame_cases);
+    $readmemh("tests/cases/status.hex", status_cases);
+    $readmemh("tests/cases/range.hex", range_cases);
+
+    cases = 0;
+    foreach (crc16_cases[i]) begin
+      if (crc16_cases[i][563:562] != 2'b00) begin
+        break;
+      end
+      cases++;
+      if (record_crc16(crc16_cases[i][561:528], crc16_cases[i][527:16]) != crc16_cases[i][15:0]) begin
+        fail($sformatf("bench CRC-16 differs from reference case %0d", i));
+      end
     end
+    if (cases == 0) fail("no CRC-16 reference cases read from tests/cases/crc16.hex");
+
+    cases = 0;
+    foreach (hsiao_cases[i]) begin
+      if (hsiao_cases[i] == '1) begin
+        break;
+      end
+      cases++;
+      if (hsiao_check(hsiao_cases[i][71:8]) != hsiao_cases[i][7:0]) begin
+        fail($sformatf("bench Hsiao check bits differ from reference case %0d", i));
+      end
+    end
+    if (cases == 0) fail("no Hsiao reference cases read from tests/cases/hsiao.hex");
+
+    cases = 0;
+    foreach (record_cases[i]) begin
+      if (record_cases[i][1167:1166] != 2'b00) begin
+        break;
+      end
+      cases++;
+      if (make_record(record_cases[i][1207:1174], record_cases[i][1165:1152], record_cases[i][1151:640]) != record_cases[i][639:0]) begin
+        fail($sformatf("bench record differs from reference case %0d", i));
+      end
+    end
+    if (cases == 0) fail("no record reference cases read from tests/cases/record.hex");
+
+    cases = 0;
+    flits = 0;
+    crc = 32'hFFFFFFFF;
+    foreach (frame_cases[i]) begin
+      if (frame_cases[i][259:258] != 2'b00) begin
+        break;
+      end
+      flit = frame_cases[i][255:0];
+      if (frame_cases[i][257:256] == KIND_DATA) begin
+        stream[256*flits +: 256] = flit;
+        flits++;
+        crc = crc32_bits(crc, flit, 256);
+      end else begin
+        cases++;
+        count = flit[35:32];
+        if ((crc32_bits(crc, {32'd0, flit[223:0]}, 224) ^ 32'hFFFFFFFF) != flit[255:224]) begin
+          fail($sformatf("bench CRC-32 differs from reference frame %0d", cases));
+        end
+        if (flits != (5 * count + 1) / 2) begin
+          fail($sformatf("reference frame %0d has %0d data flits for %0d records", cases, flits, count));
+        end
+        for (int k = 0; k < count && k < 8; k++) begin
+          record = stream[640*k +: 640];
+          if (make_record(record_line(record), record_epoch(record), record_data(record)) != record) begin
+            fail($sformatf("record %0d of reference frame %0d differs from the bench record", k, cases));
+          end
+        end
+        flits = 0;
+        crc = 32'hFFFFFFFF;
+      end
+    end
+    if (cases == 0) fail("no frame reference cases read from tests/cases/frame.hex");
+
+    cases = 0;
+    foreach (status_cases[i]) begin
+      if (status_cases[i][259:258] != 2'b00) begin
+        break;
+      end
+      cases++;
+      if (status_crc32(status_cases[i][255:0]) != status_cases[i][255:224]) begin
+        fail($sformatf("bench status CRC-32 differs from reference case %0d", i));
+      end
+    end
+    if (cases == 0) fail("no status reference cases read from tests/cases/status.hex");
+
+    cases = 0;
+    foreach (range_cases[i]) begin
+      if (range_cases[i][323:320] != 4'd0) begin
+        break;
+      end
+      cases++;
+      filter = '0;
+      filter.channel_enable = 8'hFF;
+      for (int r = 0; r < 4; r++) begin
+        filter.base[r] = range_cases[i][44 + 69*r +: 34];
+        filter.limit[r] = range_cases[i][78 + 69*r +: 34];
+        filter.range_enable[r] = range_cases[i][112 + 69*r];
+      end
+      if (in_any_range(filter, range_cases[i][43:10]) != range_cases[i][0]) begin
+        fail($sformatf("bench range filter differs from reference case %0d", i));
+      end
+    end
+    if (cases == 0) fail("no range reference cases read from tests/cases/range.hex");
   endtask
 
   // TESTS

@@ -23,9 +23,13 @@ module wlr_part_read #(
 );
 
   // POINTER CODE
-  localparam [3:0] POINTER_FIRST = 8 - XFIFO_DEPTH;
-  localparam [3:0] POINTER_LAST  = 7 + XFIFO_DEPTH;
-  localparam [4:0] POINTER_SPAN  = 2 * XFIFO_DEPTH;
+  localparam integer FIRST_VALUE = 8 - XFIFO_DEPTH;
+  localparam integer LAST_VALUE  = 7 + XFIFO_DEPTH;
+  localparam integer SPAN_VALUE  = 2 * XFIFO_DEPTH;
+
+  localparam [3:0] POINTER_FIRST = FIRST_VALUE[3:0];
+  localparam [3:0] POINTER_LAST  = LAST_VALUE[3:0];
+  localparam [4:0] POINTER_SPAN  = SPAN_VALUE[4:0];
 
   function [3:0] next_pointer;
     input [3:0] pointer;
@@ -65,10 +69,19 @@ module wlr_part_read #(
   assign flush = !mc_reset_n & !busy;
 
   // HEAD POINTER
-  reg [3:0]             head_pointer;
-  reg [3:0]             head_next_pointer;
-  reg [3:0]             head_next_gray;
-  reg [XFIFO_DEPTH-1:0] head_slot;         // one-hot entry
+  reg  [3:0]             head_pointer;
+  reg  [3:0]             head_next_pointer;
+  reg  [3:0]             head_next_gray;
+  reg  [XFIFO_DEPTH-1:0] head_slot;        // one-hot entry
+  wire [XFIFO_DEPTH-1:0] head_slot_next;
+
+  assign head_slot_next = (!core_reset_n || flush) ? {{(XFIFO_DEPTH-1){1'b0}}, 1'b1}
+                        : second_row ? {head_slot[XFIFO_DEPTH-2:0], head_slot[XFIFO_DEPTH-1]}
+                        : head_slot;
+
+  always @(posedge core_clk) begin
+    head_slot <= head_slot_next;
+  end
 
   always @(posedge core_clk) begin
     if (!core_reset_n || flush) begin
@@ -76,25 +89,33 @@ module wlr_part_read #(
       head_next_pointer <= next_pointer(POINTER_FIRST);
       read_gray <= to_gray(POINTER_FIRST);
       head_next_gray <= to_gray(next_pointer(POINTER_FIRST));
-      head_slot <= {{(XFIFO_DEPTH-1){1'b0}}, 1'b1};
     end else if (second_row) begin
       head_pointer <= head_next_pointer;
       head_next_pointer <= next_pointer(head_next_pointer);
       read_gray <= head_next_gray;
       head_next_gray <= to_gray(next_pointer(head_next_pointer));
-      head_slot <= {head_slot[XFIFO_DEPTH-2:0], head_slot[XFIFO_DEPTH-1]};
     end
   end
 
   // ROWS
-  reg [319:0] row_selected;
+  // The row selects are registered one-hot per entry and row, so the read
+  // mux is a plain AND-OR from flops to log_row.
+  reg  [XFIFO_DEPTH-1:0] select_low;
+  reg  [XFIFO_DEPTH-1:0] select_high;
+  reg  [319:0]           row_selected;
   integer e;
+
+  always @(posedge core_clk) begin
+    select_low <= head_slot_next & {XFIFO_DEPTH{!(take & core_reset_n)}};
+    select_high <= head_slot_next & {XFIFO_DEPTH{take & core_reset_n}};
+  end
 
   always @* begin
     row_selected = 320'b0;
     for (e = 0; e < XFIFO_DEPTH; e = e + 1) begin
       row_selected = row_selected
-                   | ({320{head_slot[e]}} & (second_row ? entries[640*e + 320 +: 320] : entries[640*e +: 320]));
+                   | ({320{select_low[e]}} & entries[640*e +: 320])
+                   | ({320{select_high[e]}} & entries[640*e + 320 +: 320]);
     end
   end
 
@@ -167,11 +188,15 @@ module wlr_part_read #(
   end
 
   // ACKNOWLEDGE
-  wire drained;
-  wire ep_ack_next;
+  // A flush is acknowledged one cycle later, together with its discard count,
+  // to keep log_grant off the counter path.
+  reg        flushed;
+  reg  [4:0] flush_discards;
+  wire       drained;
+  wire       ep_ack_next;
 
   assign drained = epoch_pending & switch_known & !busy & (head_pointer == switch_position);
-  assign ep_ack_next = (flush | drained) ? ep_toggle : ep_ack;
+  assign ep_ack_next = (flushed | drained) ? ep_toggle : ep_ack;
 
   always @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -182,13 +207,15 @@ module wlr_part_read #(
   end
 
   // DISCARDED RECORDS
-  // The count shown in the cycle that ep_ack changes covers every discard
-  // since the previous change, and the count restarts in the next cycle.
+  // ep_discard holds the discards counted between the last two changes of
+  // ep_ack and stays still until the next change, so the top may read it at
+  // any time after every partition has acknowledged.
   reg  [3:0] write_gray_last;
-  reg        discard_restart;
+  reg  [7:0] discard_count;
   wire [4:0] pointer_difference;
   wire [4:0] records_discarded;
   wire [8:0] discard_sum;
+  wire [7:0] discard_total;
 
   always @(posedge core_clk) begin
     if (!core_reset_n || flush) begin
@@ -200,15 +227,24 @@ module wlr_part_read #(
 
   assign pointer_difference = {1'b0, to_binary(write_gray_last)} - {1'b0, head_pointer};
   assign records_discarded = pointer_difference[4] ? pointer_difference + POINTER_SPAN : pointer_difference;
-  assign discard_sum = {1'b0, discard_restart ? 8'd0 : ep_discard} + (flush ? {4'd0, records_discarded} : 9'd0);
+  assign discard_sum = {1'b0, discard_count} + {4'd0, flush_discards};
+  assign discard_total = discard_sum[8] ? 8'hFF : discard_sum[7:0];
 
   always @(posedge core_clk) begin
     if (!core_reset_n) begin
+      flushed <= 1'b0;
+      flush_discards <= 5'd0;
+      discard_count <= 8'd0;
       ep_discard <= 8'd0;
-      discard_restart <= 1'b0;
     end else begin
-      ep_discard <= discard_sum[8] ? 8'hFF : discard_sum[7:0];
-      discard_restart <= ep_ack_next != ep_ack;
+      flushed <= flush;
+      flush_discards <= flush ? records_discarded : 5'd0;
+      if (ep_ack_next != ep_ack) begin
+        discard_count <= 8'd0;
+        ep_discard <= discard_total;
+      end else begin
+        discard_count <= discard_total;
+      end
     end
   end
 

@@ -39,9 +39,13 @@ module wlr_part_write #(
   // Pointers count from 8 - depth to 7 + depth. Over that range the Gray code
   // also changes one bit at the wrap, which a plain 0 to 2 x depth - 1
   // count would not do for a depth that is not a power of two.
-  localparam [3:0] POINTER_FIRST = 8 - XFIFO_DEPTH;
-  localparam [3:0] POINTER_LAST  = 7 + XFIFO_DEPTH;
-  localparam [4:0] POINTER_SPAN  = 2 * XFIFO_DEPTH;
+  localparam integer FIRST_VALUE = 8 - XFIFO_DEPTH;
+  localparam integer LAST_VALUE  = 7 + XFIFO_DEPTH;
+  localparam integer SPAN_VALUE  = 2 * XFIFO_DEPTH;
+
+  localparam [3:0] POINTER_FIRST = FIRST_VALUE[3:0];
+  localparam [3:0] POINTER_LAST  = LAST_VALUE[3:0];
+  localparam [4:0] POINTER_SPAN  = SPAN_VALUE[4:0];
 
   function [3:0] next_pointer;
     input [3:0] pointer;
@@ -120,7 +124,8 @@ module wlr_part_write #(
   wire       give_credit;
   wire       port_line;
 
-  localparam [5:0] CREDIT_LIMIT = XFIFO_DEPTH;
+  localparam integer LIMIT_VALUE = XFIFO_DEPTH;
+  localparam [5:0]   CREDIT_LIMIT = LIMIT_VALUE[5:0];
 
   assign entries_committed = {3'd0, controller_credits}
                            + {5'd0, beat_valid & beat_first}

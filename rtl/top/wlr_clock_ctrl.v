@@ -20,8 +20,6 @@ module wlr_clock_ctrl (
   output wire       packer_clk,
   output wire       core_rst_sync_n,
   output wire       lnk_rst_core_n,
-  output wire       lnk_rst_sync_n,
-  output reg        bank_clock_on,
   output reg        packer_clock_on
 );
 
@@ -68,12 +66,6 @@ module wlr_clock_ctrl (
     .clk       (core_root),
     .rst_in_n  (lnk_rst_n),
     .rst_out_n (lnk_rst_core_n)
-  );
-
-  wlr_rst_sync u_lnk_reset_sync (
-    .clk       (lnk_root),
-    .rst_in_n  (lnk_rst_n),
-    .rst_out_n (lnk_rst_sync_n)
   );
 
   generate
@@ -141,6 +133,7 @@ module wlr_clock_ctrl (
   // ENABLE REGISTERS
 
   reg [7:0] part_clock_on;
+  reg       bank_clock_on;
 
   generate
     for (n = 0; n < 8; n = n + 1) begin : g_part_enable

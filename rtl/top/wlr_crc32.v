@@ -12,7 +12,7 @@ module wlr_crc32 #(
   // Message bit k enters the result as x^(k+32) mod P and state bit j as
   // x^(j+WIDTH) mod P, so each output bit is a fixed parity over the inputs.
   function [WIDTH+31:0] row_mask;
-    input integer out_bit;
+    input [4:0] out_bit;
     integer k;
     reg [31:0] power;
     begin

@@ -72,9 +72,11 @@ module wlr_retention (
   reg [31:0] ack_value;
   reg [31:0] distance_from_head;
   reg [31:0] distance_from_previous;
-  reg [31:0] distance_to_commit;
+  reg        beyond_commit;
   reg        previous_taken;
   reg [31:0] commit_point;
+
+  wire [31:0] commit_distance = commit_point - packet_data[31:0];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -91,7 +93,7 @@ module wlr_retention (
     ack_value <= packet_data[31:0];
     distance_from_head <= packet_data[31:0] - head;
     distance_from_previous <= packet_data[31:0] - ack_value;
-    distance_to_commit <= commit_point - packet_data[31:0];
+    beyond_commit <= commit_distance[31];
   end
 
   // ACK DECISION
@@ -99,7 +101,7 @@ module wlr_retention (
   // A head moved by the previous packet is not yet in distance_from_head, so
   // the distance from that packet's value is used instead.
   wire [31:0] distance = previous_taken ? distance_from_previous : distance_from_head;
-  wire        in_window = (|distance) & ~distance[31] & ~distance_to_commit[31];
+  wire        in_window = (|distance) & ~distance[31] & ~beyond_commit;
   wire        ack_taken = ack_valid & ack_generation_ok & in_window;
   wire        ack_refused = ack_valid & ~ack_taken;
 
