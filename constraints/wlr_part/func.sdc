@@ -8,9 +8,10 @@ set_clock_uncertainty -setup 37 [get_clocks mc_clk]
 set_clock_uncertainty -hold 8 [get_clocks mc_clk]
 
 # MODE
-# The top holds test_mode low in functional operation. The constant is set on
-# the port only and reaches the reset bypass muxes by propagation, so no inner
-# pin carries a direct value that would override it (PrimeTime User Guide,
+# test_mode is low in functional operation, so the partition's own clock gates
+# follow their enables. The constant is set on the port alone and reaches the
+# gates' test pins by propagation. A direct value on a test pin would win over
+# the propagated one and go stale when the mode changes (PrimeTime User Guide,
 # "Case and Mode Analysis").
 set_case_analysis 0 [get_ports test_mode]
 
@@ -25,7 +26,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -42,9 +43,87 @@ set_output_delay {*}$mc_outside -min 0 [get_ports snp_credit]
 # The top's arbiter and landing registers sit up to 150 um from these pins, so
 # the top takes 500 ps of each core cycle and the partition the rest.
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {log_grant}]
+set core_inputs [get_ports {log_grant ep_toggle}]
 set_input_delay {*}$core_outside -max 500 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set core_outputs [get_ports {log_avail log_valid log_row* ep_ack ep_discard*}]
 set_output_delay {*}$core_outside -max 500 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# TEST PORTS
+# Scan outputs carry nothing while scan_en is low. Shift times them against
+# scan_clk.
+set_false_path -to [get_ports scan_out*]
+
+# RESETS
+# Raw resets are released through the synchronizers only. The bound keeps the
+# partition's share of the port to synchronizer path, and the top holds the
+# rest of one core cycle. The hold false paths below only drop the removal
+# checks, so they never overlap the setup bounds.
+set resets [get_ports {mc_rst_n core_rst_n}]
+set_max_delay 400 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# CONFIGURATION CROSSING
+# cfg_toggle crosses into mc_clk through a two-flop synchronizer, and the
+# enable and ranges that it qualifies are held while it crosses. The partition
+# takes 600 ps of the mc_clk period, and the top bounds its own side to the
+# rest.
+set config_toggle_sync [get_cells u_config/u_toggle_sync/stage1*]
+set_max_delay 600 -ignore_clock_latency -from [get_ports cfg_toggle] -to $config_toggle_sync
+set_false_path -hold -from [get_ports cfg_toggle] -to $config_toggle_sync
+
+set config_copy [get_cells {u_config/channel_enable* u_config/ranges*}]
+set_max_delay 600 -ignore_clock_latency -from [get_ports {cfg_enable cfg_range*}] -to $config_copy
+set_false_path -hold -from [get_ports {cfg_enable cfg_range*}] -to $config_copy
+
+# EPOCH CROSSING
+# ep_toggle is also a core_clk input of the read side, which keeps its input
+# delay. Only its path into the mc_clk synchronizer is bounded here, and
+# ep_epoch is held while the toggle crosses.
+set epoch_toggle_sync [get_cells u_write/u_epoch_sync/stage1*]
+set_max_delay 600 -ignore_clock_latency -from [get_ports ep_toggle] -to $epoch_toggle_sync
+set_false_path -hold -from [get_ports ep_toggle] -to $epoch_toggle_sync
+
+set epoch_copy [get_cells u_write/epoch*]
+set_max_delay 600 -ignore_clock_latency -from [get_ports ep_epoch*] -to $epoch_copy
+set_false_path -hold -from [get_ports ep_epoch*] -to $epoch_copy
+
+# The read side learns the switch position through the toggle, and the
+# position is held from the switch until the next request.
+set switch_toggle [get_cells u_write/epoch_toggle_seen*]
+set switch_toggle_sync [get_cells u_read/u_epoch_sync/stage1*]
+set_max_delay 889 -ignore_clock_latency -from $switch_toggle -to $switch_toggle_sync
+set_false_path -hold -from $switch_toggle -to $switch_toggle_sync
+
+set switch_pointer [get_cells u_write/switch_pointer*]
+set switch_position [get_cells u_read/switch_position*]
+set_max_delay 889 -ignore_clock_latency -from $switch_pointer -to $switch_position
+set_false_path -hold -from $switch_pointer -to $switch_position
+
+# CROSSING FIFO
+# Gray pointers move once per record, so each takes its destination period.
+# The bound keeps the bits of one step from arriving a cycle apart.
+set write_gray [get_cells u_write/write_gray*]
+set write_gray_sync [get_cells u_read/u_write_sync/stage1*]
+set_max_delay 889 -ignore_clock_latency -from $write_gray -to $write_gray_sync
+set_false_path -hold -from $write_gray -to $write_gray_sync
+
+set read_gray [get_cells u_read/read_gray*]
+set read_gray_sync [get_cells u_write/u_read_sync/stage1*]
+set_max_delay 1250 -ignore_clock_latency -from $read_gray -to $read_gray_sync
+set_false_path -hold -from $read_gray -to $read_gray_sync
+
+# An entry is read at least three core cycles after its write pointer step, so
+# one core period bounds the record path with margin.
+set records [get_cells u_storage/g_entry*.record*]
+set rows [get_cells u_read/log_row*]
+set_max_delay 889 -ignore_clock_latency -from $records -to $rows
+set_false_path -hold -from $records -to $rows
+
+# PARTITION OUTPUTS TO CORE
+# wake and the Gray drop count are synchronized at the top on core_clk. The
+# partition keeps 300 ps of the core period from register to pin.
+set mc_to_core_outputs [get_ports {wake cfg_drop*}]
+set_max_delay 300 -ignore_clock_latency -to $mc_to_core_outputs
+set_false_path -hold -to $mc_to_core_outputs
