@@ -101,18 +101,25 @@ module wlr_clock_ctrl (
   wire       bank_reset = ~core_rst_sync_n;
   wire       packer_reset = ~core_rst_sync_n | ~lnk_rst_core_n;
 
-  reg [1:0] part_hold [0:7];
+  reg [7:0] part_clock_on;
+  reg       bank_clock_on;
   reg [1:0] bank_hold;
   reg [1:0] packer_hold;
 
   generate
-    for (n = 0; n < 8; n = n + 1) begin : g_part_hold
+    for (n = 0; n < 8; n = n + 1) begin : g_part_enable
+      reg [1:0] hold;
+
       always @(posedge core_root) begin
         if (part_reset[n]) begin
-          part_hold[n] <= HOLD_CYCLES;
-        end else if (part_hold[n] != 2'd0) begin
-          part_hold[n] <= part_hold[n] - 2'd1;
+          hold <= HOLD_CYCLES;
+        end else if (hold != 2'd0) begin
+          hold <= hold - 2'd1;
         end
+      end
+
+      always @(posedge core_root) begin
+        part_clock_on[n] <= part_request[n] | wake_core[n] | part_reset[n] | (hold != 2'd0);
       end
     end
   endgenerate
@@ -131,17 +138,6 @@ module wlr_clock_ctrl (
   end
 
   // ENABLE REGISTERS
-
-  reg [7:0] part_clock_on;
-  reg       bank_clock_on;
-
-  generate
-    for (n = 0; n < 8; n = n + 1) begin : g_part_enable
-      always @(posedge core_root) begin
-        part_clock_on[n] <= part_request[n] | wake_core[n] | part_reset[n] | (part_hold[n] != 2'd0);
-      end
-    end
-  endgenerate
 
   always @(posedge core_root) begin
     bank_clock_on <= bank_request | packer_request | bank_reset | (bank_hold != 2'd0) | packer_reset | (packer_hold != 2'd0);
