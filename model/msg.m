@@ -1,11 +1,11 @@
 const
   CHANNELS : 2;
   XFIFO_DEPTH : 2;
-  LOG_RECORDS : 3;
+  LOG_RECORDS : 2;
   FRAME_RECORDS : 2;
-  TX_DEPTH : 2;
-  RX_DEPTH : 2;
-  SEQ_RANGE : 8;
+  TX_DEPTH : 1;
+  RX_DEPTH : 1;
+  SEQ_RANGE : 5;
   GENERATIONS : 2;
   EPOCHS : 2;
 
@@ -313,7 +313,7 @@ begin
       clear_close();
     end;
   case READ:
-    if !read_waiting then
+    if !read_waiting | (READ_RETRY & p.tag != read_tag) then
       read_waiting := true;
       read_tag := p.tag;
     end;

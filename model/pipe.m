@@ -8,7 +8,6 @@ const
   -- FINDINGS
   -- Each is set false to reproduce its counterexample.
   READ_WAITS_FOR_BANK : true;
-  READ_HOLDS_SLOT : true;
 
 type
   channel_t : 0..CHANNELS-1;
@@ -74,15 +73,6 @@ end;
 function lap_of(s : seq_t) : lap_t;
 begin
   return (s / LOG_RECORDS) % 2;
-end;
-
--- The oldest record whose slot may not be written.
-function owner_floor() : seq_t;
-begin
-  if READ_HOLDS_SLOT & reading & distance(read_seq, head) <= LOG_RECORDS & read_seq != head then
-    return read_seq;
-  end;
-  return head;
 end;
 
 -- CYCLE
@@ -171,7 +161,7 @@ begin
   -- No grant in the cycle after a grant, since each record takes the row bus
   -- for two cycles.
   grant := false;
-  if !(part_valid & part_row = 0) & distance(owner_floor(), tail) < LOG_RECORDS then
+  if !(part_valid & part_row = 0) & distance(head, tail) < LOG_RECORDS then
     for i := 1 to CHANNELS do
       candidate := (last_grant + i) % CHANNELS;
       if !grant & ready[candidate] then

@@ -13,3 +13,40 @@ sdc = ["constraints/wlr_part/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/wlr_part/shift.sdc"]
+
+# PORT BUDGETS
+# Every pin faces the top, which drives it from a buffer and loads it with a
+# buffer and a short wire.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "snp_*"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "log_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ep_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]

@@ -163,7 +163,13 @@ module wlr_tb;
 
   // REPORTING
 
+  logic finished = 1'b0;
+
   function automatic void finish_bench();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -173,6 +179,9 @@ module wlr_tb;
   endfunction
 
   function automatic void fail(string what);
+    if (finished) begin
+      return;
+    end
     errors++;
     $display("CHECK FAILED at %0.3f ns (%s): %s", $realtime, test_name, what);
     if (errors >= MAX_ERRORS) begin
@@ -325,7 +334,6 @@ module wlr_tb;
     logic [13:0]  epoch_low;
     logic [13:0]  epoch_high;
     logic [31:0]  number;
-    logic [63:0]  time_ps;
   } entry_t;
 
   entry_t scoreboard [8][$];
@@ -346,6 +354,7 @@ module wlr_tb;
   int drop_unsure [8];
   int mc_resets_since_close [8];
   int line_number = 0;
+  real beat0_time [8];
 
   logic [13:0] open_epoch = 14'd0;
   logic checkpoint_open = 1'b0;
@@ -408,6 +417,7 @@ module wlr_tb;
     int outcome;
     line_number++;
     lines_sent[c]++;
+    beat0_time[c] = $realtime;
     unsure = 1'b0;
     if (!core_rst_n) begin
       if ($realtime - core_assert_time > 6.0) begin
@@ -428,7 +438,6 @@ module wlr_tb;
     entry.data = data;
     entry.required = outcome == 2 && !unsure;
     entry.number = line_number;
-    entry.time_ps = 64'($realtime * 1000.0);
     if (unsure || $realtime - core_release_time < FILTER_SETTLE_NS) begin
       entry.epoch_low = 14'd0;
       entry.epoch_high = open_epoch + 14'(checkpoint_open);
@@ -670,7 +679,7 @@ module wlr_tb;
       if (!closes[i].confirmed && confirm_policy != 0 && next_seq >= closes[i].boundary) begin
         send_write(REG_NOTICE, {2'd0, closes[i].epoch, 14'd0, 2'b10});
         closes[i].confirmed = 1'b1;
-        closes[i].confirm_ps = 64'($realtime * 1000.0);
+        closes[i].confirm_ps = 64'($rtoi($realtime * 1000.0));
       end
     end
   endfunction
@@ -730,7 +739,6 @@ module wlr_tb;
     end
     if (latency_probe && data[255:0] == latency_data) begin
       latency_probe = 1'b0;
-      latency_start = real'(entry.time_ps) / 1000.0;
     end
   endfunction
 
@@ -1534,12 +1542,24 @@ module wlr_tb;
     end
 
     // reference vectors; an all-ones word marks the end of each list
-    crc16_cases = '{default: '1};
-    hsiao_cases = '{default: '1};
-    record_cases = '{default: '1};
-    frame_cases = '{default: '1};
-    status_cases = '{default: '1};
-    range_cases = '{default: '1};
+    foreach (crc16_cases[i]) begin
+      crc16_cases[i] = '1;
+    end
+    foreach (hsiao_cases[i]) begin
+      hsiao_cases[i] = '1;
+    end
+    foreach (record_cases[i]) begin
+      record_cases[i] = '1;
+    end
+    foreach (frame_cases[i]) begin
+      frame_cases[i] = '1;
+    end
+    foreach (status_cases[i]) begin
+      status_cases[i] = '1;
+    end
+    foreach (range_cases[i]) begin
+      range_cases[i] = '1;
+    end
     $readmemh("tests/cases/crc16.hex", crc16_cases);
     $readmemh("tests/cases/hsiao.hex", hsiao_cases);
     $readmemh("tests/cases/record.hex", record_cases);
@@ -1693,8 +1713,12 @@ module wlr_tb;
         fail($sformatf("latency probe on channel %0d never reached the link", channels[i]));
         latency_probe = 1'b0;
       end else begin
+        latency_start = beat0_time[channels[i]];
         cycles = (latency_end - latency_start) / core_period;
         $display("channel %0d: beat 0 to first data flit %0.2f ns, %0.2f core cycles", channels[i], latency_end - latency_start, cycles);
+        if (verbose > 0) begin
+          $display("beat 0 taken at %0.3f ns, flit taken at %0.3f ns", latency_start, latency_end);
+        end
         if (cycles > worst) begin
           worst = cycles;
         end

@@ -39,11 +39,13 @@ set_input_delay {*}$mc_outside -min 0 $snoop_inputs
 set_output_delay {*}$mc_outside -max 500 [get_ports snp_credit]
 set_output_delay {*}$mc_outside -min 0 [get_ports snp_credit]
 
-# LOG AND EPOCH PORTS
+# LOG, EPOCH AND CONFIGURATION PORTS
 # The top's arbiter and landing registers sit up to 150 um from these pins, so
-# the top takes 500 ps of each core cycle and the partition the rest.
+# the top takes 500 ps of each core cycle and the partition the rest. The
+# configuration and epoch inputs come from core_clk registers at the top too,
+# and their crossings into mc_clk are bounded further down.
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {log_grant ep_toggle}]
+set core_inputs [get_ports {log_grant ep_toggle ep_epoch* cfg_enable cfg_range* cfg_toggle}]
 set_input_delay {*}$core_outside -max 500 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set core_outputs [get_ports {log_avail log_valid log_row* ep_ack ep_discard*}]
@@ -56,46 +58,50 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 set_false_path -to [get_ports scan_out*]
 
 # RESETS
-# Raw resets are released through the synchronizers only. The bound keeps the
-# partition's share of the port to synchronizer path, and the top holds the
-# rest of one core cycle. The hold false paths below only drop the removal
-# checks, so they never overlap the setup bounds.
+# Raw resets are released through the synchronizers only. Each gets an arrival
+# at its own clock edge so that the bound below has a start.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$mc_outside 0 [get_ports mc_rst_n]
+
+# The bound is the partition's share of one core cycle from the top's port to
+# every synchronizer, and the top holds the rest. The hold false path drops
+# only the removal checks, so it never overlaps the setup bound.
 set resets [get_ports {mc_rst_n core_rst_n}]
 set_max_delay 400 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # CONFIGURATION CROSSING
-# cfg_toggle crosses into mc_clk through a two-flop synchronizer, and the
-# enable and ranges that it qualifies are held while it crosses. The partition
-# takes 600 ps of the mc_clk period, and the top bounds its own side to the
-# rest.
+# cfg_toggle crosses into mc_clk through a two-flop synchronizer. Each path in
+# this section is bounded by the destination period, the top's 500 ps input
+# delay included.
 set config_toggle_sync [get_cells u_config/u_toggle_sync/stage1*]
-set_max_delay 600 -ignore_clock_latency -from [get_ports cfg_toggle] -to $config_toggle_sync
+set_max_delay 1250 -ignore_clock_latency -from [get_ports cfg_toggle] -to $config_toggle_sync
 set_false_path -hold -from [get_ports cfg_toggle] -to $config_toggle_sync
 
+# The enable and ranges are held while the toggle crosses.
 set config_copy [get_cells {u_config/channel_enable* u_config/ranges*}]
-set_max_delay 600 -ignore_clock_latency -from [get_ports {cfg_enable cfg_range*}] -to $config_copy
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {cfg_enable cfg_range*}] -to $config_copy
 set_false_path -hold -from [get_ports {cfg_enable cfg_range*}] -to $config_copy
 
 # EPOCH CROSSING
-# ep_toggle is also a core_clk input of the read side, which keeps its input
-# delay. Only its path into the mc_clk synchronizer is bounded here, and
-# ep_epoch is held while the toggle crosses.
+# ep_toggle also feeds the read side on core_clk, where it is timed as an
+# ordinary input. Only its path into the mc_clk synchronizer is bounded here.
 set epoch_toggle_sync [get_cells u_write/u_epoch_sync/stage1*]
-set_max_delay 600 -ignore_clock_latency -from [get_ports ep_toggle] -to $epoch_toggle_sync
+set_max_delay 1250 -ignore_clock_latency -from [get_ports ep_toggle] -to $epoch_toggle_sync
 set_false_path -hold -from [get_ports ep_toggle] -to $epoch_toggle_sync
 
+# ep_epoch is held while the toggle crosses.
 set epoch_copy [get_cells u_write/epoch*]
-set_max_delay 600 -ignore_clock_latency -from [get_ports ep_epoch*] -to $epoch_copy
+set_max_delay 1250 -ignore_clock_latency -from [get_ports ep_epoch*] -to $epoch_copy
 set_false_path -hold -from [get_ports ep_epoch*] -to $epoch_copy
 
-# The read side learns the switch position through the toggle, and the
-# position is held from the switch until the next request.
+# The switch toggle returns to core_clk through a two-flop synchronizer.
 set switch_toggle [get_cells u_write/epoch_toggle_seen*]
 set switch_toggle_sync [get_cells u_read/u_epoch_sync/stage1*]
 set_max_delay 889 -ignore_clock_latency -from $switch_toggle -to $switch_toggle_sync
 set_false_path -hold -from $switch_toggle -to $switch_toggle_sync
 
+# The switch position is held from the switch until the next request.
 set switch_pointer [get_cells u_write/switch_pointer*]
 set switch_position [get_cells u_read/switch_position*]
 set_max_delay 889 -ignore_clock_latency -from $switch_pointer -to $switch_position
@@ -109,6 +115,7 @@ set write_gray_sync [get_cells u_read/u_write_sync/stage1*]
 set_max_delay 889 -ignore_clock_latency -from $write_gray -to $write_gray_sync
 set_false_path -hold -from $write_gray -to $write_gray_sync
 
+# The read pointer returns on mc_clk, whose period bounds it.
 set read_gray [get_cells u_read/read_gray*]
 set read_gray_sync [get_cells u_write/u_read_sync/stage1*]
 set_max_delay 1250 -ignore_clock_latency -from $read_gray -to $read_gray_sync

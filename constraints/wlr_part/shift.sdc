@@ -6,9 +6,10 @@ set_clock_uncertainty -setup 37 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # MODE
-# The tester holds test_mode high, which bypasses the reset synchronizers. The
-# value is set on the port alone and reaches the inner muxes by propagation
-# (PrimeTime User Guide, "Case and Mode Analysis").
+# The tester holds test_mode high, which holds every clock gate of the
+# partition open through its test pin. The value is set on the port alone and
+# reaches the test pins by propagation, where no direct value on an inner pin
+# can override it (PrimeTime User Guide, "Case and Mode Analysis").
 set_case_analysis 1 [get_ports test_mode]
 
 # Scan enable is high through the whole shift, so every scan flop takes SI and
@@ -22,7 +23,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -38,9 +39,17 @@ set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 # FUNCTIONAL PORTS
 # Functional outputs toggle during shift and are timed like the scan outputs,
 # so that no endpoint is left unconstrained.
-set functional_inputs [get_ports {snp_valid snp_first snp_addr* snp_data* log_grant cfg_* ep_toggle ep_epoch*}]
+set functional_inputs [get_ports {snp_valid snp_first snp_addr* snp_data* log_grant cfg_enable cfg_range* cfg_toggle ep_toggle ep_epoch*}]
 set_input_delay {*}$scan_outside -max 4000 $functional_inputs
 set_input_delay {*}$scan_outside -min 0 $functional_inputs
 set functional_outputs [get_ports {snp_credit log_avail log_valid log_row* cfg_drop* ep_ack ep_discard* wake}]
 set_output_delay {*}$scan_outside -max 4000 $functional_outputs
 set_output_delay {*}$scan_outside -min 0 $functional_outputs
+
+# RESETS
+# The tester holds the resets released through the shift. They keep the
+# functional bound, and the arrival at the clock edge only gives it a start.
+set resets [get_ports {mc_rst_n core_rst_n}]
+set_input_delay {*}$scan_outside 0 $resets
+set_max_delay 400 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

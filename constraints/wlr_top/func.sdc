@@ -37,7 +37,7 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -68,3 +68,109 @@ set_input_delay {*}$core_outside -min 0 [get_ports sb_ckpt_req]
 set sideband_outputs [get_ports {sb_ckpt_ack sb_epoch*}]
 set_output_delay {*}$core_outside -max 400 $sideband_outputs
 set_output_delay {*}$core_outside -min 0 $sideband_outputs
+
+# TEST PORTS
+# Scan outputs carry nothing while scan_en is low. Shift times them against
+# scan_clk.
+set_false_path -to [get_ports scan_out*]
+
+# CLOCK GATE ENABLES
+# Each enable register on the ungated root feeds its regional gate in the same
+# cycle, launched at leaf latency and captured at the tap. The group keeps
+# these paths apart in every report, at both corners.
+group_path -name cken -from [get_cells {u_clock_ctrl/part_clock_on* u_clock_ctrl/bank_clock_on* u_clock_ctrl/packer_clock_on*}] -to [get_pins u_clock_ctrl/*/u_icg/ENA]
+
+# RESETS
+# Raw resets are released through the synchronizers only. Each gets an arrival
+# at its own clock edge so that the bounds below have a start.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$link_outside 0 [get_ports lnk_rst_n]
+foreach index {0 1 2 3 4 5 6 7} {
+  set_input_delay {*}[at_mean_arrival mc_clk$index] 0 [get_ports mc_rst_n$index]
+}
+
+# Every reset reaches a core_clk synchronizer, so one core period bounds the
+# release from the port to each synchronizer of the top. The hold false path
+# drops only the removal checks, so it never overlaps the setup bound.
+set resets [get_ports {core_rst_n lnk_rst_n mc_rst_n*}]
+set_max_delay 889 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# The partitions take 400 ps of that period behind their pins. This bound
+# names both ends, so it wins over the port-only bound above on the paths
+# that both cover (PrimeTime User Guide, "Exception Order of Precedence").
+set partition_resets [get_pins {u_part*/core_rst_n u_part*/mc_rst_n}]
+set_max_delay 489 -ignore_clock_latency -from $resets -to $partition_resets
+
+# Synchronized core reset seen on lnk_clk by both link FIFOs, bounded by the
+# destination period.
+set core_reset [get_cells u_clock_ctrl/u_core_reset_sync/stage2*]
+set core_reset_on_link [get_cells {u_tx_fifo/u_core_reset_sync/stage* u_rx_fifo/u_core_reset_sync/stage*}]
+set_max_delay 1000 -ignore_clock_latency -from $core_reset -to $core_reset_on_link
+set_false_path -hold -from $core_reset -to $core_reset_on_link
+
+# Synchronized link reset seen on core_clk by both link FIFOs, bounded by the
+# destination period.
+set link_reset [get_cells u_link_adapter/u_link_reset_sync/stage2*]
+set link_reset_on_core [get_cells {u_tx_fifo/u_link_reset_sync/stage* u_rx_fifo/u_link_reset_sync/stage*}]
+set_max_delay 889 -ignore_clock_latency -from $link_reset -to $link_reset_on_core
+set_false_path -hold -from $link_reset -to $link_reset_on_core
+
+# PARTITION PINS
+# The partitions time these inputs from a 500 ps arrival and bound their own
+# side into mc_clk. The top keeps its side within that arrival.
+set partition_config [get_pins {u_part*/cfg_enable u_part*/cfg_range* u_part*/cfg_toggle u_part*/ep_epoch*}]
+set_max_delay 500 -ignore_clock_latency -to $partition_config
+set_false_path -hold -to $partition_config
+
+# wake is a level on mc_clk, synchronized on the ungated core root. The bound
+# is one core period through the partition's pin, its own 300 ps included.
+set wake_sync [get_cells u_clock_ctrl/u_wake_sync/stage1*]
+set_max_delay 889 -ignore_clock_latency -through [get_pins u_part*/wake] -to $wake_sync
+set_false_path -hold -through [get_pins u_part*/wake] -to $wake_sync
+
+# The drop count is a Gray bus on mc_clk and takes the destination period.
+set drop_sync [get_cells u_drop_sync/stage1*]
+set_max_delay 889 -ignore_clock_latency -through [get_pins u_part*/cfg_drop*] -to $drop_sync
+set_false_path -hold -through [get_pins u_part*/cfg_drop*] -to $drop_sync
+
+# TRANSMIT FIFO
+# Both pointers can step every core cycle, so each Gray bus is bounded by the
+# shorter period less the core clock skew, 750 ps.
+set tx_write_gray [get_cells u_tx_fifo/write_gray*]
+set tx_write_gray_sync [get_cells u_tx_fifo/u_write_gray_sync/stage1*]
+set_max_delay 750 -ignore_clock_latency -from $tx_write_gray -to $tx_write_gray_sync
+set_false_path -hold -from $tx_write_gray -to $tx_write_gray_sync
+
+# The read pointer returns to core_clk under the same bound.
+set tx_read_gray [get_cells u_tx_fifo/read_gray*]
+set tx_read_gray_sync [get_cells u_tx_fifo/u_read_gray_sync/stage1*]
+set_max_delay 750 -ignore_clock_latency -from $tx_read_gray -to $tx_read_gray_sync
+set_false_path -hold -from $tx_read_gray -to $tx_read_gray_sync
+
+# A kind entry is read at least two link cycles after its pointer step, so one
+# link period bounds it.
+set tx_kinds [get_cells u_tx_fifo/kind_array*]
+set tx_kind_read [get_cells u_tx_fifo/rd_kind*]
+set_max_delay 1000 -ignore_clock_latency -from $tx_kinds -to $tx_kind_read
+set_false_path -hold -from $tx_kinds -to $tx_kind_read
+
+# RECEIVE FIFO
+# The receive pointers take the same 750 ps bound as the transmit pointers.
+set rx_write_gray [get_cells u_rx_fifo/write_gray*]
+set rx_write_gray_sync [get_cells u_rx_fifo/u_write_gray_sync/stage1*]
+set_max_delay 750 -ignore_clock_latency -from $rx_write_gray -to $rx_write_gray_sync
+set_false_path -hold -from $rx_write_gray -to $rx_write_gray_sync
+
+# The read pointer returns to lnk_clk under the same bound.
+set rx_read_gray [get_cells u_rx_fifo/read_gray*]
+set rx_read_gray_sync [get_cells u_rx_fifo/u_read_gray_sync/stage1*]
+set_max_delay 750 -ignore_clock_latency -from $rx_read_gray -to $rx_read_gray_sync
+set_false_path -hold -from $rx_read_gray -to $rx_read_gray_sync
+
+# A packet entry is read at least two core cycles after its pointer step, so
+# one core period bounds it.
+set rx_entries [get_cells u_rx_fifo/entry*]
+set rx_entry_read [get_cells {u_rx_fifo/rx_kind* u_rx_fifo/rx_data*}]
+set_max_delay 889 -ignore_clock_latency -from $rx_entries -to $rx_entry_read
+set_false_path -hold -from $rx_entries -to $rx_entry_read

@@ -27,7 +27,7 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -49,3 +49,22 @@ set_input_delay {*}$scan_outside -min 0 $functional_inputs
 set functional_outputs [get_ports {snp*_credit lnk_tx_* sb_ckpt_ack sb_epoch*}]
 set_output_delay {*}$scan_outside -max 4000 $functional_outputs
 set_output_delay {*}$scan_outside -min 0 $functional_outputs
+
+# CLOCK GATE ENABLES
+# The enable paths keep their own group in shift too, although every gate is
+# held open.
+group_path -name cken -from [get_cells {u_clock_ctrl/part_clock_on* u_clock_ctrl/bank_clock_on* u_clock_ctrl/packer_clock_on*}] -to [get_pins u_clock_ctrl/*/u_icg/ENA]
+
+# RESETS
+# The tester holds the resets released through the shift. They keep the
+# functional bounds, and the arrival at the clock edge only gives them a start.
+set resets [get_ports {core_rst_n lnk_rst_n mc_rst_n*}]
+set_input_delay {*}$scan_outside 0 $resets
+set_max_delay 889 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# The partitions take 400 ps behind their pins. This bound names both ends, so
+# it wins over the port-only bound above (PrimeTime User Guide, "Exception
+# Order of Precedence").
+set partition_resets [get_pins {u_part*/core_rst_n u_part*/mc_rst_n}]
+set_max_delay 489 -ignore_clock_latency -from $resets -to $partition_resets
