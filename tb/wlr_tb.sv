@@ -348,7 +348,6 @@ module wlr_tb;
   logic [33:0] pending_line [8];
   logic [511:0] pending_data [8];
   int mc_reset_cycles [8];
-  int lines_sent [8];
   int lines_logged [8];
   int drop_certain [8];
   int drop_unsure [8];
@@ -416,7 +415,6 @@ module wlr_tb;
     logic unsure;
     int outcome;
     line_number++;
-    lines_sent[c]++;
     beat0_time[c] = $realtime;
     unsure = 1'b0;
     if (!core_rst_n) begin
@@ -579,7 +577,6 @@ module wlr_tb;
   int status_flits = 0;
   int naks_sent = 0;
   int naks_exact = 0;
-  int stale_acks_sent = 0;
   logic counters_exact = 1'b1;
 
   logic read_waiting = 1'b0;
@@ -592,7 +589,6 @@ module wlr_tb;
   logic [255:0] latency_data;
   real latency_start = 0.0;
   real latency_end = 0.0;
-  logic [255:0] rate_probe_flit;
 
   // PACKETS TO THE DUT
 
@@ -1121,7 +1117,7 @@ module wlr_tb;
     if (!lnk_rst_n) begin
       link_reset_cycles++;
       if (lnk_tx_valid !== 1'b0 && link_reset_cycles > 1) begin
-        fail("lnk_tx_valid is not 0 while lnk_rst_n is asserted");
+        fail($sformatf("lnk_tx_valid is not 0 in cycle %0d of lnk_rst_n, asserted at %0.3f ns", link_reset_cycles, link_assert_time));
       end
       previous_valid = 1'b0;
     end else begin
@@ -1180,6 +1176,9 @@ module wlr_tb;
           fail($sformatf("sb_epoch is %0d when sb_ckpt_ack rises, expected %0d", sb_epoch, checkpoint_epoch + 14'd1));
         end
         closes_expected.push_back(checkpoint_epoch);
+        if (verbose > 0) begin
+          $display("%0.3f sb_ckpt_ack rises, epoch %0d closed, %0d records delivered", $realtime, checkpoint_epoch, next_seq);
+        end
         open_epoch = sb_epoch;
         checkpoint_open = 1'b0;
         request_fell = 1'b0;
@@ -1285,7 +1284,7 @@ module wlr_tb;
   task automatic request_checkpoint();
     @(posedge core_clk);
     request_level = 1'b1;
-    checkpoint_epoch = sb_ckpt_ack ? open_epoch : open_epoch;
+    checkpoint_epoch = open_epoch;
     checkpoint_open = 1'b1;
   endtask
 
@@ -1314,7 +1313,9 @@ module wlr_tb;
     complete_checkpoint(4000.0);
   endtask
 
+  // Reset edges are kept off the clock edges, so the bench and the design see them in the same cycle
   task automatic mc_reset(int c, real width);
+    #(random_real(0.05, 0.4));
     mc_rst_n[c] = 1'b0;
     make_optional(c);
     mc_resets_since_close[c]++;
@@ -1356,11 +1357,11 @@ module wlr_tb;
     gen_pending.push_back(gen_last_released);
     counters_exact = 1'b1;
     naks_exact = 0;
-    stale_acks_sent = 0;
   endfunction
 
   task automatic core_reset(real width);
     logic joint;
+    #(random_real(0.05, 0.4));
     core_reset_assert();
     joint = !lnk_rst_n;
     #(width);
@@ -1369,6 +1370,7 @@ module wlr_tb;
   endtask
 
   task automatic link_reset(real width);
+    #(random_real(0.05, 0.4));
     lnk_rst_n = 1'b0;
     link_assert_time = $realtime;
     read_waiting = 1'b0;
@@ -1733,7 +1735,7 @@ module wlr_tb;
   endtask
 
   task automatic test_checkpoint();
-    int closes_before;
+    real deadline;
     set_traffic(100);
     wait_ns(300.0);
     checkpoint();
@@ -1741,18 +1743,25 @@ module wlr_tb;
 
     // a second request raised while the first acknowledgment is still high waits for it to fall
     request_checkpoint();
-    complete_checkpoint(4000.0);
-    @(posedge core_clk);
-    request_level = 1'b1;
-    checkpoint_epoch = open_epoch;
-    checkpoint_open = 1'b1;
+    deadline = $realtime + 4000.0;
+    while (sb_ckpt_ack !== 1'b1 && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    request_level = 1'b0;
+    repeat (2) @(posedge core_clk);
+    if (sb_ckpt_ack !== 1'b1) begin
+      fail("sb_ckpt_ack fell within two cycles of the request falling, the overlap case was not reached");
+    end
+    request_checkpoint();
+    while (sb_ckpt_ack !== 1'b0 && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
     complete_checkpoint(4000.0);
 
     // unconfirmed close resent after a NAK
     confirm_policy = 0;
     wait_ns(100.0);
     checkpoint();
-    closes_before = closes.size();
     wait_ns(300.0);
     send_nak(current_gen);
     wait_ns(400.0);
