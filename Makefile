@@ -13,7 +13,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/wlr_top/config.mk WORK_HOME=$(BU
 PART_RESULTS := $(BUILD)/wlr_part/results/asap7/wlr_part/base
 TOP_RESULTS := $(BUILD)/wlr_top/results/asap7/wlr_top/base
 
-.PHONY: synth-part place-part views-part synth-top place-top ci-flow
+.PHONY: synth-part place-part views-part ci-flow model
 
 # PARTITION
 synth-part:
@@ -30,10 +30,10 @@ ci-flow: synth-part
 	$(PART_FLOW) check-placed
 
 # TOP
-synth-top: views-part
-	$(TOP_FLOW) synth
+include flow/wlr_top/top.mk
 
-place-top: synth-top
-	$(TOP_FLOW) place
+# MODELS
+model:
+	$(MAKE) -C model
 
 include ci.mk

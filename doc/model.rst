@@ -163,7 +163,10 @@ message model covers those.
 Results
 -------
 
-Runs of ``make -C model`` on this machine (15 threads):
+Runs of ``make -C model`` on this machine (15 threads, shared with other
+jobs). The message model's verifier keeps states unpacked and needs about
+8 GB.
+
 
 .. list-table::
    :header-rows: 1
@@ -176,12 +179,12 @@ Runs of ``make -C model`` on this machine (15 threads):
    * - ``msg``
      - 129,672,824
      - 708,799,354
-     - 190 s
+     - 153 to 201 s
      - no error
    * - ``pipe``
      - 265,228
      - 20,660,096
-     - 145 s, mostly the liveness proof
+     - 135 to 147 s, mostly the liveness proof
      - no error
 
 We checked that each model fails on a planted fault, which is not kept in the
@@ -222,7 +225,8 @@ F-1 to F-4 change the specification.
        after 256 core resets without a delivered notice, and after any reset
        of core and link together while the standby holds generation 0, since
        that reset clears the generation. A stale ACK of the reused generation
-       then releases records that the standby never saw.
+       can then also release records that the standby never saw. The model
+       stops at the first error and does not show this step.
      - The standby takes every restart notice as a new incarnation (next
        sequence 0, epoch 0, no close held). While its restart notice is
        unconfirmed, the core sends no record and no close notice, and ignores

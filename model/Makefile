@@ -14,8 +14,11 @@ all: $(MODELS)
 $(BUILD):
 	mkdir -p $@
 
+# The message model runs faster unpacked, at about 8 GB.
+$(BUILD)/msg.c: RUMUR_FLAGS := --pack-state off --set-capacity 4294967296
+
 $(BUILD)/%.c: %.m | $(BUILD)
-	$(RUMUR) --deadlock-detection stuck --output $@ $<
+	$(RUMUR) --deadlock-detection stuck $(RUMUR_FLAGS) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
