@@ -56,12 +56,17 @@ module wlr_part_read #(
   endfunction
 
   // GRANT
+  // The arbiter decides on the previous cycle's log_avail, which can fall at
+  // an epoch switch or an mc reset while the grant is on its way. A grant
+  // is therefore honoured against that copy, so a granted record always
+  // sends both of its own rows.
   reg  second_row;
+  reg  offered;
   wire take;
   wire busy;
   wire flush;
 
-  assign take = log_grant & log_avail;
+  assign take = log_grant & offered;
   assign busy = take | second_row;
 
   // An mc reset empties the core side only between records, so a granted
@@ -178,6 +183,14 @@ module wlr_part_read #(
   assign epoch_pending = ep_toggle != ep_ack;
   assign switch_known = epoch_done_seen == ep_toggle;
   assign epoch_block = epoch_pending & (!switch_known | (candidate_pointer == switch_position));
+
+  always @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      offered <= 1'b0;
+    end else begin
+      offered <= log_avail;
+    end
+  end
 
   always @(posedge core_clk) begin
     if (!core_reset_n) begin
