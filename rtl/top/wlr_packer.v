@@ -53,6 +53,7 @@ module wlr_packer (
   reg        need_marker;
   reg        restart_sent;
   reg        close_sent;
+  reg        close_sent_parity;
   reg        in_frame;
   reg        second_row;
   reg [1:0]  row_phase;
@@ -67,21 +68,30 @@ module wlr_packer (
   reg [1:0]   issue_bank;
   reg [127:0] issue_fields;
 
-  reg [1:0]  queue_count;
+  // The landing queue has five entries. Reads then run far enough ahead of
+  // the gearbox to hide the three-cycle wait behind a bank write, which
+  // comes about once a frame while the log refills. With three entries the
+  // link lost one cycle in 64.
+  localparam [2:0] QUEUE_LAST = 3'd4;
+
+  reg [2:0]  queue_count;
   wire       flush = lnk_down;
 
   // ISSUE DECISION
 
   // Every issued operation lands in the queue two cycles later, so issue
-  // stops while the queue and the read in flight could fill all three slots.
-  wire room = ({1'b0, queue_count} + {2'd0, issue_valid}) <= 3'd2;
+  // stops while the queue and the read in flight could fill every slot.
+  wire room = ({1'b0, queue_count} + {3'd0, issue_valid}) < {1'b0, QUEUE_LAST};
   wire go = clock_on & ready & room & ~lnk_down & ~replay_request;
 
   wire start_free = ~bank_write[replay[1:0]];
   wire second_free = ~bank_write[record_sequence[1:0]];
   wire close_now = frame_count[3] | ~pending | at_barrier | passed;
   wire want_restart = restart_pending & ~restart_sent;
-  wire want_close = close_pending & ~close_sent & close_ready;
+  // Consecutive closes name consecutive epochs, so the low bit of the closed
+  // epoch tells a new close from the one already sent.
+  wire close_done = close_sent & (close_sent_parity == closed_epoch[0]);
+  wire want_close = close_pending & ~close_done & close_ready;
 
   wire do_marker = go & need_marker;
   wire in_record = go & ~need_marker & in_frame & second_row;
@@ -152,6 +162,7 @@ module wlr_packer (
       need_marker <= 1'b1;
       restart_sent <= 1'b0;
       close_sent <= 1'b0;
+      close_sent_parity <= 1'b0;
       in_frame <= 1'b0;
       second_row <= 1'b0;
       row_phase <= 2'd0;
@@ -172,6 +183,7 @@ module wlr_packer (
       end
       if (do_close) begin
         close_sent <= 1'b1;
+        close_sent_parity <= closed_epoch[0];
       end
       if (do_first) begin
         in_frame <= 1'b1;
@@ -234,12 +246,12 @@ module wlr_packer (
     endcase
   end
 
-  reg [319:0] entry_data [0:2];
-  reg [1:0]   entry_kind [0:2];
-  reg [1:0]   entry_phase [0:2];
-  reg         entry_start [0:2];
-  reg [1:0]   write_slot;
-  reg [1:0]   read_slot;
+  reg [319:0] entry_data [0:4];
+  reg [1:0]   entry_kind [0:4];
+  reg [1:0]   entry_phase [0:4];
+  reg         entry_start [0:4];
+  reg [2:0]   write_slot;
+  reg [2:0]   read_slot;
 
   wire land = issue_valid & ~flush;
 
@@ -256,7 +268,7 @@ module wlr_packer (
   wire [1:0]   front_kind = entry_kind[read_slot];
   wire [1:0]   front_phase = entry_phase[read_slot];
   wire         front_start = entry_start[read_slot];
-  wire         front_valid = queue_count != 2'd0;
+  wire         front_valid = queue_count != 3'd0;
 
   // GEARBOX
 
@@ -339,16 +351,16 @@ module wlr_packer (
 
   always @(posedge clk) begin
     if (!rst_n || flush) begin
-      queue_count <= 2'd0;
-      write_slot <= 2'd0;
-      read_slot <= 2'd0;
+      queue_count <= 3'd0;
+      write_slot <= 3'd0;
+      read_slot <= 3'd0;
     end else begin
-      queue_count <= queue_count + {1'b0, land} - {1'b0, pop};
+      queue_count <= queue_count + {2'd0, land} - {2'd0, pop};
       if (land) begin
-        write_slot <= (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
+        write_slot <= (write_slot == QUEUE_LAST) ? 3'd0 : write_slot + 3'd1;
       end
       if (pop) begin
-        read_slot <= (read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1;
+        read_slot <= (read_slot == QUEUE_LAST) ? 3'd0 : read_slot + 3'd1;
       end
     end
   end
