@@ -66,7 +66,15 @@
       "tb/wlr_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/crc16.hex",
+      "tests/cases/hsiao.hex",
+      "tests/cases/record.hex",
+      "tests/cases/frame.hex",
+      "tests/cases/frame_rows.hex",
+      "tests/cases/status.hex",
+      "tests/cases/range.hex"
+    ],
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [

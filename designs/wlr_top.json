@@ -151,7 +151,15 @@
       "tb/wlr_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/crc16.hex",
+      "tests/cases/hsiao.hex",
+      "tests/cases/record.hex",
+      "tests/cases/frame.hex",
+      "tests/cases/frame_rows.hex",
+      "tests/cases/status.hex",
+      "tests/cases/range.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

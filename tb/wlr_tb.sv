@@ -4,8 +4,15 @@ module wlr_tb;
 
   import wlr_tb_pkg::*;
 
-  // Core cycles from the bank write to the first data flit taken on an idle, ungated packer
-  localparam real LOG_TO_LINK_CYCLES = 8.0;
+  // Log to link path of an idle design, from the core_clk edge that writes
+  // row 0 into its bank: row 1 write, commit point, packer gate enable, bank
+  // read, landing queue, gearbox, CRC term, CRC and output register, and the
+  // transmit FIFO write, nine core cycles in all. On lnk_clk the write
+  // pointer passes two synchronizer stages, the pointer compare, the macro
+  // read and the adapter's output register, and the PHY takes the flit on the
+  // fifth lnk_clk edge after the first one that follows the FIFO write.
+  localparam int LOG_TO_FIFO_CYCLES = 9;
+  localparam int FIFO_TO_LINK_CYCLES = 5;
 
   localparam real MC_PERIOD = 1.25;
   localparam real LINK_PERIOD = 1.0;
@@ -178,16 +185,39 @@ module wlr_tb;
     $finish;
   endfunction
 
+  string case_name = "";
+  int case_errors = 0;
+  int cases_failed = 0;
+
   function automatic void fail(string what);
     if (finished) begin
       return;
     end
     errors++;
-    $display("CHECK FAILED at %0.3f ns (%s): %s", $realtime, test_name, what);
+    if (case_name != "") begin
+      $display("CHECK FAILED at %0.3f ns (%s, case %s): %s", $realtime, test_name, case_name, what);
+    end else begin
+      $display("CHECK FAILED at %0.3f ns (%s): %s", $realtime, test_name, what);
+    end
     if (errors >= MAX_ERRORS) begin
       $display("stopping after %0d failed checks", errors);
       finish_bench();
     end
+  endfunction
+
+  function automatic void case_begin(string name);
+    case_name = name;
+    case_errors = errors;
+  endfunction
+
+  function automatic void case_end();
+    if (errors == case_errors) begin
+      $display("CASE %s PASS", case_name);
+    end else begin
+      $display("CASE %s FAIL", case_name);
+      cases_failed++;
+    end
+    case_name = "";
   endfunction
 
   initial begin : watchdog
@@ -354,6 +384,9 @@ module wlr_tb;
   int mc_resets_since_close [8];
   int line_number = 0;
   real beat0_time [8];
+  logic [551:0] forced_lines [8][$];  // {address, data} sent ahead of random lines
+  real first_credit_time [8];          // first credit after an mc reset
+  real first_line_time [8];            // first beat 0 driven after an mc reset
 
   logic [13:0] open_epoch = 14'd0;
   logic checkpoint_open = 1'b0;
@@ -365,11 +398,14 @@ module wlr_tb;
   real link_release_time = 0.0;
 
   // Data whose low half looks like a sealed trailer, to show that kinds come from the FIFO
+  int trailer_like_sent = 0;
+
   function automatic logic [511:0] pick_data();
     logic [511:0] data;
     logic [255:0] fake;
     data = {random256(), random256()};
     if (chance(trailer_like_percent)) begin
+      trailer_like_sent++;
       fake = '0;
       fake[31:0] = random64();
       fake[35:32] = 4'(1 + random_below(8));
@@ -483,6 +519,9 @@ module wlr_tb;
     mc_reset_cycles[c] = 0;
 
     if (snp_credit[c] === 1'b1) begin
+      if (first_credit_time[c] < 0.0) begin
+        first_credit_time[c] = $realtime;
+      end
       credits[c]++;
       if (credits[c] > (credit_limit > 0 ? credit_limit : 6)) begin
         fail($sformatf("channel %0d holds %0d credits, more than XFIFO_DEPTH (%0d)", c, credits[c], credit_limit));
@@ -498,9 +537,24 @@ module wlr_tb;
       snp_addr[c] <= random64();
       snp_data[c] <= pending_data[c][511:256];
       beat1_pending[c] = 1'b0;
+    end else if (credits[c] > 0 && forced_lines[c].size() > 0) begin
+      if (first_line_time[c] < 0.0) begin
+        first_line_time[c] = $realtime;
+      end
+      credits[c]--;
+      {pending_line[c], pending_data[c]} = {forced_lines[c][0][551:518], forced_lines[c][0][511:0]};
+      snp_valid[c] <= 1'b1;
+      snp_first[c] <= 1'b1;
+      snp_addr[c] <= forced_lines[c][0][551:512];
+      snp_data[c] <= pending_data[c][255:0];
+      void'(forced_lines[c].pop_front());
+      beat1_pending[c] = 1'b1;
     end else if (credits[c] > 0 && (send_requests[c] > 0 || (traffic_percent[c] > 0 && chance(traffic_percent[c])))) begin
       if (send_requests[c] > 0) begin
         send_requests[c]--;
+      end
+      if (first_line_time[c] < 0.0) begin
+        first_line_time[c] = $realtime;
       end
       credits[c]--;
       pending_line[c] = pick_line(c);
@@ -583,12 +637,142 @@ module wlr_tb;
   logic [7:0] read_address = 8'd0;
   logic [31:0] read_value = 32'd0;
   int read_answers = 0;
-  int read_burst = 0;
+  int read_burst = 0;              // 1 many reads of one register, 2 answers of any register
+  logic read_retry = 1'b0;         // the outstanding read is sent again after each marker
+  int read_retries = 0;
+  int answers_by_register [256];
+  int answer_frame_flits = 0;      // open frame when the last answer arrived
+  int answer_markers = 0;          // markers seen when the last answer arrived
+  int close_early = 0;             // closes taken before their last record
 
   logic latency_probe = 1'b0;
   logic [255:0] latency_data;
   real latency_start = 0.0;
   real latency_end = 0.0;
+  real latency_bank = -1.0;
+  int latency_candidates = 0;
+  logic latency_fresh = 1'b0;
+  real last_flit_time = 0.0;
+  logic previous_valid = 1'b0;
+  logic previous_ready = 1'b1;
+  logic [1:0] previous_kind;
+  logic [255:0] previous_flit;
+
+  // core_clk edges, for the bank write that a link edge implies
+  real core_edges [64];
+  int core_edge_count = 0;
+
+  always @(posedge core_clk) begin
+    core_edges[core_edge_count % 64] = $realtime;
+    core_edge_count++;
+  end
+
+  // The transmit FIFO write is the latest core_clk edge before the lnk_clk
+  // edge that starts the link side count; an edge that coincides with it is
+  // seen one lnk_clk cycle later. Where two core_clk edges fit the window
+  // the later one is taken, so the estimate errs by one cycle at most and
+  // only toward a longer latency.
+  function automatic void estimate_bank_write(real link_time);
+    real low;
+    real high;
+    real edge_time;
+    int fifo_index;
+    low = link_time - real'(FIFO_TO_LINK_CYCLES + 1) * LINK_PERIOD - 0.0005;
+    high = link_time - real'(FIFO_TO_LINK_CYCLES) * LINK_PERIOD - 0.0005;
+    latency_candidates = 0;
+    fifo_index = -1;
+    for (int k = core_edge_count - 1; k >= 0 && k > core_edge_count - 64 + LOG_TO_FIFO_CYCLES; k--) begin
+      edge_time = core_edges[k % 64];
+      if (edge_time < low) begin
+        break;
+      end
+      if (edge_time < high) begin
+        latency_candidates++;
+        if (fifo_index < 0) begin
+          fifo_index = k;
+        end
+      end
+    end
+    latency_bank = fifo_index < 0 ? -1.0 : core_edges[(fifo_index - LOG_TO_FIFO_CYCLES) % 64];
+  endfunction
+
+  // REFERENCE VECTORS
+
+  logic [563:0] crc16_cases [256];
+  logic [71:0] hsiao_cases [256];
+  logic [1207:0] record_cases [64];
+  logic [259:0] frame_cases [512];
+  logic [319:0] frame_rows [512];
+  logic [259:0] status_cases [64];
+  logic [323:0] range_cases [64];
+  int status_matches [64];
+  int reference_records = 0;
+  logic reference_frame_armed = 1'b0;
+  logic reference_frame_seen = 1'b0;
+
+  // A logged vector line must come back as the vector's record, with the open epoch in its header
+  function automatic void check_reference_record(logic [639:0] record, logic [31:0] sequence_number);
+    logic [639:0] expected;
+    for (int i = 0; i < 64; i++) begin
+      if (record_cases[i][1167:1166] != 2'b00) begin
+        break;
+      end
+      if (record_cases[i][1207:1174] == record_line(record) && record_cases[i][1151:640] == record_data(record)) begin
+        expected = record_cases[i][639:0];
+        expected[285:272] = record_epoch(record);
+        if (record !== expected) begin
+          fail($sformatf("record %0d differs from reference record %0d: header %h, expected %h", sequence_number, i, record[319:256], expected[319:256]));
+        end
+        reference_records++;
+        return;
+      end
+    end
+  endfunction
+
+  // The first frame of generation 0 must match reference frame 1 flit for flit
+  function automatic void check_reference_frame(logic [255:0] trailer);
+    int f;
+    f = 0;
+    while (f < 20 && frame_cases[f][259:256] == 4'd0) begin
+      if (f >= frame_flits || frame_bits[256*f +: 256] !== frame_cases[f][255:0]) begin
+        fail($sformatf("data flit %0d of the first frame differs from reference frame 1", f));
+      end
+      f++;
+    end
+    if (f != frame_flits) begin
+      fail($sformatf("first frame has %0d data flits, reference frame 1 has %0d", frame_flits, f));
+    end
+    if (trailer !== frame_cases[f][255:0]) begin
+      fail($sformatf("first trailer %h differs from reference frame 1 trailer %h", trailer[63:0], frame_cases[f][63:0]));
+    end
+    reference_frame_seen = 1'b1;
+  endfunction
+
+  function automatic void check_reference_status(logic [1:0] kind, logic [255:0] flit);
+    for (int i = 0; i < 64; i++) begin
+      if (status_cases[i][259:258] != 2'b00) begin
+        break;
+      end
+      if (status_cases[i][257:256] == kind && status_cases[i][223:0] == flit[223:0]) begin
+        if (status_cases[i][255:224] != flit[255:224]) begin
+          fail($sformatf("status flit %h has CRC-32 %h, reference case %0d has %h", flit[63:0], flit[255:224], i, status_cases[i][255:224]));
+        end
+        status_matches[i]++;
+      end
+    end
+  endfunction
+
+  function automatic logic status_vector_seen(logic [1:0] kind, logic [7:0] status_type, logic [7:0] gen);
+    for (int i = 0; i < 64; i++) begin
+      if (status_cases[i][259:258] != 2'b00) begin
+        break;
+      end
+      if (status_cases[i][257:256] == kind && status_cases[i][7:0] == status_type && status_cases[i][15:8] == gen && status_matches[i] > 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // PACKETS TO THE DUT
 
@@ -768,6 +952,7 @@ module wlr_tb;
     end
 
     match_record(record, sequence_number);
+    check_reference_record(record, sequence_number);
     if (epoch < last_epoch) begin
       fail($sformatf("record %0d of epoch %0d follows a record of epoch %0d", sequence_number, epoch, last_epoch));
     end
@@ -797,8 +982,10 @@ module wlr_tb;
     frame_bits[256*frame_flits +: 256] = flit;
     frame_flits++;
     frame_crc = crc32_bits(frame_crc, flit, 256);
-    if (latency_probe && flit == latency_data) begin
+    if (latency_probe && flit == latency_data && latency_end == 0.0) begin
       latency_end = $realtime;
+      latency_fresh = !previous_valid;
+      estimate_bank_write(latency_end);
     end
   endfunction
 
@@ -852,6 +1039,9 @@ module wlr_tb;
     end
     if (flit[223:58] != '0) begin
       fail("trailer bits 223:58 are not zero");
+    end
+    if (reference_frame_armed && !reference_frame_seen && first == 32'd0 && flit[57:50] == 8'd0) begin
+      check_reference_frame(flit);
     end
     if (flit[57:50] != current_gen) begin
       fail($sformatf("trailer generation %0d, expected %0d", flit[57:50], current_gen));
@@ -911,6 +1101,9 @@ module wlr_tb;
       return;
     end
     void'(closes_expected.pop_front());
+    if (next_seq < boundary) begin
+      close_early++;
+    end
     if (!disorder && next_seq != boundary) begin
       fail($sformatf("close of epoch %0d with B = %0d arrived after record %0d", epoch, boundary, next_seq));
     end
@@ -960,6 +1153,7 @@ module wlr_tb;
     logic [7:0] status_type;
     status_type = flit[7:0];
     status_flits++;
+    check_reference_status(KIND_STATUS, flit);
     if (status_crc32(flit) != flit[255:224]) begin
       fail($sformatf("status flit type %0d CRC-32 is %h, expected %h", status_type, flit[255:224], status_crc32(flit)));
       return;
@@ -1002,11 +1196,16 @@ module wlr_tb;
         end
         if (!read_waiting && read_burst == 0) begin
           fail($sformatf("read data for register %h that was not asked for", flit[23:16]));
-        end else if (flit[23:16] != read_address) begin
+        end else if (flit[23:16] != read_address && read_burst < 2) begin
           fail($sformatf("read data for register %h, expected %h", flit[23:16], read_address));
         end
-        read_value = flit[63:32];
-        read_waiting = 1'b0;
+        answers_by_register[flit[23:16]]++;
+        answer_frame_flits = frame_flits;
+        answer_markers = markers;
+        if (flit[23:16] == read_address) begin
+          read_value = flit[63:32];
+          read_waiting = 1'b0;
+        end
         read_answers++;
       end
       default: begin
@@ -1021,6 +1220,7 @@ module wlr_tb;
     int pending_index;
     gen = flit[15:8];
     sequence_number = flit[63:32];
+    check_reference_status(KIND_MARKER, flit);
     if (status_crc32(flit) != flit[255:224]) begin
       fail($sformatf("replay marker CRC-32 is %h, expected %h", flit[255:224], status_crc32(flit)));
     end
@@ -1033,6 +1233,10 @@ module wlr_tb;
     drop_frame();
     markers++;
     expect_marker_first = 1'b0;
+    if (read_retry && read_waiting) begin
+      send_packet(PACKET_READ, {16'd0, read_address, 40'd0});
+      read_retries++;
+    end
     if ($realtime - disorder_time > 60.0) begin
       disorder = 1'b0;
     end
@@ -1107,10 +1311,6 @@ module wlr_tb;
 
   // LINK MONITOR
 
-  logic previous_valid = 1'b0;
-  logic previous_ready = 1'b1;
-  logic [1:0] previous_kind;
-  logic [255:0] previous_flit;
   int link_reset_cycles = 0;
 
   always @(posedge lnk_clk) begin
@@ -1130,6 +1330,7 @@ module wlr_tb;
         fail("flit or kind changed while lnk_tx_ready was 0");
       end
       if (lnk_tx_valid === 1'b1 && lnk_tx_ready) begin
+        last_flit_time = $realtime;
         if (verbose > 2) begin
           $display("%0.3f flit kind %0d %h", $realtime, lnk_tx_kind, lnk_tx_flit[63:0]);
         end
@@ -1216,10 +1417,11 @@ module wlr_tb;
 
   task automatic wait_drivers_idle();
     for (int c = 0; c < 8; c++) begin
-      while (beat1_pending[c] || send_requests[c] > 0) begin
+      while (beat1_pending[c] || send_requests[c] > 0 || forced_lines[c].size() > 0) begin
         @(posedge mc_clk[c]);
         if (!mc_rst_n[c]) begin
           send_requests[c] = 0;
+          forced_lines[c].delete();
         end
       end
     end
@@ -1276,6 +1478,37 @@ module wlr_tb;
     end
   endtask
 
+  task automatic wait_link_idle(real quiet);
+    real deadline;
+    deadline = $realtime + 4000.0;
+    wait_ns(quiet);
+    while ($realtime - last_flit_time < quiet && $realtime < deadline) begin
+      wait_ns(10.0);
+    end
+    if ($realtime - last_flit_time < quiet) begin
+      fail("the link did not go idle");
+    end
+  endtask
+
+  task automatic wait_closes_confirmed();
+    real deadline;
+    logic open;
+    deadline = $realtime + 4000.0;
+    open = 1'b1;
+    while (open && $realtime < deadline) begin
+      open = closes_expected.size() > 0;
+      foreach (closes[i]) begin
+        open = open | !closes[i].confirmed;
+      end
+      if (open) begin
+        wait_ns(10.0);
+      end
+    end
+    if (open) begin
+      fail("a close notice was not confirmed");
+    end
+  endtask
+
   task automatic configure();
     write_filter(default_filter);
     wait_ns(FILTER_SETTLE_NS);
@@ -1317,6 +1550,8 @@ module wlr_tb;
   task automatic mc_reset(int c, real width);
     #(random_real(0.05, 0.4));
     mc_rst_n[c] = 1'b0;
+    first_credit_time[c] = -1.0;
+    first_line_time[c] = -1.0;
     make_optional(c);
     mc_resets_since_close[c]++;
     drop_certain[c] = 0;
@@ -1343,7 +1578,7 @@ module wlr_tb;
     checkpoint_open = request_level;
     checkpoint_epoch = 14'd0;
     closes_expected.delete();
-    read_waiting = 1'b0;
+    read_waiting = read_waiting & read_retry;
     expect_marker_first = 1'b1;
     counters_exact = 1'b0;
     disorder = 1'b1;
@@ -1373,7 +1608,7 @@ module wlr_tb;
     #(random_real(0.05, 0.4));
     lnk_rst_n = 1'b0;
     link_assert_time = $realtime;
-    read_waiting = 1'b0;
+    read_waiting = read_waiting & read_retry;
     expect_marker_first = 1'b1;
     disorder = 1'b1;
     disorder_time = $realtime;
@@ -1514,13 +1749,6 @@ module wlr_tb;
 
   // CODE CHECKS
 
-  logic [563:0] crc16_cases [256];
-  logic [71:0] hsiao_cases [256];
-  logic [1207:0] record_cases [64];
-  logic [259:0] frame_cases [512];
-  logic [259:0] status_cases [64];
-  logic [323:0] range_cases [64];
-
   task automatic check_codes();
     logic [639:0] message;
     logic [255:0] flit;
@@ -1556,6 +1784,9 @@ module wlr_tb;
     foreach (frame_cases[i]) begin
       frame_cases[i] = '1;
     end
+    foreach (frame_rows[i]) begin
+      frame_rows[i] = '1;
+    end
     foreach (status_cases[i]) begin
       status_cases[i] = '1;
     end
@@ -1566,6 +1797,7 @@ module wlr_tb;
     $readmemh("tests/cases/hsiao.hex", hsiao_cases);
     $readmemh("tests/cases/record.hex", record_cases);
     $readmemh("tests/cases/frame.hex", frame_cases);
+    $readmemh("tests/cases/frame_rows.hex", frame_rows);
     $readmemh("tests/cases/status.hex", status_cases);
     $readmemh("tests/cases/range.hex", range_cases);
 
@@ -1674,74 +1906,185 @@ module wlr_tb;
 
   task automatic test_workload();
     real rate;
+    int trailer_like_before;
+    case_begin("dr8_flit_kinds");
+    trailer_like_percent = 25;
+    trailer_like_before = trailer_like_sent;
     set_traffic(100);
-    measure_rate(200, 640, rate);
+    while (records_delivered < 200) begin
+      @(posedge lnk_clk);
+    end
+    if (trailer_like_sent - trailer_like_before < 20) begin
+      fail($sformatf("only %0d lines with sealed-trailer payloads were sent", trailer_like_sent - trailer_like_before));
+    end
+    trailer_like_percent = 10;
+    case_end();
+
+    case_begin("dr9_sustained_rate");
+    measure_rate(0, 640, rate);
     $display("FIGURE link_cycles_per_8_records %0.2f", rate);
     if (rate > 21.0) begin
       fail($sformatf("sustained rate is %0.2f link cycles per 8 records, the goal is 21", rate));
     end
+    case_end();
 
+    case_begin("dr9_one_channel");
     set_traffic(0);
     traffic_percent[0] = 100;
     measure_rate(120, 160, rate);
-    $display("one channel alone: %0.2f link cycles per 8 records", rate);
+    $display("one channel alone at depth %0d: %0.2f link cycles per 8 records", credit_limit, rate);
+    case_end();
     finish_run();
   endtask
 
-  // Latency runs from the snoop port's beat 0 edge to the link edge that takes the record's first data flit
+  // First beat to log bank, from the snoop port edge that takes beat 0 to
+  // the bank write that the link edge of the record's first data flit implies
+  task automatic measure_latency(int channel, output real cycles, output logic exact);
+    real deadline;
+    if ($realtime - last_flit_time < 200.0) begin
+      fail($sformatf("a flit left %0.1f ns before the probe on channel %0d, so the design is not idle", $realtime - last_flit_time, channel));
+    end
+    latency_probe = 1'b1;
+    latency_end = 0.0;
+    latency_bank = -1.0;
+    latency_data = '0;
+    send_requests[channel] = 1;
+    @(posedge mc_clk[channel]);
+    while (!beat1_pending[channel]) begin
+      @(posedge mc_clk[channel]);
+    end
+    latency_data = pending_data[channel][255:0];
+    deadline = $realtime + 500.0;
+    while (latency_probe && $realtime < deadline) begin
+      @(posedge lnk_clk);
+    end
+    cycles = 0.0;
+    exact = 1'b0;
+    if (latency_probe || latency_end == 0.0) begin
+      fail($sformatf("latency probe on channel %0d never reached the link", channel));
+      latency_probe = 1'b0;
+    end else if (!latency_fresh) begin
+      fail($sformatf("first data flit of the probe on channel %0d waited at the link port", channel));
+    end else if (latency_bank < 0.0) begin
+      fail($sformatf("no core_clk edge kept for the probe on channel %0d", channel));
+    end else begin
+      latency_start = beat0_time[channel];
+      cycles = (latency_bank - latency_start) / core_period;
+      exact = latency_candidates == 1;
+      $display("channel %0d: beat 0 at %0.3f ns, first data flit taken at %0.3f ns, bank write at %0.3f ns, %0.2f core cycles",
+               channel, latency_start, latency_end, latency_bank, cycles);
+      if (!exact) begin
+        $display("channel %0d: two core_clk edges fit the link window, so the bank write may be one cycle earlier", channel);
+      end
+    end
+  endtask
+
   task automatic test_latency();
-    int channels [4] = '{0, 3, 5, 6};
+    logic [639:0] record;
+    filter_t filter;
+    real deadline;
     real worst;
     real cycles;
-    real deadline;
+    logic exact;
+    int exact_count;
+    int vectors;
+    int records_before;
     trailer_like_percent = 0;
+
+    // the first record of generation 0 makes reference frame 1
+    case_begin("reference_frame");
+    record = {frame_rows[1], frame_rows[0]};
+    filter = default_filter;
+    filter.base[3] = record_line(record);
+    filter.limit[3] = record_line(record);
+    write_filter(filter);
+    wait_ns(FILTER_SETTLE_NS);
+    reference_frame_armed = 1'b1;
+    forced_lines[0].push_back({record_line(record), 6'h15, record_data(record)});
+    deadline = $realtime + 1000.0;
+    while (!reference_frame_seen && $realtime < deadline) begin
+      @(posedge lnk_clk);
+    end
+    if (!reference_frame_seen) begin
+      fail("the first frame of generation 0 was not seen");
+    end
+    if (!status_vector_seen(KIND_STATUS, STATUS_RESTART, 8'd0)) begin
+      fail("no restart notice of generation 0 matched its reference flit");
+    end
+    if (!status_vector_seen(KIND_MARKER, STATUS_MARKER, 8'd0)) begin
+      fail("no replay marker of generation 0 matched its reference flit");
+    end
+    write_filter(default_filter);
+    case_end();
+
+    // probes from a gated-off design, one per channel
+    case_begin("latency");
     worst = 0.0;
-    foreach (channels[i]) begin
-      wait_ns(400.0);
-      latency_probe = 1'b1;
-      latency_end = 0.0;
-      latency_data = '0;
-      send_requests[channels[i]] = 1;
-      @(posedge mc_clk[channels[i]]);
-      while (!beat1_pending[channels[i]]) begin
-        @(posedge mc_clk[channels[i]]);
-      end
-      latency_data = pending_data[channels[i]][255:0];
-      deadline = $realtime + 500.0;
-      while (latency_probe && $realtime < deadline) begin
-        @(posedge lnk_clk);
-      end
-      if (latency_probe || latency_end == 0.0) begin
-        fail($sformatf("latency probe on channel %0d never reached the link", channels[i]));
-        latency_probe = 1'b0;
-      end else begin
-        latency_start = beat0_time[channels[i]];
-        cycles = (latency_end - latency_start) / core_period;
-        $display("channel %0d: beat 0 to first data flit %0.2f ns, %0.2f core cycles", channels[i], latency_end - latency_start, cycles);
-        if (verbose > 0) begin
-          $display("beat 0 taken at %0.3f ns, flit taken at %0.3f ns", latency_start, latency_end);
-        end
-        if (cycles > worst) begin
-          worst = cycles;
-        end
+    exact_count = 0;
+    for (int c = 0; c < 8; c++) begin
+      wait_ns(250.0);
+      measure_latency(c, cycles, exact);
+      exact_count += int'(exact);
+      if (cycles > worst) begin
+        worst = cycles;
       end
     end
-    $display("end-to-end latency, worst of %0d channels: %0.2f core cycles", $size(channels), worst);
-    $display("FIGURE first_beat_latency_cycles %0.2f", worst - LOG_TO_LINK_CYCLES);
-    if (worst - LOG_TO_LINK_CYCLES > 18.0) begin
-      fail($sformatf("first beat reaches the log after %0.2f core cycles, the goal is 18", worst - LOG_TO_LINK_CYCLES));
+    $display("%0d of 8 probes have a single possible transmit FIFO write edge", exact_count);
+    $display("FIGURE first_beat_latency_cycles %0.2f", worst);
+    if (worst > 18.0) begin
+      fail($sformatf("first beat reaches the log after %0.2f core cycles, the goal is 18", worst));
     end
+    case_end();
+
+    // reference records through channel 7 with every line in range
+    case_begin("reference_records");
+    filter = default_filter;
+    filter.base[3] = 34'd0;
+    filter.limit[3] = '1;
+    write_filter(filter);
+    wait_ns(FILTER_SETTLE_NS);
+    records_before = reference_records;
+    vectors = 0;
+    for (int i = 0; i < 64; i++) begin
+      if (record_cases[i][1167:1166] != 2'b00) begin
+        break;
+      end
+      forced_lines[7].push_back({record_cases[i][1207:1168], record_cases[i][1151:640]});
+      vectors++;
+    end
+    wait_drivers_idle();
+    deadline = $realtime + 2000.0;
+    while (reference_records - records_before < vectors && $realtime < deadline) begin
+      @(posedge lnk_clk);
+    end
+    if (reference_records - records_before != vectors) begin
+      fail($sformatf("%0d of %0d reference records came back", reference_records - records_before, vectors));
+    end
+    write_filter(default_filter);
+    wait_ns(FILTER_SETTLE_NS);
+    case_end();
     finish_run();
   endtask
 
   task automatic test_checkpoint();
     real deadline;
+    int markers_before;
     set_traffic(100);
     wait_ns(300.0);
-    checkpoint();
-    wait_ns(200.0);
+
+    // eight busy channels, then a NAK right after the close
+    case_begin("dr6_checkpoint_busy");
+    request_checkpoint();
+    complete_checkpoint(4000.0);
+    send_nak(current_gen);
+    wait_ns(400.0);
+    if (closes.size() == 0) begin
+      fail("no close notice after a checkpoint with eight busy channels and a NAK");
+    end
+    case_end();
 
     // a second request raised while the first acknowledgment is still high waits for it to fall
+    case_begin("checkpoint_overlap");
     request_checkpoint();
     deadline = $realtime + 4000.0;
     while (sb_ckpt_ack !== 1'b1 && $realtime < deadline) begin
@@ -1757,38 +2100,84 @@ module wlr_tb;
       @(posedge core_clk);
     end
     complete_checkpoint(4000.0);
+    case_end();
 
     // unconfirmed close resent after a NAK
+    case_begin("close_resent_after_nak");
+    wait_closes_confirmed();
     confirm_policy = 0;
-    wait_ns(100.0);
     checkpoint();
-    wait_ns(300.0);
+    deadline = $realtime + 3000.0;
+    while (closes_expected.size() > 0 && $realtime < deadline) begin
+      wait_ns(10.0);
+    end
     send_nak(current_gen);
-    wait_ns(400.0);
+    deadline = $realtime + 2000.0;
+    while ((closes.size() == 0 || closes[closes.size() - 1].count < 2) && $realtime < deadline) begin
+      wait_ns(10.0);
+    end
     if (closes.size() == 0 || closes[closes.size() - 1].count < 2) begin
       fail("unconfirmed close notice was not resent after a NAK");
     end
     confirm_policy = 1;
     confirm_closes();
     wait_ns(200.0);
+    case_end();
+
+    // close notice queued behind records of its epoch when a NAK arrives
+    case_begin("close_before_records");
+    set_traffic(0);
+    wait_drivers_idle();
+    wait_link_idle(60.0);
+    ready_percent = 0;
+    for (int c = 0; c < 8; c++) begin
+      send_requests[c] = 2;
+    end
+    wait_drivers_idle();
+    wait_ns(100.0);
     checkpoint();
+    wait_ns(100.0);
+    markers_before = markers;
+    send_nak(current_gen);
+    wait_link(4);
+    ready_percent = 100;
+    deadline = $realtime + 1000.0;
+    while ((closes_expected.size() > 0 || closes.size() == 0 || !closes[closes.size() - 1].confirmed) && $realtime < deadline) begin
+      @(posedge lnk_clk);
+    end
+    if (close_early == 0) begin
+      fail("the close notice did not pass the records of its epoch, so the case was not reached");
+    end
+    if (closes.size() == 0 || !closes[closes.size() - 1].confirmed) begin
+      fail("the close notice was not confirmed after the replay");
+    end
+    if (markers == markers_before) begin
+      fail("no replay marker after the NAK");
+    end
+    set_traffic(100);
+    wait_ns(200.0);
+    checkpoint();
+    case_end();
     finish_run();
   endtask
 
   task automatic test_replay();
     int markers_before;
     int answers_before;
-    logic [31:0] value;
+    logic [31:0] holds;
     set_traffic(100);
     ready_percent = 75;
     wait_ns(300.0);
 
+    case_begin("nak_series");
     for (int i = 0; i < 3; i++) begin
       send_nak(current_gen);
       wait_ns(random_real(150.0, 300.0));
     end
+    case_end();
 
     // NAK after the eighth data flit, with the link held so the frame is cut
+    case_begin("p1_nak_cuts_frame");
     while (frame_flits != 8) begin
       @(posedge lnk_clk);
     end
@@ -1805,15 +2194,19 @@ module wlr_tb;
       fail("the NAK after eight data flits did not cut the frame");
     end
     ready_percent = 75;
+    case_end();
 
     // trailer with a flipped sequence bit
+    case_begin("p2_trailer_crc");
     inject_sequence_error = 1'b1;
     wait_ns(400.0);
     if (sequence_errors_caught != 1) begin
       fail("no trailer with a flipped sequence bit was checked");
     end
+    case_end();
 
     // read data queued when a NAK arrives goes out exactly once
+    case_begin("dr3_read_at_nak");
     for (int i = 0; i < 3; i++) begin
       answers_before = read_answers;
       read_waiting = 1'b1;
@@ -1830,6 +2223,70 @@ module wlr_tb;
       end
       read_waiting = 1'b0;
     end
+    case_end();
+
+    // read answer queued behind a frame that a NAK cuts
+    case_begin("status_inside_frame");
+    set_traffic(0);
+    wait_drivers_idle();
+    ready_percent = 100;
+    wait_link_idle(60.0);
+    ready_percent = 0;
+    for (int c = 0; c < 8; c++) begin
+      send_requests[c] = 2;
+    end
+    wait_drivers_idle();
+    wait_ns(60.0);
+    ready_percent = 100;
+    while (frame_flits != 3) begin
+      @(posedge lnk_clk);
+    end
+    ready_percent = 0;
+    answers_before = read_answers;
+    markers_before = markers;
+    read_waiting = 1'b1;
+    read_address = REG_CTRL;
+    send_packet(PACKET_READ, {16'd0, REG_CTRL, 40'd0});
+    wait_ns(100.0);
+    send_nak(current_gen);
+    wait_link(4);
+    ready_percent = 100;
+    wait_ns(400.0);
+    if (read_answers != answers_before + 1) begin
+      fail($sformatf("a read answer queued behind a cut frame arrived %0d times", read_answers - answers_before));
+    end else if (answer_frame_flits == 0 || answer_markers != markers_before) begin
+      fail($sformatf("the read answer came after %0d markers with %0d flits of the open frame, so the case was not reached",
+                     answer_markers - markers_before, answer_frame_flits));
+    end
+    read_waiting = 1'b0;
+    set_traffic(100);
+    case_end();
+
+    // ACK past the replay point while the first replayed frame is being packed
+    case_begin("ack_in_replay_frame");
+    for (int gap = 0; gap <= 14; gap += 2) begin
+      ack_policy = 0;
+      wait_ns(150.0);
+      holds = next_seq;
+      send_nak(current_gen);
+      wait_link(gap);
+      send_ack(holds, current_gen);
+      wait_ns(60.0);
+      ack_policy = 1;
+      send_ack(next_seq, current_gen);
+      wait_ns(100.0);
+    end
+    case_end();
+
+    // packer reads meeting row writes of the same bank under a slower link
+    case_begin("bank_read_meets_rows");
+    for (int step = 0; step < 4; step++) begin
+      ready_percent = 100 - 5 * step;
+      wait_ns(150.0);
+    end
+    send_nak(current_gen);
+    wait_ns(200.0);
+    case_end();
     finish_run();
   endtask
 
@@ -1837,6 +2294,7 @@ module wlr_tb;
     logic [31:0] status;
     real deadline;
     int credits_total;
+    case_begin("log_full_stop");
     ack_policy = 0;
     set_traffic(100);
     deadline = $realtime + 4000.0;
@@ -1858,8 +2316,10 @@ module wlr_tb;
     if (status[9:0] != 10'd512) begin
       fail($sformatf("STATUS shows %0d records held with the log full", status[9:0]));
     end
+    case_end();
 
     // every partition now holds records; a checkpoint starts and channel 4 is disabled
+    case_begin("dr5_disabled_channel");
     request_checkpoint();
     wait_ns(100.0);
     send_write(REG_CTRL, {24'd0, default_filter.channel_enable & 8'hEF});
@@ -1867,18 +2327,19 @@ module wlr_tb;
     if (sb_ckpt_ack !== 1'b0) begin
       fail("checkpoint completed while partitions still held records behind a full log");
     end
-
     ack_policy = 1;
     send_ack(next_seq, current_gen);
     complete_checkpoint(4000.0);
     wait_ns(300.0);
     send_write(REG_CTRL, {24'd0, default_filter.channel_enable});
     wait_ns(300.0);
+    case_end();
     finish_run();
   endtask
 
   task automatic test_credits();
-    // one channel at full rate, using each credit in the cycle after it arrives
+    int delivered_before;
+    case_begin("credit_loop");
     traffic_percent[1] = 100;
     wait_ns(400.0);
     set_traffic(100);
@@ -1886,22 +2347,31 @@ module wlr_tb;
     set_traffic(0);
     wait_drivers_idle();
     wait_ns(500.0);
-
-    // idle design with non-zero pointers: mc reset, then one line at the first credit
     for (int c = 0; c < 8; c++) begin
       if (credits[c] != credit_limit) begin
         fail($sformatf("channel %0d idle with %0d credits", c, credits[c]));
       end
     end
+    case_end();
+
+    // idle design with non-zero pointers: mc reset, then one line at the first credit
+    case_begin("dr1_mc_reset_idle");
+    delivered_before = records_delivered;
     mc_reset(2, 12.0);
-    send_requests[2] = 1;
+    forced_lines[2].push_back({default_filter.base[1] + 34'd7, 6'd0, random256(), random256()});
     wait_ns(400.0);
-    if (lines_logged[2] == 0 || required_waiting(2) != 0) begin
+    if (required_waiting(2) != 0) begin
       fail("line sent at the first credit after mc_rst_n2 did not arrive");
     end
+    if (records_delivered != delivered_before + 1) begin
+      fail($sformatf("%0d records after one line on an idle design", records_delivered - delivered_before));
+    end
+    case_end();
 
     // idle link reset, then one line
+    case_begin("dr1_link_reset_idle");
     wait_ns(400.0);
+    delivered_before = records_delivered;
     link_reset(15.0);
     send_ack(next_seq, current_gen);
     wait_ns(200.0);
@@ -1910,15 +2380,20 @@ module wlr_tb;
     if (required_waiting(5) != 0) begin
       fail("line after the idle link reset did not arrive");
     end
+    if (records_delivered != delivered_before + 1) begin
+      fail($sformatf("%0d records after one line behind an idle link reset", records_delivered - delivered_before));
+    end
+    case_end();
     finish_run();
   endtask
 
   task automatic test_config();
     filter_t filter;
-    int dropped_before;
     int answers_before;
     int naks_before;
+    int dropped_before;
     logic [31:0] value;
+    case_begin("registers");
     expect_register(REG_ID, 32'hFFFFFFFF, ID_VALUE);
     send_write(REG_ID, 32'h12345678);
     expect_register(REG_ID, 32'hFFFFFFFF, ID_VALUE);
@@ -1927,16 +2402,16 @@ module wlr_tb;
     expect_register(8'h30, 32'hFFFFFFFF, 32'd0);
     expect_register(8'hFF, 32'hFFFFFFFF, 32'd0);
     expect_register(REG_CTRL, 32'h000000FF, {24'd0, default_filter.channel_enable});
-
-    // ranges read back
     for (int r = 0; r < 4; r++) begin
       expect_register(REG_RANGE + 8'(4 * r), 32'hFFFFFFFF, default_filter.base[r][31:0]);
       expect_register(REG_RANGE + 8'(4 * r + 1), 32'h80000003, {default_filter.range_enable[r], 29'd0, default_filter.base[r][33:32]});
       expect_register(REG_RANGE + 8'(4 * r + 2), 32'hFFFFFFFF, default_filter.limit[r][31:0]);
       expect_register(REG_RANGE + 8'(4 * r + 3), 32'h00000003, {30'd0, default_filter.limit[r][33:32]});
     end
+    case_end();
 
     // boundaries and strays, then writes against traffic
+    case_begin("filter_writes_in_traffic");
     address_mode = 1;
     set_traffic(60);
     wait_ns(500.0);
@@ -1951,8 +2426,10 @@ module wlr_tb;
     filter.limit[0] = 34'h0_0000_2000;
     write_filter(filter);
     wait_ns(400.0);
+    case_end();
 
     // reads beyond the one outstanding are dropped, and a NAK behind them still acts
+    case_begin("p5_read_burst");
     expect_register(REG_READ_DROPPED, 32'hFFFFFFFF, 32'd0);
     register_read(REG_NAK_COUNT, value);
     naks_before = int'(value);
@@ -1973,6 +2450,40 @@ module wlr_tb;
     end
     expect_register(REG_READ_DROPPED, 32'hFFFFFFFF, 32'(12 - (read_answers - answers_before)));
     expect_register(REG_NAK_COUNT, 32'hFFFFFFFF, 32'(naks_before + 1));
+    case_end();
+
+    // a retried read, then another read while the retry's answer may still wait
+    case_begin("read_retry_overlap");
+    register_read(REG_READ_DROPPED, value);
+    dropped_before = int'(value);
+    register_read(REG_ID, value);
+    answers_by_register[REG_ID] = 0;
+    answers_by_register[REG_CTRL] = 0;
+    read_burst = 2;
+    read_retry = 1'b1;
+    send_packet(PACKET_READ, {16'd0, REG_ID, 40'd0});
+    read_waiting = 1'b1;
+    read_address = REG_CTRL;
+    send_packet(PACKET_READ, {16'd0, REG_CTRL, 40'd0});
+    wait_ns(300.0);
+    if (read_waiting) begin
+      send_nak(current_gen);
+      wait_ns(400.0);
+    end
+    read_retry = 1'b0;
+    read_burst = 0;
+    if (answers_by_register[REG_ID] != 1) begin
+      fail($sformatf("the retried read of ID was answered %0d times", answers_by_register[REG_ID]));
+    end
+    if (answers_by_register[REG_CTRL] != 1) begin
+      fail($sformatf("the read behind the retry was answered %0d times", answers_by_register[REG_CTRL]));
+    end
+    if (read_value[7:0] != filter.channel_enable) begin
+      fail($sformatf("CTRL reads %h", read_value));
+    end
+    expect_register(REG_READ_DROPPED, 32'hFFFFFFFF, 32'(dropped_before + read_retries));
+    read_retries = 0;
+    case_end();
 
     write_filter(default_filter);
     address_mode = 0;
@@ -1980,16 +2491,28 @@ module wlr_tb;
     finish_run();
   endtask
 
+  // Each channel reset alone in traffic; the driver sends beat 0 in the first cycle that a credit allows
   task automatic test_mcreset();
+    real deadline;
     set_traffic(100);
     wait_ns(200.0);
     for (int c = 0; c < 8; c++) begin
+      case_begin($sformatf("mc_reset_alone_%0d", c));
       wait_ns(random_real(40.0, 120.0));
       mc_reset(c, random_real(6.0, 20.0));
+      deadline = $realtime + 200.0;
+      while (first_line_time[c] < 0.0 && $realtime < deadline) begin
+        @(posedge mc_clk[c]);
+      end
+      if (first_credit_time[c] < 0.0 || first_line_time[c] != first_credit_time[c]) begin
+        fail($sformatf("channel %0d: first credit at %0.3f ns, first beat 0 driven at %0.3f ns", c, first_credit_time[c], first_line_time[c]));
+      end
+      case_end();
     end
     wait_ns(300.0);
 
     // reset edge swept across the grant of one record on channel 2
+    case_begin("dr2_reset_at_grant");
     traffic_percent[2] = 0;
     for (int step = 0; step < 28; step++) begin
       wait_drivers_idle();
@@ -2008,21 +2531,63 @@ module wlr_tb;
     traffic_percent[2] = 100;
     wait_ns(300.0);
     checkpoint();
+    case_end();
     finish_run();
+  endtask
+
+  // A packet driven so that the first lnk_clk edge after the release takes it
+  // The interface gives no outcome for a packet in the cycles after a release,
+  // so a read there may be taken or discarded. It must be answered exactly
+  // once, at the latest after the standby sends it again behind the marker.
+  task automatic read_at_release(logic [7:0] address);
+    read_retry = 1'b1;
+    read_retries = 0;
+    read_waiting = 1'b1;
+    read_address = address;
+    note_packet({PACKET_READ, 16'd0, address, 40'd0});
+    lnk_rx_valid <= 1'b1;
+    lnk_rx_kind <= PACKET_READ;
+    lnk_rx_data <= {16'd0, address, 40'd0};
+  endtask
+
+  task automatic expect_one_answer(int answers_before, string what);
+    real deadline;
+    deadline = $realtime + 1500.0;
+    while (read_waiting && $realtime < deadline) begin
+      @(posedge lnk_clk);
+    end
+    wait_ns(200.0);
+    if (read_answers != answers_before + 1) begin
+      fail($sformatf("%s was answered %0d times", what, read_answers - answers_before));
+    end
+    if (read_retries > 0) begin
+      $display("%s was answered after %0d retries behind a marker", what, read_retries);
+    end
+    read_retries = 0;
+    read_waiting = 1'b0;
   endtask
 
   task automatic test_linkreset();
     int count_before;
+    int answers_before;
     set_traffic(100);
     wait_ns(300.0);
+
+    // mid-traffic, with a read in the first link cycle after the release
+    case_begin("link_reset_alone");
     for (int i = 0; i < 2; i++) begin
+      answers_before = read_answers;
       link_reset(random_real(8.0, 30.0));
+      read_at_release(REG_ID);
       @(posedge lnk_clk);
       send_ack(next_seq, current_gen);
-      wait_ns(400.0);
+      expect_one_answer(answers_before, "a read in the first link cycle after lnk_rst_n");
     end
+    read_retry = 1'b0;
+    case_end();
 
     // a link reset takes the close notice out of the FIFO before it is sent
+    case_begin("p4_close_after_link_reset");
     confirm_policy = 0;
     checkpoint();
     link_reset(10.0);
@@ -2033,8 +2598,10 @@ module wlr_tb;
     confirm_policy = 1;
     confirm_closes();
     wait_ns(200.0);
+    case_end();
 
     // the same for the restart notice
+    case_begin("p4_restart_after_link_reset");
     confirm_policy = 0;
     core_reset(10.0);
     wait_ns(random_real(0.0, 8.0));
@@ -2044,27 +2611,78 @@ module wlr_tb;
     link_reset(10.0);
     wait_ns(500.0);
     if (restart_count == count_before) begin
-      fail("unconfirmed restart notice was not sent again after a link reset");
+      fail("unconfirmed restart notice was not resent after a link reset");
     end
     confirm_policy = 1;
     confirm_restart();
     configure();
+    case_end();
+
+    // reads sent while each reset is asserted, sent again after the marker
+    case_begin("read_during_reset");
+    read_retry = 1'b1;
+    read_retries = 0;
+    answers_before = read_answers;
+    fork
+      link_reset(40.0);
+      begin
+        wait_ns(10.0);
+        read_waiting = 1'b1;
+        read_address = REG_ID;
+        send_packet(PACKET_READ, {16'd0, REG_ID, 40'd0});
+      end
+    join
+    expect_one_answer(answers_before, "a read sent during lnk_rst_n");
+    answers_before = read_answers;
+    fork
+      core_reset(40.0);
+      begin
+        wait_ns(10.0);
+        read_waiting = 1'b1;
+        read_address = REG_ID;
+        send_packet(PACKET_READ, {16'd0, REG_ID, 40'd0});
+      end
+    join
+    wait_restart(1500.0);
+    expect_one_answer(answers_before, "a read sent during core_rst_n");
+    configure();
+    case_end();
+
+    // answer waiting in the transmit FIFO when the link reset comes
+    case_begin("read_answer_in_reset");
+    answers_before = read_answers;
+    ready_percent = 0;
+    read_waiting = 1'b1;
+    read_address = REG_CTRL;
+    send_packet(PACKET_READ, {16'd0, REG_CTRL, 40'd0});
+    wait_ns(60.0);
+    link_reset(10.0);
+    ready_percent = 100;
+    expect_one_answer(answers_before, "a read whose answer a link reset emptied");
+    read_retry = 1'b0;
+    case_end();
     wait_ns(300.0);
     finish_run();
   endtask
 
   task automatic test_corereset();
     logic [31:0] value;
+    int answers_before;
     set_traffic(100);
     wait_ns(300.0);
 
-    // mid-traffic, with a checkpoint request in the first core cycle after release
+    // mid-traffic, with a checkpoint request in the first core cycle and a read in the first link cycle after release
+    case_begin("core_reset_alone");
+    answers_before = read_answers;
     core_reset(random_real(10.0, 30.0));
+    read_at_release(REG_ID);
     @(posedge core_clk);
     request_level = 1'b1;
     checkpoint_epoch = 14'd0;
     checkpoint_open = 1'b1;
     wait_restart(1500.0);
+    expect_one_answer(answers_before, "a read in the first link cycle after core_rst_n");
+    read_retry = 1'b0;
     configure();
     complete_checkpoint(2000.0);
     wait_ns(200.0);
@@ -2074,8 +2692,10 @@ module wlr_tb;
         fail($sformatf("DROP_CORE%0d reads %0d, expected %0d to %0d", c, value[7:0], drop_certain[c], drop_certain[c] + drop_unsure[c]));
       end
     end
+    case_end();
 
     // a request held high through a core reset closes epoch 0 after release
+    case_begin("checkpoint_through_core_reset");
     request_checkpoint();
     wait_ns(2.0);
     core_reset(15.0);
@@ -2084,8 +2704,10 @@ module wlr_tb;
     wait_restart(1500.0);
     configure();
     complete_checkpoint(2000.0);
+    case_end();
 
     // core reset 0 to 30 link cycles after a NAK
+    case_begin("dr4_core_reset_after_nak");
     for (int step = 0; step <= 30; step += 6) begin
       wait_ns(200.0);
       send_nak(current_gen);
@@ -2095,6 +2717,7 @@ module wlr_tb;
       configure();
     end
     wait_ns(300.0);
+    case_end();
     finish_run();
   endtask
 
@@ -2103,12 +2726,31 @@ module wlr_tb;
     logic [7:0] older_gen;
     logic [31:0] head;
     logic [31:0] ignored_before;
+    logic [31:0] value;
     int markers_before;
+    int delivered_before;
     int stale;
+
+    // restart, read data and close flits of generation 1 against their reference vectors
+    case_begin("reference_status");
+    core_reset(20.0);
+    wait_restart(1500.0);
+    configure();
+    register_read(REG_ID, value);
+    checkpoint();
+    wait_ns(100.0);
+    if (!status_vector_seen(KIND_STATUS, STATUS_READ_DATA, 8'd1)) begin
+      fail("read data of ID in generation 1 differs from its reference flit");
+    end
+    if (!status_vector_seen(KIND_STATUS, STATUS_CLOSE, 8'd1)) begin
+      fail("close of epoch 0 with B = 0 in generation 1 differs from its reference flit");
+    end
+    case_end();
     set_traffic(100);
     wait_ns(300.0);
 
     // stale ACKs of the old generation for 1 us after a core reset, then a NAK
+    case_begin("dr7_stale_acks");
     old_gen = current_gen;
     core_reset(20.0);
     wait_restart(1500.0);
@@ -2135,8 +2777,10 @@ module wlr_tb;
     ack_policy = 1;
     send_ack(next_seq, current_gen);
     wait_ns(300.0);
+    case_end();
 
     // a NAK of the old generation still replays
+    case_begin("p3_old_generation_nak");
     old_gen = current_gen;
     core_reset(15.0);
     wait_restart(1500.0);
@@ -2148,8 +2792,10 @@ module wlr_tb;
     if (markers == markers_before) begin
       fail("NAK of the old generation did not replay");
     end
+    case_end();
 
     // two core resets, then an ACK of the generation two resets back
+    case_begin("p6_two_core_resets");
     older_gen = current_gen;
     core_reset(12.0);
     wait_ns(random_real(20.0, 60.0));
@@ -2167,8 +2813,10 @@ module wlr_tb;
     expect_register(REG_ACK_IGNORED, 32'hFFFFFFFF, ignored_before + 32'd1);
     ack_policy = 1;
     send_ack(next_seq, current_gen);
+    case_end();
 
-    // core reset against a checkpoint in progress, then both resets together
+    // core reset against a checkpoint in progress
+    case_begin("checkpoint_abandoned");
     wait_ns(200.0);
     request_checkpoint();
     @(posedge core_clk);
@@ -2183,17 +2831,42 @@ module wlr_tb;
       fail("sb_ckpt_ack rose for a checkpoint abandoned by a core reset");
     end
     checkpoint();
+    case_end();
 
-    fork
-      link_reset(15.0);
-      core_reset(15.0);
-    join
-    wait_restart(1500.0);
-    if (current_gen != gen_base) begin
-      fail($sformatf("generation after core and link resets together is %0d, expected %0d as after power-up", current_gen, gen_base));
+    // two core resets before a restart notice goes out, with the link up and then held
+    case_begin("restart_twice");
+    for (int held = 0; held < 2; held++) begin
+      old_gen = current_gen;
+      delivered_before = records_delivered;
+      register_read(REG_ACK_IGNORED, ignored_before);
+      fork
+        if (held == 1) begin
+          link_reset(60.0);
+        end
+        begin
+          wait_ns(5.0);
+          core_reset(12.0);
+          wait_ns(15.0);
+          core_reset(12.0);
+        end
+      join
+      wait_restart(1500.0);
+      if (current_gen != gen_last_released) begin
+        fail($sformatf("generation after two core resets is %0d, expected %0d", current_gen, gen_last_released));
+      end
+      if (held == 0 && current_gen != old_gen + 8'd2) begin
+        fail($sformatf("two core resets with the link up moved the generation from %0d to %0d", old_gen, current_gen));
+      end
+      if (held == 1 && current_gen != gen_base) begin
+        fail($sformatf("core resets under lnk_rst_n left generation %0d, expected %0d as after power-up", current_gen, gen_base));
+      end
+      configure();
+      wait_ns(300.0);
+      if (records_delivered == delivered_before) begin
+        fail("no record delivered after the restart");
+      end
     end
-    configure();
-    wait_ns(300.0);
+    case_end();
     finish_run();
   endtask
 
@@ -2212,6 +2885,8 @@ module wlr_tb;
     link_phase = random_real(0.0, LINK_PERIOD);
     scan_phase = random_real(0.0, SCAN_PERIOD);
     for (int c = 0; c < 8; c++) begin
+      first_credit_time[c] = -1.0;
+      first_line_time[c] = -1.0;
       mc_phase[c] = random_real(0.0, MC_PERIOD);
       traffic_percent[c] = 0;
       send_requests[c] = 0;
