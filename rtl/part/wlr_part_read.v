@@ -70,8 +70,9 @@ module wlr_part_read #(
   assign busy = take | second_row;
 
   // An mc reset empties the core side only between records, so a granted
-  // record still sends both rows from the held storage.
-  assign flush = !mc_reset_n & !busy;
+  // record still sends both rows from the held storage. The flush also waits
+  // one cycle after log_avail falls, since a grant may still be on its way.
+  assign flush = !mc_reset_n & !busy & !log_avail;
 
   // HEAD POINTER
   reg  [3:0]             head_pointer;
