@@ -1,0 +1,55 @@
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = wlr_top
+export DESIGN_NICKNAME = wlr_top
+export PLATFORM = asap7
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/common/*.v)) \
+                        $(sort $(wildcard $(PROJECT)/rtl/top/*.v))
+export SDC_FILE ?= $(PROJECT)/constraints/wlr_top/func.sdc
+
+# MACROS
+# The partition is read through the views that its own flow writes, one
+# Liberty file for each corner. The SRAMs have typical views only, which the
+# mode files derate.
+PART_VIEWS ?= $(PROJECT)/build/wlr_part/results/asap7/wlr_part/base
+KIT_MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+KIT_MACRO_LIBS = $(foreach macro,$(KIT_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export SYNTH_BLACKBOXES = wlr_part
+export ADDITIONAL_LEFS = $(PART_VIEWS)/wlr_part.lef \
+                         $(foreach macro,$(KIT_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(PART_VIEWS)/wlr_part_slow.lib $(KIT_MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(KIT_MACRO_LIBS) $(PART_VIEWS)/wlr_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(KIT_MACRO_LIBS) $(PART_VIEWS)/wlr_part_fast.lib
+
+# SYNTHESIS
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
+# The footprint script redraws the die from the partition's size, so the
+# utilization here only gives the flow its first outline.
+export CORE_UTILIZATION = 30
+export FOOTPRINT_TCL = $(PROJECT)/flow/wlr_top/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/wlr_top/macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(PROJECT)/flow/wlr_top/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = core_clk {32 33} lnk_clk 34
+include $(PROJECT)/flow/common/targets.mk
