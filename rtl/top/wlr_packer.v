@@ -29,6 +29,7 @@ module wlr_packer (
   input  wire [63:0]  discards,
   input  wire         read_valid,
   input  wire [7:0]   read_register,
+  input  wire         read_tag,
   input  wire [31:0]  read_value,
   output wire         read_taken,
   output reg          wr_valid,
@@ -86,12 +87,15 @@ module wlr_packer (
 
   wire start_free = ~bank_write[replay[1:0]];
   wire second_free = ~bank_write[record_sequence[1:0]];
+  // No record and no close leaves before the standby confirms the restart,
+  // so every copy of the restart notice is ahead of them on the link.
+  wire records_open = pending & ~restart_pending;
   wire close_now = frame_count[3] | ~pending | at_barrier | passed;
   wire want_restart = restart_pending & ~restart_sent;
   // Consecutive closes name consecutive epochs, so the low bit of the closed
   // epoch tells a new close from the one already sent.
   wire close_done = close_sent & (close_sent_parity == closed_epoch[0]);
-  wire want_close = close_pending & ~close_done & close_ready;
+  wire want_close = close_pending & ~close_done & close_ready & ~restart_pending;
 
   wire do_marker = go & need_marker;
   wire in_record = go & ~need_marker & in_frame & second_row;
@@ -105,7 +109,7 @@ module wlr_packer (
   wire do_close = between & ~want_restart & want_close;
   wire do_read = between & ~want_restart & ~want_close & read_valid;
   wire do_jump = between & ~want_restart & ~want_close & ~read_valid & passed;
-  wire do_first = between & ~want_restart & ~want_close & ~read_valid & ~passed & pending & start_free;
+  wire do_first = between & ~want_restart & ~want_close & ~read_valid & ~passed & records_open & start_free;
 
   wire do_row = do_first | do_next | do_second;
   wire do_status = do_restart | do_close | do_read;
@@ -129,7 +133,7 @@ module wlr_packer (
   wire [127:0] marker_fields = {64'd0, replay, 16'd0, generation, TYPE_MARKER};
   wire [127:0] restart_fields = {112'd0, generation, TYPE_RESTART};
   wire [127:0] close_fields = {discards, barrier, 2'd0, closed_epoch, generation, TYPE_CLOSE};
-  wire [127:0] read_fields = {64'd0, read_value, 8'd0, read_register, generation, TYPE_READ};
+  wire [127:0] read_fields = {64'd0, read_value, 7'd0, read_tag, read_register, generation, TYPE_READ};
   wire [127:0] trailer_fields = {70'd0, generation, 14'd0, frame_count, frame_sequence};
 
   reg [1:0]   kind_now;

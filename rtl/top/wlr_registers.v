@@ -18,6 +18,7 @@ module wlr_registers (
   output wire         cfg_hold,
   output reg          read_valid,
   output reg  [7:0]   read_register,
+  output reg          read_tag,
   output reg  [31:0]  read_value,
   input  wire         read_taken,
   output wire         busy
@@ -35,6 +36,7 @@ module wlr_registers (
   wire [31:0] value = packet_data[31:0];
   wire        write = packet_valid & (packet_kind == KIND_WRITE);
   wire        read = packet_valid & (packet_kind == KIND_READ);
+  wire        tag = packet_data[0];
 
   // WRITABLE REGISTERS
 
@@ -129,7 +131,9 @@ module wlr_registers (
   // READ
 
   // The address is taken first and the value in the next cycle. The answer
-  // then waits here for the packer.
+  // then waits here for the packer. A read with the tag of the waiting one is
+  // a retry and is dropped. A read with the other tag replaces it, because
+  // the standby only retries after the waiting answer can no longer arrive.
   reg lookup;
   reg [31:0] read_dropped;
 
@@ -162,7 +166,8 @@ module wlr_registers (
   end
 
   wire read_busy = lookup | read_valid;
-  wire read_drop = read & read_busy;
+  wire read_drop = read & read_busy & (tag == read_tag);
+  wire read_accept = read & ~read_drop;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -170,11 +175,11 @@ module wlr_registers (
       read_valid <= 1'b0;
       read_dropped <= 32'd0;
     end else begin
-      lookup <= read & ~read_busy;
-      if (lookup) begin
-        read_valid <= 1'b1;
-      end else if (read_taken) begin
+      lookup <= read_accept;
+      if (read_accept || read_taken) begin
         read_valid <= 1'b0;
+      end else if (lookup) begin
+        read_valid <= 1'b1;
       end
       if (read_drop && !(&read_dropped)) begin
         read_dropped <= read_dropped + 32'd1;
@@ -183,8 +188,9 @@ module wlr_registers (
   end
 
   always @(posedge clk) begin
-    if (read && !read_busy) begin
+    if (read_accept) begin
       read_register <= address;
+      read_tag <= tag;
     end
     if (lookup) begin
       read_value <= selected;

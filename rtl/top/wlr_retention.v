@@ -3,6 +3,7 @@ module wlr_retention (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        link_running,
+  input  wire        restart_pending,
   input  wire        grant,
   input  wire        commit,
   input  wire        replay_advance,
@@ -102,7 +103,9 @@ module wlr_retention (
   // the distance from that packet's value is used instead.
   wire [31:0] distance = previous_taken ? distance_from_previous : distance_from_head;
   wire        in_window = (|distance) & ~distance[31] & ~beyond_commit;
-  wire        ack_taken = ack_valid & ack_generation_ok & in_window;
+  // ACKs are ignored until the standby confirms the restart, because any
+  // earlier one may belong to an old incarnation of the same generation.
+  wire        ack_taken = ack_valid & ack_generation_ok & in_window & ~restart_pending;
   wire        ack_refused = ack_valid & ~ack_taken;
 
   always @(posedge clk) begin

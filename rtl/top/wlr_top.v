@@ -488,44 +488,45 @@ module wlr_top (
   wire [31:0] ack_ignored;
   wire [31:0] nak_count;
   wire        retention_busy;
+  wire        restart_pending;
   wire        replay_advance;
   wire        replay_jump;
   wire        replay_taken;
 
   wlr_retention u_retention (
-    .clk            (core_root),
-    .rst_n          (core_rst_sync_n),
-    .link_running   (lnk_rst_core_n),
-    .grant          (grant),
-    .commit         (commit),
-    .replay_advance (replay_advance),
-    .replay_jump    (replay_jump),
-    .replay_taken   (replay_taken),
-    .lnk_down       (lnk_down),
-    .rx_valid       (rx_valid),
-    .rx_kind        (rx_kind),
-    .rx_data        (rx_data),
-    .packet_valid   (packet_valid),
-    .packet_kind    (packet_kind),
-    .packet_data    (packet_data),
-    .tail           (tail),
-    .head           (head),
-    .replay         (replay),
-    .held           (held),
-    .log_full       (log_full),
-    .pending        (pending),
-    .passed         (passed),
-    .replay_request (replay_request),
-    .generation     (generation),
-    .ready          (ready),
-    .ack_ignored    (ack_ignored),
-    .nak_count      (nak_count),
-    .busy           (retention_busy)
+    .clk             (core_root),
+    .rst_n           (core_rst_sync_n),
+    .link_running    (lnk_rst_core_n),
+    .restart_pending (restart_pending),
+    .grant           (grant),
+    .commit          (commit),
+    .replay_advance  (replay_advance),
+    .replay_jump     (replay_jump),
+    .replay_taken    (replay_taken),
+    .lnk_down        (lnk_down),
+    .rx_valid        (rx_valid),
+    .rx_kind         (rx_kind),
+    .rx_data         (rx_data),
+    .packet_valid    (packet_valid),
+    .packet_kind     (packet_kind),
+    .packet_data     (packet_data),
+    .tail            (tail),
+    .head            (head),
+    .replay          (replay),
+    .held            (held),
+    .log_full        (log_full),
+    .pending         (pending),
+    .passed          (passed),
+    .replay_request  (replay_request),
+    .generation      (generation),
+    .ready           (ready),
+    .ack_ignored     (ack_ignored),
+    .nak_count       (nak_count),
+    .busy            (retention_busy)
   );
 
   // CHECKPOINT
 
-  wire        restart_pending;
   wire        close_pending;
   wire        close_ready;
   wire        at_barrier;
@@ -566,6 +567,7 @@ module wlr_top (
   wire        cfg_hold;
   wire        read_valid;
   wire [7:0]  read_register;
+  wire        read_tag;
   wire [31:0] read_value;
   wire        read_taken;
   wire        registers_busy;
@@ -597,6 +599,7 @@ module wlr_top (
     .cfg_hold      (cfg_hold),
     .read_valid    (read_valid),
     .read_register (read_register),
+    .read_tag      (read_tag),
     .read_value    (read_value),
     .read_taken    (read_taken),
     .busy          (registers_busy)
@@ -640,6 +643,7 @@ module wlr_top (
     .discards        (discards),
     .read_valid      (read_valid),
     .read_register   (read_register),
+    .read_tag        (read_tag),
     .read_value      (read_value),
     .read_taken      (read_taken),
     .wr_valid        (wr_valid),
