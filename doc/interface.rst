@@ -231,7 +231,10 @@ CRC-32
   count, epoch and generation are therefore protected with the data.
 
 The packer closes a frame when it holds eight records, when no committed record
-is waiting, and at an epoch barrier, so a frame never holds two epochs.
+is waiting, at an epoch barrier, and when the next record to pack is not the one
+after the last record packed. The last case follows an ACK that moves the head
+past the replay point. A frame therefore never holds two epochs, and its records
+are consecutive from the sequence number in its trailer.
 
 Status and marker flits
 -----------------------
@@ -260,7 +263,8 @@ flits.
    * - 0x03
      - 2
      - read data
-     - [15:8] generation, [23:16] register address, [63:32] register value
+     - [15:8] generation, [23:16] register address, [24] read tag, [63:32]
+       register value
    * - 0x04
      - 3
      - replay marker
@@ -281,9 +285,9 @@ Receive packets
    * - 0
      - ACK
      - [31:0] A, the next sequence number the standby expects; [39:32] generation
-     - head := A when the generation is the current one and head < A <= commit
-       (modulo 2^32, within the 512-record window). Otherwise ignored and counted
-       in ``ACK_IGNORED``.
+     - head := A when the generation is the current one, the restart notice
+       is confirmed and head < A <= commit (modulo 2^32, within the 512-record
+       window). Otherwise ignored and counted in ``ACK_IGNORED``.
    * - 1
      - NAK
      - [39:32] generation
@@ -294,12 +298,18 @@ Receive packets
      - the register is written
    * - 3
      - configuration read
-     - [47:40] register address
-     - the value is returned in a read-data status flit
+     - [47:40] register address, [0] read tag
+     - the value is returned in a read-data status flit with the same tag
 
-The standby may have at most one configuration read outstanding: it sends the
-next read only after the previous read data has arrived. A read that arrives
-while one waits is dropped and counted in ``READ_DROPPED``. The receive FIFO is
+The standby may have at most one configuration read outstanding. It sends the
+next read, with the other tag, only after the previous read data has arrived,
+and it sends its outstanding read again, with the same tag, after each replay
+marker, since every reset that can lose a read or its answer is followed by a
+marker. The core holds one read until its answer is written to the transmit
+FIFO. A read that arrives while one is held is dropped and counted in
+``READ_DROPPED`` when its tag equals the held one, and replaces the held read
+otherwise. The standby takes the first answer with the tag it expects and
+discards the others. The receive FIFO is
 drained one packet per ``core_clk`` cycle, faster than ``lnk_clk`` can fill it,
 so it never overflows with the core out of reset. Packets that arrive while
 ``core_rst_n`` or ``lnk_rst_n`` is asserted are discarded.
@@ -328,6 +338,17 @@ Notices
   notice is sent again after each NAK and after each link reset, the restart
   notice right after the marker and ahead of any record, the close notice right
   after the frame that ends at B (at once when replay starts at or after B).
+  The core holds one close notice at a time.
+
+Restart
+  While the restart notice is unconfirmed, the core sends no record and no
+  close notice, and it ignores every ACK (counted in ``ACK_IGNORED``). Every
+  copy of the restart notice is therefore ahead of every record on the link,
+  and every stale ACK is ahead of the confirmation in the receive stream. The
+  standby takes every restart notice as the start of a new incarnation, with
+  next sequence number 0, epoch 0 and no close held, whatever its generation.
+  Correctness does not rest on the generation, which can repeat after 256 core
+  resets or after a core and link reset together.
 
 Generation
   An 8-bit count. It is cleared when ``core_rst_n`` and ``lnk_rst_n`` are
@@ -344,7 +365,9 @@ partition has been read up to its switch. The tail at that moment is B. The
 epoch counter then increments, ``sb_epoch`` shows the new epoch, and
 ``sb_ckpt_ack`` rises. ``sb_ckpt_ack`` falls after ``sb_ckpt_req`` falls. A
 request that rises while ``sb_ckpt_ack`` is still 1 waits for the handshake to
-end. The packer closes the frame that ends at B and sends the close notice after
+end. A request also waits while the close notice of the previous checkpoint is
+unconfirmed and while the head is short of its B, so the log never holds more
+than one epoch boundary. The packer closes the frame that ends at B and sends the close notice after
 it. A disabled channel counts as drained only once it holds no record before its
 switch. A channel in reset counts as drained at once, and the lines that its
 reset discarded are reported in the close notice.
@@ -430,13 +453,18 @@ Where requests meet
    * - requests
      - outcome
    * - bank write and packer read of one bank in one cycle
-     - the write goes first, and the read is issued in the next cycle
+     - the write goes first, and the read is issued in the first cycle in which
+       the bank is not written. That is at most two cycles later, since the two
+       rows of a record are written back to back and consecutive records go to
+       different banks.
    * - two partitions with complete records
      - round robin from the partition after the last one granted
    * - ACK and NAK in one packet stream
      - taken in arrival order; a NAK after an ACK replays from the new head
    * - ACK that moves the head past the replay point
-     - replay := head
+     - the packer ends its frame with a trailer, and replay := head
+   * - ACK or close notice against an unconfirmed restart notice
+     - the ACK is ignored and the close waits for the confirmation
    * - NAK while the packer is inside a frame
      - the frame ends without a trailer; the marker follows
    * - configuration write to ``CTRL`` or a range against lines in flight
@@ -491,7 +519,8 @@ Partition ports
    * - ``log_grant``
      - in
      - ``core_clk``
-     - one-cycle pulse: the head record is taken; only while ``log_avail`` is 1
+     - one-cycle pulse, only in the cycle after one in which ``log_avail`` is 1:
+       the head record is taken, even if ``log_avail`` fell in the meantime
    * - ``log_valid``, ``log_row[319:0]``
      - out
      - ``core_clk``
