@@ -170,6 +170,7 @@ def status_vectors():
          ref.close_flit(0xA5, 0x3FFF, 0xFFFFFFFF, [0, 1, 2, 3, 127, 128, 254, 300]))
     case("read data, generation 0x01, ID", ref.read_data_flit(0x01, 0x00, 0x574C5201))
     case("read data, generation 0xff, register 0x1f, 0xffffffff", ref.read_data_flit(0xFF, 0x1F, 0xFFFFFFFF))
+    case("read data, generation 0x02, register 0x02, tag 1", ref.read_data_flit(0x02, 0x02, 0x00040801, tag=1))
     case("replay marker, generation 0x00, sequence 0x00000000", ref.replay_marker(0x00, 0x00000000))
     case("replay marker, generation 0x5a, sequence 0xfffffff8", ref.replay_marker(0x5A, 0xFFFFFFF8))
     return vectors

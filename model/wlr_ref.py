@@ -185,9 +185,10 @@ def close_flit(generation, epoch, barrier, discards):
     return KIND_STATUS, seal(body)
 
 
-def read_data_flit(generation, register, value):
+def read_data_flit(generation, register, value, tag=0):
     body = TYPE_READ_DATA | (generation & 0xFF) << 8
     body |= (register & 0xFF) << 16
+    body |= (tag & 1) << 24
     body |= (value & mask(32)) << 32
     return KIND_STATUS, seal(body)
 

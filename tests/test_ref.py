@@ -192,6 +192,8 @@ def test_status_flits():
         (ref.close_flit(0x02, 0x0ABC, 0x12345678, [1, 2, 3, 4, 5, 6, 7, 400]), ref.KIND_STATUS,
          0xFF0706050403020112345678 << 32 | 0x0ABC << 16 | 0x02 << 8 | 0x02),
         (ref.read_data_flit(0x80, 0x00, 0x574C5201), ref.KIND_STATUS, 0x574C5201 << 32 | 0x80 << 8 | 0x03),
+        (ref.read_data_flit(0x01, 0x07, 0x00000010, tag=1), ref.KIND_STATUS,
+         0x00000010 << 32 | 1 << 24 | 0x07 << 16 | 0x01 << 8 | 0x03),
         (ref.replay_marker(0x07, 0xDEADBEEF), ref.KIND_MARKER, 0xDEADBEEF << 32 | 0x07 << 8 | 0x04),
     )
     for (kind, flit), expected_kind, body in cases:
