@@ -5,7 +5,9 @@ Opotiki-WLR is seen from four sides: eight snoop ports, one toward each DDR5
 controller, the link to the standby node, the checkpoint sideband and the test
 port. This page gives every port, frame, packet and register, and the outcome
 wherever two requests meet on one resource. All resets are asynchronous and
-active low. Bit 0 is the least significant bit, and a field ``[h:l]`` of a flit
+active low, and each must stay asserted for at least 4 ns (three cycles of the
+slowest functional clock), so that the pointers of every crossing it empties
+are seen reset on both sides before it is released. Bit 0 is the least significant bit, and a field ``[h:l]`` of a flit
 or packet counts from bit 0 of that flit or packet.
 
 Top ports
@@ -462,7 +464,10 @@ Where requests meet
    * - ACK and NAK in one packet stream
      - taken in arrival order; a NAK after an ACK replays from the new head
    * - ACK that moves the head past the replay point
-     - the packer ends its frame with a trailer, and replay := head
+     - the packer ends its frame with a trailer, and replay := head. A record
+       whose reading starts within two ``core_clk`` cycles after the ACK leaves
+       the receive FIFO may still join the frame, and whether it does is free.
+       The standby discards it as a duplicate.
    * - ACK or close notice against an unconfirmed restart notice
      - the ACK is ignored and the close waits for the confirmation
    * - NAK while the packer is inside a frame
