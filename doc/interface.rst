@@ -464,10 +464,11 @@ Where requests meet
    * - ACK and NAK in one packet stream
      - taken in arrival order; a NAK after an ACK replays from the new head
    * - ACK that moves the head past the replay point
-     - the packer ends its frame with a trailer, and replay := head. A record
-       whose reading starts within two ``core_clk`` cycles after the ACK leaves
-       the receive FIFO may still join the frame, and whether it does is free.
-       The standby discards it as a duplicate.
+     - the packer ends its frame with a trailer, and replay := head. Up to two
+       records that the packer starts to read while the ACK is on its way
+       through the core (four ``core_clk`` cycles from the receive FIFO) may
+       still join the frame, and how many do is free. The standby discards
+       them as duplicates.
    * - ACK or close notice against an unconfirmed restart notice
      - the ACK is ignored and the close waits for the confirmation
    * - NAK while the packer is inside a frame
