@@ -70,6 +70,13 @@ set_output_delay {*}$core_outside -max 400 $sideband_outputs
 set_output_delay {*}$core_outside -min 0 $sideband_outputs
 
 # TEST PORTS
+# The scan inputs are held still outside shift, and scan_en keeps every SI pin
+# out of the timing. They get the core clock's arrival only so that every
+# input has one.
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$core_outside -max 400 $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+
 # Scan outputs carry nothing while scan_en is low. Shift times them against
 # scan_clk.
 set_false_path -to [get_ports scan_out*]
@@ -136,17 +143,17 @@ set_false_path -hold -through [get_pins u_part*/cfg_drop*] -to $drop_sync
 
 # TRANSMIT FIFO
 # Both pointers can step every core cycle, so each Gray bus is bounded by the
-# shorter period less the core clock skew, 750 ps.
-set tx_write_gray [get_cells u_tx_fifo/write_gray*]
+# shorter period less the core clock skew, 750 ps. Synthesis merges a Gray bit
+# that equals a pointer bit into the pointer's flop, so each bound names the
+# synchronizer's first stage alone, whose every input is a Gray bit.
 set tx_write_gray_sync [get_cells u_tx_fifo/u_write_gray_sync/stage1*]
-set_max_delay 750 -ignore_clock_latency -from $tx_write_gray -to $tx_write_gray_sync
-set_false_path -hold -from $tx_write_gray -to $tx_write_gray_sync
+set_max_delay 750 -ignore_clock_latency -to $tx_write_gray_sync
+set_false_path -hold -to $tx_write_gray_sync
 
 # The read pointer returns to core_clk under the same bound.
-set tx_read_gray [get_cells u_tx_fifo/read_gray*]
 set tx_read_gray_sync [get_cells u_tx_fifo/u_read_gray_sync/stage1*]
-set_max_delay 750 -ignore_clock_latency -from $tx_read_gray -to $tx_read_gray_sync
-set_false_path -hold -from $tx_read_gray -to $tx_read_gray_sync
+set_max_delay 750 -ignore_clock_latency -to $tx_read_gray_sync
+set_false_path -hold -to $tx_read_gray_sync
 
 # A kind entry is read at least two link cycles after its pointer step, so one
 # link period bounds it.
@@ -157,16 +164,14 @@ set_false_path -hold -from $tx_kinds -to $tx_kind_read
 
 # RECEIVE FIFO
 # The receive pointers take the same 750 ps bound as the transmit pointers.
-set rx_write_gray [get_cells u_rx_fifo/write_gray*]
 set rx_write_gray_sync [get_cells u_rx_fifo/u_write_gray_sync/stage1*]
-set_max_delay 750 -ignore_clock_latency -from $rx_write_gray -to $rx_write_gray_sync
-set_false_path -hold -from $rx_write_gray -to $rx_write_gray_sync
+set_max_delay 750 -ignore_clock_latency -to $rx_write_gray_sync
+set_false_path -hold -to $rx_write_gray_sync
 
 # The read pointer returns to lnk_clk under the same bound.
-set rx_read_gray [get_cells u_rx_fifo/read_gray*]
 set rx_read_gray_sync [get_cells u_rx_fifo/u_read_gray_sync/stage1*]
-set_max_delay 750 -ignore_clock_latency -from $rx_read_gray -to $rx_read_gray_sync
-set_false_path -hold -from $rx_read_gray -to $rx_read_gray_sync
+set_max_delay 750 -ignore_clock_latency -to $rx_read_gray_sync
+set_false_path -hold -to $rx_read_gray_sync
 
 # A packet entry is read at least two core cycles after its pointer step, so
 # one core period bounds it.

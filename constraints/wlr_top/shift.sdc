@@ -46,7 +46,7 @@ set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 set functional_inputs [get_ports {snp*_valid snp*_first snp*_addr* snp*_data* lnk_tx_ready lnk_rx_* sb_ckpt_req}]
 set_input_delay {*}$scan_outside -max 4000 $functional_inputs
 set_input_delay {*}$scan_outside -min 0 $functional_inputs
-set functional_outputs [get_ports {snp*_credit lnk_tx_* sb_ckpt_ack sb_epoch*}]
+set functional_outputs [get_ports {snp*_credit lnk_tx_valid lnk_tx_kind* lnk_tx_flit* sb_ckpt_ack sb_epoch*}]
 set_output_delay {*}$scan_outside -max 4000 $functional_outputs
 set_output_delay {*}$scan_outside -min 0 $functional_outputs
 
