@@ -6,14 +6,12 @@ set_clock_uncertainty -setup 37 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # MODE
-# The tester holds test_mode high, which holds every clock gate of the
-# partition open through its test pin. The value is set on the port alone and
-# reaches the test pins by propagation, where no direct value on an inner pin
-# can override it (PrimeTime User Guide, "Case and Mode Analysis").
+# The tester holds test_mode and scan_en high through the whole shift, which
+# holds every clock gate open through its SE pin and sends SI through every
+# scan flop. Both values are set on the ports alone and reach the inner SE
+# pins by propagation, where no direct value on an inner pin can override them
+# (PrimeTime User Guide, "Case and Mode Analysis").
 set_case_analysis 1 [get_ports test_mode]
-
-# Scan enable is high through the whole shift, so every scan flop takes SI and
-# the functional D checks drop out.
 set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
@@ -27,18 +25,18 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
+set scan_outside [at_mean_arrival scan_clk]
 
 # SCAN PORTS
-# The tester strobes and drives at 40% of the scan period.
-set scan_outside [at_mean_arrival scan_clk]
+# The tester drives and strobes at 40% of the scan period.
 set_input_delay {*}$scan_outside -max 4000 [get_ports scan_in*]
 set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS
-# Functional outputs toggle during shift and are timed like the scan outputs,
-# so that no endpoint is left unconstrained.
+# Functional ports still toggle during shift and are timed like the scan
+# ports, so that no endpoint is left unconstrained.
 set functional_inputs [get_ports {snp_valid snp_first snp_addr* snp_data* log_grant cfg_enable cfg_range* cfg_toggle ep_toggle ep_epoch*}]
 set_input_delay {*}$scan_outside -max 4000 $functional_inputs
 set_input_delay {*}$scan_outside -min 0 $functional_inputs

@@ -1,7 +1,8 @@
 # SCAN FLOPS
 # Each DFFHQN flop is rebuilt as the SDFH flop of the same drive and threshold
-# before the core is sized, so area and timing count the scan mux from the
-# first placement. SE joins scan_en here, and SI is stitched after placement.
+# when the synthesized netlist is loaded, so area and timing count the scan mux
+# from the first floorplan. SE joins scan_en here, and SI is stitched after
+# global placement.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
@@ -30,3 +31,10 @@ foreach inst [$block getInsts] {
 
 set plain [llength [get_cells -quiet -filter "ref_name =~ DFF*"]]
 puts "Scan swap: $swapped flops now SDFH, $plain other flops left as they are"
+
+# CONSTRAINTS
+# Destroying a flop also empties every exception that named it, and write_sdc
+# would then write those exceptions without their objects. The SDC is read
+# again on the scan netlist.
+sta::clear_sta
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc

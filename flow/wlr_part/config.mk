@@ -20,9 +20,9 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
+export POST_SYNTH_TCL = $(PROJECT)/flow/common/scan_swap.tcl
 
 # FLOORPLAN
-export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
 export CORE_UTILIZATION = 58
 export CORE_ASPECT_RATIO = 1.6
 export FOOTPRINT_TCL = $(PROJECT)/flow/wlr_part/floorplan.tcl
@@ -31,3 +31,6 @@ export MAX_ROUTING_LAYER = M5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = mc_clk {0 1 2} core_clk 3
+include $(PROJECT)/flow/common/targets.mk

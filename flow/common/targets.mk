@@ -1,0 +1,19 @@
+# PROJECT TARGETS
+# These run on the stage results that the project Makefile has built first.
+.PHONY: views check-placed picture report-placed
+
+views:
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner $(OPENROAD_CMD) $(PROJECT)/flow/common/views.tcl \
+	    2>&1 | tee $(LOG_DIR)/views_$$corner.log || exit 1; \
+	done
+
+check-placed:
+	CHECK_DB=$(RESULTS_DIR)/3_3_place_gp.odb $(OPENROAD_CMD) $(PROJECT)/flow/common/check_placed.tcl 2>&1 | tee $(LOG_DIR)/check_placed.log
+
+picture:
+	PICTURE_DB=$(RESULTS_DIR)/3_place.odb PICTURE_PNG=$(REPORTS_DIR)/placed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_EXE) -gui -exit -no_init $(PROJECT)/flow/common/picture.tcl
+
+report-placed:
+	$(OPENROAD_CMD) $(PROJECT)/flow/common/report_placed.tcl 2>&1 | tee $(REPORTS_DIR)/placed_timing.rpt

@@ -1,0 +1,31 @@
+# DESIGN
+# One corner is loaded in each session, so each view carries its own
+# corner's clock-to-output.
+foreach lib $::env([string toupper $::env(VIEW_CORNER)]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# CONSTRAINTS
+# set_driving_cell is left out, since write_timing_model would add the clock
+# port's driver into every arc.
+set source [open $::env(RESULTS_DIR)/3_place.sdc]
+set sdc_file $::env(OBJECTS_DIR)/views_$::env(VIEW_CORNER).sdc
+set target [open $sdc_file w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_driving_cell*" $line]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+read_sdc $sdc_file
+source $::env(SET_RC_TCL)
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+# VIEWS
+write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
+if {$::env(VIEW_CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}
