@@ -70,9 +70,10 @@ module wlr_part_read #(
   assign busy = take | second_row;
 
   // An mc reset empties the core side only between records, so a granted
-  // record still sends both rows from the held storage. The flush also waits
-  // one cycle after log_avail falls, since a grant may still be on its way.
-  assign flush = !mc_reset_n & !busy & !log_avail;
+  // record still sends both rows from the held storage. The flush waits until
+  // log_avail has been low for a cycle, since a grant may still be on its way,
+  // and that also keeps log_grant off the pointer reset path.
+  assign flush = !mc_reset_n & !second_row & !log_avail & !offered;
 
   // HEAD POINTER
   reg  [3:0]             head_pointer;
@@ -209,7 +210,7 @@ module wlr_part_read #(
   wire       drained;
   wire       ep_ack_next;
 
-  assign drained = epoch_pending & switch_known & !busy & (head_pointer == switch_position);
+  assign drained = epoch_pending & switch_known & !second_row & !offered & (head_pointer == switch_position);
   assign ep_ack_next = (flushed | drained) ? ep_toggle : ep_ack;
 
   always @(posedge core_clk) begin
