@@ -13,7 +13,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/wlr_top/config.mk WORK_HOME=$(BU
 PART_RESULTS := $(BUILD)/wlr_part/results/asap7/wlr_part/base
 TOP_RESULTS := $(BUILD)/wlr_top/results/asap7/wlr_top/base
 
-.PHONY: synth-part place-part views-part ci-flow model
+.PHONY: synth-part place-part views-part report-part picture-part ci-flow floorplan-case model
 
 # PARTITION
 synth-part:
@@ -25,9 +25,26 @@ place-part: synth-part
 views-part: place-part
 	$(PART_FLOW) views
 
+report-part: place-part
+	$(PART_FLOW) report-placed
+
+picture-part: place-part
+	$(PART_FLOW) picture
+
 ci-flow: synth-part
 	$(PART_FLOW) $(PART_RESULTS)/3_3_place_gp.odb
 	$(PART_FLOW) check-placed
+	$(MAKE) --no-print-directory floorplan-case
+
+# The floorplan check must fail on the case's broken pin and chain, and on
+# nothing else.
+floorplan-case:
+	openroad -exit -no_init -no_splash -threads $(NUM_CORES) -db $(PART_RESULTS)/3_3_place_gp.odb \
+	  tests/cases/floorplan_bad.tcl > $(BUILD)/wlr_part/floorplan_case.log 2>&1; test $$? -eq 1
+	grep FAIL $(BUILD)/wlr_part/floorplan_case.log
+	test "$$(grep -c '^FAIL' $(BUILD)/wlr_part/floorplan_case.log)" -eq 2
+	grep -q '^FAIL pins/snoop: .* off snp_valid' $(BUILD)/wlr_part/floorplan_case.log
+	grep -q '^FAIL scan/chain0: .* ending at nothing' $(BUILD)/wlr_part/floorplan_case.log
 
 # TOP
 include flow/wlr_top/top.mk
