@@ -6,9 +6,10 @@ controller, the link to the standby node, the checkpoint sideband and the test
 port. This page gives every port, frame, packet and register, and the outcome
 wherever two requests meet on one resource. All resets are asynchronous and
 active low, and each must stay asserted for at least 4 ns (three cycles of the
-slowest functional clock), so that the pointers of every crossing it empties
-are seen reset on both sides before it is released. Bit 0 is the least significant bit, and a field ``[h:l]`` of a flit
-or packet counts from bit 0 of that flit or packet.
+slowest functional clock), so that the pointers of every crossing it empties are
+seen reset on both sides before it is released. Bit 0 is the least significant
+bit, and a field ``[h:l]`` of a flit or packet counts from bit 0 of that flit or
+packet.
 
 Top ports
 ---------
@@ -311,10 +312,10 @@ marker. The core holds one read until its answer is written to the transmit
 FIFO. A read that arrives while one is held is dropped and counted in
 ``READ_DROPPED`` when its tag equals the held one, and replaces the held read
 otherwise. The standby takes the first answer with the tag it expects and
-discards the others. The receive FIFO is
-drained one packet per ``core_clk`` cycle, faster than ``lnk_clk`` can fill it,
-so it never overflows with the core out of reset. Packets that arrive while
-``core_rst_n`` or ``lnk_rst_n`` is asserted are discarded.
+discards the others. The receive FIFO is drained one packet per ``core_clk``
+cycle, faster than ``lnk_clk`` can fill it, so it never overflows with the core
+out of reset. Packets that arrive while ``core_rst_n`` or ``lnk_rst_n`` is
+asserted are discarded.
 
 Log and replay
 --------------
@@ -368,11 +369,11 @@ epoch counter then increments, ``sb_epoch`` shows the new epoch, and
 ``sb_ckpt_ack`` rises. ``sb_ckpt_ack`` falls after ``sb_ckpt_req`` falls. A
 request that rises while ``sb_ckpt_ack`` is still 1 waits for the handshake to
 end. A request also waits while the close notice of the previous checkpoint is
-unconfirmed and while the head is short of its B, so the log never holds more
-than one epoch boundary. The packer closes the frame that ends at B and sends the close notice after
-it. A disabled channel counts as drained only once it holds no record before its
-switch. A channel in reset counts as drained at once, and the lines that its
-reset discarded are reported in the close notice.
+unconfirmed and while the head has not reached its B, so the log never holds
+more than one epoch boundary. The packer closes the frame that ends at B and
+sends the close notice after it. A disabled channel counts as drained only once
+it holds no record before its switch. A channel in reset counts as drained at
+once, and the lines that its reset discarded are reported in the close notice.
 
 Registers
 ---------
