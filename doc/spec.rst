@@ -95,7 +95,8 @@ ACK, the write stream overtakes the packer's reads about once a frame, and the
 two reads of one record then lose up to three cycles to the rows of writes. The landing
 queue holds five rows so that the reads run far enough ahead of the gearbox to
 hide that wait. With three rows the bench ``workload`` run measured 21.34 link
-cycles per eight records, with five it measures 21.00. The sustained rate needs at least two busy channels.
+cycles per eight records, with five it measures 21.00, and 21.00 again with one
+channel alone. The sustained rate needs at least two busy channels.
 One channel alone is limited by its credit loop of about 16 ns: at depth 6 it
 reaches eight records in 21 to 22 link cycles, at depth 4 about 32.
 
@@ -124,7 +125,9 @@ from a gated-off region. The plan allots:
      - about 12.6 core cycles
 
 The partition's ``wake`` reaches its gate and the bank gate in 4 core cycles,
-well before the write pointer.
+well before the write pointer. The bench ``latency`` run measures 11.3 to 13.1
+core cycles from beat 0 to the bank write over the eight channels, depending on
+the phase of ``mc_clkN`` against ``core_clk``.
 
 Clocks
 ------
