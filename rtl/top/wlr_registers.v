@@ -132,8 +132,9 @@ module wlr_registers (
 
   // The address is taken first and the value in the next cycle. The answer
   // then waits here for the packer. A read with the tag of the waiting one is
-  // a retry and is dropped. A read with the other tag replaces it, because
-  // the standby only retries after the waiting answer can no longer arrive.
+  // a retry and is dropped. A read with the other tag replaces it, because the
+  // standby sends a new read only once it holds the answer to the old one, so
+  // the waiting read is a late retry.
   reg lookup;
   reg [31:0] read_dropped;
 
