@@ -382,6 +382,7 @@ module wlr_tb;
   int drop_certain [8];
   int drop_unsure [8];
   int mc_resets_since_close [8];
+  int discard_bound [8];               // lines holding a credit at each mc reset since the last close
   int line_number = 0;
   real beat0_time [8];
   logic [551:0] forced_lines [8][$];  // {address, data} sent ahead of random lines
@@ -635,9 +636,14 @@ module wlr_tb;
 
   logic read_waiting = 1'b0;
   logic [7:0] read_address = 8'd0;
+  logic read_tag = 1'b1;
+  logic [7:0] previous_address = 8'd0;
+  int read_copies = 0;             // copies of the current read sent again
+  int previous_copies = 0;
+  int answers_discarded = 0;
   logic [31:0] read_value = 32'd0;
   int read_answers = 0;
-  int read_burst = 0;              // 1 many reads of one register, 2 answers of any register
+  int read_burst = 0;              // many reads of one register and tag
   logic read_retry = 1'b0;         // the outstanding read is sent again after each marker
   int read_retries = 0;
   int answers_by_register [256];
@@ -792,6 +798,23 @@ module wlr_tb;
 
   function automatic void send_write(logic [7:0] address, logic [31:0] value);
     send_packet(PACKET_WRITE, {16'd0, address, 8'd0, value});
+  endfunction
+
+  // A new read takes the other tag; a copy sent again keeps it
+  function automatic void send_read(logic [7:0] address);
+    previous_address = read_address;
+    previous_copies = read_copies;
+    read_tag = ~read_tag;
+    read_address = address;
+    read_waiting = 1'b1;
+    read_copies = 0;
+    send_packet(PACKET_READ, {16'd0, address, 39'd0, read_tag});
+  endfunction
+
+  function automatic void resend_read();
+    read_copies++;
+    read_retries++;
+    send_packet(PACKET_READ, {16'd0, read_address, 39'd0, read_tag});
   endfunction
 
   function automatic logic link_path_settled();
@@ -974,6 +997,8 @@ module wlr_tb;
   function automatic void receive_data(logic [255:0] flit);
     if (restart_needed) begin
       fail("data flit before the restart notice of the new generation");
+    end else if (restart_seen && !restart_confirmed) begin
+      fail("data flit while the restart notice is unconfirmed");
     end
     if (frame_flits >= 20) begin
       fail("frame longer than 20 data flits");
@@ -1076,6 +1101,9 @@ module wlr_tb;
     logic [13:0] epoch;
     logic [31:0] boundary;
     int index;
+    if (restart_seen && !restart_confirmed) begin
+      fail("close notice while the restart notice is unconfirmed");
+    end
     epoch = flit[29:16];
     boundary = flit[63:32];
     index = -1;
@@ -1089,9 +1117,12 @@ module wlr_tb;
       if (closes[index].boundary != boundary || closes[index].discards != flit[127:64]) begin
         fail($sformatf("resent close of epoch %0d differs from the first one", epoch));
       end
-      if (closes[index].confirmed && $realtime - real'(closes[index].confirm_ps) / 1000.0 > 300.0) begin
+      if (closes[index].confirmed && $realtime - real'(closes[index].confirm_ps) / 1000.0 > 300.0
+          && link_assert_time * 1000.0 < real'(closes[index].confirm_ps)) begin
         fail($sformatf("close of epoch %0d resent long after its confirmation", epoch));
       end
+      closes[index].confirmed = 1'b0;
+      confirm_closes();
       return;
     end
     if (closes_expected.size() == 0 || closes_expected[0] != epoch) begin
@@ -1127,14 +1158,15 @@ module wlr_tb;
       if (mc_resets_since_close[c] == 0 && discarded != 8'd0) begin
         fail($sformatf("close of epoch %0d reports %0d discarded lines on channel %0d, which was not reset", epoch, discarded, c));
       end
-      if (discarded > 8'(credit_limit * mc_resets_since_close[c] + mc_resets_since_close[c])) begin
-        fail($sformatf("close of epoch %0d reports %0d discarded lines on channel %0d after %0d resets",
-                       epoch, discarded, c, mc_resets_since_close[c]));
+      if (int'(discarded) > discard_bound[c]) begin
+        fail($sformatf("close of epoch %0d reports %0d discarded lines on channel %0d, but %0d resets found at most %0d lines in flight",
+                       epoch, discarded, c, mc_resets_since_close[c], discard_bound[c]));
       end
       if (discarded != 0) begin
         $display("%0.3f close of epoch %0d: channel %0d discarded %0d lines", $realtime, epoch, c, discarded);
       end
       mc_resets_since_close[c] = 0;
+      discard_bound[c] = 0;
     end
     entry.epoch = epoch;
     entry.boundary = boundary;
@@ -1177,11 +1209,12 @@ module wlr_tb;
           fail("restart notice has non-zero reserved bits");
         end
         restart_count++;
-        if (restart_confirmed && $realtime - restart_confirm_time > 300.0) begin
+        if (restart_confirmed && $realtime - restart_confirm_time > 300.0 && link_assert_time < restart_confirm_time) begin
           fail("restart notice resent long after its confirmation");
         end
         restart_seen = 1'b1;
         restart_needed = 1'b0;
+        restart_confirmed = 1'b0;
         confirm_restart();
       end
       STATUS_CLOSE: begin
@@ -1191,22 +1224,28 @@ module wlr_tb;
         receive_close(flit);
       end
       STATUS_READ_DATA: begin
-        if (flit[223:64] != '0 || flit[31:24] != 8'd0) begin
+        if (flit[223:64] != '0 || flit[31:25] != 7'd0) begin
           fail("read data has non-zero reserved bits");
         end
-        if (!read_waiting && read_burst == 0) begin
-          fail($sformatf("read data for register %h that was not asked for", flit[23:16]));
-        end else if (flit[23:16] != read_address && read_burst < 2) begin
-          fail($sformatf("read data for register %h, expected %h", flit[23:16], read_address));
-        end
         answers_by_register[flit[23:16]]++;
-        answer_frame_flits = frame_flits;
-        answer_markers = markers;
-        if (flit[23:16] == read_address) begin
-          read_value = flit[63:32];
-          read_waiting = 1'b0;
+        if (flit[24] == read_tag && flit[23:16] == read_address) begin
+          if (read_waiting) begin
+            read_value = flit[63:32];
+            read_waiting = 1'b0;
+            read_answers++;
+            answer_frame_flits = frame_flits;
+            answer_markers = markers;
+          end else if (read_copies == 0 && read_burst == 0) begin
+            fail($sformatf("second answer to the read of register %h, which was sent once", read_address));
+          end else begin
+            answers_discarded++;
+          end
+        end else if (flit[24] != read_tag && flit[23:16] == previous_address && (previous_copies > 0 || read_burst != 0)) begin
+          answers_discarded++;
+        end else begin
+          fail($sformatf("read data for register %h with tag %0d, expected register %h with tag %0d",
+                         flit[23:16], flit[24], read_address, read_tag));
         end
-        read_answers++;
       end
       default: begin
         fail($sformatf("status flit of unknown type %h", status_type));
@@ -1234,8 +1273,7 @@ module wlr_tb;
     markers++;
     expect_marker_first = 1'b0;
     if (read_retry && read_waiting) begin
-      send_packet(PACKET_READ, {16'd0, read_address, 40'd0});
-      read_retries++;
+      resend_read();
     end
     if ($realtime - disorder_time > 60.0) begin
       disorder = 1'b0;
@@ -1433,9 +1471,7 @@ module wlr_tb;
     while (read_waiting && $realtime < deadline) begin
       @(posedge lnk_clk);
     end
-    read_waiting = 1'b1;
-    read_address = address;
-    send_packet(PACKET_READ, {16'd0, address, 40'd0});
+    send_read(address);
     while (read_waiting && $realtime < deadline) begin
       @(posedge lnk_clk);
     end
@@ -1554,6 +1590,7 @@ module wlr_tb;
     first_line_time[c] = -1.0;
     make_optional(c);
     mc_resets_since_close[c]++;
+    discard_bound[c] += credit_limit - credits[c];
     drop_certain[c] = 0;
     drop_unsure[c] = 0;
     #(width);
@@ -2209,9 +2246,7 @@ module wlr_tb;
     case_begin("dr3_read_at_nak");
     for (int i = 0; i < 3; i++) begin
       answers_before = read_answers;
-      read_waiting = 1'b1;
-      read_address = REG_ID;
-      send_packet(PACKET_READ, {16'd0, REG_ID, 40'd0});
+      send_read(REG_ID);
       wait_link(2 + 3 * i);
       send_nak(current_gen);
       wait_ns(600.0);
@@ -2244,9 +2279,7 @@ module wlr_tb;
     ready_percent = 0;
     answers_before = read_answers;
     markers_before = markers;
-    read_waiting = 1'b1;
-    read_address = REG_CTRL;
-    send_packet(PACKET_READ, {16'd0, REG_CTRL, 40'd0});
+    send_read(REG_CTRL);
     wait_ns(100.0);
     send_nak(current_gen);
     wait_link(4);
@@ -2435,54 +2468,47 @@ module wlr_tb;
     naks_before = int'(value);
     answers_before = read_answers;
     read_burst = 1;
-    read_address = REG_ID;
-    for (int i = 0; i < 12; i++) begin
-      send_packet(PACKET_READ, {16'd0, REG_ID, 40'd0});
+    send_read(REG_ID);
+    for (int i = 1; i < 12; i++) begin
+      send_packet(PACKET_READ, {16'd0, REG_ID, 39'd0, read_tag});
     end
     send_nak(current_gen);
     wait_ns(600.0);
     read_burst = 0;
-    if (read_answers - answers_before < 1) begin
-      fail("no answer to twelve reads in a row");
+    if (read_answers - answers_before != 1) begin
+      fail($sformatf("%0d answers taken for twelve reads of one tag", read_answers - answers_before));
     end
     if (read_value != ID_VALUE) begin
       fail($sformatf("ID reads %h", read_value));
     end
-    expect_register(REG_READ_DROPPED, 32'hFFFFFFFF, 32'(12 - (read_answers - answers_before)));
+    expect_register(REG_READ_DROPPED, 32'hFFFFFFFF, 32'(12 - 1 - answers_discarded));
+    answers_discarded = 0;
     expect_register(REG_NAK_COUNT, 32'hFFFFFFFF, 32'(naks_before + 1));
     case_end();
 
-    // a retried read, then another read while the retry's answer may still wait
+    // read 0 sent again after its answer left, then read 1 while that copy may be held
     case_begin("read_retry_overlap");
     register_read(REG_READ_DROPPED, value);
     dropped_before = int'(value);
     register_read(REG_ID, value);
     answers_by_register[REG_ID] = 0;
     answers_by_register[REG_CTRL] = 0;
-    read_burst = 2;
-    read_retry = 1'b1;
-    send_packet(PACKET_READ, {16'd0, REG_ID, 40'd0});
-    read_waiting = 1'b1;
-    read_address = REG_CTRL;
-    send_packet(PACKET_READ, {16'd0, REG_CTRL, 40'd0});
-    wait_ns(300.0);
-    if (read_waiting) begin
-      send_nak(current_gen);
-      wait_ns(400.0);
+    answers_before = read_answers;
+    resend_read();
+    send_read(REG_CTRL);
+    wait_ns(400.0);
+    if (read_answers != answers_before + 1 || answers_by_register[REG_CTRL] != 1) begin
+      fail($sformatf("read 1 behind a copy of read 0 was answered %0d times", answers_by_register[REG_CTRL]));
     end
-    read_retry = 1'b0;
-    read_burst = 0;
-    if (answers_by_register[REG_ID] != 1) begin
-      fail($sformatf("the retried read of ID was answered %0d times", answers_by_register[REG_ID]));
-    end
-    if (answers_by_register[REG_CTRL] != 1) begin
-      fail($sformatf("the read behind the retry was answered %0d times", answers_by_register[REG_CTRL]));
+    if (answers_by_register[REG_ID] > 1) begin
+      fail($sformatf("the copy of read 0 was answered %0d times", answers_by_register[REG_ID]));
     end
     if (read_value[7:0] != filter.channel_enable) begin
       fail($sformatf("CTRL reads %h", read_value));
     end
-    expect_register(REG_READ_DROPPED, 32'hFFFFFFFF, 32'(dropped_before + read_retries));
+    expect_register(REG_READ_DROPPED, 32'hFFFFFFFF, 32'(dropped_before));
     read_retries = 0;
+    answers_discarded = 0;
     case_end();
 
     write_filter(default_filter);
@@ -2513,10 +2539,11 @@ module wlr_tb;
 
     // reset edge swept across the grant of one record on channel 2
     case_begin("dr2_reset_at_grant");
-    traffic_percent[2] = 0;
+    set_traffic(0);
     for (int step = 0; step < 28; step++) begin
       wait_drivers_idle();
-      while (credits[2] == 0) begin
+      deadline = $realtime + 200.0;
+      while (credits[2] < credit_limit && $realtime < deadline) begin
         @(posedge mc_clk[2]);
       end
       send_requests[2] = 1;
@@ -2528,7 +2555,7 @@ module wlr_tb;
       mc_reset(2, 4.0);
       wait_ns(30.0);
     end
-    traffic_percent[2] = 100;
+    set_traffic(100);
     wait_ns(300.0);
     checkpoint();
     case_end();
@@ -2542,12 +2569,16 @@ module wlr_tb;
   task automatic read_at_release(logic [7:0] address);
     read_retry = 1'b1;
     read_retries = 0;
-    read_waiting = 1'b1;
+    previous_address = read_address;
+    previous_copies = read_copies;
+    read_tag = ~read_tag;
     read_address = address;
-    note_packet({PACKET_READ, 16'd0, address, 40'd0});
+    read_waiting = 1'b1;
+    read_copies = 0;
+    note_packet({PACKET_READ, 16'd0, address, 39'd0, read_tag});
     lnk_rx_valid <= 1'b1;
     lnk_rx_kind <= PACKET_READ;
-    lnk_rx_data <= {16'd0, address, 40'd0};
+    lnk_rx_data <= {16'd0, address, 39'd0, read_tag};
   endtask
 
   task automatic expect_one_answer(int answers_before, string what);
@@ -2627,9 +2658,7 @@ module wlr_tb;
       link_reset(40.0);
       begin
         wait_ns(10.0);
-        read_waiting = 1'b1;
-        read_address = REG_ID;
-        send_packet(PACKET_READ, {16'd0, REG_ID, 40'd0});
+        send_read(REG_ID);
       end
     join
     expect_one_answer(answers_before, "a read sent during lnk_rst_n");
@@ -2638,9 +2667,7 @@ module wlr_tb;
       core_reset(40.0);
       begin
         wait_ns(10.0);
-        read_waiting = 1'b1;
-        read_address = REG_ID;
-        send_packet(PACKET_READ, {16'd0, REG_ID, 40'd0});
+        send_read(REG_ID);
       end
     join
     wait_restart(1500.0);
@@ -2652,9 +2679,7 @@ module wlr_tb;
     case_begin("read_answer_in_reset");
     answers_before = read_answers;
     ready_percent = 0;
-    read_waiting = 1'b1;
-    read_address = REG_CTRL;
-    send_packet(PACKET_READ, {16'd0, REG_CTRL, 40'd0});
+    send_read(REG_CTRL);
     wait_ns(60.0);
     link_reset(10.0);
     ready_percent = 100;
@@ -2837,8 +2862,7 @@ module wlr_tb;
     case_begin("restart_twice");
     for (int held = 0; held < 2; held++) begin
       old_gen = current_gen;
-      delivered_before = records_delivered;
-      register_read(REG_ACK_IGNORED, ignored_before);
+      confirm_policy = 0;
       fork
         if (held == 1) begin
           link_reset(60.0);
@@ -2860,10 +2884,24 @@ module wlr_tb;
       if (held == 1 && current_gen != gen_base) begin
         fail($sformatf("core resets under lnk_rst_n left generation %0d, expected %0d as after power-up", current_gen, gen_base));
       end
+
+      // records are logged but held, and ACKs are ignored, until the confirmation
       configure();
+      delivered_before = records_delivered;
+      register_read(REG_ACK_IGNORED, ignored_before);
+      send_ack(32'd1, current_gen);
+      send_ack(32'd1, old_gen);
+      wait_ns(300.0);
+      if (records_delivered != delivered_before) begin
+        fail("records sent while the restart notice is unconfirmed");
+      end
+      expect_register(REG_HEAD, 32'hFFFFFFFF, 32'd0);
+      expect_register(REG_ACK_IGNORED, 32'hFFFFFFFF, ignored_before + 32'd2);
+      confirm_policy = 1;
+      confirm_restart();
       wait_ns(300.0);
       if (records_delivered == delivered_before) begin
-        fail("no record delivered after the restart");
+        fail("no record delivered after the restart notice was confirmed");
       end
     end
     case_end();
@@ -2887,6 +2925,7 @@ module wlr_tb;
     for (int c = 0; c < 8; c++) begin
       first_credit_time[c] = -1.0;
       first_line_time[c] = -1.0;
+      discard_bound[c] = 0;
       mc_phase[c] = random_real(0.0, MC_PERIOD);
       traffic_percent[c] = 0;
       send_requests[c] = 0;

@@ -1,5 +1,5 @@
 ROOT := ../..
-BUILD := $(ROOT)/build/h_tb/gray
+BUILD ?= $(ROOT)/build/h_tb/gray
 BOUND_PS ?= 750
 SEEDS ?= 1 2 3
 
