@@ -50,3 +50,11 @@ output_ns = [0.0, 0.5]
 name = "cfg_*"
 modes = ["func"]
 input_ns = [0.0, 0.5]
+
+# Outside shift the scan ports are held still or unread, and are timed as
+# ordinary ports on the clock of their own chain.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
