@@ -126,21 +126,34 @@ module wlr_checkpoint (
   // POSITION AGAINST THE BARRIER
 
   // Behind the barrier a pointer is at most 512 records away, so any larger
-  // distance means the pointer is at or past it.
-  wire [31:0] head_to_barrier = barrier - head;
-  wire [31:0] replay_to_barrier = barrier - replay;
-  wire        head_beyond = (|head_to_barrier[31:10]) | (head_to_barrier[9] & (|head_to_barrier[8:0]));
-  wire        replay_beyond = (|replay_to_barrier[31:10]) | (replay_to_barrier[9] & (|replay_to_barrier[8:0]));
+  // distance means the pointer is at or past it. The distances are registered
+  // before they are judged, and a judgement is held off for the two cycles in
+  // which a new barrier has not yet reached them. at_barrier is an equality,
+  // so it follows replay in the next cycle, in time for the frame boundary.
+  reg  [31:0] head_to_barrier;
+  reg  [31:0] replay_to_barrier;
+  reg         finish_seen;
+
+  always @(posedge clk) begin
+    head_to_barrier <= barrier - head;
+    replay_to_barrier <= barrier - replay;
+  end
+
+  wire head_beyond = (|head_to_barrier[31:10]) | (head_to_barrier[9] & (|head_to_barrier[8:0]));
+  wire replay_beyond = (|replay_to_barrier[31:10]) | (replay_to_barrier[9] & (|replay_to_barrier[8:0]));
+  wire barrier_settled = barrier_valid & ~finish & ~finish_seen;
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      finish_seen <= 1'b0;
       head_clear <= 1'b1;
       close_ready <= 1'b0;
       at_barrier <= 1'b0;
     end else begin
-      head_clear <= ~barrier_valid | ~(|head_to_barrier) | head_beyond;
-      close_ready <= barrier_valid & (~(|replay_to_barrier) | replay_beyond) & ~finish;
-      at_barrier <= barrier_valid & ~(|replay_to_barrier) & ~finish;
+      finish_seen <= finish;
+      head_clear <= ~barrier_valid | (barrier_settled & (~(|head_to_barrier) | head_beyond));
+      close_ready <= barrier_settled & (~(|replay_to_barrier) | replay_beyond);
+      at_barrier <= barrier_valid & (replay == barrier) & ~finish;
     end
   end
 

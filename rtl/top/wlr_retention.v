@@ -154,18 +154,24 @@ module wlr_retention (
 
   // The pointers stay within 512 of each other, so their low bits decide.
   // A flag is cleared for one cycle after replay is reloaded, since it was
-  // computed from the old value.
+  // computed from the old value. pending stays clear for a second cycle, so
+  // that the close judgement on the new replay point is ready before the
+  // first record after a reload can be packed.
   wire [9:0]  held_next = tail[9:0] - head[9:0];
   wire [10:0] ahead = head[10:0] - replay[10:0];
 
+  reg replay_reloaded;
+
   always @(posedge clk) begin
     if (!rst_n) begin
+      replay_reloaded <= 1'b0;
       held <= 10'd0;
       pending <= 1'b0;
       passed <= 1'b0;
     end else begin
+      replay_reloaded <= replay_reset;
       held <= held_next;
-      pending <= ~replay_reset & (commit_point[9:0] != replay[9:0]);
+      pending <= ~replay_reset & ~replay_reloaded & (commit_point[9:0] != replay[9:0]);
       passed <= ~replay_reset & (|ahead) & ~ahead[10];
     end
   end
@@ -174,12 +180,18 @@ module wlr_retention (
 
   // COUNTERS
 
+  // A refused ACK is counted one cycle later, so the window decision does not
+  // reach into the counter's carry chain.
+  reg ack_refused_seen;
+
   always @(posedge clk) begin
     if (!rst_n) begin
+      ack_refused_seen <= 1'b0;
       ack_ignored <= 32'd0;
       nak_count <= 32'd0;
     end else begin
-      if (ack_refused && !(&ack_ignored)) begin
+      ack_refused_seen <= ack_refused;
+      if (ack_refused_seen && !(&ack_ignored)) begin
         ack_ignored <= ack_ignored + 32'd1;
       end
       if (nak_valid && !(&nak_count)) begin
