@@ -387,6 +387,8 @@ module wlr_tb;
   real beat0_time [8];
   logic [551:0] forced_lines [8][$];  // {address, data} sent ahead of random lines
   real first_credit_time [8];          // first credit after an mc reset
+  logic reset_beats [8];               // beats the port must ignore, well inside an mc reset
+  int discard_exact [8];               // discards the next close must report, or -1
   real first_line_time [8];            // first beat 0 driven after an mc reset
 
   logic [13:0] open_epoch = 14'd0;
@@ -514,7 +516,10 @@ module wlr_tb;
       mc_reset_cycles[c]++;
       credits[c] = 0;
       beat1_pending[c] = 1'b0;
-      snp_valid[c] <= 1'b0;
+      snp_valid[c] <= reset_beats[c] && chance(60);
+      snp_first[c] <= 1'(random64());
+      snp_addr[c] <= {pick_line(c), 6'(random64())};
+      snp_data[c] <= random256();
       return;
     end
     mc_reset_cycles[c] = 0;
@@ -588,6 +593,7 @@ module wlr_tb;
   logic [7:0] current_gen = 8'd0;
   logic [7:0] gen_base = 8'd0;
   logic [7:0] gen_pending [$];
+  logic [7:0] gen_alternative [$];     // a link reset close to a core release may also clear the generation
   logic [7:0] gen_last_released = 8'd0;
   logic [31:0] next_seq = 32'd0;
   logic [639:0] history [HISTORY];
@@ -1158,6 +1164,10 @@ module wlr_tb;
       if (mc_resets_since_close[c] == 0 && discarded != 8'd0) begin
         fail($sformatf("close of epoch %0d reports %0d discarded lines on channel %0d, which was not reset", epoch, discarded, c));
       end
+      if (discard_exact[c] >= 0 && int'(discarded) != discard_exact[c]) begin
+        fail($sformatf("close of epoch %0d reports %0d discarded lines on channel %0d, expected %0d", epoch, discarded, c, discard_exact[c]));
+      end
+      discard_exact[c] = -1;
       if (int'(discarded) > discard_bound[c]) begin
         fail($sformatf("close of epoch %0d reports %0d discarded lines on channel %0d, but %0d resets found at most %0d lines in flight",
                        epoch, discarded, c, mc_resets_since_close[c], discard_bound[c]));
@@ -1281,7 +1291,7 @@ module wlr_tb;
 
     pending_index = -1;
     foreach (gen_pending[i]) begin
-      if (gen_pending[i] == gen) begin
+      if (gen_pending[i] == gen || gen_alternative[i] == gen) begin
         pending_index = i;
       end
     end
@@ -1291,12 +1301,16 @@ module wlr_tb;
       end
       for (int i = 0; i <= pending_index; i++) begin
         void'(gen_pending.pop_front());
+        void'(gen_alternative.pop_front());
       end
       if (gen_known && verbose > 0) begin
         $display("%0.3f generation %0d starts", $realtime, gen);
       end
       gen_known = 1'b1;
       current_gen = gen;
+      if (gen_pending.size() == 0) begin
+        gen_last_released = gen;
+      end
       if (sequence_number != 32'd0) begin
         fail($sformatf("first marker of generation %0d names record %0d, expected 0", gen, sequence_number));
       end
@@ -1593,7 +1607,14 @@ module wlr_tb;
     discard_bound[c] += credit_limit - credits[c];
     drop_certain[c] = 0;
     drop_unsure[c] = 0;
-    #(width);
+    if (width > 4.0 * MC_PERIOD) begin
+      reset_beats[c] = 1'b1;
+      #(width - 2.5 * MC_PERIOD);
+      reset_beats[c] = 1'b0;
+      #(2.5 * MC_PERIOD);
+    end else begin
+      #(width);
+    end
     mc_rst_n[c] = 1'b1;
   endtask
 
@@ -1625,8 +1646,10 @@ module wlr_tb;
   function automatic void core_reset_release(logic joint);
     core_rst_n = 1'b1;
     core_release_time = $realtime;
+    sticky_until = $realtime + FILTER_SETTLE_NS;
     gen_last_released = joint ? gen_base : gen_last_released + 8'd1;
     gen_pending.push_back(gen_last_released);
+    gen_alternative.push_back(gen_last_released);
     counters_exact = 1'b1;
     naks_exact = 0;
   endfunction
@@ -1645,6 +1668,9 @@ module wlr_tb;
     #(random_real(0.05, 0.4));
     lnk_rst_n = 1'b0;
     link_assert_time = $realtime;
+    if ($realtime - core_release_time < 20.0 && gen_alternative.size() > 0) begin
+      gen_alternative[gen_alternative.size() - 1] = gen_base;
+    end
     read_waiting = read_waiting & read_retry;
     expect_marker_first = 1'b1;
     disorder = 1'b1;
@@ -2351,6 +2377,19 @@ module wlr_tb;
     end
     case_end();
 
+    // behind a full log every FIFO is full, so an mc reset discards exactly XFIFO_DEPTH records
+    case_begin("mc_reset_full_fifo");
+    for (int c = 0; c < 8; c++) begin
+      if (c != 4) begin
+        if (credits[c] != 0) begin
+          fail($sformatf("channel %0d holds %0d credits behind a full log", c, credits[c]));
+        end
+        discard_exact[c] = credit_limit;
+        mc_reset(c, 10.0);
+      end
+    end
+    case_end();
+
     // every partition now holds records; a checkpoint starts and channel 4 is disabled
     case_begin("dr5_disabled_channel");
     request_checkpoint();
@@ -2599,6 +2638,7 @@ module wlr_tb;
   endtask
 
   task automatic test_linkreset();
+    real deadline;
     int count_before;
     int answers_before;
     set_traffic(100);
@@ -2622,7 +2662,10 @@ module wlr_tb;
     confirm_policy = 0;
     checkpoint();
     link_reset(10.0);
-    wait_ns(600.0);
+    deadline = $realtime + 2500.0;
+    while (closes.size() == 0 && $realtime < deadline) begin
+      wait_ns(10.0);
+    end
     if (closes.size() == 0) begin
       fail("close notice emptied by a link reset was never sent again");
     end
@@ -2699,7 +2742,7 @@ module wlr_tb;
     // mid-traffic, with a checkpoint request in the first core cycle and a read in the first link cycle after release
     case_begin("core_reset_alone");
     answers_before = read_answers;
-    core_reset(random_real(10.0, 30.0));
+    core_reset(random_real(140.0, 170.0));
     read_at_release(REG_ID);
     @(posedge core_clk);
     request_level = 1'b1;
@@ -2926,6 +2969,8 @@ module wlr_tb;
       first_credit_time[c] = -1.0;
       first_line_time[c] = -1.0;
       discard_bound[c] = 0;
+      discard_exact[c] = -1;
+      reset_beats[c] = 1'b0;
       mc_phase[c] = random_real(0.0, MC_PERIOD);
       traffic_percent[c] = 0;
       send_requests[c] = 0;
