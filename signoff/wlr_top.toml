@@ -27,12 +27,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# Outside shift the scan inputs are held still and only need an arrival, the
+# Outside shift the scan ports are held still and only need an arrival, the
 # sideband's.
 [[timing.port]]
-name = "scan_in*"
+name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "*"

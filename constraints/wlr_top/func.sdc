@@ -77,9 +77,23 @@ set scan_inputs [get_ports scan_in*]
 set_input_delay {*}$core_outside -max 400 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 
-# Scan outputs carry nothing while scan_en is low. Shift times them against
-# scan_clk.
-set_false_path -to [get_ports scan_out*]
+# Scan outputs carry nothing while scan_en is low. Each gets the arrival of
+# its own chain's clock, so that every output has one: three mc_clk chains and
+# one core_clk chain in each partition, then two core_clk chains and one
+# lnk_clk chain at the top.
+set core_chains {}
+for {set index 0} {$index < 8} {incr index} {
+  set first [expr {4 * $index}]
+  set mc_chains [get_ports [list "scan_out\[$first\]" "scan_out\[[expr {$first + 1}]\]" "scan_out\[[expr {$first + 2}]\]"]]
+  set_output_delay {*}[at_mean_arrival mc_clk$index] -max 400 $mc_chains
+  set_output_delay {*}[at_mean_arrival mc_clk$index] -min 0 $mc_chains
+  lappend core_chains "scan_out\[[expr {$first + 3}]\]"
+}
+lappend core_chains {scan_out[32]} {scan_out[33]}
+set_output_delay {*}$core_outside -max 400 [get_ports $core_chains]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_chains]
+set_output_delay {*}$link_outside -max 400 [get_ports {scan_out[34]}]
+set_output_delay {*}$link_outside -min 0 [get_ports {scan_out[34]}]
 
 # CLOCK GATE ENABLES
 # Each enable register on the ungated root feeds its regional gate in the same

@@ -50,6 +50,12 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+
+# The placer's routability loop reads the broadcast buses (cfg_range to all
+# eight partitions, the log rows and the bank reads) as congestion over the
+# whole die, inflated the cells by 65% without gain and then diverged
+# (GPL-0305). Congestion is judged by the global router instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = core_clk {32 33} lnk_clk 34
 include $(PROJECT)/flow/common/targets.mk
