@@ -13,7 +13,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/wlr_top/config.mk WORK_HOME=$(BU
 PART_RESULTS := $(BUILD)/wlr_part/results/asap7/wlr_part/base
 TOP_RESULTS := $(BUILD)/wlr_top/results/asap7/wlr_top/base
 
-.PHONY: synth-part place-part views-part report-part picture-part ci-flow floorplan-case model
+.PHONY: synth-part place-part views-part report-part picture-part ci-flow floorplan-case placed-case model
 
 # PARTITION
 synth-part:
@@ -34,7 +34,7 @@ picture-part: place-part
 ci-flow: synth-part
 	$(PART_FLOW) $(PART_RESULTS)/3_3_place_gp.odb
 	$(PART_FLOW) check-placed
-	$(MAKE) --no-print-directory floorplan-case
+	$(MAKE) --no-print-directory floorplan-case placed-case
 
 # The floorplan check must fail on the case's broken pin and chain, and on
 # nothing else.
@@ -45,6 +45,17 @@ floorplan-case:
 	test "$$(grep -c '^FAIL' $(BUILD)/wlr_part/floorplan_case.log)" -eq 2
 	grep -q '^FAIL pins/snoop: .* off snp_valid' $(BUILD)/wlr_part/floorplan_case.log
 	grep -q '^FAIL scan/chain0: .* ending at nothing' $(BUILD)/wlr_part/floorplan_case.log
+
+# The placement check must fail on the case's unconnected supply pin and on
+# its constraint that matches nothing.
+placed-case:
+	CASE_DB=$(BUILD)/wlr_part/placed_case.odb openroad -exit -no_init -no_splash \
+	  -db $(PART_RESULTS)/3_3_place_gp.odb tests/cases/placed_bad.tcl
+	$(PART_FLOW) check-placed CHECK_DB=$(BUILD)/wlr_part/placed_case.odb \
+	  SDC_FILE=$(CURDIR)/tests/cases/placed_bad.sdc > $(BUILD)/wlr_part/placed_case.log 2>&1; test $$? -ne 0
+	grep 'CHECK FAILED' $(BUILD)/wlr_part/placed_case.log
+	grep -q 'CHECK FAILED: constraint: .*u_missing_sync' $(BUILD)/wlr_part/placed_case.log
+	grep -q 'CHECK FAILED: 1 supply pins are not connected' $(BUILD)/wlr_part/placed_case.log
 
 # TOP
 include flow/wlr_top/top.mk

@@ -8,8 +8,11 @@ views:
 	    2>&1 | tee $(LOG_DIR)/views_$$corner.log || exit 1; \
 	done
 
+CHECK_DB ?= $(RESULTS_DIR)/3_3_place_gp.odb
+
 check-placed:
-	CHECK_DB=$(RESULTS_DIR)/3_3_place_gp.odb $(OPENROAD_CMD) $(PROJECT)/flow/common/check_placed.tcl 2>&1 | tee $(LOG_DIR)/check_placed.log
+	CHECK_DB=$(CHECK_DB) $(OPENROAD_CMD) $(PROJECT)/flow/common/check_placed.tcl 2>&1 \
+	  | tee $(LOG_DIR)/check_placed_$(basename $(notdir $(CHECK_DB))).log
 
 picture:
 	PICTURE_DB=$(RESULTS_DIR)/3_place.odb PICTURE_PNG=$(REPORTS_DIR)/placed.png QT_QPA_PLATFORM=offscreen \
