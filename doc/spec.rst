@@ -87,18 +87,18 @@ Throughput
 A full frame is 20 data flits and one trailer, so one flit per ``lnk_clk``
 cycle gives eight records per 21 link cycles (21 ns). The log write port then
 takes 16 rows per 23.6 core cycles (68%), and each bank holds 4 writes and 4
-reads in that time (34%).
+reads in that time (34%). The sustained rate needs at least two busy channels.
+One channel alone is limited by its credit loop of about 16 ns: at depth 6 it
+reaches eight records in 21 to 22 link cycles, at depth 4 about 32.
 
 The packer needs 17 reads and 21 gearbox cycles for a full frame, so it has
 about 2.6 core cycles to spare in each 21 ns. While the log refills after an
 ACK, the write stream overtakes the packer's reads about once a frame, and the
-two reads of one record then lose up to three cycles to the rows of writes. The landing
-queue holds five rows so that the reads run far enough ahead of the gearbox to
-hide that wait. With three rows the bench ``workload`` run measured 21.34 link
-cycles per eight records, with five it measures 21.00, and 21.00 again with one
-channel alone. The sustained rate needs at least two busy channels.
-One channel alone is limited by its credit loop of about 16 ns: at depth 6 it
-reaches eight records in 21 to 22 link cycles, at depth 4 about 32.
+two reads of one record then lose up to three cycles to the rows of writes.
+The landing queue holds five rows so that the reads run far enough ahead of
+the gearbox to hide that wait. With three rows the bench ``workload`` run
+measured 21.34 link cycles per eight records. With five it measures 21.00 with
+all channels busy and 21.00 with one channel alone.
 
 Latency
 -------
