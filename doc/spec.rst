@@ -91,8 +91,8 @@ reads in that time (34%). The sustained rate needs at least two busy channels.
 One channel alone is limited by its credit loop of about 16 ns: at depth 6 it
 reaches eight records in 21 to 22 link cycles, at depth 4 about 32.
 
-The packer needs 17 reads and 21 gearbox cycles for a full frame, so it has
-about 2.6 core cycles to spare in each 21 ns. While the log refills after an
+The packer issues 16 row reads and a trailer for a full frame, and its gearbox
+needs 21 cycles, so it has about 2.6 core cycles to spare in each 21 ns. While the log refills after an
 ACK, the write stream overtakes the packer's reads about once a frame, and the
 two reads of one record then lose up to three cycles to the rows of writes.
 The landing queue holds five rows so that the reads run far enough ahead of
