@@ -306,9 +306,14 @@ module wlr_tb;
     end
   endfunction
 
+  int filter_writes = 0;  // since the last core reset
+
   function automatic void model_register_write(logic [7:0] address, logic [31:0] value);
     int r;
     r = (address - REG_RANGE) / 4;
+    if (address == REG_CTRL || (address >= REG_RANGE && address < REG_RANGE + 16)) begin
+      filter_writes++;
+    end
     if (address == REG_CTRL) begin
       filter_model.channel_enable = value[7:0];
       filter_changed();
@@ -1632,6 +1637,7 @@ module wlr_tb;
     filter_model = '0;
     filter_sets.push_back(filter_model);
     filter_times.push_back($realtime);
+    filter_writes = 0;
     open_epoch = 14'd0;
     checkpoint_open = request_level;
     checkpoint_epoch = 14'd0;
@@ -2353,16 +2359,26 @@ module wlr_tb;
     logic [31:0] status;
     real deadline;
     int credits_total;
+    logic [31:0] start;
+
+    // channel c sends c lines first, so the FIFO pointers differ when the log fills
+    for (int c = 0; c < 8; c++) begin
+      send_requests[c] = c;
+    end
+    wait_drivers_idle();
+    wait_link_idle(100.0);
+
     case_begin("log_full_stop");
+    start = next_seq;
     ack_policy = 0;
     set_traffic(100);
     deadline = $realtime + 4000.0;
-    while (next_seq < 32'd512 && $realtime < deadline) begin
+    while (next_seq < start + 32'd512 && $realtime < deadline) begin
       @(posedge lnk_clk);
     end
     wait_ns(300.0);
-    if (next_seq != 32'd512) begin
-      fail($sformatf("%0d records arrived without an ACK, expected the log to stop at 512", next_seq));
+    if (next_seq != start + 32'd512) begin
+      fail($sformatf("%0d records arrived without an ACK, expected the log to stop at 512", next_seq - start));
     end
     credits_total = 0;
     for (int c = 0; c < 8; c++) begin
@@ -2498,6 +2514,15 @@ module wlr_tb;
     filter.limit[0] = 34'h0_0000_2000;
     write_filter(filter);
     wait_ns(400.0);
+
+    // range 1 off while the ranges after it are written with their enables on
+    filter.range_enable = 4'b1101;
+    write_filter(filter);
+    wait_ns(400.0);
+    for (int r = 0; r < 4; r++) begin
+      expect_register(REG_RANGE + 8'(4 * r + 1), 32'h80000003, {filter.range_enable[r], 29'd0, filter.base[r][33:32]});
+    end
+    expect_register(REG_CTRL, 32'h000000FF, {24'd0, filter.channel_enable});
     case_end();
 
     // reads beyond the one outstanding are dropped, and a NAK behind them still acts
@@ -2740,7 +2765,12 @@ module wlr_tb;
     wait_ns(300.0);
 
     // mid-traffic, with a checkpoint request in the first core cycle and a read in the first link cycle after release
+    // an even number of filter writes leaves the configuration toggle at its reset value
     case_begin("core_reset_alone");
+    if (filter_writes % 2 != 0) begin
+      send_write(REG_CTRL, {24'd0, filter_model.channel_enable});
+      wait_ns(FILTER_SETTLE_NS);
+    end
     answers_before = read_answers;
     core_reset(random_real(140.0, 170.0));
     read_at_release(REG_ID);
@@ -2751,6 +2781,7 @@ module wlr_tb;
     wait_restart(1500.0);
     expect_one_answer(answers_before, "a read in the first link cycle after core_rst_n");
     read_retry = 1'b0;
+    wait_ns(250.0);
     configure();
     complete_checkpoint(2000.0);
     wait_ns(200.0);
@@ -2845,6 +2876,27 @@ module wlr_tb;
     ack_policy = 1;
     send_ack(next_seq, current_gen);
     wait_ns(300.0);
+    case_end();
+
+    // ACKs in consecutive packets: a repeat and a step back are ignored and counted
+    case_begin("ack_back_to_back");
+    ack_policy = 0;
+    wait_ns(200.0);
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] held;
+      held = next_seq;
+      register_read(REG_ACK_IGNORED, ignored_before);
+      send_ack(held, current_gen);
+      send_ack(held, current_gen);
+      send_ack(held - 32'd3, current_gen);
+      wait_ns(60.0);
+      expect_register(REG_HEAD, 32'hFFFFFFFF, held);
+      expect_register(REG_ACK_IGNORED, 32'hFFFFFFFF, ignored_before + 32'd2);
+      wait_ns(40.0);
+    end
+    ack_policy = 1;
+    send_ack(next_seq, current_gen);
+    wait_ns(100.0);
     case_end();
 
     // a NAK of the old generation still replays
