@@ -70,28 +70,33 @@ set_output_delay {*}$core_outside -max 400 $sideband_outputs
 set_output_delay {*}$core_outside -min 0 $sideband_outputs
 
 # TEST PORTS
-# The scan inputs are held still outside shift, and scan_en keeps every SI pin
-# out of the timing. They get the core clock's arrival only so that every
-# input has one.
-set scan_inputs [get_ports scan_in*]
-set_input_delay {*}$core_outside -max 400 $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-
-# Scan outputs carry nothing while scan_en is low. Each gets the arrival of
-# its own chain's clock, so that every output has one: three mc_clk chains and
-# one core_clk chain in each partition, then two core_clk chains and one
-# lnk_clk chain at the top.
+# The scan ports are held still outside shift and carry nothing while scan_en
+# is low. Each gets the arrival of its own chain's clock, so that every port
+# has one and no chain is timed across clocks: three mc_clk chains and one
+# core_clk chain in each partition, then two core_clk chains and one lnk_clk
+# chain at the top.
 set core_chains {}
 for {set index 0} {$index < 8} {incr index} {
+  set mc_outside [at_mean_arrival mc_clk$index]
   set first [expr {4 * $index}]
-  set mc_chains [get_ports [list "scan_out\[$first\]" "scan_out\[[expr {$first + 1}]\]" "scan_out\[[expr {$first + 2}]\]"]]
-  set_output_delay {*}[at_mean_arrival mc_clk$index] -max 400 $mc_chains
-  set_output_delay {*}[at_mean_arrival mc_clk$index] -min 0 $mc_chains
-  lappend core_chains "scan_out\[[expr {$first + 3}]\]"
+  set mc_bits [list $first [expr {$first + 1}] [expr {$first + 2}]]
+  set mc_inputs [get_ports [lmap bit $mc_bits {format "scan_in\[%d\]" $bit}]]
+  set mc_outputs [get_ports [lmap bit $mc_bits {format "scan_out\[%d\]" $bit}]]
+  set_input_delay {*}$mc_outside -max 400 $mc_inputs
+  set_input_delay {*}$mc_outside -min 0 $mc_inputs
+  set_output_delay {*}$mc_outside -max 400 $mc_outputs
+  set_output_delay {*}$mc_outside -min 0 $mc_outputs
+  lappend core_chains [expr {$first + 3}]
 }
-lappend core_chains {scan_out[32]} {scan_out[33]}
-set_output_delay {*}$core_outside -max 400 [get_ports $core_chains]
-set_output_delay {*}$core_outside -min 0 [get_ports $core_chains]
+lappend core_chains 32 33
+set core_inputs [get_ports [lmap bit $core_chains {format "scan_in\[%d\]" $bit}]]
+set core_outputs [get_ports [lmap bit $core_chains {format "scan_out\[%d\]" $bit}]]
+set_input_delay {*}$core_outside -max 400 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 400 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+set_input_delay {*}$link_outside -max 400 [get_ports {scan_in[34]}]
+set_input_delay {*}$link_outside -min 0 [get_ports {scan_in[34]}]
 set_output_delay {*}$link_outside -max 400 [get_ports {scan_out[34]}]
 set_output_delay {*}$link_outside -min 0 [get_ports {scan_out[34]}]
 
