@@ -7,6 +7,7 @@ export PLATFORM = asap7
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/common/*.v)) \
                         $(sort $(wildcard $(PROJECT)/rtl/part/*.v))
 export SDC_FILE ?= $(PROJECT)/constraints/wlr_part/func.sdc
+export MODE_SDC = $(SDC_FILE)
 
 # LIBRARIES
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -14,6 +15,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export SET_RC_TCL = $(PROJECT)/flow/common/wire_rc.tcl
 
 # SYNTHESIS
 export SYNTH_HIERARCHICAL = 1
@@ -33,4 +35,13 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = mc_clk {0 1 2} core_clk 3
+
+# CLOCK TREE
+# Timing is repaired after the SDC is read again with the tree built. Hold
+# keeps 5 ps toward the top's flat timing, since 15 ps ran the resizer out of
+# buffers on the scan hops.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 5
+
 include $(PROJECT)/flow/common/targets.mk
