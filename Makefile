@@ -7,7 +7,9 @@ NUM_CORES := 4
 # clock gates come from the RTL wrapper.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+# The flow writes some stage results (the SDC after floorplan) as side products
+# of other rules, so it runs serially even when CI runs make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 PART_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/wlr_part/config.mk WORK_HOME=$(BUILD)/wlr_part $(PART_ARGS)
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/wlr_top/config.mk WORK_HOME=$(BUILD)/wlr_top $(TOP_ARGS)
 PART_RESULTS := $(BUILD)/wlr_part/results/asap7/wlr_part/base

@@ -1,7 +1,7 @@
 PART_PLACED ?= build/wlr_part/results/asap7/wlr_part/base/3_3_place_gp.odb
 TOP_NETLIST ?= build/wlr_top/results/asap7/wlr_top/base/1_2_yosys.v
 
-.PHONY: ci ci-part ci-top ci-reference ci-gray ci-synth-top ci-early-part ci-early-top ci-floorplan
+.PHONY: ci ci-part ci-top ci-reference ci-gray ci-views-part ci-synth-top ci-early-part ci-early-top ci-floorplan
 
 # A failing step leaves the others running, so one landing shows every fault.
 ci:
@@ -24,7 +24,12 @@ ci-gray:
 ci-early-part: ci-flow
 	signoff run signoff/wlr_part.toml --early $(PART_PLACED) --out build/ci/part_early
 
-ci-synth-top:
+# The top reads the partition's views, which need the whole placement.
+ci-views-part: ci-flow
+	$(PART_FLOW) place
+	$(PART_FLOW) views
+
+ci-synth-top: ci-views-part
 	$(TOP_FLOW) synth
 
 ci-early-top: ci-synth-top
