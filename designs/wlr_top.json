@@ -180,7 +180,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "wlr_part"
   ],
   "platform": "asap7",
   "flow": {
