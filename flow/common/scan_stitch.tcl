@@ -1,8 +1,10 @@
 # SCAN CHAINS
 # SCAN_CHAINS maps each clock to the scan_in and scan_out bits of its chains.
-# The flops of one clock are ordered along rows, snaking, and cut into that
-# many chains of equal length. SDFH has only QN, so each chain inverts at
-# every flop.
+# The flops of one clock are grouped by the clock net at their CLK pin, each
+# group is ordered along rows, snaking, and the sequence is cut into that many
+# chains of equal length. Keeping the flops of one clock gate together leaves
+# few hops between branches of the tree, which would each need hold buffers.
+# SDFH has only QN, so each chain inverts at every flop.
 set block [ord::get_db_block]
 set band [expr {10 * 0.27}]
 
@@ -16,7 +18,8 @@ foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
   lassign [$inst getLocation] x y
   set row [expr {int([ord::dbu_to_microns $y] / $band)}]
   set key [expr {$row % 2 ? -$x : $x}]
-  dict lappend flops_of_clock [get_name [lindex $clocks 0]] [list $row $key $inst]
+  set branch [[[$inst findITerm CLK] getNet] getName]
+  dict lappend flops_of_clock [get_name [lindex $clocks 0]] [list $row $key $inst $branch]
 }
 
 proc first_stage {inst} {
@@ -43,7 +46,8 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
     utl::error FLW 902 "No scan flop is clocked by $clock."
   }
   set ordered {}
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $flops_of_clock $clock]]] {
+  set sorted [lsort -integer -index 1 [dict get $flops_of_clock $clock]]
+  foreach entry [lsort -dictionary -index 3 [lsort -integer -index 0 $sorted]] {
     lappend ordered [lindex $entry 2]
   }
   set total [llength $ordered]
