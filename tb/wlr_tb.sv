@@ -2427,6 +2427,7 @@ module wlr_tb;
 
   task automatic test_credits();
     int delivered_before;
+    logic [31:0] value;
     case_begin("credit_loop");
     traffic_percent[1] = 100;
     wait_ns(400.0);
@@ -2471,6 +2472,24 @@ module wlr_tb;
     if (records_delivered != delivered_before + 1) begin
       fail($sformatf("%0d records after one line behind an idle link reset", records_delivered - delivered_before));
     end
+    case_end();
+
+    // eight packets between two link resets fill every receive FIFO entry once;
+    // after the second reset only the packet sent then may be taken
+    case_begin("rx_fifo_after_link_reset");
+    wait_ns(200.0);
+    link_reset(15.0);
+    wait_ns(100.0);
+    for (int i = 0; i < 6; i++) begin
+      send_write(REG_CTRL, {24'd0, filter_model.channel_enable});
+    end
+    register_read(REG_ID, value);
+    send_write(REG_CTRL, {24'd0, filter_model.channel_enable});
+    wait_ns(100.0);
+    link_reset(15.0);
+    wait_ns(100.0);
+    send_write(REG_CTRL, {24'd0, filter_model.channel_enable});
+    wait_ns(300.0);
     case_end();
     finish_run();
   endtask
