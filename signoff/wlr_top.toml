@@ -27,13 +27,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# Outside shift the scan ports are held still and only need an arrival, the
-# sideband's.
+# Outside shift the scan ports are held still and only need an arrival. They
+# run between the north edge and every partition, up to 400 um of wire.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "*"

@@ -71,8 +71,8 @@ set_output_delay {*}$core_outside -min 0 $sideband_outputs
 
 # TEST PORTS
 # The scan ports are held still outside shift and carry nothing while scan_en
-# is low. Each gets the arrival of its own chain's clock, so that every port
-# has one and no chain is timed across clocks: three mc_clk chains and one
+# is low. Each gets 100 ps against its own chain's clock, so that every port
+# has a start and no chain is timed across clocks: three mc_clk chains and one
 # core_clk chain in each partition, then two core_clk chains and one lnk_clk
 # chain at the top.
 set core_chains {}
@@ -82,22 +82,22 @@ for {set index 0} {$index < 8} {incr index} {
   set mc_bits [list $first [expr {$first + 1}] [expr {$first + 2}]]
   set mc_inputs [get_ports [lmap bit $mc_bits {format "scan_in\[%d\]" $bit}]]
   set mc_outputs [get_ports [lmap bit $mc_bits {format "scan_out\[%d\]" $bit}]]
-  set_input_delay {*}$mc_outside -max 400 $mc_inputs
+  set_input_delay {*}$mc_outside -max 100 $mc_inputs
   set_input_delay {*}$mc_outside -min 0 $mc_inputs
-  set_output_delay {*}$mc_outside -max 400 $mc_outputs
+  set_output_delay {*}$mc_outside -max 100 $mc_outputs
   set_output_delay {*}$mc_outside -min 0 $mc_outputs
   lappend core_chains [expr {$first + 3}]
 }
 lappend core_chains 32 33
 set core_inputs [get_ports [lmap bit $core_chains {format "scan_in\[%d\]" $bit}]]
 set core_outputs [get_ports [lmap bit $core_chains {format "scan_out\[%d\]" $bit}]]
-set_input_delay {*}$core_outside -max 400 $core_inputs
+set_input_delay {*}$core_outside -max 100 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
-set_output_delay {*}$core_outside -max 400 $core_outputs
+set_output_delay {*}$core_outside -max 100 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
-set_input_delay {*}$link_outside -max 400 [get_ports {scan_in[34]}]
+set_input_delay {*}$link_outside -max 100 [get_ports {scan_in[34]}]
 set_input_delay {*}$link_outside -min 0 [get_ports {scan_in[34]}]
-set_output_delay {*}$link_outside -max 400 [get_ports {scan_out[34]}]
+set_output_delay {*}$link_outside -max 100 [get_ports {scan_out[34]}]
 set_output_delay {*}$link_outside -min 0 [get_ports {scan_out[34]}]
 
 # CLOCK GATE ENABLES
@@ -149,6 +149,13 @@ set partition_config [get_pins {u_part*/cfg_enable u_part*/cfg_range* u_part*/cf
 set_max_delay 500 -ignore_clock_latency -to $partition_config
 set_false_path -hold -to $partition_config
 
+# ep_toggle is read on core_clk inside the partition and also crosses into
+# mc_clk there through a two-flop synchronizer. Only the crossing takes the
+# 500 ps bound, so the core_clk paths through the pin keep their checks.
+set epoch_toggle [get_pins u_part*/ep_toggle]
+set_max_delay 500 -ignore_clock_latency -through $epoch_toggle -to [get_clocks mc_clk*]
+set_false_path -hold -through $epoch_toggle -to [get_clocks mc_clk*]
+
 # wake is a level on mc_clk, synchronized on the ungated core root. The bound
 # is one core period through the partition's pin, its own 300 ps included.
 set wake_sync [get_cells u_clock_ctrl/u_wake_sync/stage1*]
@@ -163,14 +170,15 @@ set_false_path -hold -through [get_pins u_part*/cfg_drop*] -to $drop_sync
 # TRANSMIT FIFO
 # Both pointers can step every core cycle, so each Gray bus is bounded by the
 # shorter period less the core clock skew, 750 ps. Synthesis merges a Gray bit
-# that equals a pointer bit into the pointer's flop, so each bound names the
-# synchronizer's first stage alone, whose every input is a Gray bit.
-set tx_write_gray_sync [get_cells u_tx_fifo/u_write_gray_sync/stage1*]
+# that equals a pointer bit into the pointer's flop, so each bound names the D
+# pins of the synchronizer's first stage alone, which only Gray bits reach.
+# The scan input of the same flops stays timed in its own clock.
+set tx_write_gray_sync [get_pins u_tx_fifo/u_write_gray_sync/stage1*/D]
 set_max_delay 750 -ignore_clock_latency -to $tx_write_gray_sync
 set_false_path -hold -to $tx_write_gray_sync
 
 # The read pointer returns to core_clk under the same bound.
-set tx_read_gray_sync [get_cells u_tx_fifo/u_read_gray_sync/stage1*]
+set tx_read_gray_sync [get_pins u_tx_fifo/u_read_gray_sync/stage1*/D]
 set_max_delay 750 -ignore_clock_latency -to $tx_read_gray_sync
 set_false_path -hold -to $tx_read_gray_sync
 
@@ -183,12 +191,12 @@ set_false_path -hold -from $tx_kinds -to $tx_kind_read
 
 # RECEIVE FIFO
 # The receive pointers take the same 750 ps bound as the transmit pointers.
-set rx_write_gray_sync [get_cells u_rx_fifo/u_write_gray_sync/stage1*]
+set rx_write_gray_sync [get_pins u_rx_fifo/u_write_gray_sync/stage1*/D]
 set_max_delay 750 -ignore_clock_latency -to $rx_write_gray_sync
 set_false_path -hold -to $rx_write_gray_sync
 
 # The read pointer returns to lnk_clk under the same bound.
-set rx_read_gray_sync [get_cells u_rx_fifo/u_read_gray_sync/stage1*]
+set rx_read_gray_sync [get_pins u_rx_fifo/u_read_gray_sync/stage1*/D]
 set_max_delay 750 -ignore_clock_latency -to $rx_read_gray_sync
 set_false_path -hold -to $rx_read_gray_sync
 

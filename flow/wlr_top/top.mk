@@ -5,3 +5,11 @@ synth-top: views-part
 
 place-top: synth-top
 	$(TOP_FLOW) place
+
+# The run record's picture: drawn fine enough to show the cells, then scaled
+# down to a small file.
+.PHONY: picture-top
+picture-top:
+	PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(BUILD)/wlr_top/placed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_init $(CURDIR)/flow/wlr_top/picture.tcl
+	convert $(BUILD)/wlr_top/placed_full.png -resize 450x -colors 32 runs/wlr_top_place.png
