@@ -29,6 +29,18 @@ minimum input delay of zero. With 5 ps of margin the repair closed::
 Of the hold buffers, 1,788 drive an SI pin and 265 a D pin. The rest drive
 other hold buffers.
 
+Scan order
+----------
+
+The stitch then ordered each clock's flops only by location, so a chain
+crossed from one gate's branch to another's at almost every row. We now group
+the flops by the clock net at their CLK pin first and order each group along
+the rows. The same trial, run again from synthesis in a fresh work folder::
+
+    [INFO RSZ-0046] Found 1138 endpoints with hold violations.
+        final |  0 |  1225 |  0 |  +2.7% |   5.005 |   0.000 | u_storage/g_entry[3].record[159]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 1225 hold buffers.
+
 Results after the tree
 ----------------------
 
@@ -39,31 +51,49 @@ Parasitics are estimated from placement, clocks are propagated.
 
    * - figure
      - placement
-     - after the tree and repair
+     - tree, chains by location
+     - tree, chains by clock net
    * - setup WNS ``core_clk`` (ps)
      - +83.6
      - +66.1
+     - +40.3
    * - setup WNS ``mc_clk`` (ps)
      - +376.2
      - +322.9
+     - +317.7
    * - setup WNS ``cken`` (ps)
      - +499.1
      - +286.2
+     - +282.4
    * - setup WNS crossings (ps)
      - +141.3
      - +82.2
+     - +78.9
    * - hold WNS at FF (ps)
      - -6.2
      - +4.4
+     - +5.0
+   * - hold buffers
+     -
+     - 2,876
+     - 1,225
    * - cell area (um2)
      - 3,123
      - 3,324 (62% of the core)
+     - 3,330 (63%)
    * - ``core_clk`` setup skew (ps)
      -
      - 43.3
+     - 40.2
    * - ``mc_clk`` setup skew (ps)
      -
      - 224.2
+     - 224.8
+
+The worst ``core_clk`` path after the tree is the ``ep_toggle`` path of
+``wlr_part_place.rst`` again, now to ``u_read/discard_count[1]``. It starts
+500 ps after the mean core clock arrival (123 ps) and carries a hold buffer
+that the same input needed toward another flop.
 
 Open points
 -----------
@@ -74,7 +104,8 @@ Open points
   of latency launching into a gate's enable at 86 ps. The specification allows
   80 ps of skew, so the gated and free branches need balancing before
   routing.
-- The scan stitch orders flops by location only. Ordering each chain by clock
-  gate first would cut most of the SI hold buffers.
+- ``core_clk`` keeps 4.5% of its period after the tree. Registering
+  ``ep_toggle`` on entry to ``rtl/part/wlr_part_read.v`` would take the input
+  and its hold buffer off the discard logic.
 - This database was not routed, not checked by sign-off and not used for the
   views, which still come from placement.

@@ -56,20 +56,20 @@ Setup is at SS, hold at FF unless named.
    * - ``core_clk`` (889 ps)
      - +83.6
      - 0
-     - +6.0
+     - +14.0
      - met, 9.4% of the period to spare
    * - ``mc_clk`` (1,250 ps)
-     - +376.2
+     - +375.9
      - 0
-     - -6.2 (123 endpoints, -35.5 total)
+     - -0.5 (105 endpoints, -25.2 total)
      - met
    * - ``cken`` (clock gate enables)
-     - +499.1
+     - +498.7
      - 0
-     - +42.3
+     - +41.5
      - met
    * - path delay (crossings, resets, ``wake``)
-     - +141.3
+     - +170.0
      - 0
      - not checked (false path for hold)
      - met
@@ -87,14 +87,14 @@ Setup is at SS, hold at FF unless named.
      - those naming flops written without objects
      - 28, all matched
    * - cells (placed, with port and repair buffers)
-     - 17,579 after synthesis
-     - 18,730
+     - 17,559 after synthesis
+     - 18,732
    * - flops (scan / reset synchronizer)
      - 5,503 / 8
      - 5,503 / 8
    * - cell area
      - 3,081 um2 with scan flops
-     - 3,123 um2
+     - 3,124 um2
    * - core, die
      - not drawn
      - 57.672 x 92.340 um (171 row pairs), 59.832 x 94.500 um
@@ -115,19 +115,20 @@ Worst paths
 -----------
 
 - ``core_clk``: ``ep_toggle`` (500 ps input delay) through seven gates of the
-  epoch-pending and discard logic to ``u_read/ep_discard[1]``, 739 ps arrival
-  against 834 ps required. If this closes below 5% once the tree is built, the
+  epoch-pending and discard logic to ``u_read/ep_discard[4]``, 746 ps arrival
+  against 829 ps required. If this closes below 5% once the tree is built, the
   fix is in ``rtl/part/wlr_part_read.v``: register ``ep_toggle`` on entry and
   form ``epoch_pending`` from the registered copy, at one core cycle of
   checkpoint latency.
 - ``mc_clk``: ``snp_valid`` (560 ps input delay) through the credit count to
-  ``u_write/controller_credits[1]``, 370 ps to spare.
+  ``u_write/controller_credits[1]``, 376 ps to spare.
 - ``cken``: ``snp_valid`` straight to the capture gate's ``ENA``, 499 ps to
   spare. The storage entry enables come from the reset synchronizer and the
   one-hot write slot through four gates, 812 ps to spare.
-- Hold: ``scan_in[1]`` reaches the first flop of chain 1 with no cell between
-  them (-6.2 ps with ideal clocks). Hold repair after the clock tree covers it,
-  together with the other chain hops.
+- Hold: ``snp_data[51]`` reaches its capture flop through one port buffer
+  (-0.5 ps with ideal clocks), as do the other snoop bits whose budget allows
+  a minimum input delay of zero. Hold repair after the clock tree covers them,
+  together with the chain hops (``wlr_part_cts.rst``).
 
 Checks
 ------
