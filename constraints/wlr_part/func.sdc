@@ -40,7 +40,8 @@ set_output_delay {*}$mc_outside -max 500 [get_ports snp_credit]
 set_output_delay {*}$mc_outside -min 0 [get_ports snp_credit]
 
 # MC_CLK: WAKE AND DROP COUNT
-# wake and the Gray-coded drop count are synchronized on core_clk at the top.
+# wake and the Gray-coded drop count are read at the top only through two-flop
+# synchronizers on core_clk, so no hold check against mc_clk applies to them.
 # Each gets an arrival at the mc_clk edge so that it is constrained, and the
 # bound replaces the setup check. The partition keeps 300 ps from register to
 # pin and the top has the rest of the core period.
@@ -81,9 +82,11 @@ set_output_delay {*}$core_outside -max 500 [get_ports {scan_out[3]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[3]}]
 
 # RESETS
-# Each raw reset goes only to its reset synchronizers. It gets an arrival at
-# its own clock edge so that the bound has a start, and the bound is the
-# partition's share of one core cycle from the top's port.
+# Each raw reset goes only to the asynchronous pins of its reset
+# synchronizers, which assert at once and release two flops later, so the
+# removal check of the raw edge is dropped. It gets an arrival at its own clock
+# edge so that the bound has a start, and the bound is the partition's share
+# of one core cycle from the top's port.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$mc_outside 0 [get_ports mc_rst_n]
 set resets [get_ports {mc_rst_n core_rst_n}]
