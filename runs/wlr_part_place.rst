@@ -31,7 +31,7 @@ that named it. ``write_sdc`` then wrote those crossing bounds with no ``-from``
 objects, and the next stage read the bound as the object list. We moved the
 swap to the synthesis stage (``POST_SYNTH_TCL``) and read the SDC again on the
 scan netlist (``sta::clear_sta``, ``read_sdc``), so ``1_synth.sdc`` and every
-later copy carry all 28 exceptions.
+later copy carry every exception (28 in the early sign-off's count).
 
 Check_setup then reported the Gray drop count, ``wake`` and the scan ports as
 missing port delays, and the first and last flop of each chain as
