@@ -89,6 +89,18 @@ Parasitics are estimated from placement, clocks are propagated.
      -
      - 224.2
      - 224.8
+   * - ``core_clk`` register latency at SS (ps)
+     -
+     -
+     - 110.6 to 117.0
+   * - ``mc_clk`` register latency at SS (ps)
+     -
+     -
+     - 231.2 to 270.4
+
+Register latencies are the mean of early and late arrival at each register's
+clock pin (``at_mean_arrival``'s measure), over all 403 ``core_clk`` and 5,108
+``mc_clk`` registers.
 
 The worst ``core_clk`` path after the tree is the ``ep_toggle`` path of
 ``wlr_part_place.rst`` again, now to ``u_read/discard_count[1]``. It starts
@@ -99,11 +111,11 @@ Open points
 -----------
 
 - The tree builder puts the ten clock gates on one ``mc_clk`` tree and the 91
-  ungated flops on another, then gives each gated net its own tree. The worst
-  ``mc_clk`` pair in ``report_clock_skew`` is a reset synchronizer at 273 ps
-  of latency launching into a gate's enable at 86 ps. The specification allows
-  80 ps of skew, so the gated and free branches need balancing before
-  routing.
+  ungated flops on another, then gives each gated net its own tree. The
+  registers stay within 39 ps of each other (the specification allows 80 ps
+  and 350 ps of insertion). The 224.8 ps of ``report_clock_skew`` is the
+  enable path from a reset synchronizer at 273 ps into a gate's clock pin at
+  86 ps, which the ``cken`` group still meets by 282 ps.
 - ``core_clk`` keeps 4.5% of its period after the tree. Registering
   ``ep_toggle`` on entry to ``rtl/part/wlr_part_read.v`` would take the input
   and its hold buffer off the discard logic.
