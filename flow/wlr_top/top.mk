@@ -13,3 +13,9 @@ picture-top:
 	PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(BUILD)/wlr_top/placed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit -no_init $(CURDIR)/flow/wlr_top/picture.tcl
 	convert $(BUILD)/wlr_top/placed_full.png -resize 450x -colors 32 runs/wlr_top_place.png
+
+# Slack by path group, Gray bounds and landing distances at placement, read
+# with the committed mode file.
+.PHONY: report-top
+report-top:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/report_placed.tcl RUN_LOG_NAME_STEM=report_top
