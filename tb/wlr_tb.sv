@@ -685,7 +685,7 @@ module wlr_tb;
   end
 
   // The transmit FIFO write is the latest core_clk edge before the lnk_clk
-  // edge that starts the link side count; an edge that coincides with it is
+  // edge that starts the link side count. An edge that coincides with it is
   // seen one lnk_clk cycle later. Where two core_clk edges fit the window
   // the later one is taken, so the estimate errs by one cycle at most and
   // only toward a longer latency.
@@ -2474,8 +2474,8 @@ module wlr_tb;
     end
     case_end();
 
-    // eight packets between two link resets fill every receive FIFO entry once;
-    // after the second reset only the packet sent then may be taken
+    // eight packets between two link resets fill every receive FIFO entry once,
+    // so after the second reset only the packet sent then may be taken
     case_begin("rx_fifo_after_link_reset");
     wait_ns(200.0);
     link_reset(15.0);
@@ -2647,8 +2647,9 @@ module wlr_tb;
 
   // A packet driven so that the first lnk_clk edge after the release takes it
   // The interface gives no outcome for a packet in the cycles after a release,
-  // so a read there may be taken or discarded. It must be answered exactly
-  // once, at the latest after the standby sends it again behind the marker.
+  // so a read there may be taken or discarded. Its answer must be taken
+  // exactly once, at the latest after the standby sends it again behind the
+  // marker.
   task automatic read_at_release(logic [7:0] address);
     read_retry = 1'b1;
     read_retries = 0;
