@@ -3,7 +3,7 @@
 .PHONY: views check-placed picture report-placed
 
 views:
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  VIEW_CORNER=$$corner $(OPENROAD_CMD) $(PROJECT)/flow/common/views.tcl \
 	    2>&1 | tee $(LOG_DIR)/views_$$corner.log || exit 1; \
 	done
