@@ -386,6 +386,8 @@ module wlr_tb;
   int lines_logged [8];
   int drop_certain [8];
   int drop_unsure [8];
+  int drop_exact [8];                  // beat 0 taken while core_rst_n is low or on the first two mc_clk edges after it rises
+  int edges_since_core_release [8];
   int mc_resets_since_close [8];
   int discard_bound [8];               // lines holding a credit at each mc reset since the last close
   int line_number = 0;
@@ -461,6 +463,10 @@ module wlr_tb;
     line_number++;
     beat0_time[c] = $realtime;
     unsure = 1'b0;
+    // core_rst_n is seen on mc_clk through a two-stage reset synchronizer
+    if (!core_rst_n || edges_since_core_release[c] <= 2) begin
+      drop_exact[c]++;
+    end
     if (!core_rst_n) begin
       if ($realtime - core_assert_time > 6.0) begin
         drop_certain[c]++;
@@ -514,6 +520,9 @@ module wlr_tb;
   // SNOOP DRIVERS
 
   task automatic snoop_cycle(int c);
+    if (core_rst_n) begin
+      edges_since_core_release[c]++;
+    end
     if (!mc_rst_n[c]) begin
       if (snp_credit[c] !== 1'b0 && mc_reset_cycles[c] > 1) begin
         fail($sformatf("snp%0d_credit pulsed while mc_rst_n%0d is asserted", c, c));
@@ -1612,6 +1621,7 @@ module wlr_tb;
     discard_bound[c] += credit_limit - credits[c];
     drop_certain[c] = 0;
     drop_unsure[c] = 0;
+    drop_exact[c] = 0;
     if (width > 4.0 * MC_PERIOD) begin
       reset_beats[c] = 1'b1;
       #(width - 2.5 * MC_PERIOD);
@@ -1653,6 +1663,9 @@ module wlr_tb;
     core_rst_n = 1'b1;
     core_release_time = $realtime;
     sticky_until = $realtime + FILTER_SETTLE_NS;
+    for (int c = 0; c < 8; c++) begin
+      edges_since_core_release[c] = 0;
+    end
     gen_last_released = joint ? gen_base : gen_last_released + 8'd1;
     gen_pending.push_back(gen_last_released);
     gen_alternative.push_back(gen_last_released);
@@ -2807,8 +2820,8 @@ module wlr_tb;
     wait_ns(200.0);
     for (int c = 0; c < 8; c++) begin
       register_read(REG_DROP_CORE + 8'(c), value);
-      if (value[7:0] < 8'(drop_certain[c]) || value[7:0] > 8'(drop_certain[c] + drop_unsure[c])) begin
-        fail($sformatf("DROP_CORE%0d reads %0d, expected %0d to %0d", c, value[7:0], drop_certain[c], drop_certain[c] + drop_unsure[c]));
+      if (value[7:0] != 8'(drop_exact[c])) begin
+        fail($sformatf("DROP_CORE%0d reads %0d, expected %0d", c, value[7:0], drop_exact[c]));
       end
     end
     case_end();
@@ -3040,6 +3053,8 @@ module wlr_tb;
     for (int c = 0; c < 8; c++) begin
       first_credit_time[c] = -1.0;
       first_line_time[c] = -1.0;
+      edges_since_core_release[c] = 1000;
+      drop_exact[c] = 0;
       discard_bound[c] = 0;
       discard_exact[c] = -1;
       reset_beats[c] = 1'b0;
