@@ -1,4 +1,7 @@
 # CLOCKS
+# The functional clocks are asynchronous to one another. No clock group is
+# declared, since it would remove the bounds. Each crossing is bounded further
+# down instead.
 create_clock -name core_clk -period 889 [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]

@@ -1,0 +1,246 @@
+Top placement
+=============
+
+The top was taken through placement with NUM_CORES=4, the eight partitions as
+hard macros and the kit SRAMs fixed by ``flow/wlr_top/macros.tcl``. The
+partition views are the partition flow's abstract and slow and fast Liberty
+files written from its ``3_place`` database. Its flow writes no typical view, so
+one was written from the same database in a session of its own. All timing
+below is at placement with ideal clocks and estimated wires, read by ``make
+report-top`` with the committed ``func.sdc``. Figures are from run 3 unless a
+row says otherwise. They rest on partition views that were not yet routed and
+on typical-only SRAM models, so every figure here is an estimate.
+
+Floorplan
+---------
+
+The die is drawn from the partition's size (``flow/wlr_top/floorplan.tcl``).
+The partition's outline came out at 5,654 um2 against the first estimate of
+6,500 um2, so the die is smaller than the planned 242 by 450 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - x (um)
+     - y (um)
+     - width x height (um)
+     - area (um2)
+   * - die
+     - 0 to 226.530
+     - 0 to 402.840
+     - 226.530 x 402.840
+     - 91,255
+   * - partition (each of eight)
+     - 4.320 or 162.378
+     - 4.356, 104.256, 204.132, 304.032
+     - 59.832 x 94.500
+     - 5,654
+   * - spine
+     - 64.152 to 162.378
+     - full height
+     - 98.226
+     -
+   * - keep-out
+     - 98.265 to 128.265
+     - 119.280 to 149.280
+     - 30 x 30
+     - 900
+   * - log banks (four columns)
+     - 71.712 to 154.992
+     - 154.752 to 364.752
+     - 4 x 16.720 x 210
+     - 14,045
+   * - transmit FIFO macros
+     - 84.445 to 101.265, 125.265 to 142.085
+     - 17.280 to 45.280
+     - 4 x 8.360 x 28
+     - 936
+
+Channels:
+
+- Die edge to partition, on all four sides: 4.32 um.
+- Between partitions of one column: 5.40 um, and 5.38 um at the middle pair,
+  where the rows are snapped.
+- Partition column to the outer bank: 7.56 um (west) and 7.39 um (east).
+- Between the bank pairs: 16.2 um. Banks 0 and 1, and 2 and 3, stand back to
+  back, so every bank's pins face a channel.
+
+``scripts/check_floorplan.tcl`` on the placed database of run 3 passes 48 items
+(keep-out empty and blocked on every routing layer, pins by edge and beside
+their partition, partition orientations and channels, bank pins facing a free
+channel). It fails the three top scan chains, because it stops tracing the
+clock at the root mux, which the wrapper leaves to synthesis (an AO21 cell).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - partition view
+     - change
+     - result
+   * - 0
+     - placeholder abstract written from the partition's floorplan
+     - stock routability loop
+     - GPL-0305, placer diverged
+   * - 1
+     - partition ``3_place`` views
+     - ``GPL_ROUTABILITY_DRIVEN = 0``
+     - placed, figures below
+   * - 2
+     - same
+     - landing registers held to a region at mid-column
+     - stopped in global placement
+   * - 3
+     - same
+     - synthesized again, so the flow's repair reads the committed ``func.sdc``
+     - placed, figures below
+
+Run 0 spent 31 routability iterations with the weighted congestion stuck at
+1.30 and 6.6% of tiles overflowed, inflated the cells by 65% and then stopped:
+
+::
+
+   [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+   [INFO GPL-1012] Total routability artificial inflation: 4515.43 (+65.43%)
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, ...
+
+The placer's estimate spreads each broadcast net over its whole box, and
+``cfg_range`` (276 bits to all eight partitions) and the log rows span the die.
+We turned the loop off and left congestion to the global router.
+
+Run 2 put each column's mux and landing register (``u_column_east``,
+``u_column_west``) in an inclusive region of 7.56 by 100 um in the side
+channel at mid-column. The group overflow stayed at 5.90 from the first
+iteration, wire length reached 17 times run 1's by iteration 990, and the run was stopped.
+The regions are not in the committed floorplan.
+
+Timing at placement
+-------------------
+
+Run 1 was synthesized before the scan ports got their own chain's clock, so
+the flow's repair in that run chased scan inputs timed from ``core_clk`` into
+``mc_clk`` and ``lnk_clk`` chains and left the real paths. Run 3 repaired
+against the committed mode file. Both columns below are read with that file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (period)
+     - run 1 WNS / TNS (ps)
+     - run 1 failing
+     - run 3 WNS / TNS (ps)
+     - run 3 failing
+     - run 3 hold WNS at FF (ps)
+   * - ``core_clk`` (889 ps)
+     - -115.7 / -3,000.9
+     - 94
+     - -119.7 / -1,085.9
+     - 21
+     - -11.8
+   * - ``mc_clk0`` to ``mc_clk7`` (1,250 ps)
+     - 0 / 0
+     - 0
+     - 0 / 0
+     - 0
+     - 84.7
+   * - ``lnk_clk`` (1,000 ps)
+     - 0 / 0
+     - 0
+     - 0 / 0
+     - 0
+     - -0.5
+   * - ``cken`` (889 ps)
+     - 0 / 0
+     - 0
+     - 0 / 0 (worst slack +567)
+     - 0
+     - 32.7
+   * - bounds into ``cfg_range`` (500 ps)
+     - -88.0 / -1,575.8
+     - 64
+     - met (worst slack +34.5)
+     - 0
+     -
+
+``mc_clk`` and ``lnk_clk`` meet their periods. ``core_clk`` misses by 13% of
+its period, against the 5% we allow at placement, on the retention tail alone
+(17 endpoints, -119.7 ps), with one ``sb_epoch`` output (-13.5 ps) and three
+replay bits (-12.2 ps) close behind. Hold is left to the clock tree step. The
+ORFS metrics of the run give the same setup figures (``3_5_place_dp.json``:
+-119.72 ps, -1,085.85 ps).
+
+The Gray bounds of 750 ps hold with room. Arrivals at the first stages are 121
+(transmit write), 112 (transmit read), 102 (receive write) and 125 ps (receive
+read).
+
+The log rows reach their landing registers over 109 um on average, but the
+placer draws some registers into the spine, up to 227 um from the farthest
+pin, against the 150 um of the plan.
+
+Worst paths and proposed RTL changes
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - worst (ps)
+     - cause
+     - proposed change
+   * - ``u_retention/tail`` (17, run 3)
+     - -119.7
+     - ``ep_ack`` from ``u_part0`` (177 ps after the clock) runs through the
+       arbiter's grant logic (310 ps) and then the 32-bit increment of the
+       tail, a chain of nine OR gates (420 ps).
+     - Keep ``tail + 1`` in a register and let the grant only select between
+       the two.
+   * - ``sb_epoch`` (1 in run 3, 8 in run 1)
+     - -13.5
+     - The port register also feeds the checkpoint logic, so it is placed
+       there. In run 1 that was 580 ps of wire and buffers to the north edge.
+     - Drive ``sb_epoch`` and ``sb_ckpt_ack`` from registers with no other
+       load, so they can sit at the pins.
+   * - ``u_retention/replay`` (3 in run 3, 11 in run 1)
+     - -12.2
+     - The write path's ``bank_write`` register feeds the packer's same-bank
+       rule, then the replay increment.
+     - Keep ``replay + 1`` in a register, as for the tail.
+   * - bank ``addr_in`` and ``ce_in`` (62 in run 1, met in run 3)
+     - -72.9
+     - ``bank_write`` runs through the packer's same-bank rule, the read
+       address and the bank wrapper's mux in one cycle.
+     - Let the write path give the packer next cycle's ``bank_write``, so the
+       read enable and address leave registers. Run 3 meets it at placement,
+       before any clock skew.
+   * - ``cfg_range`` into ``u_part4`` and ``u_part0`` (64 in run 1, met in
+       run 3)
+     - -88.0
+     - The configuration registers sit in the south with the packer, up to
+       350 um from the northern partitions.
+     - A copy of the range registers for each column at mid-column, loaded by
+       the same write, would leave more than the 34.5 ps of run 3.
+
+Size
+----
+
+Synthesis gives 44,709 cells at the top in run 3, over the specification's
+36,000. The packer takes 17,495 of them and its two CRC-32 blocks 3,897 more.
+After placement there are 64,156 standard cells including 982 taps, 2,968 end
+caps and the repair buffers, 7,319 um2 of cell area, which is 25% of the free
+core.
+
+Not run or not measured
+-----------------------
+
+- Global routing overflow: the global router on run 1 was still in its extra
+  iterations (14 of 50) after 35 minutes and was stopped, so run 1 has no
+  overflow figure.
+- The clock trunk, the regional gate positions and the core root mux position
+  are not placed by script yet.
+- Shift mode was not timed at placement. ``signoff run --early`` on the placed
+  database passes lock, placement (taps), sdc, constrained and exceptions in
+  both modes.
