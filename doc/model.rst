@@ -241,7 +241,7 @@ F-1 to F-4 change the specification.
        The packet is discarded and the standby waits for its answer forever.
        A read in the receive FIFO at a core or link reset, and an answer in the
        transmit FIFO at a link reset, are lost in the same way.
-     - The read carries a 1-bit tag (proposed ``lnk_rx_data[0]``), echoed in
+     - The read carries a 1-bit tag (``lnk_rx_data[0]``), echoed in
        read data bit 24. The standby sends its outstanding read again after
        each replay marker, because every reset that can lose a read is
        followed by a marker. The core drops a read whose tag equals the
@@ -265,8 +265,8 @@ F-1 to F-4 change the specification.
        one cycle.
      - The read waits until its bank is not written. That is at most two
        cycles, since consecutive records go to different banks. The
-       specification's outcome should read "the write goes first, and the
-       read is issued in the first cycle in which the bank is not written".
+       interface now states that the write goes first and the read is
+       issued in the first cycle in which the bank is not written.
        (``READ_WAITS_FOR_BANK``)
 
 Decisions
@@ -304,7 +304,8 @@ follows:
 Testbench cases
 ---------------
 
-Each counterexample becomes one case of the top testbench.
+Each counterexample becomes one case of the top testbench, and all eight
+pass. The run that holds each case is listed in the design review.
 
 .. list-table::
    :header-rows: 1
