@@ -1,0 +1,298 @@
+`timescale 1ns/1ps
+
+module wlr_part_tb;
+
+  import wlr_tb_pkg::*;
+
+  localparam real MC_PERIOD = 1.25;
+  localparam real WATCHDOG_NS = 20000.0;
+  localparam int LINES = 24;
+
+  real core_period = 0.889;
+  int errors = 0;
+  logic finished = 1'b0;
+  logic [63:0] random_state = 64'h2545F4914F6CDD1D;
+
+  // DUT PORTS
+
+  logic         mc_clk = 1'b0;
+  logic         mc_rst_n = 1'b0;
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         snp_valid = 1'b0;
+  logic         snp_first = 1'b0;
+  logic [39:0]  snp_addr = '0;
+  logic [255:0] snp_data = '0;
+  wire          snp_credit;
+  wire          log_avail;
+  logic         log_grant = 1'b0;
+  wire          log_valid;
+  wire  [319:0] log_row;
+  logic         cfg_enable = 1'b0;
+  logic [275:0] cfg_range = '0;
+  logic         cfg_toggle = 1'b0;
+  wire  [7:0]   cfg_drop;
+  logic         ep_toggle = 1'b0;
+  logic [13:0]  ep_epoch = '0;
+  wire          ep_ack;
+  wire  [7:0]   ep_discard;
+  wire          wake;
+  wire  [3:0]   scan_out;
+
+  wlr_part dut (
+    .mc_clk     (mc_clk),
+    .mc_rst_n   (mc_rst_n),
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .snp_valid  (snp_valid),
+    .snp_first  (snp_first),
+    .snp_addr   (snp_addr),
+    .snp_data   (snp_data),
+    .snp_credit (snp_credit),
+    .log_avail  (log_avail),
+    .log_grant  (log_grant),
+    .log_valid  (log_valid),
+    .log_row    (log_row),
+    .cfg_enable (cfg_enable),
+    .cfg_range  (cfg_range),
+    .cfg_toggle (cfg_toggle),
+    .cfg_drop   (cfg_drop),
+    .ep_toggle  (ep_toggle),
+    .ep_epoch   (ep_epoch),
+    .ep_ack     (ep_ack),
+    .ep_discard (ep_discard),
+    .wake       (wake),
+    .test_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (4'b0000),
+    .scan_out   (scan_out)
+  );
+
+  function automatic logic [63:0] random64();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic void fail(string what);
+    if (finished) begin
+      return;
+    end
+    errors++;
+    $display("CHECK FAILED at %0.3f ns: %s", $realtime, what);
+    if (errors >= 10) begin
+      finished = 1'b1;
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  initial begin : watchdog
+    #(WATCHDOG_NS);
+    fail("watchdog expired");
+    finished = 1'b1;
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // CLOCKS
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #(0.37);
+    forever begin
+      core_clk = 1'b1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    #(0.81);
+    forever begin
+      mc_clk = 1'b1;
+      #(MC_PERIOD / 2.0);
+      mc_clk = 1'b0;
+      #(MC_PERIOD / 2.0);
+    end
+  end
+
+  // SNOOP DRIVER
+
+  logic [639:0] expected [$];
+  int credits = 0;
+  int credit_limit = 0;
+  int lines_to_send = 0;
+  logic beat1_pending = 1'b0;
+  logic [511:0] line_data;
+  logic [33:0] line_address;
+
+  always @(posedge mc_clk) begin
+    if (mc_rst_n && core_rst_n) begin
+      if (snp_credit === 1'b1) begin
+        credits++;
+        if (credit_limit > 0 && credits > credit_limit) begin
+          fail($sformatf("%0d credits held, more than the %0d returned after reset", credits, credit_limit));
+        end
+      end else if (snp_credit !== 1'b0) begin
+        fail("snp_credit is unknown");
+      end
+      if (beat1_pending) begin
+        snp_valid <= 1'b1;
+        snp_first <= 1'b0;
+        snp_data <= line_data[511:256];
+        beat1_pending = 1'b0;
+        expected.push_back(make_record(line_address, ep_epoch, line_data));
+      end else if (lines_to_send > 0 && credits > 0) begin
+        lines_to_send--;
+        credits--;
+        line_data = {random64(), random64(), random64(), random64(), random64(), random64(), random64(), random64()};
+        line_address = 34'(random64());
+        snp_valid <= 1'b1;
+        snp_first <= 1'b1;
+        snp_addr <= {line_address, 6'(random64())};
+        snp_data <= line_data[255:0];
+        beat1_pending = 1'b1;
+      end else begin
+        snp_valid <= 1'b0;
+        snp_first <= 1'(random64());
+        snp_data <= {random64(), random64(), random64(), random64()};
+      end
+    end
+  end
+
+  // LOG SIDE
+
+  // A grant follows log_avail by one to four cycles, and rows come in the two cycles after it
+  int grant_wait = 0;
+  int row_phase = 0;                   // row expected in this cycle, plus one
+  int records = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      log_grant <= 1'b0;
+      row_phase = 0;
+    end else begin
+      if (row_phase != 0) begin
+        if (log_valid !== 1'b1) begin
+          fail($sformatf("log_valid is %b in row %0d of a granted record", log_valid, row_phase - 1));
+        end else if (expected.size() == 0) begin
+          fail("a row arrived for a line that was never sent");
+        end else if (log_row !== expected[0][320 * (row_phase - 1) +: 320]) begin
+          fail($sformatf("row %0d of record %0d has bits 319:256 %h, expected %h", row_phase - 1, records, log_row[319:256],
+                         expected[0][320 * (row_phase - 1) + 256 +: 64]));
+        end
+        if (row_phase == 2) begin
+          if (expected.size() > 0) begin
+            void'(expected.pop_front());
+          end
+          records++;
+        end
+      end else if (log_valid !== 1'b0) begin
+        fail($sformatf("log_valid is %b outside a granted record", log_valid));
+      end
+
+      if (log_grant) begin
+        row_phase = 1;
+      end else if (row_phase == 1) begin
+        row_phase = 2;
+      end else begin
+        row_phase = 0;
+      end
+
+      log_grant <= 1'b0;
+      if (log_avail === 1'b1 && !log_grant && row_phase == 0) begin
+        if (grant_wait == 0) begin
+          log_grant <= 1'b1;
+          grant_wait = int'(random64() % 4);
+        end else begin
+          grant_wait--;
+        end
+      end
+    end
+  end
+
+  // MAIN
+
+  task automatic send_and_drain(int count);
+    real deadline;
+    int target;
+    target = records + count;
+    lines_to_send = count;
+    deadline = $realtime + 3000.0;
+    while (records < target && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    if (records != target) begin
+      fail($sformatf("%0d of %0d records came out of the partition", records - target + count, count));
+    end
+  endtask
+
+  logic wake_seen;
+
+  initial begin
+    #(20.3);
+    mc_rst_n = 1'b1;
+    #(3.1);
+    core_rst_n = 1'b1;
+    #(100.0);
+    credit_limit = credits;
+    if (credit_limit < 4 || credit_limit > 6) begin
+      fail($sformatf("%0d credits after reset, XFIFO_DEPTH must be 4 to 6", credit_limit));
+    end
+
+    // one range over every line
+    cfg_enable = 1'b1;
+    cfg_range = '0;
+    cfg_range[68] = 1'b1;
+    cfg_range[67:34] = '1;
+    @(posedge core_clk);
+    cfg_toggle = ~cfg_toggle;
+    #(100.0);
+
+    // records of epoch 0, then a switch to epoch 5 and more records
+    send_and_drain(LINES / 2);
+    @(posedge core_clk);
+    ep_epoch = 14'd5;
+    ep_toggle = ~ep_toggle;
+    #(60.0);
+    if (ep_ack !== ep_toggle) begin
+      fail("ep_ack does not follow ep_toggle on an empty partition");
+    end
+    send_and_drain(LINES / 2);
+
+    // wake falls once the partition is empty
+    #(100.0);
+    if (wake !== 1'b0) begin
+      fail("wake stays high on an empty partition");
+    end
+    wake_seen = 1'b0;
+    fork
+      send_and_drain(1);
+      begin
+        while (!wake_seen && lines_to_send + int'(beat1_pending) + expected.size() > 0) begin
+          @(posedge mc_clk);
+          wake_seen = wake === 1'b1;
+        end
+      end
+    join
+    if (!wake_seen) begin
+      fail("wake did not rise for a line");
+    end
+    #(100.0);
+    if (credits != credit_limit) begin
+      fail($sformatf("%0d credits held when idle, expected %0d", credits, credit_limit));
+    end
+    $display("%0d records checked", records);
+    finished = 1'b1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
