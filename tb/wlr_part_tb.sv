@@ -125,6 +125,7 @@ module wlr_part_tb;
   int credits = 0;
   int credit_limit = 0;
   int lines_to_send = 0;
+  logic lines_pass = 1'b1;             // the partition's applied set keeps the next lines
   logic beat1_pending = 1'b0;
   logic [511:0] line_data;
   logic [33:0] line_address;
@@ -144,7 +145,9 @@ module wlr_part_tb;
         snp_first <= 1'b0;
         snp_data <= line_data[511:256];
         beat1_pending = 1'b0;
-        expected.push_back(make_record(line_address, ep_epoch, line_data));
+        if (lines_pass) begin
+          expected.push_back(make_record(line_address, ep_epoch, line_data));
+        end
       end else if (lines_to_send > 0 && credits > 0) begin
         lines_to_send--;
         credits--;
@@ -219,15 +222,32 @@ module wlr_part_tb;
   task automatic send_and_drain(int count);
     real deadline;
     int target;
-    target = records + count;
+    target = records + (lines_pass ? count : 0);
     lines_to_send = count;
     deadline = $realtime + 3000.0;
     while (records < target && $realtime < deadline) begin
       @(posedge core_clk);
     end
-    if (records != target) begin
-      fail($sformatf("%0d of %0d records came out of the partition", records - target + count, count));
+    if (!lines_pass) begin
+      while ((lines_to_send > 0 || beat1_pending) && $realtime < deadline) begin
+        @(posedge mc_clk);
+      end
+      #(100.0);
     end
+    if (records != target) begin
+      fail($sformatf("%0d records came out of the partition, expected %0d", records - target + (lines_pass ? count : 0), lines_pass ? count : 0));
+    end
+  endtask
+
+  // A set on cfg_range is applied only when cfg_toggle changes
+  task automatic set_ranges(logic enable, logic toggle);
+    cfg_range[68] = enable;
+    if (toggle) begin
+      @(posedge core_clk);
+      cfg_toggle = ~cfg_toggle;
+      lines_pass = enable;
+    end
+    #(100.0);
   endtask
 
   logic wake_seen;
@@ -252,8 +272,18 @@ module wlr_part_tb;
     cfg_toggle = ~cfg_toggle;
     #(100.0);
 
-    // records of epoch 0, then a switch to epoch 5 and more records
-    send_and_drain(LINES / 2);
+    // records of epoch 0 while the range set changes with and without a toggle
+    send_and_drain(LINES / 4);
+    set_ranges(1'b0, 1'b0);
+    send_and_drain(4);
+    set_ranges(1'b0, 1'b1);
+    send_and_drain(4);
+    set_ranges(1'b1, 1'b0);
+    send_and_drain(4);
+    set_ranges(1'b1, 1'b1);
+    send_and_drain(LINES / 4);
+
+    // a switch to epoch 5 and more records
     @(posedge core_clk);
     ep_epoch = 14'd5;
     ep_toggle = ~ep_toggle;
