@@ -143,8 +143,10 @@ Every line that arrives with a credit is accepted. Its outcome is one of:
 - logged: its address lies in an enabled range, its channel is enabled and the
   core is out of reset. It becomes one record.
 - filtered: outside every enabled range, or the channel is disabled. Not counted.
-- dropped: ``core_rst_n`` is asserted (as seen on ``mc_clkN``) when beat 0
-  arrives. Counted in ``DROP_CORE``.
+- dropped: ``core_rst_n`` is asserted as seen on ``mc_clkN`` when beat 0
+  arrives. It reaches ``mc_clkN`` through a two-stage synchronizer, so a beat 0
+  taken while ``core_rst_n`` is low, or on the first two ``mc_clkN`` edges
+  after it rises, is dropped. Counted in ``DROP_CORE``.
 
 A beat 1 without a beat 0, a beat 0 that is not followed by beat 1, and a line
 without a credit are protocol errors of the controller, and the outcome is not
@@ -315,7 +317,10 @@ otherwise. The standby takes the first answer with the tag it expects and
 discards the others. The receive FIFO is drained one packet per ``core_clk``
 cycle, faster than ``lnk_clk`` can fill it, so it never overflows with the core
 out of reset. Packets that arrive while ``core_rst_n`` or ``lnk_rst_n`` is
-asserted are discarded.
+asserted are discarded, and so are those in the synchronizer delay after a
+release: the first two ``lnk_clk`` cycles after ``lnk_rst_n`` rises and the
+first three after ``core_rst_n`` rises. A read lost this way is sent again
+after the marker that follows every reset.
 
 Log and replay
 --------------
@@ -356,7 +361,11 @@ Restart
 Generation
   An 8-bit count. It is cleared when ``core_rst_n`` and ``lnk_rst_n`` are
   asserted together, and otherwise incremented at each release of
-  ``core_rst_n``. It appears in the restart notice, trailers and status flits,
+  ``core_rst_n``. The two count as asserted together when the link reset, as
+  seen on ``core_clk``, is asserted in any cycle in which the synchronized core
+  reset is. Both pass through synchronizers, so a link reset that starts a few
+  cycles after ``core_rst_n`` rises (up to about 8 ns) also clears the count.
+  The standby does not depend on the generation, so either outcome is safe. It appears in the restart notice, trailers and status flits,
   and ACKs carry it back.
 
 Checkpoint

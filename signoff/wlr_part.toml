@@ -58,3 +58,11 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# PARTITION BENCH
+# The top's ports do not show log_valid or the grant timing at the partition
+# boundary, so a short bench at the partition's own ports adds them.
+[[extra_bench]]
+top = "wlr_part_tb"
+files = ["tb/wlr_tb_pkg.sv", "tb/wlr_part_tb.sv"]
+plusargs = ["+test=rows"]
