@@ -7,7 +7,7 @@ partition views are the partition flow's abstract and slow and fast Liberty
 files written from its ``3_place`` database. Its flow writes no typical view, so
 one was written from the same database in a session of its own. All timing
 below is at placement with ideal clocks and estimated wires, read by ``make
-report-top`` with the committed ``func.sdc``. Figures are from run 3 unless a
+report-top`` with the committed ``func.sdc``. Figures are from run 5 unless a
 row says otherwise. They rest on partition views that were not yet routed and
 on typical-only SRAM models, so every figure here is an estimate.
 
@@ -66,7 +66,7 @@ Channels:
 - Between the bank pairs: 16.2 um. Banks 0 and 1, and 2 and 3, stand back to
   back, so every bank's pins face a channel.
 
-``scripts/check_floorplan.tcl`` on the placed database of run 3 passes 48 items
+``scripts/check_floorplan.tcl`` on the placed database of run 5 passes 48 items
 (keep-out empty and blocked on every routing layer, pins by edge and beside
 their partition, partition orientations and channels, bank pins facing a free
 channel). It fails the three top scan chains, because it stops tracing the
@@ -97,6 +97,15 @@ Runs
    * - 3
      - same
      - synthesized again, so the flow's repair reads the committed ``func.sdc``
+     - placed
+   * - 4
+     - same
+     - run 3 with ``ABC_CLOCK_PERIOD_IN_PS=650``
+     - the same netlist and slack as run 3, not kept
+   * - 5
+     - same
+     - run 3 with the landing registers moved after global placement
+       (``flow/wlr_top/place_landing.tcl``)
      - placed, figures below
 
 Run 0 spent 31 routability iterations with the weighted congestion stuck at
@@ -115,71 +124,69 @@ We turned the loop off and left congestion to the global router.
 Run 2 put each column's mux and landing register (``u_column_east``,
 ``u_column_west``) in an inclusive region of 7.56 by 100 um in the side
 channel at mid-column. The group overflow stayed at 5.90 from the first
-iteration, wire length reached 17 times run 1's by iteration 990, and the run was stopped.
-The regions are not in the committed floorplan.
+iteration, wire length reached 17 times run 1's by iteration 990, and the
+run was stopped. The regions are not in the committed floorplan.
 
 Timing at placement
 -------------------
 
 Run 1 was synthesized before the scan ports got their own chain's clock, so
 the flow's repair in that run chased scan inputs timed from ``core_clk`` into
-``mc_clk`` and ``lnk_clk`` chains and left the real paths. Run 3 repaired
-against the committed mode file. Both columns below are read with that file.
+``mc_clk`` and ``lnk_clk`` chains and left the real paths. Runs 3 and 5
+repaired against the committed mode file. All columns are read with that
+file. Each cell gives WNS / TNS in ps and the failing endpoints.
 
 .. list-table::
    :header-rows: 1
 
    * - group (period)
-     - run 1 WNS / TNS (ps)
-     - run 1 failing
-     - run 3 WNS / TNS (ps)
-     - run 3 failing
-     - run 3 hold WNS at FF (ps)
+     - run 1
+     - run 3
+     - run 5
+     - run 5 hold WNS at FF (ps)
    * - ``core_clk`` (889 ps)
-     - -115.7 / -3,000.9
-     - 94
-     - -119.7 / -1,085.9
-     - 21
-     - -11.8
+     - -115.7 / -3,000.9 / 94
+     - -119.7 / -1,085.9 / 21
+     - -70.4 / -636.4 / 16
+     - -11.1
    * - ``mc_clk0`` to ``mc_clk7`` (1,250 ps)
-     - 0 / 0
-     - 0
-     - 0 / 0
-     - 0
+     - met
+     - met
+     - met
      - 84.7
    * - ``lnk_clk`` (1,000 ps)
-     - 0 / 0
-     - 0
-     - 0 / 0
-     - 0
+     - met
+     - met
+     - met
      - -0.5
    * - ``cken`` (889 ps)
-     - 0 / 0
-     - 0
-     - 0 / 0 (worst slack +567)
-     - 0
-     - 32.7
+     - met
+     - met (worst +567)
+     - met
+     - 33.0
    * - bounds into ``cfg_range`` (500 ps)
-     - -88.0 / -1,575.8
-     - 64
-     - met (worst slack +34.5)
-     - 0
+     - -88.0 / -1,575.8 / 64
+     - met (worst +34.5)
+     - met
      -
 
-``mc_clk`` and ``lnk_clk`` meet their periods. ``core_clk`` misses by 13% of
-its period, against the 5% we allow at placement, on the retention tail alone
-(17 endpoints, -119.7 ps), with one ``sb_epoch`` output (-13.5 ps) and three
-replay bits (-12.2 ps) close behind. Hold is left to the clock tree step. The
-ORFS metrics of the run give the same setup figures (``3_5_place_dp.json``:
--119.72 ps, -1,085.85 ps).
+``mc_clk`` and ``lnk_clk`` meet their periods. ``core_clk`` misses by 7.9% of
+its period in run 5, against the 5% we allow at placement. The misses are the
+retention tail successor (13 endpoints, -70.4 ps), two bank enables (-29.2 and
+-17.9 ps) and one replay bit (-8.6 ps). Hold is left to the clock tree step.
+The ORFS metrics of the run give the same setup figures
+(``3_5_place_dp.json``: -70.37 ps and -636.36 ps). Runs 3 and 5 differ only
+in where the landing registers sit, and the 49 ps between them on the tail path,
+which the move does not touch, is placement variation.
 
-The Gray bounds of 750 ps hold with room. Arrivals at the first stages are 121
-(transmit write), 112 (transmit read), 102 (receive write) and 125 ps (receive
+The Gray bounds of 750 ps hold with room. Arrivals at the first stages are 108
+(transmit write), 121 (transmit read), 99 (receive write) and 121 ps (receive
 read).
 
-The log rows reach their landing registers over 109 um on average, but the
-placer draws some registers into the spine, up to 227 um from the farthest
-pin, against the 150 um of the plan.
+The log rows reach their landing registers over 105 um on average and 142 um
+at worst in run 5, within the plan's 150 um. Without the move (runs 1 and 3)
+the placer drew some registers into the spine, up to 227 um from the farthest
+pin.
 
 Worst paths and proposed RTL changes
 ------------------------------------
@@ -188,37 +195,41 @@ Worst paths and proposed RTL changes
    :header-rows: 1
 
    * - endpoints
-     - worst (ps)
+     - worst (ps, run)
      - cause
      - proposed change
-   * - ``u_retention/tail`` (17, run 3)
-     - -119.7
-     - ``ep_ack`` from ``u_part0`` (177 ps after the clock) runs through the
-       arbiter's grant logic (310 ps) and then the 32-bit increment of the
-       tail, a chain of nine OR gates (420 ps).
-     - Keep ``tail + 1`` in a register and let the grant only select between
-       the two.
-   * - ``sb_epoch`` (1 in run 3, 8 in run 1)
-     - -13.5
+   * - ``u_retention/next_tail`` (13 in run 5, ``tail`` 17 in run 3)
+     - -70.4 (5)
+     - ``ep_ack`` from ``u_part7`` (181 ps after the clock) runs through the
+       arbiter's grant logic (300 ps) and then a 32-bit increment, a chain of
+       nine OR gates (420 ps), into ``next_tail``. The RTL registers the
+       successor from ``tail`` alone, but the netlist has it as an enabled
+       flop with a reset (``next_tail[31]$_SDFFE_PN0P_``) whose input
+       depends on the grant.
+     - Keep the successor as written, for example with a keep attribute on
+       ``next_tail`` and ``next_replay``, and check the netlist for a path
+       from the grant to them.
+   * - ``sb_epoch`` (8 in run 1, 1 in run 3, met in run 5)
+     - -115.7 (1)
      - The port register also feeds the checkpoint logic, so it is placed
        there. In run 1 that was 580 ps of wire and buffers to the north edge.
      - Drive ``sb_epoch`` and ``sb_ckpt_ack`` from registers with no other
        load, so they can sit at the pins.
-   * - ``u_retention/replay`` (3 in run 3, 11 in run 1)
-     - -12.2
-     - The write path's ``bank_write`` register feeds the packer's same-bank
-       rule, then the replay increment.
-     - Keep ``replay + 1`` in a register, as for the tail.
-   * - bank ``addr_in`` and ``ce_in`` (62 in run 1, met in run 3)
-     - -72.9
+   * - ``u_retention/replay`` (11 in run 1, 1 in run 5)
+     - -8.6 (5)
+     - In run 1 the write path's ``bank_write`` register fed the packer's
+       same-bank rule and then the replay increment.
+     - As for the tail: ``next_replay`` is registered in the RTL, and the
+       netlist should show no path from the packer's advance into it.
+   * - bank ``addr_in`` and ``ce_in`` (62 in run 1, two ``ce_in`` in run 5)
+     - -29.2 (5)
      - ``bank_write`` runs through the packer's same-bank rule, the read
        address and the bank wrapper's mux in one cycle.
      - Let the write path give the packer next cycle's ``bank_write``, so the
-       read enable and address leave registers. Run 3 meets it at placement,
-       before any clock skew.
+       read enable and address leave registers.
    * - ``cfg_range`` into ``u_part4`` and ``u_part0`` (64 in run 1, met in
        run 3)
-     - -88.0
+     - -88.0 (1)
      - The configuration registers sit in the south with the packer, up to
        350 um from the northern partitions.
      - A copy of the range registers for each column at mid-column, loaded by
@@ -227,20 +238,24 @@ Worst paths and proposed RTL changes
 Size
 ----
 
-Synthesis gives 44,709 cells at the top in run 3, over the specification's
-36,000. The packer takes 17,495 of them and its two CRC-32 blocks 3,897 more.
-After placement there are 64,156 standard cells including 982 taps, 2,968 end
-caps and the repair buffers, 7,319 um2 of cell area, which is 25% of the free
-core.
+Synthesis gives 44,709 cells at the top (runs 3 to 5), over the
+specification's 36,000. The packer takes 17,495 of them and its two CRC-32
+blocks 3,897 more. After placement in run 5 there are 64,530 standard cells
+including 982 taps, 2,968 end caps and the repair buffers, 7,383 um2 of cell
+area, which is 25% of the free core.
 
 Not run or not measured
 -----------------------
 
-- Global routing overflow: the global router on run 1 was still in its extra
-  iterations (14 of 50) after 35 minutes and was stopped, so run 1 has no
-  overflow figure.
+- Global routing overflow: the global router was still in its extra
+  iterations after 35 minutes on run 1 (14 of 50) and after 45 minutes on run
+  3, and was stopped both times, so no run has an overflow figure. The many
+  extra iterations say that the placement overflows, most likely in the side
+  channels and over the partitions, where only M6 and M7 are free.
 - The clock trunk, the regional gate positions and the core root mux position
   are not placed by script yet.
 - Shift mode was not timed at placement. ``signoff run --early`` on the placed
-  database passes lock, placement (taps), sdc, constrained and exceptions in
-  both modes.
+  database of run 5 gives SIGNOFF PARTIAL, with lock, placement (taps), sdc,
+  constrained and exceptions passing in both modes.
+- The top's scan chains fail the floorplan check only because it stops at the
+  root mux (see Floorplan). The chains were not simulated.

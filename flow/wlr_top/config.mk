@@ -56,6 +56,6 @@ export PLACE_DENSITY = 0.55
 # whole die, inflated the cells by 65% without gain and then diverged
 # (GPL-0305). Congestion is judged by the global router instead.
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/wlr_top/place_landing.tcl
 export SCAN_CHAINS = core_clk {32 33} lnk_clk 34
 include $(PROJECT)/flow/common/targets.mk
