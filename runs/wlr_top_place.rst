@@ -4,8 +4,9 @@ Top placement
 The top was taken through placement with NUM_CORES=4, the eight partitions as
 hard macros and the kit SRAMs fixed by ``flow/wlr_top/macros.tcl``. The
 partition views are the partition flow's abstract and slow and fast Liberty
-files written from its ``3_place`` database. Its flow writes no typical view, so
-one was written from the same database in a session of its own. All timing
+files written from its ``3_place`` database. Its flow did not yet write a
+typical view, so one was written from the same database in a session of its
+own. All timing
 below is at placement with ideal clocks and estimated wires, read by ``make
 report-top`` with the committed ``func.sdc``. Figures are from run 5 unless a
 row says otherwise. They rest on partition views that were not yet routed and
