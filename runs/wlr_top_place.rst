@@ -249,8 +249,8 @@ Not run or not measured
 -----------------------
 
 - Global routing overflow: the global router was still in its extra
-  iterations after 35 minutes on run 1 (14 of 50) and after 45 minutes on run
-  3, and was stopped both times, so no run has an overflow figure. The extra
+  iterations after 35 minutes on run 1 (14 of 50) and on run 3 (18 of 50),
+  and was stopped both times, so no run has an overflow figure. The extra
   iterations show that overflow remains, but where it lies was not measured.
 - The clock trunk, the regional gate positions and the core root mux position
   are not placed by script yet.
