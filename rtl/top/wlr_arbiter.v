@@ -42,7 +42,9 @@ module wlr_arbiter (
   assign choice_index[1] = choice[2] | choice[3] | choice[6] | choice[7];
   assign choice_index[2] = choice[4] | choice[5] | choice[6] | choice[7];
 
-  assign grant = |grant_now;
+  // A choice exists whenever any partition is eligible, so the grant skips
+  // the round-robin search and stays short for the tail registers.
+  assign grant = allowed & (|eligible);
 
   // GRANT AND ROW STAGES
 

@@ -23,7 +23,8 @@ module wlr_checkpoint (
   output reg         at_barrier,
   output reg  [13:0] closed_epoch,
   output reg  [31:0] barrier,
-  output reg  [63:0] discards
+  output reg  [63:0] discards,
+  output reg  [13:0] open_epoch
 );
 
   localparam IDLE = 2'd0;
@@ -56,11 +57,14 @@ module wlr_checkpoint (
   wire start = (phase == IDLE) & request & ~close_pending & head_clear;
   wire finish = (phase == DRAIN) & all_drained;
 
+  // sb_epoch drives the port alone, so it can be placed at the pins. The
+  // logic reads open_epoch, which counts the same closes.
   always @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
       sb_ckpt_ack <= 1'b0;
       sb_epoch <= 14'd0;
+      open_epoch <= 14'd0;
       ep_toggle <= 1'b0;
       ep_epoch <= 14'd0;
       barrier_valid <= 1'b0;
@@ -70,7 +74,7 @@ module wlr_checkpoint (
           if (start) begin
             phase <= DRAIN;
             ep_toggle <= ~ep_toggle;
-            ep_epoch <= sb_epoch + 14'd1;
+            ep_epoch <= open_epoch + 14'd1;
           end
         end
         DRAIN: begin
@@ -78,6 +82,7 @@ module wlr_checkpoint (
             phase <= CLOSED;
             sb_ckpt_ack <= 1'b1;
             sb_epoch <= ep_epoch;
+            open_epoch <= open_epoch + 14'd1;
             barrier_valid <= 1'b1;
           end
         end
@@ -93,7 +98,7 @@ module wlr_checkpoint (
 
   always @(posedge clk) begin
     if (finish) begin
-      closed_epoch <= sb_epoch;
+      closed_epoch <= open_epoch;
       barrier <= tail;
       discards <= ep_discard;
     end

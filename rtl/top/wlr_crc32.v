@@ -1,6 +1,8 @@
 // One step of CRC-32 (0x04C11DB7, most significant bit first) over WIDTH message bits.
 module wlr_crc32 #(
-  parameter WIDTH = 256
+  parameter WIDTH = 256,
+  parameter STATE_USED = 1,
+  parameter DATA_USED = 1
 ) (
   input  wire [31:0]      state,
   input  wire [WIDTH-1:0] data,
@@ -28,11 +30,15 @@ module wlr_crc32 #(
     end
   endfunction
 
+  // An input that an instance ties to zero is left out of the masks, since
+  // synthesis keeps this module whole and cannot see the constant.
+  localparam [WIDTH+31:0] USED = {{32{STATE_USED != 0}}, {WIDTH{DATA_USED != 0}}};
+
   genvar i;
 
   generate
     for (i = 0; i < 32; i = i + 1) begin : g_bit
-      localparam [WIDTH+31:0] MASK = row_mask(i);
+      localparam [WIDTH+31:0] MASK = row_mask(i) & USED;
       assign next[i] = ^({state, data} & MASK);
     end
   endgenerate

@@ -6,6 +6,7 @@ module wlr_packer (
   input  wire         ready,
   input  wire [7:0]   generation,
   input  wire [31:0]  replay,
+  input  wire [3:0]   replay_bank,
   input  wire         pending,
   input  wire         passed,
   input  wire         replay_request,
@@ -59,6 +60,7 @@ module wlr_packer (
   reg        second_row;
   reg [1:0]  row_phase;
   reg [8:0]  record_sequence;
+  reg [3:0]  record_bank;
   reg [31:0] frame_sequence;
   reg [3:0]  frame_count;
 
@@ -85,8 +87,8 @@ module wlr_packer (
   wire room = ({1'b0, queue_count} + {3'd0, issue_valid}) < {1'b0, QUEUE_LAST};
   wire go = clock_on & ready & room & ~lnk_down & ~replay_request;
 
-  wire start_free = ~bank_write[replay[1:0]];
-  wire second_free = ~bank_write[record_sequence[1:0]];
+  wire start_free = ~(|(bank_write & replay_bank));
+  wire second_free = ~(|(bank_write & record_bank));
   // No record and no close leaves before the standby confirms the restart,
   // so every copy of the restart notice is ahead of them on the link.
   wire records_open = pending & ~restart_pending;
@@ -115,13 +117,18 @@ module wlr_packer (
   wire do_status = do_restart | do_close | do_read;
   wire issue_now = do_row | do_trailer | do_status | do_marker;
 
-  wire [1:0] row_bank = do_second ? record_sequence[1:0] : replay[1:0];
+  // The bank read is requested whether or not the bank is written in this
+  // cycle. A write takes the macro first, and the row then counts as issued
+  // only in a later cycle, so the late bank_write stays off the macro pins.
+  // second_row holds only inside a frame, so it tells the second row of a
+  // record from a first row without waiting for the issue decision.
+  wire want_row = in_record | (at_boundary & ~close_now) |
+                  (between & ~want_restart & ~want_close & ~read_valid & ~passed & records_open);
 
-  assign read_enable[0] = do_row & (row_bank == 2'd0);
-  assign read_enable[1] = do_row & (row_bank == 2'd1);
-  assign read_enable[2] = do_row & (row_bank == 2'd2);
-  assign read_enable[3] = do_row & (row_bank == 2'd3);
-  assign read_address = do_second ? {record_sequence[8:2], 1'b1} : {replay[8:2], 1'b0};
+  wire [1:0] row_bank = second_row ? record_sequence[1:0] : replay[1:0];
+
+  assign read_enable = {4{want_row}} & (second_row ? record_bank : replay_bank);
+  assign read_address = second_row ? {record_sequence[8:2], 1'b1} : {replay[8:2], 1'b0};
 
   assign replay_advance = do_first | do_next;
   assign replay_jump = do_jump;
@@ -217,6 +224,7 @@ module wlr_packer (
     end
     if (do_first || do_next) begin
       record_sequence <= replay[8:0];
+      record_bank <= replay_bank;
     end
   end
 
@@ -425,25 +433,18 @@ module wlr_packer (
 
   // CRC MESSAGE TERM
 
-  // Trailer, status and marker flits are zero above bit 127, so their
-  // message term covers only the low half.
+  // Trailer, status and marker flits are zero above bit 127, and leading
+  // zeros leave a zero CRC state unchanged. The 256-bit term is therefore
+  // also the term of their 224 message bits.
   wire [31:0] data_term;
-  wire [31:0] tail_term;
 
   wlr_crc32 #(
-    .WIDTH (256)
+    .WIDTH      (256),
+    .STATE_USED (0)
   ) u_data_term (
     .state (32'd0),
     .data  (flit),
     .next  (data_term)
-  );
-
-  wlr_crc32 #(
-    .WIDTH (224)
-  ) u_tail_term (
-    .state (32'd0),
-    .data  ({96'd0, flit[127:0]}),
-    .next  (tail_term)
   );
 
   reg         term_valid;
@@ -467,7 +468,7 @@ module wlr_packer (
       term_kind <= flit_kind;
       term_tail <= flit_tail;
       term_init <= flit_init;
-      term <= flit_tail ? tail_term : data_term;
+      term <= data_term;
     end
   end
 
@@ -479,7 +480,8 @@ module wlr_packer (
   wire [31:0] tail_state;
 
   wlr_crc32 #(
-    .WIDTH (256)
+    .WIDTH     (256),
+    .DATA_USED (0)
   ) u_data_state (
     .state (state_in),
     .data  (256'd0),
@@ -487,7 +489,8 @@ module wlr_packer (
   );
 
   wlr_crc32 #(
-    .WIDTH (224)
+    .WIDTH     (224),
+    .DATA_USED (0)
   ) u_tail_state (
     .state (state_in),
     .data  (224'd0),

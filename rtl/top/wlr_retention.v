@@ -19,6 +19,7 @@ module wlr_retention (
   output reg  [31:0] tail,
   output reg  [31:0] head,
   output reg  [31:0] replay,
+  output reg  [3:0]  replay_bank,
   output reg  [9:0]  held,
   output wire        log_full,
   output reg         pending,
@@ -118,7 +119,20 @@ module wlr_retention (
 
   // POINTERS
 
+  // tail and replay select a registered successor, so the late grant and
+  // advance never reach an incrementer. A successor is a cycle behind its
+  // pointer, which is safe because the arbiter never grants in two
+  // consecutive cycles, and the packer never advances replay in the cycle
+  // after a record start or a reload.
   wire replay_reset = lnk_down | replay_request | nak_valid | replay_jump;
+
+  reg [31:0] next_tail;
+  reg [31:0] next_replay;
+
+  always @(posedge clk) begin
+    next_tail <= tail + 32'd1;
+    next_replay <= replay + 32'd1;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -126,10 +140,11 @@ module wlr_retention (
       commit_point <= 32'd0;
       head <= 32'd0;
       replay <= 32'd0;
+      replay_bank <= 4'b0001;
       replay_request <= 1'b0;
     end else begin
       if (grant) begin
-        tail <= tail + 32'd1;
+        tail <= next_tail;
       end
       if (commit) begin
         commit_point <= commit_point + 32'd1;
@@ -139,8 +154,10 @@ module wlr_retention (
       end
       if (replay_reset) begin
         replay <= head;
+        replay_bank <= 4'b0001 << head[1:0];
       end else if (replay_advance) begin
-        replay <= replay + 32'd1;
+        replay <= next_replay;
+        replay_bank <= {replay_bank[2:0], replay_bank[3]};
       end
       if (nak_valid) begin
         replay_request <= 1'b1;

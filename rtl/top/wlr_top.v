@@ -479,6 +479,7 @@ module wlr_top (
   wire [63:0] packet_data;
   wire [31:0] head;
   wire [31:0] replay;
+  wire [3:0]  replay_bank;
   wire [9:0]  held;
   wire        pending;
   wire        passed;
@@ -513,6 +514,7 @@ module wlr_top (
     .tail            (tail),
     .head            (head),
     .replay          (replay),
+    .replay_bank     (replay_bank),
     .held            (held),
     .log_full        (log_full),
     .pending         (pending),
@@ -533,6 +535,7 @@ module wlr_top (
   wire [13:0] closed_epoch;
   wire [31:0] barrier;
   wire [63:0] discards;
+  wire [13:0] open_epoch;
 
   wlr_checkpoint u_checkpoint (
     .clk             (core_root),
@@ -558,7 +561,8 @@ module wlr_top (
     .at_barrier      (at_barrier),
     .closed_epoch    (closed_epoch),
     .barrier         (barrier),
-    .discards        (discards)
+    .discards        (discards),
+    .open_epoch      (open_epoch)
   );
 
   // REGISTERS
@@ -588,7 +592,7 @@ module wlr_top (
     .packet_data   (packet_data),
     .held          (held),
     .generation    (generation),
-    .open_epoch    (sb_epoch),
+    .open_epoch    (open_epoch),
     .head          (head),
     .ack_ignored   (ack_ignored),
     .nak_count     (nak_count),
@@ -620,6 +624,7 @@ module wlr_top (
     .ready           (ready),
     .generation      (generation),
     .replay          (replay),
+    .replay_bank     (replay_bank),
     .pending         (pending),
     .passed          (passed),
     .replay_request  (replay_request),
