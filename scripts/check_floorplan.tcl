@@ -220,6 +220,20 @@ proc next_element {net} {
   return {}
 }
 
+# Functional clock port behind a root mux cell
+proc clock_behind_mux {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set root [clock_root [$iterm getNet]]
+    if {$root ni {scan_clk test_mode none}} {
+      lappend found $root
+    }
+  }
+  set found [lsort -unique $found]
+  return [expr {[llength $found] == 1 ? [lindex $found 0] : "[$inst getName] ([join $found +])"}]
+}
+
 # Clock port behind a clock pin, back through buffers, inverters and gates
 proc clock_root {net} {
   global roots_of_nets
@@ -239,6 +253,10 @@ proc clock_root {net} {
     set input [expr {[string match ICG* $master] ? "CLK" : [regexp {^(BUF|INV|CKINV|HB)} $master] ? "A" : ""}]
     if {$input ne "" && [[$inst findITerm $input] getNet] ne "NULL"} {
       set root [clock_root [[$inst findITerm $input] getNet]]
+    } elseif {[string match *_mux* [$inst getName]]} {
+      # A root mux wrapper maps to a plain gate. The chain's domain is the
+      # functional clock behind it, so scan_clk and test_mode are passed over.
+      set root [clock_behind_mux $inst]
     } else {
       set root "[$inst getName] ($master)"
     }

@@ -25,7 +25,7 @@ estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
-write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
