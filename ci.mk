@@ -1,11 +1,11 @@
 PART_PLACED ?= build/wlr_part/results/asap7/wlr_part/base/3_3_place_gp.odb
 TOP_NETLIST ?= build/wlr_top/results/asap7/wlr_top/base/1_2_yosys.v
 
-.PHONY: ci ci-part ci-top ci-reference ci-gray ci-views-part ci-synth-top ci-early-part ci-early-top ci-floorplan
+.PHONY: ci ci-successor-case ci-part ci-top ci-reference ci-gray ci-views-part ci-synth-top ci-early-part ci-early-top ci-floorplan
 
 # A failing step leaves the others running, so one landing shows every fault.
 ci:
-	$(MAKE) -k -j 4 ci-part ci-top ci-reference ci-gray ci-early-part ci-early-top ci-floorplan
+	$(MAKE) -k -j 4 ci-part ci-top ci-reference ci-gray ci-successor-case ci-early-part ci-early-top ci-floorplan
 
 # FUNCTION
 ci-part:
@@ -37,3 +37,11 @@ ci-early-top: ci-synth-top
 
 ci-floorplan: ci-flow
 	openroad -exit -no_init -no_splash -db $(PART_PLACED) scripts/check_floorplan.tcl
+
+# The successor checks in the retention RTL must fire on two grants in a row.
+ci-successor-case:
+	rm -rf build/ci/successor
+	verilator --binary --timing -Wno-fatal --Mdir build/ci/successor --top-module successor_bad_tb \
+	  tests/cases/successor_bad_tb.sv rtl/top/wlr_retention.v > build/ci/successor.log 2>&1
+	! build/ci/successor/Vsuccessor_bad_tb > build/ci/successor_run.log 2>&1
+	grep -q "Assertion failed in successor_bad_tb.dut" build/ci/successor_run.log

@@ -134,6 +134,21 @@ module wlr_retention (
     next_replay <= replay + 32'd1;
   end
 
+  // SUCCESSOR CHECKS
+  // Simulation only: a pointer that moves must not have moved in the cycle
+  // before, or its successor register is stale.
+  reg tail_moved;
+  reg replay_moved;
+
+  always @(posedge clk) begin
+    tail_moved <= rst_n & grant;
+    replay_moved <= rst_n & (replay_reset | replay_advance);
+    if (rst_n) begin
+      assert (!(grant && tail_moved));
+      assert (!(replay_advance && !replay_reset && replay_moved));
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       tail <= 32'd0;
