@@ -231,6 +231,9 @@ proc clock_behind_mux {inst} {
     }
   }
   set found [lsort -unique $found]
+  if {[llength $found] == 0} {
+    return none
+  }
   return [expr {[llength $found] == 1 ? [lindex $found 0] : "[$inst getName] ([join $found +])"}]
 }
 
