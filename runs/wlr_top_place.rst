@@ -108,6 +108,13 @@ Runs
      - run 3 with the landing registers moved after global placement
        (``flow/wlr_top/place_landing.tcl``)
      - placed, figures below
+   * - 6
+     - partition ``3_place`` views rebuilt by ``make views-part`` (slow, fast
+       and typical, one corner per session)
+     - RTL commit 1c0c9ae: registered successors for tail and replay, port
+       registers for ``sb_epoch``, early bank read request, CRC-32 blocks
+       without their tied-off inputs
+     - placed, core_clk met, figures in "Run 6" below
 
 Run 0 spent 31 routability iterations with the weighted congestion stuck at
 1.30 and 6.6% of tiles overflowed, inflated the cells by 65% and then stopped:
@@ -236,11 +243,81 @@ Worst paths and proposed RTL changes
      - A copy of the range registers for each column at mid-column, loaded by
        the same write, would leave more than the 34.5 ps of run 3.
 
+Run 6
+-----
+
+The worst ``core_clk`` path of run 5 ran from ``ep_ack`` through the
+arbiter's grant into the 32-bit increment of the tail, because synthesis
+folded "grant ? tail + 1 : tail" into "tail + grant". Tail and replay now take
+a successor register that is updated every cycle, and the grant or advance
+only selects it. A successor is a cycle behind its pointer, which is safe
+because the arbiter never grants in two consecutive cycles and the packer
+never advances replay in the cycle after it moved. Simulation assertions in
+``wlr_retention.v`` hold both rules; they pass in every bench run and fire on
+the bad input ``tests/cases/successor_bad_tb.sv`` (``make ci-successor-case``).
+``sb_epoch`` now comes from a port register with no other load, the bank read
+is requested before the same-bank check (the write still wins, so the
+interface's bank rule is unchanged), and the four CRC-32 blocks leave out
+inputs that are tied to zero.
+
+Run 6 was built with ``make place-top`` at commit 1c0c9ae. The partition's
+placed database was current (its RTL has not changed since commit 4771c73),
+so only its views were written again. The top ran from synthesis, and the
+figures were read with ``make report-top`` (ideal clocks, estimated wires, SS
+setup and FF hold). They rest on unrouted partition views and typical-only
+SRAM models, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (period)
+     - run 5 setup WNS / TNS (ps)
+     - run 6 worst setup slack (ps)
+     - run 6 hold WNS at FF (ps)
+   * - ``core_clk`` (889 ps)
+     - -70.4 / -636.4
+     - +4.9, no failing endpoint
+     - -14.8
+   * - ``mc_clk0`` to ``mc_clk7`` (1,250 ps)
+     - met
+     - +351.3
+     - +98.7
+   * - ``lnk_clk`` (1,000 ps)
+     - met
+     - +159.3
+     - -0.4
+   * - ``cken``
+     - met
+     - +602.4
+     - +31.9
+   * - bounds (``cfg_range``, ``ep_epoch``)
+     - met
+     - +39.4
+     -
+
+The worst ``core_clk`` path is now the east column's landing mux
+(``u_arbiter/row_second`` to ``u_column_east/landed_row[9]``, +4.9 ps), with a
+fanout of 124 on the row select. Gray arrivals are 101.5 to 129.8 ps against
+the 750 ps bound, and the log pins lie 104.8 um (east) and 102.5 um (west)
+from their landing registers on average, 141.3 um at worst, inside the
+150 um of the plan. ``scripts/check_floorplan.tcl`` passes all 51 items on
+this database, including the three top chains, now that it traces a chain's
+clock through the root mux gate. Hold is left to the clock tree step.
+
 Size
 ----
 
-Synthesis gives 44,709 cells at the top (runs 3 to 5), over the
-specification's 36,000. The packer takes 17,495 of them and its two CRC-32
+Run 6 synthesizes to 39,402 cells at the top, counting the eight partitions
+and sixteen SRAMs as one cell each, against 44,709 in runs 3 to 5. The packer
+is 17,284 of them, mostly its five-row landing queue and four 256-bit flit
+stages. The locked size figure for the top is 36,000 cells and the synthesized
+netlist may hold 1.5 times that, so run 6 is within it. The plan's estimate
+was 18,000, and the top is more than twice that, as the throughput fix added
+the landing queue.
+
+Runs 3 to 5 (before the RTL change):
+
+Synthesis gave 44,709 cells at the top. The packer takes 17,495 of them and its two CRC-32
 blocks 3,897 more. After placement in run 5 there are 64,530 standard cells
 including 982 taps, 2,968 end caps and the repair buffers, 7,383 um2 of cell
 area, which is 25% of the free core.
@@ -257,5 +334,7 @@ Not run or not measured
 - Shift mode was not timed at placement. ``signoff run --early`` on the placed
   database of run 5 gives SIGNOFF PARTIAL, with lock, placement (taps), sdc,
   constrained and exceptions passing in both modes.
-- The top's scan chains fail the floorplan check only because it stops at the
-  root mux (see Floorplan). The chains were not simulated.
+- The top's scan chains failed the floorplan check up to run 5 only because
+  it stopped at the root mux (see Floorplan); run 6 passes. The chains were
+  not simulated.
+- Global routing was not tried on run 6.
