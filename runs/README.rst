@@ -1,8 +1,11 @@
 Runs
 ====
 
-One row per run that reached a stage. Figures are at SS for setup and FF for
-hold unless a record says otherwise.
+One row per run that reached a stage or decided something. Figures are at SS
+for setup and FF for hold, with ideal clocks and estimated wires unless a
+record says otherwise. Every figure below rests on unrouted views and, at the
+top, on typical-only SRAM models, so all of them are estimates. "met" means no
+failing endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -17,3 +20,73 @@ hold unless a record says otherwise.
      - DRC
      - area (um2)
      - record
+   * - depth sweep
+     - ``wlr_part``
+     - synthesis at ``XFIFO_DEPTH`` 4, 5, 6
+     - not timed
+     -
+     -
+     -
+     -
+     - 2,132 / 2,420 / 2,680 cell area
+     - ``wlr_part_depth.rst``
+   * - partition placement
+     - ``wlr_part``
+     - ``3_place``
+     - core +83.6, mc +376.2
+     - 0
+     - -0.5 (snoop inputs, before hold repair)
+     - 0.0999 (global placement)
+     - not run
+     - 3,124 cells in 5,325 core
+     - ``wlr_part_place.rst``
+   * - clock tree trial
+     - ``wlr_part``
+     - ``4_cts`` (scratch folder)
+     - core +40.3, mc +317.7
+     - 0
+     - +5.0
+     - not run
+     - not run
+     - not recorded
+     - ``wlr_part_cts.rst``
+   * - top run 0
+     - ``wlr_top``
+     - global placement, diverged (GPL-0305)
+     -
+     -
+     -
+     - 6.6% of tiles (placer estimate)
+     -
+     -
+     - ``wlr_top_place.rst``
+   * - top run 3
+     - ``wlr_top``
+     - ``3_place``
+     - core -119.7
+     - -1,085.9
+     - -11.8
+     - global route stopped unfinished
+     - not run
+     - 91,255 die
+     - ``wlr_top_place.rst``
+   * - top run 5
+     - ``wlr_top``
+     - ``3_place``
+     - core -70.4
+     - -636.4
+     - -11.1
+     - not run
+     - not run
+     - 91,255 die, 7,383 cells
+     - ``wlr_top_place.rst``
+   * - top run 6
+     - ``wlr_top``
+     - ``3_place``
+     - met (core +4.9 worst)
+     - 0
+     - -14.8
+     - not run
+     - not run
+     - 91,255 die
+     - ``wlr_top_place.rst``
