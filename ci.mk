@@ -40,7 +40,7 @@ ci-floorplan: ci-flow
 
 # The successor checks in the retention RTL must fire on two grants in a row.
 ci-successor-case:
-	rm -rf build/ci/successor
+	rm -rf build/ci/successor && mkdir -p build/ci
 	verilator --binary --timing -Wno-fatal --Mdir build/ci/successor --top-module successor_bad_tb \
 	  tests/cases/successor_bad_tb.sv rtl/top/wlr_retention.v > build/ci/successor.log 2>&1
 	! build/ci/successor/Vsuccessor_bad_tb > build/ci/successor_run.log 2>&1
