@@ -265,10 +265,16 @@ Port budgets
 Floorplan
 ---------
 
-- The die is tall, about 242 by 450 um. The partitions stand in two columns of
-  four, about 64 by 102 um each, with channels of 4 to 9 um between them and
-  at the edges (12 um at most). The partition height is a whole number of row
-  pairs. The outline is redrawn from the first synthesis.
+- The die is tall. The partitions stand in two columns of four, with
+  channels of 4 to 9 um between them and at the edges (12 um at most). The
+  partition height is a whole number of row pairs. The plan's first outline
+  (die about 242 by 450 um, partitions about 64 by 102 um) assumed 6,500 um2
+  for each partition. The first synthesis gives 3,081 um2 of cells with scan
+  flops, so at 58% utilization the partition core is 57.672 by 92.340 um
+  (171 row pairs) and its outline 59.832 by 94.500 um (5,654 um2). The die
+  drawn from it is 226.530 by 402.840 um (91,255 um2), with 4.32 um channels
+  at the edges, 5.40 um between partitions and 7.4 to 7.6 um beside the
+  banks. These are placement figures and join the targets at RTL freeze.
 - ``u_part0`` to ``u_part3`` form the east column, north to south, placed R0,
   MX, R0, MX. ``u_part4`` to ``u_part7`` form the west column, placed MY,
   R180, MY, R180. Every partition then has its snoop pins on the outer edge,
