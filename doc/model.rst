@@ -179,12 +179,12 @@ jobs). The message model's verifier keeps states unpacked and needs about
    * - ``msg``
      - 129,672,824
      - 708,799,354
-     - 153 to 201 s
+     - 132 to 201 s
      - no error
    * - ``pipe``
      - 265,228
      - 20,660,096
-     - 135 to 147 s, mostly the liveness proof
+     - 132 to 147 s, mostly the liveness proof
      - no error
 
 We checked that each model fails on a planted fault, which is not kept in the
