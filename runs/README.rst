@@ -90,3 +90,13 @@ failing endpoint.
      - not run
      - 91,255 die
      - ``wlr_top_place.rst``
+   * - top global route trial
+     - ``wlr_top``
+     - global route of run 6 (4 iterations, placed database)
+     -
+     -
+     -
+     - 97,073 (adjustment 0.25), 36,574 (0.10)
+     - not run
+     - 91,255 die
+     - ``wlr_top_route_trial.rst``

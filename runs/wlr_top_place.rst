@@ -337,4 +337,6 @@ Not run or not measured
 - The top's scan chains failed the floorplan check up to run 5 only because
   it stopped at the root mux (see Floorplan); run 6 passes. The chains were
   not simulated.
-- Global routing was not tried on run 6.
+- Global routing of run 6 was tried afterwards as a bounded trial: overflow
+  97,073 at the flow's layer adjustment, over the bank band, the middle
+  partitions and the keep-out (``wlr_top_route_trial.rst``).
