@@ -101,8 +101,10 @@ Known weaknesses, from the runs and from reading the results:
   not tell the DR-11 bound from the faulty one. It fails at 2.0 ns.
 - The latency figure is derived from the link ports and can read one core
   cycle high.
-- The top's global route did not finish in 35 minutes on runs 1 and 3, and
-  run 6 was not routed, so its congestion is not known.
+- The top does not route as placed: a bounded global route of run 6 leaves an
+  overflow of 97,073 over the bank band, the middle partitions and the
+  keep-out, mostly from the `cfg_range` broadcast and the buses that cross
+  the banks (`runs/wlr_top_route_trial.rst`).
 - After the partition's clock tree trial, its worst `core_clk` path
   (`ep_toggle` into the discard logic) keeps 4.5% of the period.
 - The top's worst `core_clk` path at placement (the east landing mux) keeps
