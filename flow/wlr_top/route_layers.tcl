@@ -9,6 +9,13 @@ set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
 
+# CLOCK LAYERS
+# The drawn trunk and the tree's inner nets go on M6 and M7 only. Below M6
+# the partitions and the SRAMs block every track, so on M4 and M5 the router
+# took the arms and legs round them through the crowded side channels, up to
+# 174 um for a 100 um leg. The leaf nets keep M2 to M7 for pin access.
+set_routing_layers -clock M6-M7
+
 # INCREMENTAL ROUTES
 # With the repair on global route parasitics skipped, the flow's incremental
 # route pairs change no net. Closed without -allow_congestion they stopped with
