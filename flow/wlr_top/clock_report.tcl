@@ -30,35 +30,43 @@ foreach {delay check} {max setup min hold} {
 }
 
 # CLOCK NETS
-# The clock nets are found from the clock ports through every cell that is
-# not a register or a macro, and only they are routed globally. The arrivals
-# below use their routes. Nets that are not routed lose their parasitics, so
-# no data path is read after this point.
-set queue {}
-foreach port [get_ports {core_clk lnk_clk scan_clk mc_clk*}] {
-  lappend queue [[$block findBTerm [get_full_name $port]] getNet]
-}
-set clock_nets [dict create]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  if {[dict exists $clock_nets [$net getName]]} continue
-  dict set clock_nets [$net getName] 1
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal] || [$master getType] eq "BLOCK"} continue
-    if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend queue [$output getNet]
+# A database from the flow's global route (CLOCK_ROUTES=flow) is read on its
+# own routes. On run F9 these put the gate pins within 16.3 ps of the routed
+# and extracted ones at SS. Otherwise the clock nets alone are routed here,
+# found from the clock ports through every cell that is not a register or a
+# macro. That reading has no congestion, so it takes the branches on their
+# drawn paths. On the placement of F9 it put the gate pins up to 57 ps
+# earlier than the routed and extracted ones. Nets that are not routed lose
+# their parasitics, so no data path is read after this point.
+if {[info exists ::env(CLOCK_ROUTES)] && $::env(CLOCK_ROUTES) eq "flow"} {
+  estimate_parasitics -global_routing
+} else {
+  set queue {}
+  foreach port [get_ports {core_clk lnk_clk scan_clk mc_clk*}] {
+    lappend queue [[$block findBTerm [get_full_name $port]] getNet]
+  }
+  set clock_nets [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $clock_nets [$net getName]]} continue
+    dict set clock_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] || [$master getType] eq "BLOCK"} continue
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
       }
     }
   }
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+  set_nets_to_route [dict keys $clock_nets]
+  global_route -allow_congestion -congestion_iterations 10
+  estimate_parasitics -global_routing
 }
-source $::env(PLATFORM_DIR)/fastroute.tcl
-set_nets_to_route [dict keys $clock_nets]
-global_route -allow_congestion -congestion_iterations 10
-estimate_parasitics -global_routing
 
 # PARTITION TREE
 # The partition's own tree latency, minimum and maximum at its rising edge,
@@ -106,7 +114,7 @@ proc region_of {inst pin net} {
   if {[string match fakeregfile* $master]} {
     return [expr {$pin eq "wclk" ? "core_packer" : "link"}]
   }
-  foreach {pattern region} {*core_local_* core_ungated_local *bank_south* core_bank_south *bank_north* core_bank_north *packer_clk* core_packer
+  foreach {pattern region} {*core_local_* core_ungated_local *bank_south* core_bank_south *bank_north* core_bank_north *bank_west* core_bank_west *bank_east* core_bank_east *packer_clk* core_packer
                              *ungated_north* core_ungated_north *ungated_south* core_ungated_south *lnk_root* link} {
     if {[string match $pattern $net]} {
       return $region
