@@ -115,6 +115,9 @@ Three more kinds of root split the regions whose single tree spread too far:
   ``core_bank_south`` and ``core_bank_north``, both beside the gate. Most
   bank registers stand at the foot of the bank columns and the upper macros
   reach far north, and one tree over both spread its leaves over 149 ps.
+  The landing registers in the side channels, outside the bank columns, hang
+  on ``core_bank_west`` and ``core_bank_east``. In the southern tree the
+  eastern channel came up to 94 ps after the rest.
 - The ungated registers are split at the keep-out's middle, because one tree
   round the keep-out spread its leaves over 136 ps.
 
@@ -125,9 +128,13 @@ at SS, and a partition gate drives one pin only.
 The trunk, arms, legs and taps carry the rule ``clock_trunk``: double width
 and double spacing on M4 to M7. The delay chains, whose nets are a few
 microns long, keep the default rule. All drawn buffers and nets are
-``dont_touch``, and their cells, the root mux and the gates are ``FIRM``. The
-router chooses the layer. In the global route estimate the trunk nets ran on
-M4 and M5, not M7.
+``dont_touch``, and their cells, the root mux and the gates are ``FIRM``.
+``route_layers.tcl`` limits every clock net that drives no register to M6
+and M7 in global route, because below M6 the partitions and SRAMs block
+every track and the router detoured the legs through the side channels on
+M4 and M5. The global router still drops the rule from a few nets where
+overflow is left (``GRT-0273``), and the detailed router applies it to
+every segment.
 
 Delay chains
 ------------
@@ -147,21 +154,27 @@ The packer tree spans the whole die and sets the latest leaf. Chains of
    * - partition's own ungated registers
      - 9 (``core_delay_local_partN_*``)
      - between the tap and the local root
-   * - banks, south and north
-     - 3 and 5 (``core_delay_bank_{south,north}_*``)
+   * - bank gate
+     - 1 (``core_delay_bank_gate_1``)
+     - between the bank tap and the gate
+   * - banks, south, north, west and east
+     - 2, 4, 2 and 2 (``core_delay_bank_{south,north,west,east}_*``)
      - between the gate and each root
    * - ungated north and south
-     - 6 and 6 (``core_delay_ungated_{north,south}_*``)
+     - 8 and 6 (``core_delay_ungated_{north,south}_*``)
      - ahead of each root
 
-The counts are set in ``trunk.tcl`` from the arrivals of trunk run T4. A
-changed placement can move the regions' tree latencies, so the counts must
-be checked with ``clock_report.tcl`` after each new placement.
+The counts are set in ``trunk.tcl`` from the arrivals of trunk run T4 and
+of the global route runs in ``wlr_top_trunk_route.rst``. A changed placement
+can move the regions' tree latencies, so the counts must be checked after
+each new placement with ``clock_report.tcl`` on the flow's ``5_1_grt.odb``
+(``CLOCK_ROUTES=flow``). Read with the clock nets routed alone, the gate pins
+of F9 came up to 57 ps earlier than routed.
 
 Trees and SRAMs
 ---------------
 
-The tree builder gets the two ungated roots, the eight local roots, the two
+The tree builder gets the two ungated roots, the eight local roots, the four
 bank roots, ``packer_clk`` and ``lnk_root`` through ``CTS_ARGS``, which
 ``cts.tcl`` sets. Each ``part_clk[N]`` drives one partition pin through its
 chain and gets no tree, and ``mc_root[N]`` drives one partition pin from its

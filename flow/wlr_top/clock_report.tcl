@@ -91,7 +91,7 @@ set gate_arrivals {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set clock_net [[$inst findITerm CLK] getNet]
-  if {$clock_net eq "NULL" || ![string match core_tap_* [$clock_net getName]]} continue
+  if {$clock_net eq "NULL" || ![regexp {^core_(tap|delay_bank_gate)_} [$clock_net getName]]} continue
   set value [arrival [$inst getName]/CLK]
   lappend gate_arrivals $value
   puts [format "GATE %s %-44s %7.1f ps" $corner [$inst getName] $value]

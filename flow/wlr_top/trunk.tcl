@@ -95,7 +95,7 @@ set ::delay_cell BUFx2_ASAP7_75t_$vt_suffix
 # gets a chain of delay buffers below its gate or ahead of its root, so that
 # its leaves come with the packer's. The counts follow the leaf arrivals
 # after the tree in the trunk run record.
-set delay_stages {partition 7 local 9 bank_south 3 bank_north 5 ungated_north 6 ungated_south 6}
+set delay_stages {partition 7 local 9 bank_gate 1 bank_south 2 bank_north 4 bank_west 2 bank_east 2 ungated_north 8 ungated_south 6}
 
 # ROOT MUX
 # core_clk feeds one cell, the output gate of the synthesized root mux. The
@@ -294,19 +294,36 @@ set net [add_stage core_leg_bank $net $point_x [expr {$point_y + $direction * $o
 set net [add_stage core_tap_bank $net $point_x [expr {$point_y + $direction * $outward}]]
 set gate [dict get $gates bank inst]
 place_centred $gate $bank_x $bank_y
+
+# In global route the bank branch keeps to the spine, while the partition
+# branches are detoured in the side channels. The bank gate pin came 20 to
+# 33 ps ahead of theirs at SS, so one stage stands ahead of the gate.
+set net [add_delay core_delay_bank_gate $net [dict get $delay_stages bank_gate] $bank_x $bank_y]
 move_sink [$gate findITerm CLK] $net
 
 # The bank registers crowd round the foot of the bank columns while the upper
 # macros reach far north, and one tree over both spread its leaves over
 # 149 ps. The gate's loads are therefore split into a southern and a northern
-# tree, each with its root beside the gate and its own delay chain.
-set bank_sinks {south {} north {}}
+# tree. The landing registers in the side channels, outside the bank columns,
+# get a tree each. In one southern tree the eastern channel hung on a tree net
+# of 125 um across the banks and came up to 94 ps after the rest. Every root
+# stands beside the gate and has its own delay chain.
+set bank_west [microns [tcl::mathfunc::min {*}[lmap box $bank_box {lindex $box 0}]]]
+set bank_east [microns [tcl::mathfunc::max {*}[lmap box $bank_box {lindex $box 2}]]]
+set bank_sinks {south {} north {} west {} east {}}
 foreach iterm [[driven_net $gate] getITerms] {
   if {[$iterm isOutputSignal]} continue
-  dict lappend bank_sinks [expr {[lindex [pin_centre $iterm] 1] > $bank_y ? "north" : "south"}] $iterm
+  lassign [pin_centre $iterm] x y
+  if {$x < $bank_west} {
+    dict lappend bank_sinks west $iterm
+  } elseif {$x > $bank_east} {
+    dict lappend bank_sinks east $iterm
+  } else {
+    dict lappend bank_sinks [expr {$y > $bank_y ? "north" : "south"}] $iterm
+  }
 }
 set bank_roots {}
-foreach half {south north} {
+foreach half {south north west east} {
   set net [add_delay core_delay_bank_$half [driven_net $gate] [dict get $delay_stages bank_$half] $bank_x $bank_y]
   set root [add_stage core_bank_$half $net $bank_x $bank_y]
   foreach iterm [dict get $bank_sinks $half] {
