@@ -110,8 +110,8 @@ Fix
 Results
 -------
 
-Runs L1 and B1 took B0's placement further. L1 is B0's clock tree with the
-new clock layers, B1 adds the bank trees and chains, and each ran the flow's
+Runs L1, B1 and B2 took B0's placement further. L1 is B0's clock tree with
+the new clock layers, B1 and B2 add the bank trees and chains, and each ran the flow's
 global route (``grt`` target, ``NUM_CORES=2``). The global route rows read the
 database on its own routes, the clock stage rows route the clock nets alone.
 Core leaves include the partitions, counted as their pin's arrival plus
@@ -219,6 +219,10 @@ Not run or not checked
   sideband registers (``sb_ckpt_ack``, ``sb_epoch``) against the mean late
   arrival of the top's core registers. Sign-off read 64.8 ps at SS on F9 where
   this reading gives 70.5 ps.
+- The global route rows were read by a scratch script that lists every
+  stage with the same parasitics as ``CLOCK_ROUTES=flow``. The option itself
+  was not run, and ``clock_report.tcl`` read B1 and B2 at the clock stage
+  only.
 - Shift arrivals, ``mc_clk``, ``lnk_clk`` and the ``cken`` paths were not read
   on global route parasitics.
 - The effect of the M6 and M7 clock layers on data path timing and on the
