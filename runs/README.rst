@@ -3,7 +3,7 @@ Runs
 
 One row per run that reached a stage or decided something. Figures are at SS
 for setup and FF for hold, with ideal clocks and estimated wires unless a
-record says otherwise. The routed rows (partition route runs, top run F9) are
+record says otherwise. The routed rows (partition route runs, top runs F9 and F10) are
 sign-off's figures on extracted parasitics. Every top figure rests on
 typical-only SRAM models, so all of them are estimates. "met" means no
 failing endpoint.
@@ -174,6 +174,16 @@ failing endpoint.
    * - top flow run F9
      - ``wlr_top``
      - ``6_final`` and GDS, whole sign-off run
+     - -437.0
+     - -27,520
+     - -172.0 SS, -120.8 FF (snoop pins, unrepaired)
+     - 1,629
+     - 663 router, 159 deck markers
+     - 94,736 die, 6,561 cells
+     - ``wlr_top_route.rst``
+   * - top flow run F10
+     - ``wlr_top``
+     - ``6_final`` from the clock tree, whole sign-off run
      - -437.0
      - -27,520
      - -172.0 SS, -120.8 FF (snoop pins, unrepaired)

@@ -201,6 +201,9 @@ flow or constraints before the next run.
      - none needed
    * - F9
      - reached ``6_final`` and the GDS; see below
+     - trunk and scan buffers' supply pins joined ahead of do-not-touch
+   * - F10
+     - reached ``6_final`` and the GDS; see below
      -
 
 Hold
@@ -318,3 +321,27 @@ they pass (``--only structure,crossings,equiv,rtl`` on F9).
 
 Not run or not checked: no ECO was run on F9, and the top's hold is not
 repaired. The flow repairs on estimated wires only.
+
+Supply fix rebuilt (F10)
+------------------------
+
+F10 took the top from the clock tree to the merged GDS again at commit
+33e75d4 (``clean_cts``, ``clean_route``, ``clean_finish``, then ``finish``
+with ``TOP_FLOW``'s arguments on 8 threads, 1 hour 50 minutes), on F9's
+placement and partition views. Only the supply connections changed, and the
+detailed router repeated F9 round for round (25,322 violations after the
+first, 663 after the twelfth). The whole sign-off run
+(``signoff run signoff/wlr_top.toml --record``, 31 minutes) gives SIGNOFF
+OPEN with 23 checks passed. Grid and IR drop now pass::
+
+    PASS  grid         7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    drop/VDD  1.183 % (at most 2), 8.28 mV at clock_sram_18 (107.514, 42.93)
+    drop/VSS  1.1533 % (at most 2), 8.07 mV at u_tx_fifo/u_ram/u_regfile0 (92.945, 31.2)
+
+The drop is static, with ideal supplies on the 84 VDD and 85 VSS pin shapes
+on M7, and the SRAMs draw only what their Liberty states, so it is an
+estimate. Every other figure of the sign-off run, of ``make flat-timing``,
+``make trunk-report``, ``make scan-shift`` and ``make targets-top``
+(``FLAT_OUT=build/flat_f10``) equals F9's in the table above, and
+``runs/signoff.csv`` was rewritten with the same values.

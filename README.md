@@ -20,8 +20,8 @@ transmit FIFO macros below it.
 
 The partition signs off: its whole `signoff run` gives SIGNOFF PASS
 (27 checks). The top is routed to GDS but not signed off. Its whole run gives
-SIGNOFF OPEN: 21 checks pass, and the grid, routing, IR drop, DRC, LVS
-shorts, slack, clocks and electrical are open. The project's flat timing and
+SIGNOFF OPEN: 23 checks pass, grid and IR drop among them, and routing, DRC,
+LVS shorts, slack, clocks and electrical are open. The project's flat timing and
 trunk report miss too. Every miss stands in
 `signoff/pending` with its figure, and the records in `runs/` give causes.
 
@@ -36,9 +36,13 @@ functional fault or a timing miss that a run names, each with its reason.
 
 Figures come from the runs named beside them, on the layouts that
 `make views-part` and `make final-top` built from a clean build folder at
-commit fc3f64d, judged by the sign-off configuration of commit 42ace4e. The
-flow has changed once since (`cts.tcl` joins the trunk buffers' supply pins),
-and that change is not rebuilt yet. The SRAM models are typical only and
+commit fc3f64d (run F9), judged by the sign-off configuration of commit
+42ace4e. Run F10 rebuilt the top from the clock tree at commit 33e75d4, where
+`cts.tcl` joins the trunk buffers' supply pins. It gave F9's layout and
+figures exactly, and the grid and IR drop rows come from it. The trunk change
+merged at b0148fc (clock layers M6 and M7, own bank trees) is judged on
+global route parasitics only (`runs/wlr_top_trunk_route.rst`) and is not in
+these figures. The SRAM models are typical only and
 derated by 10% each way, so every figure at the top that rests on them is an
 estimate.
 
@@ -57,7 +61,7 @@ estimate.
 | partition utilization | 58% | 58.7% placed, 66.9% routed | | `make targets-part` |
 | top channel width | at most 12 um | | 4.308 to 11.880 um | `make targets-top` on F9 |
 | SLVT share | at most 32% of cells | 10.8% | 24.8% | `make targets-part`, `targets-top` |
-| static IR drop | 1.0% partition, 2.0% top | 0.21% | not measured (supply pins of 225 clock buffers open) | sign-off |
+| static IR drop | 1.0% partition, 2.0% top | 0.21% | 1.18% VDD, 1.15% VSS (estimate, ideal supplies at the M7 pins) | sign-off, F10 |
 | power | | 3.08 mW | 166.6 mW (estimate) | sign-off |
 | cells | about 21,000 a partition, 18,000 top | 20,887 placed (17,559 synthesized) | 45,191 placed (41,126 synthesized) | sign-off, `targets` |
 | partition outline | from 58% utilization | 59.832 x 94.500 um (5,654.1 um2) | | `flow/wlr_part/floorplan.tcl` |
@@ -151,8 +155,6 @@ What is open, from the runs and from reading the results:
 - Clock trunk: core insertion, core skew, gate pin spread and shift leaf
   spread miss (trunk report above). The global router dropped the trunk's
   double-width rule (`GRT-0273`) and put the trunk on M4 and M5, not M7.
-- The grid fix in `cts.tcl` has not been rebuilt, so IR drop at the top is
-  not measured.
 - `SET_RC_TCL` has no effect in ORFS, since the platform sets it again, so
   `flow/common/wire_rc.tcl` is never applied and the flow estimates clock
   wires with the platform's values.
