@@ -1,0 +1,271 @@
+Top landing muxes and column copies
+===================================
+
+The routed top F9 misses setup by -437.0 ps at SS on 353 endpoints and has
+769 slew and 144 capacitance misses at SS in sign-off. Most of them sit in
+the column muxes (``u_column_east``, ``u_column_west``), the column copies
+of the configuration bus (``u_range_east``, ``u_range_west``), the packer
+and the write path. We read F9's databases and sign-off outputs, reran the
+unchanged flow from the clock tree, and judged each change at global route only.
+No detailed route was run. Every figure rests on typical-only SRAM models,
+so all of them are estimates.
+
+Runs
+----
+
+Every run below copied the top's results up to ``3_place.odb`` of this
+commit's flow into a build folder of its own and called ORFS make for
+``5_1_grt.odb``. Timing was read on each ``5_1_grt.odb`` in a session of its
+own: the committed ``func.sdc`` read after ``set ::clock_tree_built 1``,
+clocks propagated, ``estimate_parasitics -global_routing``, SS scene. Slew
+and capacitance misses are the pins that ``report_check_types -violators``
+lists at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - threads
+   * - L0
+     - none, from the clock tree (``build/base``)
+     - 2
+   * - L1
+     - all changes below, from global placement, including the landing
+       gates held beside their registers
+     - 3
+   * - L2
+     - L1 without the landing gates held, from global placement
+     - 2
+   * - L3
+     - L2 without the repeater every 100 um, from global placement
+     - 2
+
+L0 gave F9's global route exactly (overflow 1,629, 1,252,506 um), and F9's
+own ``5_1_grt.odb`` read the same way gives the same timing as L0.
+
+Causes
+------
+
+**The estimate.** The flow repairs slew, capacitance and setup on estimated
+wires only (``SKIP_INCREMENTAL_REPAIR = 1``). In F9 the clock stage's
+``repair_timing`` found no setup violation at all, so the whole miss of the
+routed top is estimate error left unrepaired. Read on F9's global route
+database, the endpoints within 150 ps lose 25.7 ps at the median and 66.8 ps
+at the 90th percentile from the placement estimate to the global route
+estimate. We compared the flow's estimate (``estimate_parasitics
+-placement``, 0.173 fF/um from the platform's ``setRC.tcl``), the global
+route estimate and sign-off's SS SPEF on F9, net by net, with the routed
+length from ``6_final.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+     - estimate (fF)
+     - global route (fF)
+     - extracted (fF)
+     - routed / half perimeter
+   * - column muxes
+     - 2,527
+     - 23,989
+     - 29,706
+     - 36,487
+     - 1.30
+   * - column copies
+     - 1,236
+     - 4,951
+     - 5,490
+     - 6,554
+     - 1.11
+   * - ``cfg_range`` to the partitions
+     - 143
+     - 8,001
+     - 11,621
+     - 12,807
+     - 1.53
+   * - all nets above 0.5 fF
+     - 20,828
+     - 152,069
+     - 185,910
+     - 204,445
+     - 1.36
+
+Extraction gives 0.18 to 0.22 fF per routed micron, close to the estimate's
+0.173, so most of the gap is route length. The worst nets are detours. The
+net from ``u_column_west/_2001_`` into ``landed_row[81]``
+(``u_column_west/_0299_``) has 71.6 um of half perimeter, routes 261.9 um
+and extracts 53.3 fF against 12.4 fF estimated. 75 column mux nets route at
+least twice their half perimeter.
+
+**The mux placement.** The D pin of every landing register is driven by an
+AO221 that global placement put about 50 um south of it (median y 154 to
+156 um against registers at 192 to 211 um), drawn by its two southern row
+pins and the select buffers. Its third input comes from the AO22 of the two
+northern rows through a buffer that the repair placed at y 222 to 301 um
+(median 249 um). Each of the 640 bits thus crosses
+the channel mouth at the bank columns' south ends twice, once down and once
+back up, which is where F9's overflow and routing markers lie. On F9's
+global route, the north row pins into ``landed_row[81]`` miss by 46.3 ps
+through the same chain, while the south rows keep 361.7 ps.
+
+**The configuration bus.** ``cfg_range_east[57]`` (half perimeter 325 um)
+routes 569 um and extracts 112.5 fF against 56.3 fF estimated. The repair
+saw these nets within the slew limit and left one driver for four
+partitions 300 um apart. On F9's global route the far pin
+``u_part0/cfg_range[170]`` sees 2.44 ns of slew and 821 ps of wire delay
+against its 500 ps bound.
+
+**Sizing.** The select tree into the west column ends in a BUFx3 for 58 AND
+gates (186 ps at global route), and the chain carries an AO22x1 and a BUFx2
+into 57 fF, all sized on the estimate.
+
+**Skew.** In F9 the arbiter's ``row_second`` registers stand within 30 um of
+``u_part6``'s gate, so ``trunk.tcl`` put them on that partition's local
+root, behind nine delay buffers (566.5 ps at global route, 572 ps in
+sign-off). The landing registers hang on the bank tree (474.4 ps, 472 ps),
+so the path loses 92 to 100 ps. The local roots are meant for the
+partition's own ungated registers.
+
+Changes
+-------
+
+- ``SLEW_MARGIN`` and ``CAP_MARGIN`` of 30 for the repair at placement and
+  after the clock tree, from the capacitance ratios above (1.34 over all
+  nets, 1.43 at the median column mux net). In L1 to L3.
+- ``clock_post.tcl`` repairs setup to 70 ps above zero after the clock tree,
+  the 90th percentile of the estimate's error above. It is set in the clock
+  stage only, so the floorplan stage's repair is unchanged. In L1 to L3.
+- A pre-resize hook ran the repair with a repeater at least every 100 um,
+  one partition pitch, ahead of the flow's own repair. The resizer warned
+  that below 151 um this adds wire delay (``RSZ-0065``), which holds for the
+  estimated wire only. In L1 and L2, not kept.
+- ``place_landing.tcl`` also held each landing register's D-pin gate beside
+  it during global placement, four register and gate pairs a row, which
+  made the landing band 37.3 um tall instead of 32.9 um. In L1, not kept.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F9 sign-off
+     - L0
+     - L1
+     - L2
+     - L3
+   * - setup WNS SS (ps)
+     - -437.0
+     - -334.0
+     - -6.8
+     - -230.5
+     - -321.5
+   * - setup TNS SS (ps)
+     - not read
+     - -8,541.4
+     - -10.4
+     - -3,207.3
+     - -7,388.8
+   * - failing endpoints SS
+     - 353
+     - 163
+     - 2
+     - 56
+     - 132
+   * - slew misses SS
+     - 769
+     - 508
+     - 293
+     - 184
+     - 238
+   * - capacitance misses SS
+     - 144
+     - 50
+     - 0
+     - 0
+     - 0
+   * - global route overflow
+     - 1,629 (F9's global route)
+     - 1,629
+     - 6,570
+     - 5,563
+     - 1,787
+   * - global route wire length (um)
+     - 1,252,506
+     - 1,252,506
+     - 1,280,633
+     - 1,290,405
+     - 1,256,347
+   * - instances, design area (um2)
+     -
+     - 58,950, 67,175
+     - 62,967, 67,983
+     - 62,462, 67,947
+     - 59,207, 67,244
+
+L1 closed setup at global route: the worst column mux path kept 164.6 ps
+(AO221 output 1.0 fF into its register), the worst ``cfg_range`` path
+115.6 ps, and only two bank inputs from ``u_packer/queue_count[0]`` stayed
+at -6.8 and -3.6 ps. Its overflow rose from 1,629 to 6,570, though, and
+three more trunk nets lost their double-width rule (``GRT-0273``), which took
+global route from 15.5 to 25.1 minutes. The overflow grew in the channel
+beside the landing band (y 200 to 240 um, 315 to 2,681) and at the mouth
+(854 to 2,243), and ``log_row`` nets appear among its sources, where they
+were absent in L0. With the AO221 at its register, both southern row buses
+and the northern AO22 output end in the band, which stands in the mouth,
+so five nets per bit converge there instead of two. The held gates were
+therefore taken out again.
+
+L2 kept the repair changes with the gates free. The repeaters every
+100 um (3,406 buffers on 1,552 nets at placement, against 43 buffers in L0)
+took the slew misses from 508 to 184 and the capacitance misses to 0, and
+the worst ``cfg_range`` path from -334.0 to -46.1 ps. The column muxes
+still miss by up to -230.5 ps, since their detours stay. The overflow rose
+to 5,563, and the repair's own buffer nets became its largest source
+(16,075 listings in the congestion report against 2,477 in L0).
+
+L3 kept only the two margins: 174 buffers at placement, a setup repair
+after the tree that resized 137 cells. The capacitance misses went to 0 and
+the slew misses to 238, but setup gained only 12.5 ps of WNS (-321.5 ps,
+column mux and ``cfg_range`` paths alike), because the estimate still sees
+neither the detours nor the routed length of the bus. Its overflow of 1,787
+is 158 above L0, mostly at the mouth (899 against 854) and in the side
+channels north of the band (250 against 152).
+
+None of the three runs keeps the overflow at L0's 1,629, so no flow change
+was committed. The diffs stay out of the repository. What the runs show:
+
+- Holding the last mux gate at its register removes the detour and closes
+  the column muxes at global route (L1), but the landing band in the channel
+  mouth cannot take the extra row nets. A band south of the mouth, in the
+  open spine above the keep-out (y 150 to 185 um), would let the gates
+  stand with their registers without pulling the row buses into the mouth.
+  This needs its own placement and global route run.
+- The ``cfg_range`` nets need repeaters that the estimate does not ask for.
+  A repeater every 100 um closes them (L2), but placed on every long net of
+  the top it fills the channels. Limited to the 552 ``cfg_range`` bits, with
+  the repeaters kept out of the mouth, it should cost far fewer tracks.
+- The arbiter's ``row_second`` registers belong on the ungated tree, not on
+  a partition's local root. In L1 global placement happened to put them
+  outside its 30 um radius, and they took their clock at 526.5 ps against
+  519.6 ps at the landing register.
+- The column mux itself spans 300 um of the column in one cycle of 889 ps,
+  with the select fanned out to 1,280 AND terms. If the moved band does not
+  close it, a register stage on the log rows at each partition pair must be
+  added in the RTL, which is frozen. With it, each stage would cover about
+  100 um.
+
+Not run or not checked
+----------------------
+
+- No detailed route, extraction or sign-off run on L1 or L2, and no hold
+  reading (hold is not repaired at the top).
+- The FF corner and the shift mode were not read at global route.
+- The clock skew above is not fixed, since it lies in ``trunk.tcl``.
+- The split of L1's gain between the held gates and the repair changes was
+  not measured. L1 without the 100 um repeaters was not run.
+- A full build from synthesis was not run. The setup margin is set in the
+  clock stage only, so the floorplan stage's repair is unchanged.
