@@ -181,3 +181,43 @@ failing endpoint.
      - 663 router, 159 deck markers
      - 94,736 die, 6,561 cells
      - ``wlr_top_route.rst``
+   * - top landing run L0
+     - ``wlr_top``
+     - ``5_1_grt``, unchanged flow rerun, global route parasitics
+     - -334.0
+     - -8,541.4
+     - not read
+     - 1,629
+     - not run
+     - not recorded
+     - ``wlr_top_landing.rst``
+   * - top landing run L1
+     - ``wlr_top``
+     - ``5_1_grt``, muxes and copies, all changes, global route parasitics
+     - -6.8
+     - -10.4
+     - not read
+     - 6,570
+     - not run
+     - not recorded
+     - ``wlr_top_landing.rst``
+   * - top landing run L2
+     - ``wlr_top``
+     - ``5_1_grt``, L1 without the held mux gates, global route parasitics
+     - -230.5
+     - -3,207.3
+     - not read
+     - 5,563
+     - not run
+     - not recorded
+     - ``wlr_top_landing.rst``
+   * - top landing run L3
+     - ``wlr_top``
+     - ``5_1_grt``, repair margins only, global route parasitics
+     - -321.5
+     - -7,388.8
+     - not read
+     - 1,787
+     - not run
+     - not recorded
+     - ``wlr_top_landing.rst``
