@@ -9,4 +9,10 @@ foreach clock {core_clk lnk_clk} {
   report_clock_latency -clock $clock -include_internal_latency -digits 1
 }
 
+# REPAIR MARGIN
+# Setup is repaired on estimated wires only. On the routed top, the endpoints
+# within 150 ps lost 26 ps at the median and 67 ps at the 90th percentile
+# from the estimate to the global route, so the repair aims 70 ps above zero.
+set ::env(SETUP_SLACK_MARGIN) 70
+
 source [file join [file dirname [info script]] .. common post_cts.tcl]

@@ -61,6 +61,14 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/wlr_top/place_landing.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/wlr_top/place_stitch.tcl
 export SCAN_CHAINS = core_clk {32 33} lnk_clk 34
+export PRE_RESIZE_TCL = $(PROJECT)/flow/wlr_top/place_repeaters.tcl
+
+# Slew and capacitance are repaired on estimated wires only (see GLOBAL
+# ROUTE), and the extracted capacitance of the routed top came out 1.34 times
+# the flow's estimate over all nets and 1.43 times at the median column mux
+# net. The repair therefore aims 30% below both limits.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 
 # CLOCK TREE
 # The trunk to the regional gates is drawn by script ahead of the tree
