@@ -8,17 +8,22 @@
 # Left free, the last gate of each bit went about 50 um south of its register
 # and each bit crossed that mouth twice.
 #
-# The column's copy of the configuration bus stays in the side channel at
-# mid-column, between the cfg_range pins of the two middle partitions, where
-# the farthest pin is nearest.
+# The column's copies of the configuration bus go in the rows between the
+# band and the bank columns' south ends. That is still between the cfg_range
+# pins of the two middle partitions, so no pin is farther than from
+# mid-column. Kept in the side channel at mid-column, the copies drew their
+# input gates and output inverters into the spine, and each bit crossed the
+# channel mouth three times.
 #
 # All of them are moved ahead of global placement and held there, so the
-# placer draws the column mux and the copies' input gates to them.
+# placer draws the column mux and the copies' gates to them.
 set block [ord::get_db_block]
 set halo 1.0
 set band_bottom 151.0
-set band_top 184.0
+set band_top 180.5
 set band_width 20.0
+set copy_top 187.5  ;# bank columns' south ends less their row halo
+set copy_width 24.0
 
 proc bbox_um {inst} {
   set box [$inst getBBox]
@@ -26,36 +31,7 @@ proc bbox_um {inst} {
 }
 
 foreach {column pairs} {east {u_part0 u_part1 u_part2 u_part3} west {u_part4 u_part5 u_part6 u_part7}} {
-  # Side channel between the partition column and the nearest bank
   lassign [bbox_um [$block findInst [lindex $pairs 0]]] part_left - part_right -
-  set x0 ""
-  set x1 ""
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [string match u_part* [$inst getName]]} continue
-    lassign [bbox_um $inst] left - right -
-    if {$column eq "east" && $right <= $part_left && ($x0 eq "" || $right > $x0)} {
-      set x0 $right
-    }
-    if {$column eq "west" && $left >= $part_right && ($x1 eq "" || $left < $x1)} {
-      set x1 $left
-    }
-  }
-  if {$column eq "east"} {
-    set x1 $part_left
-  } else {
-    set x0 $part_right
-  }
-  set x0 [expr {$x0 + $halo}]
-  set x1 [expr {$x1 - $halo}]
-
-  # Centre between the two pairs' shared edges
-  set edges {}
-  foreach {upper lower} $pairs {
-    lassign [bbox_um [$block findInst $upper]] - upper_bottom - -
-    lassign [bbox_um [$block findInst $lower]] - - - lower_top
-    lappend edges [expr {($upper_bottom + $lower_top) / 2}]
-  }
-  set centre [expr {([lindex $edges 0] + [lindex $edges 1]) / 2}]
 
   set flops [dict create]
   set gates [dict create]
@@ -119,31 +95,35 @@ foreach {column pairs} {east {u_part0 u_part1 u_part2 u_part3} west {u_part4 u_p
     $column [dict size $flops] [dict size $gates] $per_row $band_x0 $band_x1 $band_bottom [expr {$y + 0.27}]]
 
   # Configuration copies
+  # Each copy takes 1.4 times its width, in rows upwards from the band.
   set copy_names [dict create]
-  set copy_width 0.0
+  set width 0.0
   foreach inst [$block getInsts] {
     if {[string match "u_range_$column/*" [$inst getName]] && [[$inst getMaster] isSequential]} {
       dict set copy_names [$inst getName] $inst
-      set copy_width [expr {max($copy_width, [ord::dbu_to_microns [[$inst getMaster] getWidth]])}]
+      set width [expr {max($width, [ord::dbu_to_microns [[$inst getMaster] getWidth]])}]
     }
   }
-  set copies [lmap name [lsort -dictionary [dict keys $copy_names]] {dict get $copy_names $name}]
-
-  # Each copy takes 1.4 times its width, and the rows alternate above and
-  # below the centre.
-  set per_row [expr {max(1, int(($x1 - $x0) / (1.4 * $copy_width)))}]
+  if {$column eq "east"} {
+    set copy_x0 [expr {$part_left - $halo - $copy_width}]
+  } else {
+    set copy_x0 [expr {$part_right + $halo}]
+  }
+  set per_row [expr {int($copy_width / (1.4 * $width))}]
   set position 0
-  foreach inst $copies {
+  foreach name [lsort -dictionary [dict keys $copy_names]] {
+    set inst [dict get $copy_names $name]
     set row [expr {$position / $per_row}]
-    set slot [expr {$position % $per_row}]
-    set offset [expr {($row + 1) / 2 * ($row % 2 ? 1 : -1)}]
-    set x [expr {$x0 + $slot * 1.4 * $copy_width}]
-    set y [expr {$centre - 0.135 + $offset * 0.27}]
+    set x [expr {$copy_x0 + ($position % $per_row) * 1.4 * $width}]
+    set y [expr {$band_top + $row * 0.27}]
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus FIRM
     incr position
   }
+  set copy_end [expr {$y + 0.27}]
+  if {$copy_end > $copy_top} {
+    puts "Warning: copies of $column reach y $copy_end, above $copy_top"
+  }
   puts [format "Copies %s: %d configuration copies, %d a row, in x %.2f to %.2f, y %.2f to %.2f" \
-    $column [llength $copies] $per_row $x0 $x1 \
-    [expr {$centre - ($row / 2 + 1) * 0.27}] [expr {$centre + ($row / 2 + 1) * 0.27}]]
+    $column [dict size $copy_names] $per_row $copy_x0 [expr {$copy_x0 + $copy_width}] $band_top $copy_end]
 }

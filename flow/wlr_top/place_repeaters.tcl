@@ -36,9 +36,10 @@ foreach net $held {
 }
 
 # Mouth of the side channels
-# A repeater that lands where the bank columns' south ends meet the side
-# channels is moved just north or south of that mouth, since the row buses
-# already fill it.
+# A repeater that lands in a side channel between the bank columns' south
+# ends and the gap above the middle partitions is moved just south of the
+# bank columns, into the open spine. Moved north instead, the repeaters piled
+# up in that gap, and the row buses already fill the channel there.
 set added 0
 set moved 0
 foreach inst [$block getInsts] {
@@ -47,9 +48,9 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set x [ord::dbu_to_microns $x]
   set y [ord::dbu_to_microns $y]
-  if {$y > 180.0 && $y < 200.0 && (($x > 60.0 && $x < 80.0) || ($x > 140.0 && $x < 180.0))} {
-    set y [expr {$y < 190.0 ? 179.5 : 200.5}]
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  if {$y > 187.5 && $y < 206.0 && ($x < 80.0 || $x > 140.0)} {
+    set x [expr {$x < 80.0 ? max($x, 65.2) : min($x, 170.0)}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu 187.0]
     incr moved
   }
 }
