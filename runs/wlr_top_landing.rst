@@ -40,6 +40,15 @@ lists at SS.
    * - L3
      - L2 without the repeater every 100 um, from global placement
      - 2
+   * - L4
+     - margins of L3, landing band with its gates in the spine south of the
+       bank columns, repeaters on the ``cfg_range`` bits only, from global
+       placement
+     - 3
+   * - L5
+     - L4 with the configuration copies between the band and the bank
+       columns, from global placement
+     - 4
 
 L0 gave F9's global route exactly (overflow 1,629, 1,252,506 um), and F9's
 own ``5_1_grt.odb`` read the same way gives the same timing as L0.
@@ -133,10 +142,10 @@ Changes
 
 - ``SLEW_MARGIN`` and ``CAP_MARGIN`` of 30 for the repair at placement and
   after the clock tree, from the capacitance ratios above (1.34 over all
-  nets, 1.43 at the median column mux net). In L1 to L3.
+  nets, 1.43 at the median column mux net). In L1 to L5.
 - ``clock_post.tcl`` repairs setup to 70 ps above zero after the clock tree,
   the 90th percentile of the estimate's error above. It is set in the clock
-  stage only, so the floorplan stage's repair is unchanged. In L1 to L3.
+  stage only, so the floorplan stage's repair is unchanged. In L1 to L5.
 - A pre-resize hook ran the repair with a repeater at least every 100 um,
   one partition pitch, ahead of the flow's own repair. The resizer warned
   that below 151 um this adds wire delay (``RSZ-0065``), which holds for the
@@ -144,6 +153,14 @@ Changes
 - ``place_landing.tcl`` also held each landing register's D-pin gate beside
   it during global placement, four register and gate pairs a row, which
   made the landing band 37.3 um tall instead of 32.9 um. In L1, not kept.
+- ``place_landing.tcl`` puts the landing band, each register with its
+  D-pin gate, in the spine south of the bank columns. In L4 and L5.
+- ``place_repeaters.tcl`` runs the repeater pass of L2 on the
+  ``cfg_range`` bits only and moves repeaters out of the channel mouths.
+  In L4 and L5.
+- The copies go between the band and the bank columns, the repeaters are
+  moved south out of the mouths only, and ``cts.tcl`` lets a bank tree
+  without registers keep its SRAMs. In L5.
 
 Results
 -------
@@ -157,33 +174,45 @@ Results
      - L1
      - L2
      - L3
+     - L4
+     - L5
    * - setup WNS SS (ps)
      - -437.0
      - -334.0
      - -6.8
      - -230.5
      - -321.5
+     - +20.2
+     - -92.7
    * - setup TNS SS (ps)
      - not read
      - -8,541.4
      - -10.4
      - -3,207.3
      - -7,388.8
+     - 0.0
+     - -3,026.1
    * - failing endpoints SS
      - 353
      - 163
      - 2
      - 56
      - 132
+     - 0
+     - 41
    * - slew misses SS
      - 769
      - 508
      - 293
      - 184
      - 238
+     - 3
+     - 0
    * - capacitance misses SS
      - 144
      - 50
+     - 0
+     - 0
      - 0
      - 0
      - 0
@@ -193,18 +222,74 @@ Results
      - 6,570
      - 5,563
      - 1,787
+     - 675
+     - 97
    * - global route wire length (um)
      - 1,252,506
      - 1,252,506
      - 1,280,633
      - 1,290,405
      - 1,256,347
+     - 1,130,070
+     - 1,110,044
    * - instances, design area (um2)
      -
      - 58,950, 67,175
      - 62,967, 67,983
      - 62,462, 67,947
      - 59,207, 67,244
+     - 61,849, 67,820
+     - 61,752, 67,801
+
+The overflow by area, from each run's congestion report (the mouths are x
+60 to 80 and 140 to 180 um, y 180 to 200 um, the side channels x 60 to 80
+and 155 to 180 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - L0
+     - L1
+     - L2
+     - L3
+     - L4
+     - L5
+   * - mouths
+     - 854
+     - 2,243
+     - 1,668
+     - 899
+     - 364
+     - 37
+   * - side channels, y 200 to 240 um
+     - 315
+     - 2,681
+     - 1,554
+     - 309
+     - 135
+     - 3
+   * - side channels, north of y 240 um
+     - 152
+     - 150
+     - 1,039
+     - 250
+     - 121
+     - 41
+   * - side channels, south of y 180 um
+     - 89
+     - 399
+     - 222
+     - 70
+     - 18
+     - 11
+   * - elsewhere
+     - 219
+     - 1,097
+     - 1,080
+     - 259
+     - 37
+     - 5
 
 L1 closed setup at global route: the worst column mux path kept 164.6 ps
 (AO221 output 1.0 fF into its register), the worst ``cfg_range`` path
@@ -235,15 +320,15 @@ neither the detours nor the routed length of the bus. Its overflow of 1,787
 is 158 above L0, mostly at the mouth (899 against 854) and in the side
 channels north of the band (250 against 152).
 
-None of the three runs keeps the overflow at L0's 1,629, so no flow change
-was committed. The diffs stay out of the repository. What the runs show:
+None of L1 to L3 keeps the overflow at L0's 1,629, so none of them was
+committed. What they showed:
 
 - Holding the last mux gate at its register removes the detour and closes
   the column muxes at global route (L1), but the landing band in the channel
   mouth cannot take the extra row nets. A band south of the mouth, in the
   open spine above the keep-out (y 150 to 185 um), would let the gates
   stand with their registers without pulling the row buses into the mouth.
-  This needs its own placement and global route run.
+  L4 below does this.
 - The ``cfg_range`` nets need repeaters that the estimate does not ask for.
   A repeater every 100 um closes them (L2), but placed on every long net of
   the top it fills the channels. Limited to the 552 ``cfg_range`` bits, with
@@ -258,14 +343,127 @@ was committed. The diffs stay out of the repository. What the runs show:
   added in the RTL, which is frozen. With it, each stage would cover about
   100 um.
 
+Landing band in the spine
+-------------------------
+
+L4 moved the landing band out of the side channel into the spine, just
+south of the bank columns' ends, with each register's AO221 held beside it
+during global placement. The band takes x 150.0 to 170.0 um (east) and
+65.2 to 85.2 um (west), y 151.0 to 179.9 um, three register and gate pairs
+a row with the rows offset by half a pitch. It lies between the log pins of
+the two middle partitions (y 105.7 to 136.3 and 266.6 to 297.2), so the
+row buses are no longer than with the band at mid-column, and the AO22 of
+the northern pair now sends one net per bit down the channel instead of
+two crossings of the mouth. The copies stayed in the channel at mid-column
+(y 193.6 to 209.3 um).
+
+The repeater pass of L2 ran again ahead of the resize, with every net but
+the ``cfg_range`` bits marked do-not-touch for its duration
+(``place_repeaters.tcl``). It put 2,208 repeaters on the 552 bits, and
+moved the 477 that landed in the channel mouths (y 180 to 200 um) just
+outside them. The flow's own repair then added 133 buffers on 73 nets. Both
+margins were kept, since the capacitance ratios that set them still hold
+for every net the pass leaves alone.
+
+L4 met setup at global route with 20.2 ps to spare. The worst path is a
+packer path into bank 3 (``u_checkpoint/restart_pending`` to
+``g_bank[3].u_bank/u_middle``). The column muxes keep 157.7 ps and the
+``cfg_range`` paths 95.1 ps::
+
+  Startpoint: u_arbiter/row_first[4]$_SDFF_PN0_
+  Endpoint: u_column_west/landed_row[83]$_DFF_P_
+                                 157.71   slack (MET)
+  Startpoint: u_range_east/range_out[11]$_SDFF_PN0_
+  Endpoint: u_part0 (rising edge-triggered flip-flop clocked by mc_clk0)
+                                  95.05   slack (MET)
+
+The three slew misses left are the scan and inverter loads of one copy
+register (``u_range_east/range_out[11]``, 453 ps against 320 ps). The
+overflow fell from 1,629 to 675 and the wire length from 1,252,506 to
+1,130,070 um. No trunk net lost its double-width rule (three in L0), and
+global route took 6.6 minutes against 15.5.
+
+Of L4's overflow, 367 sits in the two mouths (y 178 to 202 um), nearly all
+of it at y 191 to 194 um just below the copies, two thirds of it vertical.
+The congestion report lists there the copies' own nets (1,607 times), the
+repeater nets (1,525) and the column mux buffers (633). The copies' input
+gates (the AND2 of the synchronous reset) were at y 186 to 188 um and their
+output inverters as far south as y 162 um, while the copy registers stood
+at 197 to 203 um, so each ``cfg_range`` bit crossed the mouth three times.
+The repeaters moved north out of the mouth also piled up in the gap
+between the middle partitions (y 198.8 to 204.1 um), where 65 of the east
+mouth's overflow lies.
+
+L5 put every fix for this into one run:
+
+- The copies go in rows between the landing band and the bank columns'
+  south ends (x 146.0 to 170.0 um east, 65.2 to 89.2 um west, y 180.5 to
+  187.0 um), twelve a row. This is still between the ``cfg_range`` pins of
+  the two middle partitions (y 155.2 to 181.6 and 221.2 to 247.6 um), so no
+  pin is farther from its copy, and the copies' gates now stay in the open
+  spine with them.
+- A repeater that lands in the side channel between the bank columns'
+  south ends and the top of the partition gap (y 187.5 to 206.0 um) is
+  moved south to y 187.0 um, into the spine, instead of north into the
+  gap.
+- With both the band and the copies south of the bank columns, the
+  northern bank tree has no register left, and ``cts.tcl`` stopped when it
+  looked for one to hang the eight northern SRAMs on. Such a tree now keeps
+  its SRAM pins.
+
+L5 brought the overflow down to 97 and the wire length to 1,110,044 um,
+with no ``GRT-0273`` warning and 5.5 minutes of global route. The mouths
+keep 37 of it, and the largest remainder (41) lies in the side channels
+where the ``cfg_range`` repeaters stand in piles of about 250 at y 250 to
+270 um, 100 um north of the copies. The column muxes keep 136.0 ps, the
+``cfg_range`` paths 275.1 ps, and no slew or capacitance miss is left.
+
+Setup, however, misses again by -92.7 ps on 41 endpoints, none of them a
+column mux or ``cfg_range`` path:
+
+- 38 retention registers fed from ``u_packer/issue_valid``. With the copies
+  in the spine, global placement pushed ``u_retention`` south along the
+  keep-out's west side (median y 117 um in L4, 98 um in L5). The NOR3 that
+  fans out to these registers went to y 114 um while the start and end
+  points stand at y 149.6 um. The clock stage repaired only 24 of the 240
+  endpoints within its 70 ps margin, since ``TNS_END_PERCENT`` is 10, and
+  these were not among them.
+- Three bank inputs, the worst ``g_bank[2].u_bank/u_high/ce_in`` at
+  -19.6 ps. On their own tree the eight northern SRAMs take their clock at
+  about 458 ps, against 555 to 587 ps when they hung beside a register leaf
+  in L4, which is the early macro tree that ``cts.tcl`` was written to
+  avoid.
+
+L4 is therefore the last state that meets setup at global route, and L5
+the one that clears the mouths. We committed both, L5 last, since its
+overflow is 6% of L0's and both of its misses come from side effects with a
+known cause, not from the landing muxes or the copies themselves. Two
+changes should close L5 without moving any cell:
+
+- A bank tree with no register should hang its SRAMs beside the nearest
+  register leaf of the other bank tree rather than keep them, which would
+  restore L4's SRAM clock arrivals.
+- The clock stage's setup repair should cover every endpoint within its
+  margin, not 10% of them, so that the margin reaches paths such as the
+  retention cone.
+
+Neither was run.
+
 Not run or not checked
 ----------------------
 
-- No detailed route, extraction or sign-off run on L1 or L2, and no hold
+- No detailed route, extraction or sign-off run on L1 to L5, and no hold
   reading (hold is not repaired at the top).
 - The FF corner and the shift mode were not read at global route.
-- The clock skew above is not fixed, since it lies in ``trunk.tcl``.
+- The clock skew above is not fixed, since it lies in ``trunk.tcl``. In L4
+  the arbiter's ``row_second`` registers took their clock at 537.9 to
+  542.8 ps and the west landing registers at 548.2 to 577.3 ps, so the skew
+  no longer works against the column mux there. It was not read in L5.
 - The split of L1's gain between the held gates and the repair changes was
   not measured. L1 without the 100 um repeaters was not run.
+- L5's two proposed fixes (SRAMs of a register-less bank tree on the other
+  tree's leaves, setup repair on every endpoint within the margin) were not
+  run, and neither was L5 without the ``cts.tcl`` change, since the clock
+  stage stops without it.
 - A full build from synthesis was not run. The setup margin is set in the
   clock stage only, so the floorplan stage's repair is unchanged.
