@@ -429,10 +429,10 @@ column mux or ``cfg_range`` path:
   endpoints within its 70 ps margin, since ``TNS_END_PERCENT`` is 10, and
   these were not among them.
 - Three bank inputs, the worst ``g_bank[2].u_bank/u_high/ce_in`` at
-  -19.6 ps. On their own tree the eight northern SRAMs take their clock at
-  about 458 ps, against 555 to 587 ps when they hung beside a register leaf
-  in L4, which is the early macro tree that ``cts.tcl`` was written to
-  avoid.
+  -19.6 ps. On their own tree the four ``u_high`` SRAMs take their clock
+  at 525.0 to 543.8 ps, against 581.8 to 587.3 ps when they hung beside a
+  register leaf in L4. This is the early macro tree that ``cts.tcl`` was
+  written to avoid.
 
 L4 is therefore the last state that meets setup at global route, and L5
 the one that clears the mouths. We committed both, L5 last, since its
@@ -457,8 +457,9 @@ Not run or not checked
 - The FF corner and the shift mode were not read at global route.
 - The clock skew above is not fixed, since it lies in ``trunk.tcl``. In L4
   the arbiter's ``row_second`` registers took their clock at 537.9 to
-  542.8 ps and the west landing registers at 548.2 to 577.3 ps, so the skew
-  no longer works against the column mux there. It was not read in L5.
+  542.8 ps and the west landing registers at 548.2 to 577.3 ps (L5: 536.7
+  to 537.7 and 546.1 to 584.6 ps), so the skew no longer works against the
+  column mux.
 - The split of L1's gain between the held gates and the repair changes was
   not measured. L1 without the 100 um repeaters was not run.
 - L5's two proposed fixes (SRAMs of a register-less bank tree on the other
