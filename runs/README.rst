@@ -221,3 +221,25 @@ failing endpoint.
      - not run
      - not recorded
      - ``wlr_top_landing.rst``
+   * - top landing run L4
+     - ``wlr_top``
+     - ``5_1_grt``, landing band in the spine, repeaters on ``cfg_range``
+       only, global route parasitics
+     - met (+20.2)
+     - 0
+     - not read
+     - 675
+     - not run
+     - 67,820 design
+     - ``wlr_top_landing.rst``
+   * - top landing run L5
+     - ``wlr_top``
+     - ``5_1_grt``, L4 with the copies out of the channel, global route
+       parasitics
+     - -92.7
+     - -3,026.1
+     - not read
+     - 97
+     - not run
+     - 67,801 design
+     - ``wlr_top_landing.rst``
