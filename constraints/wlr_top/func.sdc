@@ -29,10 +29,12 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
+set early_derate 0.95
+set late_derate 1.05
+set_timing_derate -early -cell_delay $early_derate
+set_timing_derate -late -cell_delay $late_derate
+set_timing_derate -early -net_delay $early_derate
+set_timing_derate -late -net_delay $late_derate
 
 # The SRAM models are typical only, so their arcs carry 10% each way.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_64x64}]
@@ -45,9 +47,51 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# CONTROLLER CLOCK ARRIVAL
+# The controller budgets count from the mean mc_clkN arrival at the registers,
+# and all of those sit inside u_partN. With the partition read as its Liberty
+# view, at_mean_arrival finds none of them. It stops at the partition's clock
+# pin, or at the ideal edge where it can see the database, 150 to 270 ps ahead
+# of the registers. The view's hold arcs at the snoop pins do count the
+# partition's own tree, so every snoop pin missed hold at the top by up to
+# 172 ps while flat timing met it.
+# Read with the view, each controller's ports are therefore timed against a
+# virtual copy of its clock. Its source latency is the arrival at the
+# partition's clock pin plus the middle of the view's min_clock_tree_path and
+# max_clock_tree_path, with the derates above, early for hold and late for
+# setup, as a register at the mean would get them read flat. The view's tree
+# comes from the session's own corner. Read flat, or before the tree, the
+# helper's reference is kept.
+proc controller_outside {index early_derate late_derate} {
+  set clock mc_clk$index
+  if {[get_property [get_cells u_part$index] is_hierarchical]
+      || !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    return [at_mean_arrival $clock]
+  }
+  mean_clock_arrival $clock
+  sta::redirect_string_begin
+  report_clock_latency -clocks [get_clocks $clock] -include_internal_latency -digits 3
+  set report [sta::redirect_string_end]
+  set number {(-?[0-9]+\.[0-9]+)}
+  if {![regexp {rise -> rise(.*)fall -> fall} $report -> rising]
+      || ![regexp "$number +$number internal clock latency" $rising -> tree_early tree_late]
+      || ![regexp "\n *$number +$number latency\n" $rising -> early late]} {
+    error "controller_outside: no rising latency through the view for $clock"
+  }
+  set tree [expr {($tree_early + $tree_late) / 2.0}]
+  set controller mc_clk${index}_controller
+  create_clock -name $controller -period 1250
+  set_clock_uncertainty -setup 37 [get_clocks $controller]
+  set_clock_uncertainty -hold 8 [get_clocks $controller]
+  set_clock_latency -source -early [expr {$early - $tree_early + $early_derate * $tree}] [get_clocks $controller]
+  set_clock_latency -source -late [expr {$late - $tree_late + $late_derate * $tree}] [get_clocks $controller]
+  return [list -clock $controller]
+}
+
 # SNOOP PORTS
 foreach index {0 1 2 3 4 5 6 7} {
-  set outside [at_mean_arrival mc_clk$index]
+  set outside [controller_outside $index $early_derate $late_derate]
+  set controller_reference($index) $outside
   set snoop_inputs [get_ports "snp${index}_valid snp${index}_first snp${index}_addr* snp${index}_data*"]
   set_input_delay {*}$outside -max 560 $snoop_inputs
   set_input_delay {*}$outside -min 0 $snoop_inputs
@@ -80,7 +124,7 @@ set_output_delay {*}$core_outside -min 0 $sideband_outputs
 # chain at the top.
 set core_chains {}
 for {set index 0} {$index < 8} {incr index} {
-  set mc_outside [at_mean_arrival mc_clk$index]
+  set mc_outside $controller_reference($index)
   set first [expr {4 * $index}]
   set mc_bits [list $first [expr {$first + 1}] [expr {$first + 2}]]
   set mc_inputs [get_ports [lmap bit $mc_bits {format "scan_in\[%d\]" $bit}]]
