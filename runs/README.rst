@@ -181,3 +181,13 @@ failing endpoint.
      - 663 router, 159 deck markers
      - 94,736 die, 6,561 cells
      - ``wlr_top_route.rst``
+   * - snoop budget on F9
+     - ``wlr_top``
+     - ``func.sdc`` with controller clocks, sign-off timing sessions only
+     - -437.0 (unchanged)
+     -
+     - snoop pins +62.1 SS and +27.5 FF, top's own paths -65.9 SS and -93.1 FF
+     -
+     -
+     -
+     - ``wlr_top_snoop.rst``
