@@ -28,6 +28,13 @@ Clocks and resets
   specification (``spec.rst``, Resets). Asserting ``core_rst_n`` and
   ``lnk_rst_n`` together also clears the generation.
 - ``test_mode`` is static. With it at 1, every root mux takes ``scan_clk``.
+- The controller budgets count from the mean ``mc_clkN`` arrival at the
+  registers of ``u_partN``. With the partition read as its view, the
+  functional mode file times controller N's snoop, credit and scan ports
+  against the virtual clock ``mc_clkN_controller``. Its source latency is the
+  clock's arrival at ``u_partN/mc_clk`` plus the middle of the view's own
+  tree, derated as the rest of the design. Read flat, the same file takes
+  the mean from the registers themselves.
 
 Power
 -----
