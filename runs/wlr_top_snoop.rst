@@ -28,7 +28,8 @@ partition as its Liberty view, ``at_mean_arrival`` finds none of them:
 The view's hold arcs are taken from the partition's ``mc_clk`` pin and
 include its own tree. For ``snp_addr[27]`` falling at FF the arc is 98.5 ps,
 the clock latency of ``u_capture/beat_address[21]`` (130.8 ps) plus its
-library hold time (3.2 ps) less the data path from the pin (35.5 ps). The
+library hold time (3.2 ps) less the data path from the pin (35.5 ps), both
+paths without derates and from an ideal slew at the clock pin. The
 top then launched at 0 ps, 11.0 ps to the pin, against the pin's clock at
 25.3 ps, 8 ps of uncertainty and the 98.5 ps arc::
 
@@ -55,8 +56,8 @@ the flat results are the same as before to the last digit.
 
 We did not take the other route, where the partition meets hold at its pins
 against its own clock pin. Read alone from the ideal edge, its snoop pins
-miss hold by up to 114.8 ps at FF and 166.3 ps at SS, so each of the 298
-pins would carry that much more delay in front of a budget of 653 ps at SS.
+miss hold by up to 114.8 ps at FF and 166.3 ps at SS, and the 298 pins
+would need up to that much more delay in front of a budget of 653 ps at SS.
 That is more than the specification asks, since it counts from the mean, and
 the top would still leave its own 24 to 44 ps of clock mux uncovered.
 
@@ -111,7 +112,11 @@ timing has it (``u_write_path/write_row[37]`` into ``g_bank[3].u_bank`` at
 FF, ``u_checkpoint/discards`` at SS), because the top's hold is still
 unrepaired. The snoop setup slack drops by 164 ps at FF and 259 ps at SS,
 since the old reference let the controller launch that much early. The
-``sdc``, ``constrained`` and ``exceptions`` checks of the same run pass.
+``sdc``, ``constrained`` and ``exceptions`` checks of the same run pass, and
+so does ``crossings`` in a second run (``--only crossings,clocks,slack --out
+build/so_snoop2``), whose ``slack`` and ``clocks`` checks fail only in the items of
+the pending rows. There the func hold is -65.9 ps at SS and -93.1 ps at FF, with 135 and
+1,223 endpoints missing, where F9's sign-off had 2,485 at SS.
 
 The hierarchical figures stay 12 to 18 ps above flat for snoop hold and 10
 to 33 ps above for snoop setup, and below it for the credit. That comes from
@@ -127,7 +132,7 @@ Other ports at partition pins
 
 Besides the snoop inputs, ``snpN_credit`` and the ports of the three
 ``mc_clk`` scan chains of each partition meet a partition pin directly, and
-they had the same fault. The credit and scan outputs were optimistic by 130
+they had the same fault. The credit and scan outputs were optimistic by 160
 to 260 ps in hold, and the scan inputs missed hold at 16 pins at FF. All of
 them now take the controller clock (table above). The ``core_clk`` chain of
 each partition (``scan_in`` and ``scan_out`` bits 3, 7 and so on to 31)
@@ -142,8 +147,8 @@ Not run
 -------
 
 No flow stage was run and no view was rewritten, so the top's hold is still
-unrepaired (``HOLD_SLACK_MARGIN = -1000``). The shift mode, which times the
-same pins with the functional views, was not examined. The other sign-off
-checks were not run on this mode file, and nor was the ``crossings`` check,
-which reads the virtual clocks. The top's figures rest on typical-only SRAM
-models and are estimates.
+unrepaired (``HOLD_SLACK_MARGIN = -1000``), and the mode file has not been
+read by the flow's own clock stage. The shift mode, which times the same
+pins with the functional views, was not examined. The sign-off checks other
+than those named above were not run on this mode file. The top's figures
+rest on typical-only SRAM models and are estimates.
