@@ -253,3 +253,13 @@ failing endpoint.
      - not run
      - 67,801 design
      - ``wlr_top_landing.rst``
+   * - snoop budget on F9
+     - ``wlr_top``
+     - ``func.sdc`` with controller clocks, sign-off timing sessions only
+     - -437.0 (unchanged)
+     -
+     - snoop pins +62.1 SS and +27.5 FF, top's own paths -65.9 SS and -93.1 FF
+     -
+     -
+     -
+     - ``wlr_top_snoop.rst``
