@@ -142,19 +142,34 @@ Outside CI, since they need the routed levels:
 
 What is open, from the runs and from reading the results:
 
-- Top routing: the detailed router leaves 663 violations after 12 rounds,
-  most where the bank columns' south ends meet the side channels, and they
-  give 99 LVS shorts and 159 DRC markers. Global route already overflows
-  there (1,629).
-- Top timing: hold is not repaired at the top, because the partition views
-  ask 80 to 93 ps of hold at every snoop pin at FF and the repair ran out of
-  buffers on them. Flat timing shows no such miss at the snoop pins, so the
-  fix lies in the port budgets between the levels. Setup misses by 437 ps at
-  SS on the west landing mux, whose slews the flow does not repair on routed
-  parasitics.
+- Top routing: in F9 and F10 the detailed router leaves 663 violations after
+  12 rounds, most where the bank columns' south ends meet the side channels,
+  and they give 99 LVS shorts and 159 DRC markers. Global route already
+  overflows there (1,629). The landing band merged at f92ac9c moves the
+  landing registers, their last mux gates and the configuration copies out
+  of those mouths into the spine. At global route it took the overflow to
+  675 with setup met (run L4) and to 97 at -92.7 ps (run L5)
+  (`runs/wlr_top_landing.rst`). It is not routed yet.
+- Top timing: setup misses by 437 ps at SS in F9 and F10 on the west landing
+  mux, from detoured mux and configuration nets whose slews the flow repairs
+  only on estimated wires. The landing band, repeaters on the `cfg_range`
+  bits and the repair margins address it (same record). The snoop pins'
+  hold miss at the top came from the reference of their port budget, which
+  stopped at the partition's clock pin. The mode file now times each
+  controller's ports against a virtual copy of its clock that carries the
+  partition view's tree (`runs/wlr_top_snoop.rst`), and on F9 the snoop pins
+  then meet hold in sign-off's sessions (+27.5 ps FF, +62.1 ps SS). Hold is
+  still not repaired at the top, so the top's own paths miss (-93.1 ps FF).
 - Clock trunk: core insertion, core skew, gate pin spread and shift leaf
-  spread miss (trunk report above). The global router dropped the trunk's
-  double-width rule (`GRT-0273`) and put the trunk on M4 and M5, not M7.
+  spread miss in F9 and F10 (trunk report above). The loss lies in the
+  partition legs and taps, which the router detoured through the crowded
+  side channels. The trunk change merged at b0148fc keeps the trunk and the
+  tree's inner nets on M6 and M7 and gives the landing registers their own
+  bank trees. On global route parasitics it gave a gate pin spread of
+  34.3 ps SS (limit 30) and core leaves of 488.1 to 581.8 ps SS
+  (`runs/wlr_top_trunk_route.rst`, run B2).
+- The three merged changes were each judged at global route on their own,
+  and not together. The flow at the head of the branch has not been routed.
 - `SET_RC_TCL` has no effect in ORFS, since the platform sets it again, so
   `flow/common/wire_rc.tcl` is never applied and the flow estimates clock
   wires with the platform's values.
