@@ -15,4 +15,9 @@ foreach clock {core_clk lnk_clk} {
 # from the estimate to the global route, so the repair aims 70 ps above zero.
 set ::env(SETUP_SLACK_MARGIN) 70
 
+# With the flow's TNS_END_PERCENT of 10 the repair reached 24 of the 240
+# endpoints inside the margin and left a whole retention cone behind. Here it
+# works on every one of them.
+set ::env(TNS_END_PERCENT) 100
+
 source [file join [file dirname [info script]] .. common post_cts.tcl]
