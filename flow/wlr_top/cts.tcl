@@ -73,9 +73,7 @@ foreach name $tree_nets {
       lappend registers $iterm
     }
   }
-  # A tree with no register keeps its SRAM pins, because there is no leaf
-  # to hang them on. With the landing band and the copies south of the bank
-  # columns, the northern bank tree drives SRAMs only.
+  # The bank SRAMs' own tree has no register and keeps its pins.
   if {$registers eq {}} continue
   foreach iterm $srams {
     lassign [pin_centre $iterm] x y

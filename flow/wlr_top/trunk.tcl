@@ -95,7 +95,7 @@ set ::delay_cell BUFx2_ASAP7_75t_$vt_suffix
 # gets a chain of delay buffers below its gate or ahead of its root, so that
 # its leaves come with the packer's. The counts follow the leaf arrivals
 # after the tree in the trunk run record.
-set delay_stages {partition 7 local 9 bank_gate 1 bank_south 3 bank_north 4 bank_west 2 bank_east 3 ungated_north 8 ungated_south 6}
+set delay_stages {partition 7 local 9 bank_gate 1 bank_south 3 bank_north 4 bank_west 2 bank_east 3 bank_sram 5 ungated_north 8 ungated_south 6}
 
 # ROOT MUX
 # core_clk feeds one cell, the output gate of the synthesized root mux. The
@@ -304,17 +304,30 @@ move_sink [$gate findITerm CLK] $net
 # The bank registers crowd round the foot of the bank columns while the upper
 # macros reach far north, and one tree over both spread its leaves over
 # 149 ps. The gate's loads are therefore split into a southern and a northern
-# tree. The landing registers in the side channels, outside the bank columns,
-# get a tree each. In one southern tree the eastern channel hung on a tree net
-# of 125 um across the banks and came up to 94 ps after the rest. Every root
-# stands beside the gate and has its own delay chain.
+# tree. Registers in a side channel beside the bank columns get a tree each.
+# In one southern tree the eastern channel hung on a tree net of 125 um across
+# the banks and came up to 94 ps after the rest. The landing bands lie south
+# of the bank columns and across their outer edges, so everything south of the
+# columns stays on the southern tree and no band is split between two trees.
+#
+# The SRAMs get a tree of their own, whose chain sets their arrival like any
+# other region's. Their clock pins are at the north edge of each macro, up to
+# 165 um from the nearest bank register. Hung beside a register leaf, the
+# lower SRAMs came 35 to 70 ps after the registers, and the upper ones
+# stretched the leaf's net up the column (1.41 ns at the clock stage). Every
+# root stands beside the gate, and a group without loads gets none.
 set bank_west [microns [tcl::mathfunc::min {*}[lmap box $bank_box {lindex $box 0}]]]
 set bank_east [microns [tcl::mathfunc::max {*}[lmap box $bank_box {lindex $box 2}]]]
-set bank_sinks {south {} north {} west {} east {}}
+set bank_bottom [microns [tcl::mathfunc::min {*}[lmap box $bank_box {lindex $box 1}]]]
+set bank_sinks {south {} north {} west {} east {} sram {}}
 foreach iterm [[driven_net $gate] getITerms] {
   if {[$iterm isOutputSignal]} continue
   lassign [pin_centre $iterm] x y
-  if {$x < $bank_west} {
+  if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+    dict lappend bank_sinks sram $iterm
+  } elseif {$y < $bank_bottom} {
+    dict lappend bank_sinks south $iterm
+  } elseif {$x < $bank_west} {
     dict lappend bank_sinks west $iterm
   } elseif {$x > $bank_east} {
     dict lappend bank_sinks east $iterm
@@ -323,10 +336,12 @@ foreach iterm [[driven_net $gate] getITerms] {
   }
 }
 set bank_roots {}
-foreach half {south north west east} {
-  set net [add_delay core_delay_bank_$half [driven_net $gate] [dict get $delay_stages bank_$half] $bank_x $bank_y]
-  set root [add_stage core_bank_$half $net $bank_x $bank_y]
-  foreach iterm [dict get $bank_sinks $half] {
+dict for {group sinks} $bank_sinks {
+  puts [format "Bank tree %s: %d loads" $group [llength $sinks]]
+  if {$sinks eq {}} continue
+  set net [add_delay core_delay_bank_$group [driven_net $gate] [dict get $delay_stages bank_$group] $bank_x $bank_y]
+  set root [add_stage core_bank_$group $net $bank_x $bank_y]
+  foreach iterm $sinks {
     move_sink $iterm $root
   }
   lappend bank_roots $root
