@@ -61,6 +61,7 @@ set tree_nets [concat [lmap net $tree_roots {$net getName}] [list [$lnk_root get
 # driven from the same net as the leaf buffer of the nearest register, so
 # that its 25 fF clock pin does not slow that register's leaf.
 set ::sram_clocks {}
+set ::sram_tree_pins {}
 foreach name $tree_nets {
   set net [$block findNet $name]
   set registers {}
@@ -74,7 +75,10 @@ foreach name $tree_nets {
     }
   }
   # The bank SRAMs' own tree has no register and keeps its pins.
-  if {$registers eq {}} continue
+  if {$registers eq {}} {
+    lappend ::sram_tree_pins {*}$srams
+    continue
+  }
   foreach iterm $srams {
     lassign [pin_centre $iterm] x y
     set nearest ""
@@ -105,6 +109,23 @@ proc hang_sram_clocks {} {
     $sram connect $net
     place_centred $inst {*}[pin_centre $sram]
     puts [format "SRAM clock %s/%s: %s beside %s" [[$sram getInst] getName] [[$sram getMTerm] getName] $name [$leaf getName]]
+    incr index
+  }
+
+  # On their own tree the upper SRAMs hung on the far end of a leaf net and
+  # took 159 ps of its wire at SS. Each pin gets a buffer beside it, so that
+  # the leaf net drives a buffer input instead of 25 fF at its far end.
+  foreach sram $::sram_tree_pins {
+    set driver [[[$sram getNet] getFirstOutput] getInst]
+    set name clock_sram_$index
+    set inst [odb::dbInst_create $block [$driver getMaster] $name]
+    [$inst findITerm A] connect [$sram getNet]
+    $sram disconnect
+    set net [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm Y] connect $net
+    $sram connect $net
+    place_centred $inst {*}[pin_centre $sram]
+    puts [format "SRAM clock %s/%s: %s after %s" [[$sram getInst] getName] [[$sram getMTerm] getName] $name [$driver getName]]
     incr index
   }
 }
