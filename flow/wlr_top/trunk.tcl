@@ -95,7 +95,7 @@ set ::delay_cell BUFx2_ASAP7_75t_$vt_suffix
 # gets a chain of delay buffers below its gate or ahead of its root, so that
 # its leaves come with the packer's. The counts follow the leaf arrivals
 # after the tree in the trunk run record.
-set delay_stages {partition 7 local 9 bank_gate 1 bank_south 3 bank_north 4 bank_west 2 bank_east 3 bank_sram 5 ungated_north 8 ungated_south 6}
+set delay_stages {partition 7 local 9 bank_gate 1 bank_south 3 bank_north 4 bank_west 7 bank_east 7 bank_sram 4 ungated_north 8 ungated_south 8}
 
 # ROOT MUX
 # core_clk feeds one cell, the output gate of the synthesized root mux. The
