@@ -157,11 +157,11 @@ The packer tree spans the whole die and sets the latest leaf. Chains of
    * - bank gate
      - 1 (``core_delay_bank_gate_1``)
      - between the bank tap and the gate
-   * - banks, south, north, west and east
-     - 2, 4, 2 and 2 (``core_delay_bank_{south,north,west,east}_*``)
+   * - banks, south, north, west, east and SRAMs
+     - 3, 4, 7, 7 and 4 (``core_delay_bank_{south,north,west,east,sram}_*``)
      - between the gate and each root
    * - ungated north and south
-     - 8 and 6 (``core_delay_ungated_{north,south}_*``)
+     - 8 and 8 (``core_delay_ungated_{north,south}_*``)
      - ahead of each root
 
 The counts are set in ``trunk.tcl`` from the arrivals of trunk run T4 and
@@ -174,13 +174,15 @@ of F9 came up to 57 ps earlier than routed.
 Trees and SRAMs
 ---------------
 
-The tree builder gets the two ungated roots, the eight local roots, the four
-bank roots, ``packer_clk`` and ``lnk_root`` through ``CTS_ARGS``, which
+The tree builder gets the two ungated roots, the eight local roots, the bank
+roots that have loads, ``packer_clk`` and ``lnk_root`` through ``CTS_ARGS``, which
 ``cts.tcl`` sets. Each ``part_clk[N]`` drives one partition pin through its
 chain and gets no tree, and ``mc_root[N]`` drives one partition pin from its
 mux.
 
-The SRAM clock pins are taken off before the tree is built. Afterwards each
+The bank SRAMs have a tree of their own (``core_bank_sram``), and after the
+tree each of their clock pins gets a buffer beside it. The clock pins of the
+other SRAMs are taken off before the tree is built. Afterwards each
 SRAM gets a buffer of its own (``clock_sram_0`` to ``_19``), driven from the
 same net as the leaf buffer of the nearest register of its clock. Hanging the
 25 fF pins on the leaf nets directly spread the bank leaves over 115 ps,
