@@ -449,12 +449,213 @@ changes should close L5 without moving any cell:
 
 Neither was run.
 
+Landing band with the trunk after routing
+-----------------------------------------
+
+The trunk changes of ``wlr_top_trunk_route.rst`` (clock layers M6 and M7,
+own bank trees for the side channels, chains of run B2) and the landing band
+of L5 were merged without a run together. Run L6 took the merged flow from
+placement to ``5_1_grt.odb`` with ``NUM_CORES=4``. Its placement log gives
+L5's figures exactly (2,194 repeaters on 601 nets, 286 moved out of the
+mouths), so L6 differs from L5 only from the clock tree on.
+
+``trunk.tcl`` sent a bank register west or east of the bank columns
+(x 76.03 and 159.31 um) to a side channel tree. The landing bands now span
+x 65.2 to 85.2 and 150.0 to 170.0 um, across those edges, so that test put
+208 of the western band's registers on the western tree and 112 on the
+southern one, and split the eastern band 157 to 163. The side channel
+trees were meant for registers standing beside the columns, not south of
+them. In L6 every bank register south of the columns' ends stays on the
+southern tree, and only registers in a side channel at the columns' height
+(4 west, 20 east) get a side tree.
+
+With the bands and copies south of the columns, no bank register is left
+north of the bank gate, and the northern tree drives SRAMs only. We first
+ran the fix proposed above, hanging those SRAMs beside the nearest leaf of
+the southern tree. Their clock pins lie at the macros' north edges, 93 to
+165 um from that leaf, and the clock stage read 1,410 ps at
+``g_bank[3].u_bank/u_high`` with 1,728 endpoints inside the margin, so we
+stopped that run at the repair. The lower SRAMs beside their register leaves
+had also come late in L5 (619.3 to 655.7 ps against 546.1 to 584.6 ps at
+the western landing registers). In L6 all twelve bank SRAMs hang on a tree
+of their own (``core_bank_sram``) with a chain of five ``BUFx2``, which
+with the stage ahead of the bank gate is one more than L5's northern tree
+had.
+
+The clock stage repaired setup on all 138 endpoints inside its 70 ps margin
+(``TNS_END_PERCENT`` 100 in ``clock_post.tcl``) and ended at +70.5 ps on
+the estimate, with 31 cells resized.
+
+L6 at global route, SS::
+
+  Startpoint: u_packer/issue_valid$_SDFF_PP0_
+  Endpoint: u_retention/replay[9]$_SDFFE_PN0P_
+     549.55 ^ u_packer/issue_valid$_SDFF_PP0_/CLK
+    1314.54 ^ u_retention/replay[9]$_SDFFE_PN0P_/CLK
+                                 -45.76   slack (VIOLATED)
+
+All 36 failing endpoints are retention registers
+(``u_retention/replay`` 32, ``replay_bank`` 4), and no other endpoint is
+within 50 ps. The cone launches from the packer tree (532.3 to 575.5 ps)
+and captures on the southern ungated tree (491.8 to 512.9 ps), which its
+chain leaves 40 to 60 ps ahead of the packer. No bank input fails. The
+SRAM tree itself is uneven: the lower and middle SRAMs take their clock at
+555.2 to 574.2 ps, the upper ones at 637.7 to 655.4 ps, where the last leaf
+net spends 159 ps of wire to reach the pin at the top of the column. The two
+side trees are early (436.5 ps west, 455.2 ps east), since their chains
+were set for about 150 landing registers each.
+
+Overflow is 157 (M6 54, M7 79, M3 9, M4 8, M5 7), and five nets lost their
+double-width rule (``core_trunk_point_net``, ``core_tap_part5_net``,
+``packer_clk``, ``clknet_0_packer_clk``, ``clknet_1_1_0_packer_clk``).
+Global route took 10.5 minutes. The congestion report places 54 of it,
+edge by edge over all layers, in the mouths (29) and in the side channels
+north of y 240 um (23), round the ``cfg_range`` repeaters as in L5. The
+rest is layer overflow on M6 and M7 under the clock nets that the report
+does not place. Map of the congestion report, 20 um tiles, x and y of each
+tile's south-west corner:
+
+.. code-block:: text
+
+         x  60   80  ...  120  140  160
+  y 260      .    .         .    2    5
+  y 240      1    .         .   14    1
+  y 180     17    .         .    7    5
+  y 160      .    .         1    .    1
+
+Every other tile is empty.
+
+Run L7 kept L6 and set the clock from L6's readings:
+
+- Each bank SRAM clock pin on the SRAM tree gets a buffer beside it, a copy
+  of its leaf buffer, so the leaf net ends at a buffer input instead of a
+  25 fF pin at the top of the column. The SRAM chain goes from 5 to 4 to
+  pay for that stage.
+- The side trees' chains go from 2 and 3 to 7 each (about 19 ps a stage at
+  SS), to bring them to the southern tree.
+- The southern ungated chain goes from 6 to 8, to bring the retention
+  registers and the rest of that tree to the packer's leaves, which is the
+  rule every chain follows.
+
+L7 meets setup at global route with +2.7 ps (``u_packer/issue_valid`` into
+``g_bank[3].u_bank/u_middle``), and the clock stage found 77 endpoints
+inside its margin against 138 in L6. Every trunk target is met at both
+corners. The overflow rose to 201 (M7 129), and the congestion report
+places 37 of it, 23 in the side channels north of y 240 um and 9 in the
+mouths. The same five nets lost their double-width rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (global route parasitics)
+     - target
+     - B2
+     - L5
+     - L6
+     - L7
+   * - setup WNS SS (ps)
+     - 0
+     - not read
+     - -92.7
+     - -45.8
+     - +2.7
+   * - setup TNS SS (ps)
+     -
+     - not read
+     - -3,026.1
+     - -1,366.8
+     - 0
+   * - failing endpoints SS
+     -
+     - not read
+     - 41
+     - 36
+     - 0
+   * - slew / capacitance misses SS
+     -
+     - not read
+     - 0 / 0
+     - 13 / 0
+     - 26 / 0
+   * - hold WNS FF (ps), failing endpoints
+     -
+     - not read
+     - not read
+     - -120.8, 3,173
+     - -120.8, 2,808
+   * - overflow (M6, M7)
+     -
+     - 2,162
+     - 97
+     - 157 (54, 79)
+     - 201 (55, 129)
+   * - wire length (um)
+     -
+     - 1,245,143
+     - 1,110,044
+     - 1,139,581
+     - 1,140,108
+   * - nets whose rule was dropped
+     -
+     - 7
+     - 0
+     - 5
+     - 5
+   * - gate pins SS / FF (ps)
+     - within 30
+     - 34.3 / 26.6
+     - not read
+     - 24.5 / 14.8
+     - 25.5 / 14.4
+   * - core leaves SS (ps)
+     - insertion 600, skew 100
+     - 488.1-581.8
+     - not read
+     - 436.5-655.4
+     - 500.3-562.6
+   * - core leaves FF (ps)
+     - skew 100
+     - 300.0-372.6
+     - not read
+     - 269.8-447.3
+     - 300.8-357.1
+   * - port registers from the mean, SS / FF (ps)
+     - 44.5
+     - 22.9 / 25.8
+     - not read
+     - 51.3 / 24.8
+     - 53.6 / 25.3
+   * - instances, design area (um2)
+     -
+     -
+     - 61,752, 67,801
+     - 61,759, 67,800
+     - 61,781, 67,806
+
+The gate and leaf rows come from ``clock_report.tcl`` with
+``CLOCK_ROUTES=flow``, one corner a session. The port row of L6 and L7 takes
+the mean from the SDC helper (``mean_clock_arrival core_clk``), against
+which the port budgets are set, while B2's came from the mean late arrival
+of the top's core registers. The two are not alike, and the SS figure of
+L6 and L7 misses 44.5 ps by 7 to 9 ps on that reading (the sideband
+registers at 540.5 to 562.6 ps on the northern ungated tree, the mean at
+499.9 ps in L7). Hold at FF is read only. Of L6's 3,173 failing endpoints,
+2,351 are the partitions' snoop and scan inputs (F9's -120.8 ps), and 592
+are SRAM and register file inputs.
+
 Not run or not checked
 ----------------------
 
-- No detailed route, extraction or sign-off run on L1 to L5, and no hold
-  reading (hold is not repaired at the top).
-- The FF corner and the shift mode were not read at global route.
+- No detailed route, extraction or sign-off run on L1 to L7. Hold was
+  read on L6 and L7 only (hold is not repaired at the top).
+- L5 was not read with ``clock_report.tcl`` or at FF, and B2 was not read
+  for setup, so those cells of the L6 table are empty.
+- The port offset on B2's reading was not taken for L6 and L7, and the
+  northern ungated chain was left at 8.
+- The slew misses of L7 (26, up to 417 ps against 320 ps at
+  ``u_drop_sync/stage1[53]``) and the overflow on M7 under the clock nets
+  were not traced. The shift mode was not read.
+- The FF corner was not read at global route on L0 to L5.
 - The clock skew above is not fixed, since it lies in ``trunk.tcl``. In L4
   the arbiter's ``row_second`` registers took their clock at 537.9 to
   542.8 ps and the west landing registers at 548.2 to 577.3 ps (L5: 536.7
