@@ -253,3 +253,26 @@ failing endpoint.
      - not run
      - 67,801 design
      - ``wlr_top_landing.rst``
+   * - top landing run L6
+     - ``wlr_top``
+     - ``5_1_grt``, L5 with the trunk after routing, bank trees and SRAM
+       tree, repair on every endpoint in the margin, global route
+       parasitics
+     - -45.8
+     - -1,366.8
+     - -120.8 FF (snoop pins, unrepaired)
+     - 157
+     - not run
+     - 67,800 design
+     - ``wlr_top_landing.rst``
+   * - top landing run L7
+     - ``wlr_top``
+     - ``5_1_grt``, L6 with SRAM pin buffers and chains retuned, global
+       route parasitics
+     - met (+2.7)
+     - 0
+     - -120.8 FF (snoop pins, unrepaired)
+     - 201
+     - not run
+     - 67,806 design
+     - ``wlr_top_landing.rst``
