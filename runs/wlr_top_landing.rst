@@ -634,7 +634,7 @@ mouths. The same five nets lost their double-width rule.
 
 The gate and leaf rows come from ``clock_report.tcl`` with
 ``CLOCK_ROUTES=flow``, one corner a session. The port row of L6 and L7 takes
-the mean from the SDC helper (``mean_clock_arrival core_clk``), against
+the mean from sign-off's SDC procedure (``mean_clock_arrival core_clk``), against
 which the port budgets are set, while B2's came from the mean late arrival
 of the top's core registers. The two are not alike, and the SS figure of
 L6 and L7 misses 44.5 ps by 7 to 9 ps on that reading (the sideband

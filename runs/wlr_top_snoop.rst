@@ -17,7 +17,7 @@ and every register of ``mc_clkN`` sits inside ``u_partN``. Read with the
 partition as its Liberty view, ``at_mean_arrival`` finds none of them:
 
 - In ``openroad`` with the database, which sign-off and the flow use, the
-  helper leaves block masters out, so ``mc_clkN`` has no register and the
+  procedure at_mean_arrival leaves block masters out, so ``mc_clkN`` has no register and the
   ports get the ideal edge, 0 ps.
 - In ``sta`` from the netlist the partition's ``mc_clk`` pin counts as the
   register, and the reference is the clock at that pin, 24.1 ps at FF and
@@ -51,7 +51,7 @@ derated by 0.95 for the early and 1.05 for the late value, which is what a
 register at the mean gets read flat. Both figures come from
 ``report_clock_latency -include_internal_latency`` in the session's own
 corner. At FF that is 148.3 ps early and 164.0 ps late for ``mc_clk0``.
-Read flat, and before the tree, the file keeps the helper's reference, and
+Read flat, and before the tree, the file keeps the reference of at_mean_arrival, and
 the flat results are the same as before to the last digit.
 
 We did not take the other route, where the partition meets hold at its pins

@@ -61,7 +61,7 @@ source /opt/signoff/sdc.tcl
 # max_clock_tree_path, with the derates above, early for hold and late for
 # setup, as a register at the mean would get them read flat. The view's tree
 # comes from the session's own corner. Read flat, or before the tree, the
-# helper's reference is kept.
+# reference of at_mean_arrival is kept.
 proc controller_outside {index early_derate late_derate} {
   set clock mc_clk$index
   if {[get_property [get_cells u_part$index] is_hierarchical]
