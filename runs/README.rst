@@ -286,3 +286,13 @@ failing endpoint.
      - not run
      - 67,806 design
      - ``wlr_top_landing.rst``
+   * - top flow run F11
+     - ``wlr_top``
+     - ``6_final`` from the clock tree (trunk change), timing checks only
+     - -449.8
+     - -20,210
+     - -52.7 SS, -41.0 FF (top's own paths)
+     - 2,162
+     - 921 router, deck not run
+     - 94,736 die
+     - ``wlr_top_trunk_route.rst``

@@ -227,3 +227,55 @@ Not run or not checked
   on global route parasitics.
 - The effect of the M6 and M7 clock layers on data path timing and on the
   detailed router's violations was not checked.
+
+Routed check of the clock layers (F11)
+--------------------------------------
+
+Run F11 took the top from the clock tree to the merged GDS at commit b0148fc
+(the trunk change of run B2, without the landing band) on F10's placement,
+8 threads, 2 hours 3 minutes. Global route gave B2's overflow exactly
+(2,162), and the detailed router ended at 921 violations after 12 rounds,
+against 663 in F10. We read it with ``make trunk-report``
+(``FLAT_OUT=build/flat_f11``) and with sign-off's timing checks alone
+(``signoff run --only parasitics,slack,clocks,electrical``), which read the
+mode file of commit 3109c0a with the controller clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - F10 routed
+     - B2 global route
+     - F11 routed
+   * - core insertion SS
+     - 671.5
+     - 581.8
+     - 578.0
+   * - core skew SS / FF
+     - 169.3 / 165.3
+     - 93.7 / 72.6
+     - 85.0 / 68.4
+   * - gate pin spread SS / FF
+     - 56.9 / 49.0
+     - 34.3 / 26.6
+     - 45.0 / 39.5
+   * - shift leaf spread SS / FF
+     - 203.0 / 194.7
+     - not read
+     - 127.5 / 92.7
+   * - ``core_clk`` port skew SS (sign-off)
+     - 64.8
+     - not read
+     - passes
+
+Insertion and core skew now meet once routed, and the port registers pass
+sign-off's port skew at every corner. The gate pin spread still misses, with
+the packer gate earliest (240.4 ps SS) and the gate of ``u_part6`` latest
+(285.4 ps). Routing added 11 to 13 ps to B2's spread, less than the 16 ps
+that F9 lost between global route and extraction. The shift leaf spread
+misses at SS. Setup (-449.8 ps SS on the west landing mux) and the slew
+misses (764 at SS) are F10's, since F11 keeps the old landing placement.
+With the controller clocks, hold at the snoop pins passes, and the worst
+``func`` hold is the top's own (-52.7 ps SS, -41.0 ps FF, retention
+registers' scan hops). F11 was not checked for DRC, LVS or IR drop, and
+the combined flow of run L7 was not routed.

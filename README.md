@@ -167,9 +167,16 @@ What is open, from the runs and from reading the results:
   tree's inner nets on M6 and M7 and gives the landing registers their own
   bank trees. On global route parasitics it gave a gate pin spread of
   34.3 ps SS (limit 30) and core leaves of 488.1 to 581.8 ps SS
-  (`runs/wlr_top_trunk_route.rst`, run B2).
-- The three merged changes were each judged at global route on their own,
-  and not together. The flow at the head of the branch has not been routed.
+  (`runs/wlr_top_trunk_route.rst`, run B2). Routed on F10's placement
+  (run F11), it meets core insertion (578.0 ps SS) and core skew (85.0 ps
+  SS), and the port registers pass sign-off's port skew. The gate pin spread
+  (45.0 ps SS) and the shift leaf spread at SS (127.5 ps) still miss, and
+  the router left 921 violations against F10's 663.
+- Run L7 takes the landing band and the trunk change together, with an own
+  tree for the bank SRAMs, and at global route it meets setup (+2.7 ps SS)
+  and every trunk target, at an overflow of 201 (`runs/wlr_top_landing.rst`).
+  The flow at the head of the branch (L7 with the controller clocks) has not
+  been routed, and its hold at the top is still unrepaired.
 - `SET_RC_TCL` has no effect in ORFS, since the platform sets it again, so
   `flow/common/wire_rc.tcl` is never applied and the flow estimates clock
   wires with the platform's values.
