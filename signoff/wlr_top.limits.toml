@@ -66,3 +66,7 @@ max = 21.0
 [[goal]]
 figure = "bench_first_beat_latency_cycles"
 max = 18.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 94800.0
