@@ -18,7 +18,6 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # The typical view serves the SRAMs' own corner at the top.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
-export SET_RC_TCL = $(PROJECT)/flow/common/wire_rc.tcl
 
 # SYNTHESIS
 export SYNTH_HIERARCHICAL = 1

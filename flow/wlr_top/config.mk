@@ -74,16 +74,17 @@ export CAP_MARGIN = 30
 # The trunk to the regional gates is drawn by script ahead of the tree
 # builder. Timing is repaired once the mode file is read again with the tree
 # built, since the port budgets count from the registers' mean clock arrival.
-export SET_RC_TCL = $(PROJECT)/flow/common/wire_rc.tcl
 export MODE_SDC = $(SDC_FILE)
+export SHIFT_SDC = $(PROJECT)/constraints/wlr_top/shift.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT)/flow/wlr_top/cts.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/wlr_top/clock_post.tcl
-# Hold is left unrepaired for now. The routed partition views ask 83 to
-# 93 ps of hold at every snoop pin at FF, measured from the partition's clock
-# pin, and the repair ran out of buffers on them (RSZ-0060 after 11,766 hold
-# buffers, snp_data still at -81 ps).
-export HOLD_SLACK_MARGIN = -1000
+# Hold is repaired after the tree at SS and FF, first under the shift mode
+# file and then under the functional one (flow/common/post_cts.tcl). The
+# snoop pins are timed against the controller clocks of the mode file, which
+# carry the partition views' tree, so they no longer ask for thousands of
+# buffers as they did against the partition's clock pin.
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 10
 
 # GLOBAL ROUTE
@@ -102,7 +103,9 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # DETAILED ROUTE
-export DETAILED_ROUTE_END_ITERATION = 12
+# The router gets more rounds than the flow's 12 while its violations still
+# fall; run F11 was still falling at its twelfth (1,000 to 921).
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/wlr_top/final_layers.tcl

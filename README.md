@@ -177,9 +177,11 @@ What is open, from the runs and from reading the results:
   and every trunk target, at an overflow of 201 (`runs/wlr_top_landing.rst`).
   The flow at the head of the branch (L7 with the controller clocks) has not
   been routed, and its hold at the top is still unrepaired.
-- `SET_RC_TCL` has no effect in ORFS, since the platform sets it again, so
-  `flow/common/wire_rc.tcl` is never applied and the flow estimates clock
-  wires with the platform's values.
+- Both levels estimate clock wires with the platform's values (about
+  51 ohm/um). A clock wire setting (`flow/common/wire_rc.tcl`) was named by
+  `SET_RC_TCL`, which the platform sets again, so it never ran; it has been
+  removed rather than applied, since both levels were built and balanced
+  without it.
 - The partition's mutant figure (26 of 30) rests on its own bench, an extra
   bench that does not count at a release. Top survivor 29 and partition
   survivors 1, 5, 9, 24 and 107 are argued equivalent or not visible at the
