@@ -20,4 +20,13 @@ set ::env(SETUP_SLACK_MARGIN) 70
 # works on every one of them.
 set ::env(TNS_END_PERCENT) 100
 
+# HOLD CELLS
+# The platform bars every *xp* cell, the delay cells among them. At the top,
+# hold needs 50 to 220 ps on some 4,000 endpoints after the tree (landing
+# registers behind partition outputs, SRAM data pins, the tx_fifo Gray
+# synchronizers in shift), and with BUFx2 at about 10 ps a stage at FF the
+# shift repair stopped at the buffer limit (RSZ-0060 after 12,358 buffers,
+# run M1). The delay cells are freed for the repairs.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 source [file join [file dirname [info script]] .. common post_cts.tcl]
