@@ -107,6 +107,17 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # fall; run F11 was still falling at its twelfth (1,000 to 921).
 export DETAILED_ROUTE_END_ITERATION = 20
 
+# ECO
+# Repaired on OpenRCX parasitics of the routed top. Sign-off extracts its own,
+# so the repair keeps small margins above its limits.
+export ECO_SETUP_MARGIN = 15
+export ECO_HOLD_MARGIN = 10
+export ECO_SLEW_MARGIN = 15
+export ECO_CAP_MARGIN = 15
+export ECO_ROUTE_ITERATIONS = 20
+# core_clk insertion 600 ps, less 10 ps for the extraction difference
+export ECO_INSERTION_LIMIT = 590
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/wlr_top/final_layers.tcl
 

@@ -16,8 +16,22 @@ cts-top: place-top
 route-top: cts-top
 	$(TOP_FLOW) route
 
+# ECO on the routed top: repair on extracted parasitics, then an incremental
+# route of the changed nets. Its database takes the place of the routed one,
+# so the flow's finishing stages read it.
+ECO_DB := $(TOP_RESULTS)/5_4_eco.odb
+
+.PHONY: eco-top
+eco-top: route-top
+	$(MAKE) --no-print-directory $(ECO_DB)
+
+$(ECO_DB): $(TOP_RESULTS)/5_3_fillcell.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
+
 # Fill, the final report with its parasitics, and the merged GDS
-final-top: route-top
+final-top: eco-top
 	$(TOP_FLOW) finish
 
 # The run record's picture: drawn fine enough to show the cells, then scaled

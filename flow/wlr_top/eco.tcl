@@ -1,0 +1,296 @@
+utl::set_metrics_stage "eco__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+source [file join [file dirname [info script]] final_layers.tcl]
+source [file join [file dirname [info script]] layers.tcl]
+set block [ord::get_db_block]
+
+# ROUTED PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
+write_spef $spef
+file delete $::env(DESIGN_NAME).totCap
+
+# The mode file is read again on the extracted wires, since its port budgets
+# count from the registers' mean clock arrival at the moment it is read. The
+# repairs estimate only the nets that they change, from placement: left to the
+# global router's guides they build those nets from guides that reach only
+# part of the pins (RSZ-0074).
+proc read_mode {sdc} {
+  sta::clear_sta
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
+  estimate_parasitics -placement
+  read_spef $::eco_spef
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+set ::eco_spef $spef
+set ::clock_tree_built 1
+
+# STARTING POINT
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+
+
+# REGIONAL GATE PINS
+# The trunk's legs are balanced on estimated wires, and the router lengthens
+# the partition legs in the side channels more than the spine's packer and
+# bank legs (run F11: gate pins from 240.4 to 285.4 ps at SS, limit 30 ps).
+# Each gate pin more than 12 ps ahead of the latest one gets delay stages in
+# front of it, and as many stages come out of the chain behind the gate, so
+# that its leaves keep their arrival. The packer has no such chain and its
+# leaves move with the gate, as long as the insertion stays 10 ps inside the
+# limit.
+set ::eco_nets {}
+set vt_suffix [dict get {LVT L RVT R SLVT SL} [lindex $::env(ASAP7_USE_VT) 0]]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt_suffix]
+
+proc late_arrival {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[string match "* slow *(clock*" [$path tag]]} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$found eq "" || $time > $found} {
+        set found $time
+      }
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# The trunk's nets and cells are kept from the repairs (dont_touch), so each
+# edit lifts that for its moment and sets it again on the new nets.
+proc move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  set kept [list [$inst isDoNotTouch] [$old isDoNotTouch] [$net isDoNotTouch]]
+  foreach object [list $inst $old $net] {
+    $object setDoNotTouch 0
+  }
+  $iterm disconnect
+  $iterm connect $net
+  foreach object [list $inst $old $net] flag $kept {
+    $object setDoNotTouch $flag
+  }
+}
+
+proc add_delay_before {iterm count name} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  lappend ::eco_nets [$net getName]
+  set first $net
+  set kept [$first isDoNotTouch]
+  $first setDoNotTouch 0
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set buffer [odb::dbInst_create $block $::delay_master ${name}_$stage]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_${stage}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    lappend ::eco_nets [$net getName]
+  }
+  $first setDoNotTouch $kept
+  $net setDoNotTouch 1
+  move_pin $iterm $net
+}
+
+# Take the last stages out of a chain named prefix_1 to prefix_N, whose end
+# drives the given pin.
+proc remove_chain_end {prefix length count iterm} {
+  set block [ord::get_db_block]
+  set keep [expr {$length - $count}]
+  set source [[[$block findInst ${prefix}_1] findITerm A] getNet]
+  if {$keep > 0} {
+    set source [[[$block findInst ${prefix}_$keep] findITerm Y] getNet]
+  }
+  move_pin $iterm $source
+  lappend ::eco_nets [$source getName]
+  for {set stage $length} {$stage > $keep} {incr stage -1} {
+    set inst [$block findInst ${prefix}_$stage]
+    set net [[$inst findITerm Y] getNet]
+    set input [$inst findITerm A]
+    [$input getNet] setDoNotTouch 0
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $input disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  $source setDoNotTouch 1
+}
+
+proc chain_length {prefix} {
+  set block [ord::get_db_block]
+  set length 0
+  while {[$block findInst ${prefix}_[expr {$length + 1}]] ne "NULL"} {
+    incr length
+  }
+  return $length
+}
+
+set ::delay_master $delay_master
+read_mode $::env(MODE_SDC)
+report_worst_slack -max -digits 1
+set gate_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_iterm [$inst findITerm CLK]
+  set driver_name ""
+  foreach iterm [[$clock_iterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_name [[$iterm getInst] getName]
+    }
+  }
+  if {[string match core_* $driver_name]} {
+    dict set gate_pins [$inst getName] [late_arrival [$inst getName]/CLK]
+  }
+}
+if {[dict size $gate_pins] != 10} {
+  utl::error FLW 920 "Found [dict size $gate_pins] regional gates behind the trunk, expected 10."
+}
+set stage_delay [expr {([late_arrival core_delay_part0_7/Y] - [late_arrival core_delay_part0_1/Y]) / 6.0}]
+set insertion 0.0
+foreach pin [all_registers -clock_pins] {
+  set time [get_property $pin arrival_max_rise]
+  if {$time ne "" && $time > $insertion} {
+    set insertion $time
+  }
+}
+set latest [tcl::mathfunc::max {*}[dict values $gate_pins]]
+puts [format "ECO gate pins %.1f to %.1f ps at SS, delay stage %.1f ps, insertion %.1f ps" \
+  [tcl::mathfunc::min {*}[dict values $gate_pins]] $latest $stage_delay $insertion]
+dict for {gate arrival} $gate_pins {
+  set count [expr {round(($latest - 6.0 - $arrival) / $stage_delay)}]
+  if {$latest - $arrival <= 12.0 || $count < 1} continue
+  set clock_iterm [[$block findInst $gate] findITerm CLK]
+  if {[regexp {g_part_gate\[([0-9])\]} $gate -> index]} {
+    set prefix core_delay_part$index
+    set count [expr {min($count, [chain_length $prefix])}]
+    add_delay_before $clock_iterm $count eco_delay_part$index
+    remove_chain_end $prefix [chain_length $prefix] $count [[$block findInst u_part$index] findITerm core_clk]
+  } elseif {[string match *bank_gate* $gate]} {
+    set groups {}
+    foreach group {south north west east sram} {
+      if {[$block findInst core_bank_$group] ne "NULL"} {
+        lappend groups $group
+        set count [expr {min($count, [chain_length core_delay_bank_$group])}]
+      }
+    }
+    if {$count < 1} continue
+    add_delay_before $clock_iterm $count eco_delay_bank
+    foreach group $groups {
+      remove_chain_end core_delay_bank_$group [chain_length core_delay_bank_$group] $count \
+        [[$block findInst core_bank_$group] findITerm A]
+    }
+  } else {
+    set count [expr {min($count, int(floor(($::env(ECO_INSERTION_LIMIT) - $insertion) / $stage_delay)))}]
+    if {$count < 1} continue
+    add_delay_before $clock_iterm $count eco_delay_[lindex [split $gate /] end-1]
+  }
+  puts [format "ECO gate %s at %.1f ps: %d stages moved ahead of it" $gate $arrival $count]
+}
+
+# SHIFT HOLD
+# As after the tree, shift hold is repaired without the test_mode constant,
+# which would leave the gated registers untimed in OpenSTA.
+set source [open $::env(SHIFT_SDC)]
+set shift_sdc $::env(OBJECTS_DIR)/shift_eco.sdc
+set target [open $shift_sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_case_analysis*test_mode*" $line]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+read_mode $shift_sdc
+puts "ECO shift before"
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# FUNCTIONAL REPAIR
+read_mode $::env(MODE_SDC)
+puts "ECO func before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "slew violators [sta::max_slew_violation_count] capacitance violators [sta::max_capacitance_violation_count]"
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+puts "ECO func after (estimated wires on changed nets)"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "slew violators [sta::max_slew_violation_count] capacitance violators [sta::max_capacitance_violation_count]"
+
+# LEGALIZATION
+# Only new and resized cells may move: every other cell is locked around the
+# placer and released after it.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq $now} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "ECO cells new, resized or moved: [llength $changed]"
+
+# ROUTES OF THE CHANGED NETS
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+foreach name $::eco_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set nets $name $net
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO nets rerouted: [dict size $nets]"
+global_route -end_incremental -allow_congestion -congestion_iterations 6 -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
