@@ -18,7 +18,7 @@ ci-reference:
 	python3 tests/test_ref.py
 
 ci-gray:
-	$(MAKE) -C tests/gray run
+	$(MAKE) -C tests/gray run case
 
 ci-xprop:
 	$(MAKE) --no-print-directory xprop xprop-case

@@ -114,6 +114,21 @@ module wlr_tx_fifo_tb;
     end
   endtask
 
+  // POINTER CROSSINGS
+
+  task pointer_summary;
+    input [8*5-1:0] name;
+    input integer   steps;
+    input integer   overlaps;
+    input integer   foreign;
+    input real      margin_ps;
+    begin
+      errors = errors + overlaps + foreign;
+      $display("bound %0d ps, seed %0d: %0s pointer, %0d steps, %0d launched in flight, %0d foreign words, margin %0.0f ps",
+               bound_ps, seed, name, steps, overlaps, foreign, margin_ps);
+    end
+  endtask
+
   integer round;
   integer stall;
 
@@ -148,11 +163,15 @@ module wlr_tx_fifo_tb;
       $display("%0d flits written, %0d read", written, read);
     end
     $display("bound %0d ps, seed %0d: %0d flits written, %0d read, %0d errors", bound_ps, seed, written, read, errors);
-    if (errors == 0) begin
-      $display("GRAY PASS");
-    end else begin
+    pointer_summary("write", dut.u_write_gray_sync.steps, dut.u_write_gray_sync.overlaps,
+                    dut.u_write_gray_sync.foreign, dut.u_write_gray_sync.margin_ps);
+    pointer_summary("read", dut.u_read_gray_sync.steps, dut.u_read_gray_sync.overlaps,
+                    dut.u_read_gray_sync.foreign, dut.u_read_gray_sync.margin_ps);
+    if (errors != 0) begin
       $display("GRAY FAIL");
+      $fatal(1);
     end
+    $display("GRAY PASS");
     $finish;
   end
 
@@ -160,7 +179,7 @@ module wlr_tx_fifo_tb;
     #(1000000.0);
     $display("watchdog expired with %0d flits written and %0d read", written, read);
     $display("GRAY FAIL");
-    $finish;
+    $fatal(1);
   end
 
 endmodule
