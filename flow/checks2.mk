@@ -8,7 +8,7 @@ CHECK_PART_DB ?= $(CURDIR)/build/wlr_part/results/asap7/wlr_part/base/$(CHECK_ST
 CHECK_TOP_DB ?= $(CURDIR)/build/wlr_top/results/asap7/wlr_top/base/$(CHECK_STAGE).odb
 CHECK_OPENROAD = openroad -exit -no_init -no_splash -threads 4
 
-.PHONY: scan-shift scan-shift-case xprop xprop-case targets-part targets-part-case targets-top targets-top-case
+.PHONY: scan-shift scan-shift-case xprop-rtl xprop xprop-case targets-part targets-part-case targets-top targets-top-case
 
 # SCAN SHIFT
 # Cell models come from the kit's typical Liberty at run time. read_liberty
@@ -61,25 +61,38 @@ scan-shift-case: $(SCAN_DIR)/cells.v
 	test "$$(grep -c '^SCAN FAIL' $(SCAN_DIR)/case/shift.log)" -eq 9
 
 # FOUR-STATE RESET
-XPROP_SOURCES = tb/wlr_xprop_tb.v scripts/scan_shift/icg.v $(sort $(wildcard rtl/common/*.v)) \
-  $(sort $(wildcard rtl/part/*.v)) $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/macros/*.v))
+# The bench runs on copies of the RTL in which every if condition and case
+# select reports an unknown value after the release (scripts/xprop_conditions.tcl).
+XPROP_DIR = $(CHECKS_DIR)/xprop
+XPROP_RTL = $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/part/*.v)) \
+  $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/macros/*.v))
+XPROP_SOURCES = tb/wlr_xprop_tb.v scripts/scan_shift/icg.v $(addprefix $(XPROP_DIR)/rtl/,$(notdir $(XPROP_RTL)))
 
-xprop:
-	mkdir -p $(CHECKS_DIR)/xprop
-	iverilog -g2012 -o $(CHECKS_DIR)/xprop/sim -s wlr_xprop_tb $(XPROP_SOURCES)
-	timeout 300 vvp -n $(CHECKS_DIR)/xprop/sim > $(CHECKS_DIR)/xprop/run.log 2>&1; \
-	  status=$$?; cat $(CHECKS_DIR)/xprop/run.log; exit $$status
-	grep -q '^XPROP PASS' $(CHECKS_DIR)/xprop/run.log
+xprop-rtl:
+	rm -rf $(XPROP_DIR)/rtl
+	tclsh scripts/xprop_conditions.tcl $(XPROP_DIR)/rtl $(XPROP_RTL)
 
-# The case holds partition 0's write side out of reset: its credit output must
-# be reported unknown, and the bench's first ten reports must name no other
-# output.
-xprop-case:
-	mkdir -p $(CHECKS_DIR)/xprop
-	iverilog -g2012 -o $(CHECKS_DIR)/xprop/case -s wlr_xprop_tb -s xprop_no_reset tests/cases/xprop_no_reset.v $(XPROP_SOURCES)
-	! timeout 300 vvp -n $(CHECKS_DIR)/xprop/case > $(CHECKS_DIR)/xprop/case.log 2>&1
-	grep -q '^XPROP FAIL: snp0_credit is unknown' $(CHECKS_DIR)/xprop/case.log
-	! grep '^XPROP FAIL: [a-z0-9_]* is unknown' $(CHECKS_DIR)/xprop/case.log | grep -v snp0_credit
+xprop: xprop-rtl
+	iverilog -g2012 -o $(XPROP_DIR)/sim -s wlr_xprop_tb $(XPROP_SOURCES)
+	timeout 300 vvp -n $(XPROP_DIR)/sim > $(XPROP_DIR)/run.log 2>&1; \
+	  status=$$?; cat $(XPROP_DIR)/run.log; exit $$status
+	grep -q '^XPROP PASS' $(XPROP_DIR)/run.log
+
+# The first case holds partition 0's write side out of reset: its credit output
+# must be reported unknown, and the bench's first ten reports must name no
+# other output. The second leaves the configuration change flag unknown, which
+# no output shows over the run, so only the condition checks may report it.
+xprop-case: xprop-rtl
+	iverilog -g2012 -o $(XPROP_DIR)/case -s wlr_xprop_tb -s xprop_no_reset tests/cases/xprop_no_reset.v $(XPROP_SOURCES)
+	! timeout 300 vvp -n $(XPROP_DIR)/case > $(XPROP_DIR)/case.log 2>&1
+	grep -q '^XPROP FAIL: snp0_credit is unknown' $(XPROP_DIR)/case.log
+	! grep '^XPROP FAIL: [a-z0-9_]* is unknown' $(XPROP_DIR)/case.log | grep -v snp0_credit
+	iverilog -g2012 -o $(XPROP_DIR)/flag_case -s wlr_xprop_tb -s xprop_unknown_flag tests/cases/xprop_unknown_flag.v $(XPROP_SOURCES)
+	! timeout 300 vvp -n $(XPROP_DIR)/flag_case > $(XPROP_DIR)/flag_case.log 2>&1
+	grep '^XPROP FAIL' $(XPROP_DIR)/flag_case.log
+	grep -q '^XPROP FAIL: condition at wlr_registers.v:[0-9]* is unknown in wlr_xprop_tb.dut.u_registers' $(XPROP_DIR)/flag_case.log
+	! grep -q '^XPROP FAIL: [a-z0-9_]* is unknown' $(XPROP_DIR)/flag_case.log
+	! grep -q 'samples unknown' $(XPROP_DIR)/flag_case.log
 
 # TARGETS
 targets-part:

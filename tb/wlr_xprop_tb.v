@@ -140,6 +140,15 @@ module wlr_xprop_tb;
   integer unknown = 0;
   integer samples = 0;
 
+  // CONDITION CHECKS
+  // The make file runs the bench on a copy of the RTL in which every if
+  // condition and case select reports an unknown value while checking is set
+  // (scripts/xprop_conditions.tcl).
+
+  reg     checking = 1'b0;
+  integer conditions_checked = 0;
+  integer unknown_conditions = 0;
+
   task check;
     input [8*16-1:0] name;
     input            value;
@@ -242,6 +251,7 @@ module wlr_xprop_tb;
     mc_rst_n = 8'hff;
     lnk_rst_n = 1'b1;
     released = 1'b1;
+    checking = 1'b1;
 
     // One checkpoint handshake on core_clk
     #(100.0);
@@ -278,9 +288,16 @@ module wlr_xprop_tb;
     end
     if (unknown != 0 || samples == 0) begin
       $display("XPROP FAIL: %0d of %0d samples unknown", unknown, samples);
+    end
+    if (unknown_conditions != 0 || conditions_checked == 0) begin
+      $display("XPROP FAIL: %0d of %0d evaluations of an if condition or case select unknown", unknown_conditions,
+               conditions_checked);
+    end
+    if (unknown != 0 || samples == 0 || unknown_conditions != 0 || conditions_checked == 0) begin
       $fatal(1);
     end
-    $display("XPROP PASS: %0d samples of every top output, none unknown, over %0.0f ns after reset", samples, RUN_NS);
+    $display("XPROP PASS: %0d samples of every top output and %0d evaluations of if conditions and case selects, none unknown, over %0.0f ns after reset",
+             samples, conditions_checked, RUN_NS);
     $finish;
   end
 
