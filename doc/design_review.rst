@@ -126,11 +126,13 @@ check has not run yet or has failed, with the figure.
        bits of two changes can arrive out of order.
      - Each Gray bus is bounded by the smaller of its two periods less the
        source clock skew: 0.75 ns for core-to-link pointers.
-     - Gray bounds in the top's ``func.sdc``; bench ``tests/gray`` with a per-
-       bit random synchronizer delay up to the bound (``make -C
-       tests/gray run``)
-     - passes: bench at 750 ps, and arrivals at placement of 102 to 125 ps
-       against 750 ps (estimate, ideal clocks)
+     - Gray bounds in the top's ``func.sdc``; bench ``tests/gray``, in which
+       each bit launches within the 100 ps clock skew and lands within the
+       bound, and a step that launches while another is in flight fails
+       (``make -C tests/gray run case``)
+     - passes: bench at 750 ps with a margin of 39 ps, and the 1.0 ns case
+       fails; arrivals at placement of 102 to 125 ps against 750 ps
+       (estimate, ideal clocks)
    * - DR-12
      - low
      - ``scan_clk`` was placed on two edges.

@@ -1,0 +1,259 @@
+Gray bench, four-state checks and coverage in CI
+================================================
+
+Three of the project's own checks could pass on a faulty design. The DR-11
+Gray bench passed at bounds that break the rule it was written for, the
+four-state run could not see an unknown that Icarus hides in an ``if``, and
+CI's coverage had not been shown to fail. Every figure below comes from runs
+of ``tests/gray``, ``make xprop xprop-case`` and ``signoff run --only
+coverage`` at the head of this branch. No flow stage was run.
+
+Gray bench
+----------
+
+Cause
+~~~~~
+
+DR-11 bounds each transmit FIFO pointer by the smaller of its two periods
+less the source clock skew (750 ps), so that one step of a Gray pointer has
+landed before the next one launches. The write pointer can step every
+``core_clk`` cycle (889 ps) and the read pointer every ``lnk_clk`` cycle
+(1,000 ps). The bench gave every bit change a uniform random delay up to the
+bound and judged only the flits read. That missed the rule in two ways:
+
+- The order of two steps flips only when the first takes nearly the whole
+  bound and the second nearly none. Uniform draws rarely give that pair, and
+  the source flops' clock skew was not modelled at all.
+- A flipped pair shows the far side a word that the pointer never held, for
+  less than one destination cycle at 1.0 ns. The FIFO's logic rides over
+  that in almost every case, so the flits stayed correct. The old bench read
+  every flit right at 1,000 and 1,500 ps and first failed at 2,000 ps (2
+  errors, seed 1), where one bit's two changes can swap and the pointer
+  stays wrong.
+
+Fix
+~~~
+
+``tests/gray/wlr_sync.v`` now delays each change by a launch offset within
+the clock skew (``SKEW_PS``, the 100 ps ``core_clk`` skew target) and a path
+delay within the bound. Each is drawn at one end of its range, or in one
+draw of three anywhere between, since only the ends decide the order. The
+model fails the run on two things:
+
+- a step that launches while an earlier step of the same bus has not landed
+  (the rule itself), with the least margin from a landing to the next launch
+  printed for each pointer
+- a word taken by the first stage that the source never held, or one older
+  than the word taken before (what the rule protects)
+
+The flit check stays, and the bench ends with ``$fatal`` on a failure, so the
+exit status carries the verdict. ``make -C tests/gray case`` runs the 1.0 ns
+bound that DR-11 replaced and must fail with write pointer steps in flight
+and foreign words. CI runs ``run`` and ``case``.
+
+Results
+~~~~~~~
+
+Seeds 1 to 3 at each bound, 7,875 flits and 7,875 steps of each pointer a
+run. The margin is the least time from a landing to the next launch (write
+pointer, read pointer), the same at every seed. The counts are given as the
+range over the seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound (ps)
+     - old bench
+     - new bench
+     - margin (ps)
+     - steps in flight, write pointer
+     - foreign words, write pointer
+   * - 700
+     - not run
+     - pass
+     - 89, 200
+     - 0
+     - 0
+   * - 750 (DR-11)
+     - pass
+     - pass
+     - 39, 150
+     - 0
+     - 0
+   * - 788
+     - not run
+     - pass
+     - 1, 112
+     - 0
+     - 0
+   * - 789
+     - not run
+     - fail
+     - 0, 111
+     - 32 to 35
+     - 0
+   * - 800
+     - not run
+     - fail
+     - -11, 100
+     - 197 to 204
+     - 0 to 1
+   * - 850
+     - not run
+     - fail
+     - -61, 50
+     - 423 to 444
+     - 4 to 6
+   * - 889
+     - not run
+     - fail
+     - -100, 11
+     - 620 to 651
+     - 12 to 22
+   * - 1,000 (the case)
+     - pass
+     - fail
+     - -211, -100
+     - 1,663 to 1,687
+     - 72 to 79
+   * - 1,500
+     - pass
+     - fail
+     - -711, -600
+     - 2,128 to 2,172
+     - 383 to 429
+   * - 2,000
+     - fail (2 flit errors, seed 1)
+     - fail (flits stop, watchdog)
+     -
+     -
+     -
+
+The bench now passes exactly while the bound and the skew add up to less than
+889 ps. At 789 ps the last change lands at the instant the next one
+launches, which counts as in flight. With the bound at 750 ps the bench also
+fails at a skew of 139 ps and above. No flit was read wrong below 2,000 ps,
+even with 429 foreign words at 1,500 ps, which is why the flit check alone could not tell
+the bounds apart. The case's report reads::
+
+    GRAY FAIL: a step launches while an earlier one is in flight at 46.006 ns in wlr_tx_fifo_tb.dut.u_write_gray_sync
+    bound 1000 ps, seed 1: write pointer, 7875 steps, 1687 launched in flight, 72 foreign words, margin -211 ps
+    bound 1000 ps, seed 1: read pointer, 7875 steps, 466 launched in flight, 12 foreign words, margin -100 ps
+
+Note that the skew between the first-stage flops of one synchronizer adds
+to the spread in the same way, and DR-11 leaves it out. The bench does not
+model it, so it must stay under the 39 ps margin of the write pointer.
+Neither skew has been read from a routed top.
+
+Four-state checks
+-----------------
+
+Cause
+~~~~~
+
+The reset run judged only the top's outputs. Icarus takes the else branch of
+an ``if`` on an unknown condition, and a ``case`` on an unknown select takes
+no item, so an unknown register that feeds only conditions stays out of
+sight. A configuration change flag (``u_registers.changed``) set unknown
+after reset holds itself unknown for the whole run, and the old bench still
+passed::
+
+    XPROP PASS: 11778 samples of every top output, none unknown, over 1000 ns after reset
+
+Fix
+~~~
+
+``make xprop`` now runs the bench on copies of the RTL in the build folder,
+written by ``scripts/xprop_conditions.tcl``. Each ``if`` condition is passed
+through a function that returns it unchanged, and each ``case`` gets a call
+in front of it. Both report an unknown value from the release on, with file,
+line and instance. The RTL itself is not changed. The script fails on a
+condition written in a form it does not handle.
+
+- 145 ``if`` conditions and 7 ``case`` selects in 33 files are checked.
+  Functions are left out, because the RTL uses them as constant functions.
+- Three selects are judged only under their qualifier: the register read
+  decode (``read_register``) while ``lookup`` is 1, and the packer's
+  ``front_kind`` and ``front_phase`` while ``front_valid`` is 1. The fields
+  have no reset and are unknown while their entry is empty, and every use of
+  the decodes' results is gated by the same qualifier. Without it the design
+  reports 7 unknown selects in the first 1,000 ns, at ``wlr_registers.v:145``
+  and ``wlr_packer.v:311``.
+- The run fails when no condition was evaluated, so the bench fails on the
+  plain RTL.
+
+``xprop-case`` keeps the partition 0 case and adds
+``tests/cases/xprop_unknown_flag.v``, which sets ``changed`` unknown once the
+core reset of ``u_registers`` has ended. It must report a condition in
+``u_registers`` and no unknown output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - output samples unknown
+     - condition evaluations unknown
+     - verdict
+   * - ``make xprop``
+     - 0 of 11,778
+     - 0 of 182,249
+     - pass
+   * - ``xprop_no_reset.v``
+     - ``snp0_credit`` only
+     - reported
+     - fail, as expected
+   * - ``xprop_unknown_flag.v``, old bench
+     - 0 of 11,778
+     - not checked
+     - pass
+   * - ``xprop_unknown_flag.v``
+     - 0 of 11,778
+     - 586 of 282,853, first at ``wlr_registers.v:98``
+     - fail, as expected
+
+Coverage in CI
+--------------
+
+``make ci`` runs ``signoff run --only lock,design,bench,coverage,mutants`` on
+both levels (``ci-part``, ``ci-top``), so coverage is in CI. The locked
+limits of both levels name no coverage bar, so sign-off's own bars apply,
+90% of lines and of branches. ``signoff/pending`` has no coverage row, so a
+coverage miss gives SIGNOFF FAIL. The ``ci`` target runs its steps with
+``-k``, and make exits non-zero when any step fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - run
+   * - ``wlr_part``
+     - 100% (191 of 191)
+     - 100% (66 of 66)
+     - ``--only coverage``, 171 s, by the top bench alone
+   * - ``wlr_top``
+     - 100% (792 of 792)
+     - 100% (350 of 350)
+     - ``--only coverage``, 240 s
+
+To see a drop fail, we ran the partition once with a scratch copy of its
+configuration in the build folder, whose design file keeps only the
+``latency`` run and no extra bench. It gave
+``fail branches: 87.879 % (at least 90), 58 of 66 covered``, SIGNOFF FAIL and
+exit status 1. That copy is not committed, since the project writes no test
+of sign-off's checks.
+
+Not run
+-------
+
+- ``make ci`` was not run as a whole. Its coverage steps, ``ci-gray`` and
+  ``ci-xprop`` were run on their own. The bench and mutant checks, the
+  partition flow and the top's synthesis were not.
+- The Gray bench covers the transmit FIFO only. The receive FIFO's pointers
+  carry the same 750 ps bound and were not simulated.
+- The four-state checks do not cover ``?:`` selects, which Icarus already
+  merges to unknown, or functions. They were run with the bench's one
+  sequence of resets only.
+- The source and first-stage clock skews of the Gray crossings were not read
+  from a routed top.

@@ -90,7 +90,7 @@ landing queue, which the sustained rate needs, takes most of the top's.
 
 Required on PATH: `signoff` (the project's sign-off command; only SIGNOFF PASS
 is signed off), OpenROAD with `sta` and OpenROAD-flow-scripts (`$FLOW_HOME`),
-Yosys, Verilator, Icarus Verilog, KLayout for the GDS, ImageMagick `convert`
+Yosys, Verilator, Icarus Verilog, `tclsh`, KLayout for the GDS, ImageMagick `convert`
 for the run pictures, and `rumur` for `make model`.
 
 ## Test
@@ -105,12 +105,16 @@ It runs, side by side (about 10 minutes on 15 cores):
   partition is tested where it stands in the top bench, and by its own short
   bench (`tb/wlr_part_tb.sv`, an extra bench).
 - `tests/test_ref.py`, the reference model's self-test, and the DR-11 Gray
-  bench (`make -C tests/gray run`).
+  bench (`make -C tests/gray run case`). The bench fails a pointer step that
+  launches while another is in flight, and its case, the 1.0 ns bound, must
+  fail.
 - `ci-successor-case`, which expects the retention assertions to fire on a bad
   input.
 - The four-state reset run (`make xprop`, Icarus, `tb/wlr_xprop_tb.v`): no
-  top output may be unknown after reset. Its bad case
-  (`tests/cases/xprop_no_reset.v`) must fail on `snp0_credit`.
+  top output, `if` condition or `case` select may be unknown after reset.
+  It runs on copies of the RTL that `scripts/xprop_conditions.tcl` writes.
+  Its bad cases must fail, `tests/cases/xprop_no_reset.v` on `snp0_credit`
+  and `tests/cases/xprop_unknown_flag.v` on a condition alone.
 - The partition flow through global placement, with
   `flow/common/check_placed.tcl` and its two bad cases, then
   `signoff run --early` on the placed partition and
@@ -186,12 +190,16 @@ What is open, from the runs and from reading the results:
   bench that does not count at a release. Top survivor 29 and partition
   survivors 1, 5, 9, 24 and 107 are argued equivalent or not visible at the
   ports by reasoning only.
-- The Gray bench passes at 1.0 and 1.5 ns as well as at 0.75 ns, so it does
-  not tell the DR-11 bound from the faulty one. It fails at 2.0 ns.
+- The Gray bench passes at 750 ps with 39 ps to spare on the write pointer
+  and fails from 789 ps, with the 100 ps `core_clk` skew target at the
+  source (`runs/test_checks.rst`). The skew between the first-stage flops
+  of a synchronizer is not modelled, and neither skew has been read from a
+  routed top.
 - The latency figure is derived from the link ports and can read one core
   cycle high.
-- The four-state run uses Icarus, which takes the else branch of an `if`
-  on an unknown condition, so an unknown can be hidden there.
+- The four-state run checks every `if` condition and `case` select, but
+  judges three selects of data fields only under their valid qualifiers
+  (`runs/test_checks.rst`).
 - The scan shift check runs without delays, so it shows the chains' order
   and connection, not their timing. Shift timing is sign-off's.
 - Sign-off's DRC deck runs on a sample of windows: 36 of the partition's 60
