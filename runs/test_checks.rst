@@ -143,7 +143,35 @@ the bounds apart. The case's report reads::
 Note that the skew between the first-stage flops of one synchronizer adds
 to the spread in the same way, and DR-11 leaves it out. The bench does not
 model it, so it must stay under the 39 ps margin of the write pointer.
-Neither skew has been read from a routed top.
+
+We read both skews from the routed top of run F11 at SS (``sta`` on its
+netlist and SPEF, the partition as its slow view, with only ``core_clk`` and
+``lnk_clk`` defined on their ports so that the minimum paths, which the mode
+file cuts from hold, are reported). The spread is the latest maximum arrival
+less the earliest minimum one, each taken against its own first-stage clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pointer
+     - source clock at the launching flops (ps)
+     - first-stage clock (ps)
+     - data arrival after the source edge (ps)
+     - spread (ps)
+   * - write, ``core_clk`` to ``lnk_clk``
+     - 514.7 to 519.1
+     - 142.4 to 151.0
+     - 567.5 to 623.7
+     - 64.9, against 889
+   * - read, ``lnk_clk`` to ``core_clk``
+     - 155.6 to 160.7
+     - 493.1 to 495.9
+     - 223.0 to 267.6
+     - 67.3, against 1,000
+
+Both pointers sit in one corner of ``packer_clk`` and one ``lnk_clk`` leaf
+group, so both skews stay under 10 ps and the routed spread is far inside
+the rule. These figures rest on one run at one corner, without OCV.
 
 Four-state checks
 -----------------
@@ -255,5 +283,5 @@ Not run
 - The four-state checks do not cover ``?:`` selects, which Icarus already
   merges to unknown, or functions. They were run with the bench's one
   sequence of resets only.
-- The source and first-stage clock skews of the Gray crossings were not read
-  from a routed top.
+- The Gray crossings' skews were read on F11 at SS only, not at FF and not
+  on the flow at the head of the branch, which has not been routed.

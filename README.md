@@ -193,8 +193,9 @@ What is open, from the runs and from reading the results:
 - The Gray bench passes at 750 ps with 39 ps to spare on the write pointer
   and fails from 789 ps, with the 100 ps `core_clk` skew target at the
   source (`runs/test_checks.rst`). The skew between the first-stage flops
-  of a synchronizer is not modelled, and neither skew has been read from a
-  routed top.
+  of a synchronizer is not modelled. On the routed top of run F11 the bits
+  of each pointer land within 64.9 ps (write) and 67.3 ps (read) of each
+  other at SS.
 - The latency figure is derived from the link ports and can read one core
   cycle high.
 - The four-state run checks every `if` condition and `case` select, but
