@@ -169,9 +169,9 @@ less the earliest minimum one, each taken against its own first-stage clock.
      - 223.0 to 267.6
      - 67.3, against 1,000
 
-Both pointers sit in one corner of ``packer_clk`` and one ``lnk_clk`` leaf
-group, so both skews stay under 10 ps and the routed spread is far inside
-the rule. These figures rest on one run at one corner, without OCV.
+The launching flops of each pointer are clocked within 4.4 ps (write) and
+5.1 ps (read) of each other, and its first-stage flops within 8.6 and
+2.8 ps, so the routed spread is far inside the rule. These figures rest on one run at one corner, without OCV.
 
 Four-state checks
 -----------------
