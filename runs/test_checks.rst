@@ -205,7 +205,7 @@ condition written in a form it does not handle.
   ``front_kind`` and ``front_phase`` while ``front_valid`` is 1. The fields
   have no reset and are unknown while their entry is empty, and every use of
   the decodes' results is gated by the same qualifier. Without it the design
-  reports 7 unknown selects in the first 1,000 ns, at ``wlr_registers.v:145``
+  reports 7 unknown evaluations in the first 1,000 ns, at ``wlr_registers.v:145``
   and ``wlr_packer.v:311``.
 - The run fails when no condition was evaluated, so the bench fails on the
   plain RTL.
