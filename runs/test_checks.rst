@@ -196,7 +196,8 @@ written by ``scripts/xprop_conditions.tcl``. Each ``if`` condition is passed
 through a function that returns it unchanged, and each ``case`` gets a call
 in front of it. Both report an unknown value from the release on, with file,
 line and instance. The RTL itself is not changed. The script fails on a
-condition written in a form it does not handle.
+condition written in a form it does not handle, which we saw once on a
+one-line ``if`` in a scratch file.
 
 - 145 ``if`` conditions and 7 ``case`` selects in 33 files are checked.
   Functions are left out, because the RTL uses them as constant functions.
