@@ -137,16 +137,19 @@ from a gated-off region. The plan allots:
 The partition's ``wake`` reaches its gate and the bank gate in 4 core cycles,
 well before the write pointer.
 
-The testbench sees only ports, so it finds the bank write from the
-``lnk_clk`` edge that takes the record's first data flit. The transmit FIFO
-write follows the row 0 bank write by nine core cycles (row 1 write, commit
-point, packer gate enable, bank read, landing queue, gearbox, CRC term, CRC
-and output register, FIFO write), and the link takes the flit on the fifth
-``lnk_clk`` edge after the first one that follows that write. Where two
-``core_clk`` edges fit that window the later one is taken, so the figure can
-read one cycle high and never low. The ``latency`` run measures 11.3 to 13.1
-core cycles from beat 0 to the bank write over the eight channels, worst
-13.06, depending on the phase of ``mc_clkN`` against ``core_clk``.
+The testbench may not look inside the design, so it finds the bank write
+from the ``lnk_clk`` edge that takes the record's first data flit. The
+transmit FIFO write follows the row 0 bank write by nine core cycles (row 1
+write, commit point, packer gate enable, bank read, landing queue, gearbox,
+CRC term, CRC and output register, FIFO write), and the link takes the flit
+on the fifth ``lnk_clk`` edge after the first one that follows that write.
+Two of every nine ``core_clk`` edges share that link window with a
+neighbour, and such a probe could read one cycle high. The ``latency`` run
+sends it again after a random delay, and counts only probes with a single
+possible bank write edge. Over seeds 1 to 12 it measures 11.25 to 12.22 core
+cycles from beat 0 to the bank write, depending on the phase of ``mc_clkN``
+against ``core_clk``. The earlier figure of 13.06 took the later edge of an
+ambiguous probe.
 
 Clocks
 ------

@@ -14,9 +14,14 @@ module wlr_tb;
   localparam int LOG_TO_FIFO_CYCLES = 9;
   localparam int FIFO_TO_LINK_CYCLES = 5;
 
-  // Probes from a gated-off design read 11.24 cycles or more over seeds 1 to
+  // Probes from a gated-off design read 11.25 cycles or more over seeds 1 to
   // 12, and about one cycle less when the packer gate stays open.
   localparam real LATENCY_FLOOR_CYCLES = 11.0;
+
+  // A probe whose link window holds two core_clk edges is sent again, so
+  // that every channel's figure rests on a single possible bank write edge.
+  // Two of every nine core_clk edges share their link window.
+  localparam int LATENCY_TRIES = 8;
 
   localparam real MC_PERIOD = 1.25;
   localparam real LINK_PERIOD = 1.0;
@@ -2163,7 +2168,7 @@ module wlr_tb;
       $display("channel %0d: beat 0 at %0.3f ns, first data flit taken at %0.3f ns, bank write at %0.3f ns, %0.2f core cycles",
                channel, latency_start, latency_end, latency_bank, cycles);
       if (!exact) begin
-        $display("channel %0d: two core_clk edges fit the link window, so the bank write may be one cycle earlier", channel);
+        $display("channel %0d: two core_clk edges fit the link window, so the probe is sent again", channel);
       end
     end
   endtask
@@ -2177,7 +2182,8 @@ module wlr_tb;
     int records_seen;
     real cycles;
     logic exact;
-    int exact_count;
+    int tries;
+    real estimate_worst;
     int vectors;
     int records_before;
     trailer_like_percent = 0;
@@ -2212,19 +2218,36 @@ module wlr_tb;
     case_begin("latency");
     worst = 0.0;
     lowest = 100.0;
-    exact_count = 0;
+    estimate_worst = 0.0;
     for (int c = 0; c < 8; c++) begin
-      wait_ns(250.0);
-      measure_latency(c, cycles, exact);
-      exact_count += int'(exact);
-      if (cycles > worst) begin
-        worst = cycles;
+      exact = 1'b0;
+      tries = 0;
+      cycles = 1.0;
+      while (!exact && cycles > 0.0 && tries < LATENCY_TRIES) begin
+        // The link and core edges line up alike every 8 ns, so a probe sent
+        // again starts at a random point of that pattern.
+        wait_ns(tries == 0 ? 250.0 : 250.0 + random_real(0.0, 8.0));
+        measure_latency(c, cycles, exact);
+        if (tries == 0 && cycles > estimate_worst) begin
+          estimate_worst = cycles;
+        end
+        tries++;
       end
-      if (cycles > 0.0 && cycles < lowest) begin
-        lowest = cycles;
+      if (cycles > 0.0 && !exact) begin
+        fail($sformatf("channel %0d: %0d probes in a row left two possible bank write edges", c, tries));
+      end else if (exact) begin
+        $display("channel %0d: bank write %0.2f core cycles after beat 0, probe %0d", c, cycles, tries);
+        if (cycles > worst) begin
+          worst = cycles;
+        end
+        if (cycles < lowest) begin
+          lowest = cycles;
+        end
       end
     end
-    $display("%0d of 8 probes have a single possible transmit FIFO write edge", exact_count);
+    // The first probe of each channel, with the later edge taken where two
+    // fit, is the figure that earlier runs reported.
+    $display("cross-check: first probes read %0.2f core cycles at most, later edge taken where two fit", estimate_worst);
     $display("FIGURE first_beat_latency_cycles %0.2f", worst);
     if (worst > 18.0) begin
       fail($sformatf("first beat reaches the log after %0.2f core cycles, the goal is 18", worst));
