@@ -53,7 +53,7 @@ estimate.
 | `lnk_clk` period at SS | 1,000 ps | | met in flat timing, +112.2 ps | F9, `make flat-timing` |
 | hold, both modes | 0 ps | met, +5.3 ps FF | missed, -172.0 ps SS, -97.5 ps FF in shift (unrepaired) | same |
 | sustained rate, `link_cycles_per_8_records` | at most 21 | | 21.00 | bench `workload` |
-| first beat to log, `first_beat_latency_cycles` | at most 18 | | 13.06 (from ports, may read one cycle high) | bench `latency` |
+| first beat to log, `first_beat_latency_cycles` | at most 18 | | 12.16 (exact probes only, 11.25 to 12.22 over seeds 1 to 12) | bench `latency` at b7aa5c3 |
 | core insertion, skew, gate pin spread | 600, 100, 30 ps | | 671.5, 169.3, 56.9 ps at SS (missed) | F9, `make trunk-report` |
 | mc insertion, skew | 350, 80 ps | 252.3, 49.0 ps at SS (partition alone) | 297.1, 33.5 ps at SS (flat) | partition route run 4, F9 |
 | gated share of core flops and SRAM clock pins | at least 85% | | 89.8% | F9, `make trunk-report` |
@@ -182,14 +182,19 @@ What is open, from the runs and from reading the results:
   `SET_RC_TCL`, which the platform sets again, so it never ran; it has been
   removed rather than applied, since both levels were built and balanced
   without it.
-- The partition's mutant figure (26 of 30) rests on its own bench, an extra
-  bench that does not count at a release. Top survivor 29 and partition
-  survivors 1, 5, 9, 24 and 107 are argued equivalent or not visible at the
-  ports by reasoning only.
+- At a release only the top bench counts. Alone it catches 29 of 30 top
+  mutants and 20 of 20 in control logic, and 26 of 30 and 19 of 20 of the
+  partition's, so both levels meet the bars (`runs/bench_release.rst`). Top
+  survivor 29 and partition survivors 5 and 24 are argued equivalent, 1 does
+  not reach a top port, and 9 and 107 change only which set filters a line
+  while a configuration write crosses, which the interface leaves free. All
+  five rest on reading the RTL, not on a proof.
 - The Gray bench passes at 1.0 and 1.5 ns as well as at 0.75 ns, so it does
   not tell the DR-11 bound from the faulty one. It fails at 2.0 ns.
-- The latency figure is derived from the link ports and can read one core
-  cycle high.
+- The bench may not look inside the design, so the latency figure still
+  infers the bank write from the link ports through the specification's
+  nine-cycle path. Ambiguous probes are sent again, so it no longer reads
+  one cycle high.
 - The four-state run uses Icarus, which takes the else branch of an `if`
   on an unknown condition, so an unknown can be hidden there.
 - The scan shift check runs without delays, so it shows the chains' order
