@@ -161,6 +161,31 @@ figure is the path's worst case and not a lucky sample. A first version
 that sent the probe again after exactly 250 ns stayed ambiguous for eight
 probes on seeds 7 and 8 and failed there, which is why the delay is random.
 
+With the new bench, ``signoff run --only lock,design,bench,coverage,mutants``
+passes on both levels at b7aa5c3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - design
+     - bench
+     - coverage
+     - mutants, all and control
+   * - ``wlr_top``
+     - 14 of 14
+     - 24 of 24, latency 12.16
+     - 3 of 3
+     - 29 of 30, 20 of 20
+   * - ``wlr_part``
+     - 14 of 14
+     - 15 of 15
+     - 3 of 3, 100% of lines and branches by the top bench alone
+     - 28 of 30, 20 of 20 (26 of 30 and 19 of 20 by the top bench alone)
+
+``runs/signoff.csv`` takes the new latency figure from a ``--record`` run of
+the bench on each level.
+
 What was not run
 ----------------
 

@@ -1,5 +1,5 @@
 name,figure,value
-wlr_part,bench_first_beat_latency_cycles,13.06
+wlr_part,bench_first_beat_latency_cycles,12.16
 wlr_part,bench_link_cycles_per_8_records,21
 wlr_part,cell_area_um2,3531.95
 wlr_part,core_area_um2,5325.43
@@ -14,7 +14,7 @@ wlr_part,setup_slack_ns,0.038927
 wlr_part,synth_cells,17559
 wlr_part,timed_endpoints,22746
 wlr_part,wire_length_um,114385
-wlr_top,bench_first_beat_latency_cycles,13.06
+wlr_top,bench_first_beat_latency_cycles,12.16
 wlr_top,bench_link_cycles_per_8_records,21
 wlr_top,cell_area_um2,6560.81
 wlr_top,core_area_um2,93362.4
