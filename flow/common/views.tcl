@@ -34,8 +34,10 @@ if {$::env(VIEW_STAGE) eq "6_final"} {
 set_clock_latency -source 0 [all_clocks]
 
 # LATENCY AT THE CLOCK PORTS
-foreach clock {core_clk mc_clk} {
-  report_clock_latency -clock $clock -digits 1
+foreach clock [all_clocks] {
+  if {![get_property $clock is_virtual]} {
+    report_clock_latency -clock $clock -digits 1
+  }
 }
 
 # VIEWS

@@ -30,6 +30,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(KIT_MACRO_LIBS) $(PART_VIEWS)/wlr_part_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(KIT_MACRO_LIBS) $(PART_VIEWS)/wlr_part_fast.lib
+# The typical list serves only the top's own hand-off view.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(KIT_MACRO_LIBS) $(PART_VIEWS)/wlr_part_typical.lib
 
 # SYNTHESIS
 export SYNTH_HIERARCHICAL = 1
