@@ -42,22 +42,93 @@ picture-route:
 	convert $(BUILD)/wlr_top/routed_full.png -resize 450x -colors 32 runs/wlr_top_route.png
 
 # HAND-OFF
-# The partition abstract, both levels' GDS, netlists and SPEF, the mode files
-# and the trunk report, collected in one folder. The trunk report's verdict
-# does not stop the collection, but its files must exist.
+# Abstracts, GDS, netlists and SPEF of both levels, the mode files with their
+# port delays resolved to numbers, and the trunk and enable reports, in one
+# folder. The reports' verdicts do not stop the collection, but their files
+# must exist.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_JOBS ?= 2
+PYTHON_EXE ?= python3
 
-.PHONY: handoff
+.PHONY: handoff handoff-files handoff-reports handoff-sdc handoff-case
+
 handoff: final-top
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/wlr_part $(HANDOFF)/wlr_top $(HANDOFF)/trunk
-	-$(MAKE) --no-print-directory trunk-report CHECK_STAGE=6_final FLAT_OUT=$(HANDOFF)/trunk
+	$(MAKE) --no-print-directory handoff-files
+	$(MAKE) --no-print-directory handoff-reports
+	ls -l $(HANDOFF)/*
+
+handoff-files:
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/wlr_part $(HANDOFF)/wlr_top
+	$(TOP_FLOW) views
 	cp $(PART_RESULTS)/wlr_part.lef $(PART_RESULTS)/wlr_part_slow.lib $(PART_RESULTS)/wlr_part_typical.lib \
 	  $(PART_RESULTS)/wlr_part_fast.lib $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.v \
 	  $(PART_RESULTS)/6_final.spef $(HANDOFF)/wlr_part/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/wlr_top/
+	cp $(TOP_RESULTS)/wlr_top.lef $(TOP_RESULTS)/wlr_top_slow.lib $(TOP_RESULTS)/wlr_top_typical.lib \
+	  $(TOP_RESULTS)/wlr_top_fast.lib $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
+	  $(TOP_RESULTS)/6_final.spef $(HANDOFF)/wlr_top/
+	$(PYTHON_EXE) scripts/gds_merged.py $(HANDOFF)/wlr_top/6_final.gds 8
 	cp constraints/wlr_part/func.sdc constraints/wlr_part/shift.sdc $(HANDOFF)/wlr_part/
 	cp constraints/wlr_top/func.sdc constraints/wlr_top/shift.sdc $(HANDOFF)/wlr_top/
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-sdc
+
+handoff-reports:
+	-$(MAKE) --no-print-directory trunk-report CHECK_STAGE=6_final FLAT_OUT=$(HANDOFF)/trunk
 	for run in func_slow func_fast shift_slow shift_fast; do \
 	  test -s $(HANDOFF)/trunk/trunk_$$run.txt && test -s $(HANDOFF)/trunk/trunk_$$run.log || exit 1; \
 	done
-	ls -l $(HANDOFF)/*
+	if $(MAKE) -pRrq -f $(firstword $(MAKEFILE_LIST)) : 2>/dev/null | grep -q '^cken-report:'; then \
+	  $(MAKE) --no-print-directory cken-report CHECK_STAGE=6_final FLAT_OUT=$(HANDOFF)/cken; \
+	  for run in func_slow func_fast shift_slow shift_fast; do \
+	    ls $(HANDOFF)/cken/*$$run* > /dev/null || exit 1; \
+	  done; \
+	fi
+
+# RESOLVED MODE FILES
+# The mode files take the port budgets' reference from the sign-off command's
+# own helper. Each mode and corner of each level is read once with the mode
+# file, which writes the constraints with every reference resolved to a
+# number, and once with that result, which must give every port's worst slack
+# within 1 ps.
+SDC_OUT ?= $(HANDOFF)/sdc
+SDC_STA := timeout 1800 sta -no_init -no_splash -threads 1 -exit
+SDC_RUNS := $(foreach level,wlr_part wlr_top,$(foreach mode,func shift,$(foreach corner,slow typical fast,sdc/$(level)/$(mode)/$(corner))))
+
+# $(1) level, $(2) mode, $(3) corner, $(4) step, $(5) log
+define sdc_session
+	mkdir -p $(SDC_OUT)
+	SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_CORNER=$(3) SDC_STEP=$(4) SDC_OUT=$(SDC_OUT) \
+	  SDC_FILE=constraints/$(1)/$(2).sdc SDC_RESOLVED=$(SDC_OUT)/$(1)_$(2)_$(3).sdc \
+	  SDC_NETLIST=$(if $(filter wlr_top,$(1)),$(TOP_RESULTS),$(PART_RESULTS))/6_final.v \
+	  SDC_SPEF=$(if $(filter wlr_top,$(1)),$(TOP_RESULTS),$(PART_RESULTS))/6_final.spef \
+	  SDC_PART_LIB=$(PART_RESULTS)/wlr_part_$(3).lib \
+	  $(SDC_STA) scripts/mode_sdc.tcl > $(5) 2>&1 || { grep '^FAIL' $(5) || tail -3 $(5); exit 1; }
+endef
+
+handoff-sdc: $(SDC_RUNS)
+	grep -h '^compared' $(SDC_OUT)/*_check.log
+
+.PHONY: $(SDC_RUNS)
+$(SDC_RUNS): sdc/%:
+	$(call sdc_session,$(word 1,$(subst /, ,$*)),$(word 2,$(subst /, ,$*)),$(word 3,$(subst /, ,$*)),resolve,$(SDC_OUT)/$(subst /,_,$*)_resolve.log)
+	$(call sdc_session,$(word 1,$(subst /, ,$*)),$(word 2,$(subst /, ,$*)),$(word 3,$(subst /, ,$*)),check,$(SDC_OUT)/$(subst /,_,$*)_check.log)
+	grep '^compared' $(SDC_OUT)/$(subst /,_,$*)_check.log
+
+# BAD INPUTS
+# The comparison must fail on a resolution that drops the reference with its
+# arrival, naming snoop ports, and on a file that still calls the helper. The
+# merge check must fail on a top GDS whose partition is an empty cell.
+HANDOFF_CASE := $(BUILD)/handoff_case
+
+handoff-case:
+	rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)
+	$(MAKE) --no-print-directory sdc/wlr_part/func/slow SDC_OUT=$(HANDOFF_CASE) \
+	  SDC_STA='SDC_CASE=$(CURDIR)/tests/cases/sdc_dropped_reference.tcl $(SDC_STA)'; test $$? -ne 0
+	grep -q '^FAIL snp_valid max: ' $(HANDOFF_CASE)/wlr_part_func_slow_check.log
+	grep -q '^FAIL compare: ' $(HANDOFF_CASE)/wlr_part_func_slow_check.log
+	SDC_LEVEL=wlr_part SDC_MODE=func SDC_CORNER=slow SDC_STEP=check SDC_OUT=$(HANDOFF_CASE) \
+	  SDC_RESOLVED=tests/cases/sdc_helper_left.sdc SDC_NETLIST=$(PART_RESULTS)/6_final.v \
+	  SDC_SPEF=$(PART_RESULTS)/6_final.spef $(SDC_STA) scripts/mode_sdc.tcl > $(HANDOFF_CASE)/helper.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL helper: .* still names sdc.tcl' $(HANDOFF_CASE)/helper.log
+	$(PYTHON_EXE) tests/cases/gds_empty_part.py $(HANDOFF_CASE)/empty_part.gds
+	! $(PYTHON_EXE) scripts/gds_merged.py $(HANDOFF_CASE)/empty_part.gds 8 > $(HANDOFF_CASE)/gds.log 2>&1
+	grep -q '^FAIL gds: wlr_part is an empty abstract' $(HANDOFF_CASE)/gds.log
