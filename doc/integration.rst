@@ -3,54 +3,255 @@ Integration notes
 
 Opotiki-WLR is delivered as the top ``wlr_top`` with eight copies of the
 hardened partition ``wlr_part`` inside it. Chip integration sees the top's
-ports only (``interface.rst``).
+ports only (``interface.rst``). The partition's views are delivered too,
+because the top's own views are built on them and a flat analysis reads
+both levels.
+
+Figures of the partition come from its signed-off layout. Figures of the top
+name their run. Those marked F10 or F11 are from the last routed tops and
+must be replaced by the final run's. Every top figure that rests on the
+SRAMs' typical-only models is an estimate.
 
 Placement at the chip
 ---------------------
 
-- The block is tall, 235.170 by 402.840 um (94,736 um2), and must be placed with its east
-  edge facing controllers 0 to 3 and its west edge facing controllers 4 to 7,
-  since each snoop port sits beside its partition.
+- The block is tall, 235.170 by 402.840 um (94,736 um2). It must be placed
+  with its east edge facing controllers 0 to 3 and its west edge facing
+  controllers 4 to 7, since each snoop port sits beside its partition.
 - The link PHY connects at the south edge, with ``core_clk``, ``lnk_clk``,
   ``scan_clk``, ``core_rst_n`` and ``lnk_rst_n``. The checkpoint sideband and
   the test ports are on the north edge.
-- The 30 by 30 um keep-out on the spine's centre line, a third of the way up,
-  is reserved for the chipset's thermal sensor and process monitor. The block
-  puts no cell and no wire in it on any layer.
+- The 30 by 30 um keep-out on the spine's centre line, a third of the way
+  up, is reserved for the chipset's thermal sensor and process monitor. In
+  the block's coordinates it is (102.585, 119.280) to (132.585, 149.280) um.
+  It carries a hard placement blockage and an obstruction on every routing
+  layer, so the block puts no cell, strap or wire in it.
+- The top's LEF (``write_abstract_lef -bloat_occupied_layers``) obstructs
+  M1 to M9 over the whole die and shows no opening at the keep-out, so the
+  sensor must be placed from the coordinates above. The layout has no wire
+  above M7 (the DEF of run F11 names M8 and M9 only in its tracks and
+  routing rules), so a chip route over the block on M8 and M9 needs a LEF
+  with those layers opened.
 
-Clocks and resets
------------------
+Pins
+----
 
-- ``core_clk`` comes from the chipset PLL, ``mc_clkN`` from controller N and
-  ``lnk_clk`` from the link PHY. They are asynchronous to each other, and the
-  block synchronizes every crossing itself.
-- Each reset may be asserted alone at any time. Its effects are in the
-  specification (``spec.rst``, Resets). Asserting ``core_rst_n`` and
-  ``lnk_rst_n`` together also clears the generation.
-- ``test_mode`` is static. With it at 1, every root mux takes ``scan_clk``.
-- The controller budgets count from the mean ``mc_clkN`` arrival at the
-  registers of ``u_partN``. With the partition read as its view, the
-  functional mode file times controller N's snoop, credit and scan ports
-  against the virtual clock ``mc_clkN_controller``. Its source latency is the
-  clock's arrival at ``u_partN/mc_clk`` plus the middle of the view's own
-  tree, derated as the rest of the design. Read flat, the same file takes
-  the mean from the registers themselves.
+Every signal pin is on the die edge. The tables count pins from the LEFs of
+the partition (signed off) and of the top (run F11).
+
+.. list-table:: Top pins (``wlr_top.lef``, run F11)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - contents
+   * - east
+     - M4
+     - 1,204
+     - controllers 0 to 3, 301 pins each: ``snpN_*``, ``mc_clkN``, ``mc_rst_nN``
+   * - west
+     - M4
+     - 1,204
+     - controllers 4 to 7, as on the east edge
+   * - south
+     - M5
+     - 332
+     - link (``lnk_tx_*``, ``lnk_rx_*``), ``core_clk``, ``lnk_clk``,
+       ``scan_clk``, ``core_rst_n``, ``lnk_rst_n``
+   * - north
+     - M5
+     - 88
+     - sideband (``sb_*``), ``scan_in[34:0]``, ``scan_out[34:0]``,
+       ``scan_en``, ``test_mode``
+
+.. list-table:: Partition pins (``wlr_part.lef``)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - contents
+   * - controller side
+     - M4
+     - 301
+     - ``snp_*``, ``snp_credit``, ``mc_clk``, ``mc_rst_n``
+   * - spine side
+     - M4
+     - 646
+     - ``log_*``, ``cfg_*``, ``ep_*``, ``wake``, ``core_clk``, ``core_rst_n``,
+       scan and test pins
+
+The partition's LEF puts the controller side on its east edge. The east
+column places the copies R0 and MX, the west column MY and R180, so the
+controller side faces the die edge in both.
+
+Clocks
+------
+
+``core_clk`` comes from the chipset PLL, ``mc_clkN`` from controller N and
+``lnk_clk`` from the link PHY. They are asynchronous to each other, and the
+block synchronizes every crossing itself. ``test_mode`` is static, and with
+it at 1 every root mux takes ``scan_clk``.
+
+Each clock enters at one port and is balanced inside the block:
+``core_clk`` at the middle of the south edge, from where the trunk of
+``clocking.rst`` reaches the ten regional gates, and ``mc_clkN`` beside its
+partition, where it passes a root mux and enters ``u_partN/mc_clk``. The
+partition views carry their own tree as the clock tree path of each clock
+pin, and the top's views carry the top's tree in the same way.
+
+.. list-table:: Clock tree paths in the views, rising edge (ps)
+   :header-rows: 1
+
+   * - view
+     - pin
+     - SS min / max
+     - TT min / max
+     - FF min / max
+   * - ``wlr_part``
+     - ``core_clk``
+     - 84.7 / 96.2
+     - 65.1 / 75.5
+     - 54.2 / 64.2
+   * - ``wlr_part``
+     - ``mc_clk``
+     - 181.0 / 228.1
+     - 138.3 / 177.2
+     - 114.5 / 149.7
+   * - ``wlr_top`` (F11)
+     - ``core_clk``
+     - 443.0 / 547.6
+     - 341.7 / 426.6
+     - 281.9 / 358.7
+   * - ``wlr_top`` (F11)
+     - ``lnk_clk``
+     - 138.3 / 169.0
+     - 106.4 / 130.1
+     - 88.6 / 108.2
+   * - ``wlr_top`` (F11)
+     - ``mc_clk0`` to ``mc_clk7``
+     - 39.0 to 39.7
+     - 28.5 to 29.0
+     - 22.5 to 23.0
+
+The top's ``mc_clkN`` path ends at the partition's clock pin. The
+partition's own tree is counted in the setup and hold arcs of the snoop
+pins instead.
+
+The port budgets of both levels count from the mean clock arrival at the
+registers, which the mode files take from the sign-off command's helper
+(``at_mean_arrival``). With the partition read as its view, the top's mode
+file times controller N's snoop, credit and scan ports against the virtual
+clock ``mc_clkN_controller``. Its source latency is the clock's arrival at
+``u_partN/mc_clk`` plus the middle of the view's own tree, derated as the
+rest of the design. Read flat, the same file takes the mean from the
+registers themselves.
 
 Power
 -----
 
-- The top's grid uses M6 and M7 over the whole die and is fed from above on
-  M7. The partition's supply pins are M5 straps, reached from the top in a
-  macro grid.
-- The static IR-drop budget of 3% per rail is shared as 1.0% inside the
-  partition and 2.0% at the top.
+- The top's grid has M6 straps (0.288 um at a 4.32 um pitch) and M7 straps
+  (0.544 um at 8.64 um) over the whole die, and is fed from above at its M7
+  pins. ``VDD`` and ``VSS`` are pins on M6 and M7 in the top's LEF.
+- The partition's supply pins are 14 ``VDD`` and 14 ``VSS`` straps on M5,
+  0.12 um wide at a 4.32 um pitch across the full height. The top reaches
+  them from its M6 straps in a macro grid.
+- The SRAMs get M5 straps at a 2.16 um pitch in a 1 um halo.
 
-Status
-------
+The static IR-drop limit of 3% per rail is shared out between the levels,
+since their drops add.
 
-``make handoff`` collects the hand-off views in ``build/handoff``: the
-partition's LEF and its slow, typical and fast Liberty views (each written in
-a session of its own corner), both levels' GDS, netlists and SPEF, the mode
-files (``func``, ``shift``) and the trunk report. The partition signs off and
-the top does not yet. The state of each level is in the README and
-``signoff/pending``.
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - level
+     - share
+     - reached
+     - run
+   * - ``wlr_part``
+     - 1.0%
+     - 0.21%
+     - partition sign-off
+   * - ``wlr_top``
+     - 2.0%
+     - 1.18% ``VDD``, 1.15% ``VSS`` (estimate, ideal supplies at the M7 pins)
+     - F10
+
+Routing over the partitions
+---------------------------
+
+The partitions route M1 to M5, and their LEF obstructs M1 to M5 over the
+whole outline. The top routes M2 to M7 and crosses the partitions on M6 and
+M7 only, with its signal wires, its inner clock nets and its
+supply straps. Clock nets that drive no register are held to M6 and M7 in
+the top's global route (``route_layers.tcl``).
+
+Hand-off files
+--------------
+
+``make handoff`` builds the hand-off from the final databases into
+``build/handoff``. The partition's views are written by ``make views-part``
+and the top's by the same script (``flow/common/views.tcl``) from the top's
+final database. Each corner is a session of its own. The SDC that the views
+read has no ``set_driving_cell``, because ``write_timing_model`` would count
+the clock port's driver into every arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - level
+     - made by
+   * - ``wlr_part.lef``, ``wlr_top.lef``
+     - both
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``wlr_part_{slow,typical,fast}.lib``, ``wlr_top_{slow,typical,fast}.lib``
+     - both
+     - ``write_timing_model`` with extracted SPEF and propagated clocks
+   * - ``6_final.gds``
+     - both
+     - the flow's final stage; the top's merges the partition's own GDS into
+       every copy, which ``scripts/gds_merged.py`` checks
+   * - ``6_final.v``, ``6_final.spef``
+     - both
+     - the flow's final stage
+   * - ``func.sdc``, ``shift.sdc``
+     - both
+     - the committed mode files, which need the sign-off command's
+       ``sdc.tcl``
+   * - ``sdc/LEVEL_MODE_CORNER.sdc``
+     - both
+     - ``scripts/mode_sdc.tcl``, see below
+   * - ``trunk/``, ``cken/``
+     - top
+     - ``make trunk-report`` and ``make cken-report`` on the flat top
+
+The resolved mode files serve an integration flow without the sign-off
+command. For each level, mode and corner, ``scripts/mode_sdc.tcl`` loads the
+final netlist and SPEF in ``sta`` with that corner's libraries, reads the
+mode file and writes the constraints back with ``write_sdc``. Every port
+delay that has a reference pin is then given as a plain number against its
+clock, the reference's clock arrival on its own side added. An output
+delay whose check is a bound that ignores clock latency (``wake``,
+``cfg_drop``, the functional outputs in shift) keeps its plain value,
+because the reference takes no part in that check. A second session reads
+the result and must give every port's worst setup and hold slack, and the
+design's worst slacks, within 1 ps of the first. In shift, each clock gate's
+``SE`` is set to 0 for both sessions and left out of the file, since the
+kit's gates pass no rising edge while it is 1. An integration flow that reads
+the kit's Liberty in shift needs the same setting.
+
+The numbers hold for the delivered layout only. A changed tree moves the
+reference arrivals, and the files must then be written again.
+
+Estimates and open items
+------------------------
+
+- Every top figure that rests on the SRAMs rests on typical-only models,
+  derated by 10% each way in the mode files. The top's timing, power and IR
+  drop are estimates, and so are its views.
+- Sign-off's DRC runs on a sample of windows: 36 of the partition's 60 and
+  197 of the top's 984. The top's marker count is a lower bound.
+- The top is not signed off (README and ``signoff/pending``). Its views and
+  resolved mode files describe run F11 until the final run replaces them.
