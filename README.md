@@ -133,9 +133,13 @@ Outside CI, since they need the routed levels:
   (`scripts/targets.tcl`). Each has a bad case that it must fail on:
   `flat-case`, `trunk-case`, `scan-shift-case`, `xprop-case`,
   `targets-part-case`, `targets-top-case`.
-- `make handoff` collects the partition abstract (LEF and the three Liberty
-  views), both levels' GDS, netlists and SPEF, the mode files and the trunk
-  report in `build/handoff`.
+- `make handoff` collects in `build/handoff` the abstracts of both levels
+  (LEF and Liberty at SS, TT and FF), both levels' GDS, netlists and SPEF,
+  the mode files, the trunk report and the cken report. It also writes each
+  mode file with its port delays resolved to numbers, for every mode and
+  corner of each level (`scripts/mode_sdc.tcl`), and a second session must
+  time every port within 1 ps of the mode file. `make handoff-case` is its
+  bad case (`runs/handoff.rst`).
 - `make model` runs the two Murphi models (about 8 GB and 6 minutes).
 
 ## Status
@@ -201,4 +205,7 @@ What is open, from the runs and from reading the results:
 - The root clock mux wrapper maps to ordinary gates.
 - `make handoff` collects the hand-off views in `build/handoff`, but the top
   among them is not signed off. The mode files source the sign-off command's
-  own `sdc.tcl` for the mean clock arrival at the port registers.
+  own `sdc.tcl` for the mean clock arrival at the port registers, so the
+  hand-off adds a copy of each with that arrival resolved to numbers. It was
+  built on the partition and on run F11 (`runs/handoff.rst`), but not run
+  whole, and its top files must be written again from the final run.
