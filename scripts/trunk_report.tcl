@@ -37,6 +37,10 @@ proc walk_clock {port} {
         dict set leaves [$edge from_pin] $gate
         continue
       }
+      if {$role in {setup hold} && [regexp {^fake(ram|regfile)} [get_property [[$edge from_pin] instance] ref_name]]} {
+        dict set ::sram_checks $port [$edge from_pin] $gate
+        continue
+      }
       if {$role ni {wire combinational}} {
         continue
       }
@@ -56,6 +60,9 @@ proc walk_clock {port} {
   return $leaves
 }
 
+# SRAM write clock pins launch nothing, so they are kept apart from the
+# leaves and appear only in the gate table below.
+set sram_checks [dict create]
 set domains {core_clk lnk_clk mc_clk0 mc_clk1 mc_clk2 mc_clk3 mc_clk4 mc_clk5 mc_clk6 mc_clk7}
 set leaf_domain [dict create]
 set leaf_gate [dict create]
@@ -207,6 +214,67 @@ if {$mode eq "func"} {
   check [expr {$last - $first <= $shift_spread_limit}] "shift leaf spread" [format "%.1f" [expr {$last - $first}]] \
     $shift_spread_limit "$first_pin [format %.1f $first], $last_pin [format %.1f $last]"
 }
+
+# GATES AND THEIR LEAVES
+# Insertion at each gate's clock pin, then the earliest and latest leaf behind
+# it, with the SRAM clock pins counted apart from the registers. The ungated
+# core_clk leaves close the table.
+set gate_pins [dict create]
+dict for {pin time} [group gate] {
+  dict set gate_pins [get_full_name [$pin instance]] $pin
+}
+set by_gate [dict create]
+set sram_pins [dict create]
+dict for {pin gate} $leaf_gate {
+  set domain [dict get $leaf_domain $pin]
+  if {$domain ne "core_clk" || ![dict exists $late $domain $pin]} {
+    continue
+  }
+  set name [expr {$gate eq "" ? "ungated" : $gate}]
+  set kind [expr {[regexp {^fake(ram|regfile)} [get_property [$pin instance] ref_name]] ? "sram" : "register"}]
+  dict set by_gate $name $kind $pin [dict get $late $domain $pin]
+  if {$kind eq "sram"} {
+    dict set sram_pins $pin $name
+  }
+}
+if {[dict exists $sram_checks core_clk]} {
+  dict for {pin gate} [dict get $sram_checks core_clk] {
+    set time [arrival $pin max]
+    if {[dict exists $leaf_domain $pin] || $time eq ""} {
+      continue
+    }
+    set name [expr {$gate eq "" ? "ungated" : $gate}]
+    dict set by_gate $name sram $pin $time
+    dict set sram_pins $pin $name
+  }
+}
+
+puts ""
+puts [format "%-40s %9s %7s %9s %9s %7s %5s %9s %9s  %s" gate insertion leaves earliest latest spread srams earliest latest "latest leaf"]
+foreach name [concat [lsort $gate_names] ungated] {
+  set insertion [expr {[dict exists $gate_pins $name] ? [format %.1f [dict get $late gate [dict get $gate_pins $name]]] : "-"}]
+  set registers [expr {[dict exists $by_gate $name register] ? [dict get $by_gate $name register] : {}}]
+  set srams [expr {[dict exists $by_gate $name sram] ? [dict get $by_gate $name sram] : {}}]
+  if {[dict size $registers] == 0} {
+    puts [format "%-40s %9s %7d" $name $insertion 0]
+    continue
+  }
+  lassign [extremes $registers] last_pin last first_pin first
+  set sram_figures [list [dict size $srams] - -]
+  if {[dict size $srams] > 0} {
+    lassign [extremes $srams] sram_last_pin sram_last sram_first_pin sram_first
+    set sram_figures [list [dict size $srams] [format %.1f $sram_first] [format %.1f $sram_last]]
+  }
+  puts [format "%-40s %9s %7d %9.1f %9.1f %7.1f %5s %9s %9s  %s" $name $insertion [dict size $registers] \
+    $first $last [expr {$last - $first}] {*}$sram_figures $last_pin]
+}
+
+# SRAM clock pins, latest first
+foreach {pin time} [lsort -real -decreasing -stride 2 -index 1 [dict merge {*}[lmap name [dict keys $by_gate] {
+    expr {[dict exists $by_gate $name sram] ? [dict get $by_gate $name sram] : {}}}]]] {
+  puts [format "sram %8.1f  %-40s %s" $time [dict get $sram_pins $pin] [get_full_name $pin]]
+}
+puts ""
 
 # WORST LEAVES
 # The latest five, in func of core_clk and in shift of every domain.
