@@ -99,7 +99,7 @@ signoff-top: final-top
 	signoff run signoff/wlr_top.toml
 
 checks: final-top
-	$(MAKE) --no-print-directory -k flat-timing trunk-report scan-shift xprop targets-part targets-top CHECK_STAGE=6_final
+	$(MAKE) --no-print-directory -k flat-timing trunk-report cken-report scan-shift xprop targets-part targets-top CHECK_STAGE=6_final
 
 signoff:
 	$(MAKE) --no-print-directory -k signoff-part signoff-top checks

@@ -23,13 +23,25 @@ define flat_sessions
 	exit $$status
 endef
 
-.PHONY: flat-timing trunk-report flat-case trunk-case
+.PHONY: flat-timing trunk-report flat-case trunk-case cken-report cken-case
 
 flat-timing:
 	$(call flat_sessions,scripts/flat_timing.tcl,flat,flat timing)
 
 trunk-report:
 	$(call flat_sessions,scripts/trunk_report.tcl,trunk,trunk report)
+
+# The flat sessions read no placement, so the places of the clock control
+# cells come from the top's database first.
+CKEN_DB ?= $(BUILD)/wlr_top/results/asap7/wlr_top/base/6_final.odb
+CKEN_PLACES = $(FLAT_OUT)/cken_places.txt
+
+$(FLAT_OUT)/cken_places.txt: $(CKEN_DB) scripts/cken_places.tcl
+	mkdir -p $(FLAT_OUT)
+	CKEN_DB=$(CKEN_DB) CKEN_PLACES=$@ openroad -exit -no_init -no_splash -threads 1 scripts/cken_places.tcl
+
+cken-report: $(FLAT_OUT)/cken_places.txt
+	$(call flat_sessions,scripts/cken_report.tcl,cken,cken report)
 
 # BAD INPUTS
 # Flat timing must stop on a missing SPEF, and must fail on the case's slow
@@ -51,3 +63,16 @@ trunk-case:
 	  $(FLAT_STA) scripts/trunk_report.tcl > $(FLAT_OUT)/trunk_case.log 2>&1; test $$? -eq 1
 	leaf=$$(sed -n 's/^case leaf: //p' $(FLAT_OUT)/trunk_case.log); test -n "$$leaf" && \
 	  grep '^FAIL mc_clk6 insertion ' $(FLAT_OUT)/trunk_case.log | grep -F "$$leaf"
+
+# The cken report must fail on the case's enable of g_part_gate[3], four cells
+# from its register, and on the bank gate moved 400 um away from its register.
+cken-case: $(FLAT_OUT)/cken_places.txt
+	mkdir -p $(FLAT_OUT)/case
+	awk '$$1 ~ /u_bank_gate\/u_icg$$/ {$$2 += 400} {print}' $< > $(FLAT_OUT)/case/cken_places.txt
+	FLAT_CASE=tests/cases/cken_deep_enable.tcl FLAT_OUT=$(FLAT_OUT)/case CKEN_PLACES=$(FLAT_OUT)/case/cken_places.txt \
+	  $(FLAT_STA) scripts/cken_report.tcl > $(FLAT_OUT)/cken_case.log 2>&1; test $$? -eq 1
+	gate=$$(sed -n 's/^case gate: //p' $(FLAT_OUT)/cken_case.log); test -n "$$gate" && \
+	  grep '^FAIL cken depth: ' $(FLAT_OUT)/cken_case.log | grep -F "$$gate" | grep -q ' 4 cells'
+	grep -q '^FAIL cken distance: u_clock_ctrl/u_bank_gate/u_icg ' $(FLAT_OUT)/cken_case.log
+	test "$$(grep -c '^FAIL cken' $(FLAT_OUT)/cken_case.log)" -eq 2
+

@@ -51,6 +51,7 @@ HANDOFF := $(BUILD)/handoff
 handoff: final-top
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/wlr_part $(HANDOFF)/wlr_top $(HANDOFF)/trunk
 	-$(MAKE) --no-print-directory trunk-report CHECK_STAGE=6_final FLAT_OUT=$(HANDOFF)/trunk
+	-$(MAKE) --no-print-directory cken-report CHECK_STAGE=6_final FLAT_OUT=$(HANDOFF)/trunk
 	cp $(PART_RESULTS)/wlr_part.lef $(PART_RESULTS)/wlr_part_slow.lib $(PART_RESULTS)/wlr_part_typical.lib \
 	  $(PART_RESULTS)/wlr_part_fast.lib $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.v \
 	  $(PART_RESULTS)/6_final.spef $(HANDOFF)/wlr_part/
@@ -59,5 +60,6 @@ handoff: final-top
 	cp constraints/wlr_top/func.sdc constraints/wlr_top/shift.sdc $(HANDOFF)/wlr_top/
 	for run in func_slow func_fast shift_slow shift_fast; do \
 	  test -s $(HANDOFF)/trunk/trunk_$$run.txt && test -s $(HANDOFF)/trunk/trunk_$$run.log || exit 1; \
+	  test -s $(HANDOFF)/trunk/cken_$$run.log || exit 1; \
 	done
 	ls -l $(HANDOFF)/*
