@@ -23,7 +23,7 @@ define flat_sessions
 	exit $$status
 endef
 
-.PHONY: flat-timing trunk-report flat-case trunk-case cken-report cken-case
+.PHONY: flat-timing trunk-report flat-case trunk-case cken-report cken-case precedence precedence-case
 
 flat-timing:
 	$(call flat_sessions,scripts/flat_timing.tcl,flat,flat timing)
@@ -42,6 +42,25 @@ $(FLAT_OUT)/cken_places.txt: $(CKEN_DB) scripts/cken_places.tcl
 
 cken-report: $(FLAT_OUT)/cken_places.txt
 	$(call flat_sessions,scripts/cken_report.tcl,cken,cken report)
+
+# PRECEDENCE
+# Overlapping exceptions and the mode constants, read as sign-off reads the
+# top (its database with the partition's view) and flat, one session at a time.
+PRECEDENCE_VIEW = openroad -exit -no_init -no_splash -threads 1
+
+precedence:
+	mkdir -p $(FLAT_OUT)
+	status=0; for mode in func shift; do \
+	  PRECEDENCE_READ=view FLAT_MODE=$$mode FLAT_OUT=$(FLAT_OUT) CKEN_DB=$(CKEN_DB) \
+	    timeout 1800 $(PRECEDENCE_VIEW) scripts/precedence.tcl > $(FLAT_OUT)/precedence_view_$$mode.log 2>&1 || status=1; \
+	  PRECEDENCE_READ=flat FLAT_MODE=$$mode FLAT_OUT=$(FLAT_OUT) \
+	    $(FLAT_STA) scripts/precedence.tcl > $(FLAT_OUT)/precedence_flat_$$mode.log 2>&1 || status=1; \
+	done; \
+	for log in $(FLAT_OUT)/precedence_view_func.log $(FLAT_OUT)/precedence_view_shift.log \
+	    $(FLAT_OUT)/precedence_flat_func.log $(FLAT_OUT)/precedence_flat_shift.log; do \
+	  if grep -q '^precedence' $$log; then sed -n '/^precedence/,$$p' $$log; else grep '^FAIL' $$log || tail -3 $$log; fi; \
+	done; \
+	exit $$status
 
 # BAD INPUTS
 # Flat timing must stop on a missing SPEF, and must fail on the case's slow
@@ -76,3 +95,13 @@ cken-case: $(FLAT_OUT)/cken_places.txt
 	grep -q '^FAIL cken distance: u_clock_ctrl/u_bank_gate/u_icg ' $(FLAT_OUT)/cken_case.log
 	test "$$(grep -c '^FAIL cken' $(FLAT_OUT)/cken_case.log)" -eq 2
 
+# A constant left on the packer gate's test pin must be named, since it
+# overrides the propagated test_mode.
+precedence-case:
+	mkdir -p $(FLAT_OUT)/case
+	PRECEDENCE_READ=view FLAT_MODE=func FLAT_OUT=$(FLAT_OUT)/case CKEN_DB=$(CKEN_DB) \
+	  FLAT_SDC=tests/cases/precedence_stale_case.sdc \
+	  $(PRECEDENCE_VIEW) scripts/precedence.tcl > $(FLAT_OUT)/precedence_case.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL precedence: test_mode: direct constant on gate SE u_clock_ctrl/u_packer_gate/u_icg/SE=1 ' \
+	  $(FLAT_OUT)/precedence_case.log
+	grep -q '^FAIL precedence: test_mode: 1 gate SE pins at 1 ' $(FLAT_OUT)/precedence_case.log
