@@ -126,16 +126,20 @@ Outside CI, since they need the routed levels:
   minutes for the partition on 4 threads and 2 hours 15 minutes for the top on 8), runs
   `signoff run` on each level and then `make checks`.
 - `make checks` runs the project's own checks on the final databases:
-  `flat-timing` and `trunk-report` (`scripts/flat_timing.tcl`,
-  `scripts/trunk_report.tcl`, both netlists and SPEF read flat, one session
-  for each mode and corner), `scan-shift` (Verilator, every one of the 35
-  chains), `xprop`, and `targets-part` and `targets-top`
-  (`scripts/targets.tcl`). Each has a bad case that it must fail on:
-  `flat-case`, `trunk-case`, `scan-shift-case`, `xprop-case`,
-  `targets-part-case`, `targets-top-case`.
+  `flat-timing`, `trunk-report` and `cken-report` (`scripts/flat_timing.tcl`,
+  `scripts/trunk_report.tcl`, `scripts/cken_report.tcl`, both netlists and
+  SPEF read flat, one session for each mode and corner), `scan-shift`
+  (Verilator, every one of the 35 chains), `xprop`, and `targets-part` and
+  `targets-top` (`scripts/targets.tcl`). Each has a bad case that it must
+  fail on: `flat-case`, `trunk-case`, `cken-case`, `scan-shift-case`,
+  `xprop-case`, `targets-part-case`, `targets-top-case`.
+- `make precedence` writes the excerpts of `runs/wlr_top_precedence.rst`:
+  the binding exception where two overlap and the mode constants at the
+  root muxes, gates and scan flops (`scripts/precedence.tcl`). Its bad case
+  is `precedence-case`.
 - `make handoff` collects the partition abstract (LEF and the three Liberty
   views), both levels' GDS, netlists and SPEF, the mode files and the trunk
-  report in `build/handoff`.
+  and `cken` reports in `build/handoff`.
 - `make model` runs the two Murphi models (about 8 GB and 6 minutes).
 
 ## Status
@@ -194,6 +198,14 @@ What is open, from the runs and from reading the results:
   on an unknown condition, so an unknown can be hidden there.
 - The scan shift check runs without delays, so it shows the chains' order
   and connection, not their timing. Shift timing is sign-off's.
+- In shift, `test_mode` holds every gate's `SE` at 1, and the installed
+  timer then passes no rising edge through the kit's ICG views. Sign-off's
+  shift sessions, which read the mode file alone, therefore time no
+  rising-edge path into the 8,551 gated core leaves. The flat reports
+  release `SE` for the analysis (`runs/wlr_top_precedence.rst`).
+- The ten enables meet at both corners in both modes on F11, each at most
+  two cells and 138.8 um from its register (`runs/wlr_top_gate_report.rst`).
+  The bank enable is at the two-cell limit.
 - Sign-off's DRC deck runs on a sample of windows: 36 of the partition's 60
   and 197 of the top's 984, so the top's 159 markers are a lower bound.
 - The crossings into the partitions at the top are listed as `other` and
