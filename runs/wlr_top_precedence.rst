@@ -148,8 +148,8 @@ Mode constants
 
 The script walks from each port through buffers and inverters to every pin
 it reaches and reads the value there and whether a constant was set on that
-pin itself. With the mode files alone (view read) every pin takes its port's
-value by propagation, and no pin carries a direct constant:
+pin itself. With the mode files alone (view read) every pin takes its value
+from the port by propagation, and no pin carries a direct constant:
 
 .. list-table::
    :header-rows: 1
@@ -195,18 +195,24 @@ The guide's rules for case values were checked as follows:
 
 - A direct value wins over a propagated one. ``make precedence-case`` reads
   ``func.sdc`` with a constant of 1 left on ``u_packer_gate/u_icg/SE``. The
-  tool takes the 1 against ``test_mode`` at 0 and gives no warning, which is
-  the hazard the guide describes. The script fails on it::
+  tool takes the 1 against ``test_mode`` at 0 and gives no warning there,
+  which is the hazard the guide describes. The flat shift sessions of the
+  trunk and ``cken`` reports do warn (``Warning 1521: propagated logic value
+  1 differs from constraint value of 0``) on each of the 90 ICG ``SE`` pins
+  that ``flat_load.tcl`` sets, so the warning cannot be relied on. The script
+  fails on the case::
 
      FAIL precedence: test_mode: direct constant on gate SE u_clock_ctrl/u_packer_gate/u_icg/SE=1 overrides the propagated value
      FAIL precedence: test_mode: 1 gate SE pins at 1 against the port's 0
 
 - The later of two values on one object wins, and a case value wins over a
-  tie cell's constant. A probe session on F11's view read (not kept as a
-  script) set ``test_mode`` to 1 after ``func.sdc`` had set 0 and read 1,
-  and set 0 on a ``SETN`` pin tied high and read 0. The tool warned only in
-  the second case (``STA-1521 propagated logic value 1 differs from
-  constraint value of 0``).
+  tie cell's constant. At the end of each session the script sets
+  ``test_mode`` to the other value and a tied ``SETN`` pin to 0, and reads
+  both back. The tool warns only in the second case::
+
+     case order: test_mode set 0 by the mode file, then 1, reads 1
+     [WARNING STA-1521] propagated logic value 1 differs from constraint value of 0 on pin u_clock_ctrl/g_mc_reset[0].u_sync/stage1$_DFF_PN0_/SETN.
+     case order: u_clock_ctrl/g_mc_reset[0].u_sync/stage1$_DFF_PN0_/SETN tied to 1, case 0, reads 0
 
 The installed timer ordered every case as the guide does, so the mode files
 are unchanged, and sign-off's ``sdc``, ``constrained``, ``exceptions`` and
@@ -220,12 +226,17 @@ views give the ``CLK`` to ``GCLK`` arc in three parts: a falling arc when
 ``ENA + !ENA*SE`` holds, a falling arc when ``!ENA*!SE`` holds, and a rising
 arc with no condition. Once ``SE`` is 1 by propagation, the first condition is
 known true, and the tool then takes the unconditional arc for a default arc
-and disables it, so no rising edge passes the gate. A second probe read
-``shift.sdc`` alone on F11's view read, as sign-off does. ``report_checks``
-to the packer's ``D`` pins found no path. The rising ``scan_clk`` latency
-spanned 149.2 to 496.0 ps SS (``u_part0/mc_clk`` to a transmit FIFO read
-clock), while the falling edge reached the gated leaves (from 340.0 ps at
-``u_column_west/landed_row[106]``).
+and disables it, so no rising edge passes the gate. The script lists the
+clock arrivals at each gate's output. In the view read of shift, which takes
+``shift.sdc`` alone as sign-off does, every gate has the falling edge only::
+
+   gate output u_clock_ctrl/g_part_gate[0].u_gate/u_icg/GCLK SE 1  clock rise none fall 5364.6
+   gate output u_clock_ctrl/u_packer_gate/u_icg/GCLK        SE 1  clock rise none fall 5361.2
+
+In func, with ``SE`` at 0, the same gates pass both edges (``u_packer_gate``
+rise 290.4 ps SS), and so they do read flat in shift, where ``SE`` is
+released (``g_part_gate[0]`` rise 337.6 ps SS). A probe session on the same read found no path to the
+packer's ``D`` pins in shift.
 
 No mode file change can fix this without a direct constant on the gates'
 ``SE`` pins, which the guide warns against and which would misstate the
@@ -246,5 +257,5 @@ Not run or not checked
 - The propagated-value order of the guide (0 before static before 1) applies
   only where two constants meet on one net, which no net here has, and was
   not exercised.
-- Sign-off's shift coverage of the gated leaves was read from the probe, not
-  from sign-off's own reports.
+- Sign-off's shift coverage of the gated leaves was read from this script
+  and a probe session in the same read, not from sign-off's own reports.

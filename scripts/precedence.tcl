@@ -225,6 +225,51 @@ foreach port {test_mode scan_en} {
   puts "$port port value $port_value"
 }
 
+# GATE OUTPUTS
+# The kit's ICG views carry a rising CLK to GCLK arc without a condition
+# beside falling arcs under ENA + !ENA*SE. With SE known at 1 the timer
+# disables the unconditional arc, so in shift no rising edge leaves a gate
+# unless SE is released as flat_load.tcl does.
+puts ""
+foreach gate [get_cells u_clock_ctrl/*u_icg] {
+  foreach pin [get_pins -of_objects $gate -filter "direction == output"] {
+    set edges {}
+    foreach edge {rise fall} {
+      set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
+      set latest ""
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[string match "*(clock*" [$path tag]]} {
+          set time [expr {[$path arrival] * 1e12}]
+          set latest [expr {$latest eq "" ? $time : max($latest, $time)}]
+        }
+      }
+      $paths finish
+      lappend edges $edge [expr {$latest eq "" ? "none" : [format %.1f $latest]}]
+    }
+    puts [format "gate output %-44s SE %s  clock %s" [get_full_name $pin] \
+      [sta::pin_sim_logic_value [lindex [get_pins -of_objects $gate -filter "lib_pin_name == SE"] 0]] $edges]
+  }
+}
+
+# CASE ORDER
+# Two of the guide's rules tried on this design at the end of the session:
+# a later value on the same port wins, and a case value wins over a tie cell.
+set port_pin [sta::get_port_pin [get_ports test_mode]]
+set mode_value [sta::pin_sim_logic_value $port_pin]
+set other_value [expr {$mode_value eq "1" ? 0 : 1}]
+set_case_analysis $other_value [get_ports test_mode]
+puts "case order: test_mode set $mode_value by the mode file, then $other_value, reads [sta::pin_sim_logic_value $port_pin]"
+set_case_analysis $mode_value [get_ports test_mode]
+set tie [lindex [get_cells -quiet -filter "ref_name =~ TIEHI*" u_clock_ctrl/*] 0]
+if {$tie ne ""} {
+  set tied [lindex [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $tie]] -filter "direction == input"] 0]
+  set tied_value [sta::pin_sim_logic_value $tied]
+  set_case_analysis 0 $tied
+  puts "case order: [get_full_name $tied] tied to $tied_value, case 0, reads [sta::pin_sim_logic_value $tied]"
+  unset_case_analysis $tied
+}
+
 # A root mux sample with every pin
 puts $record "### core root mux"
 sta::redirect_string_begin
