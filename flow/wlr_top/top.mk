@@ -87,15 +87,11 @@ handoff-files:
 
 handoff-reports:
 	-$(MAKE) --no-print-directory trunk-report CHECK_STAGE=6_final FLAT_OUT=$(HANDOFF)/trunk
+	-$(MAKE) --no-print-directory cken-report CHECK_STAGE=6_final FLAT_OUT=$(HANDOFF)/cken
 	for run in func_slow func_fast shift_slow shift_fast; do \
 	  test -s $(HANDOFF)/trunk/trunk_$$run.txt && test -s $(HANDOFF)/trunk/trunk_$$run.log || exit 1; \
+	  test -s $(HANDOFF)/cken/cken_$$run.log || exit 1; \
 	done
-	if $(MAKE) -pRrq -f $(firstword $(MAKEFILE_LIST)) : 2>/dev/null | grep -q '^cken-report:'; then \
-	  $(MAKE) --no-print-directory cken-report CHECK_STAGE=6_final FLAT_OUT=$(HANDOFF)/cken; \
-	  for run in func_slow func_fast shift_slow shift_fast; do \
-	    ls $(HANDOFF)/cken/*$$run* > /dev/null || exit 1; \
-	  done; \
-	fi
 
 # RESOLVED MODE FILES
 # The mode files take the port budgets' reference from the sign-off command's
