@@ -39,6 +39,35 @@ remove_fillers
 global_route -start_incremental
 
 
+# TRUNK RULE
+# The trunk's rule doubles width and spacing on M4 to M7. Where its wires
+# come down to the buffers' pins, the wide M4 and M5 pieces form shapes that
+# the rect-only rule of those layers refuses: 213 of the router's 223 markers
+# in run M1 were Rect Only, on trunk nets. The trunk keeps the rule on M6 and
+# M7 only, and its wires are routed again.
+set ::eco_nets {}
+set tech [[ord::get_db] getTech]
+set rule_width {}
+set rule_spacing {}
+foreach name {M6 M7} {
+  set layer [$tech findLayer $name]
+  lappend rule_width $name [ord::dbu_to_microns [expr {2 * [$layer getWidth]}]]
+  lappend rule_spacing $name [ord::dbu_to_microns [expr {2 * [$layer getSpacing]}]]
+}
+create_ndr -name clock_trunk_upper -width $rule_width -spacing $rule_spacing
+set trunk_rules 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  assign_ndr -ndr clock_trunk_upper -net [$net getName]
+  $net setDoNotTouch $kept
+  lappend ::eco_nets [$net getName]
+  incr trunk_rules
+}
+puts "ECO trunk nets with the rule on M6 and M7 only: $trunk_rules"
+
 # REGIONAL GATE PINS
 # The trunk's legs are balanced on estimated wires, and the router lengthens
 # the partition legs in the side channels more than the spine's packer and
@@ -48,7 +77,6 @@ global_route -start_incremental
 # that its leaves keep their arrival. The packer has no such chain and its
 # leaves move with the gate, as long as the insertion stays 10 ps inside the
 # limit.
-set ::eco_nets {}
 set vt_suffix [dict get {LVT L RVT R SLVT SL} [lindex $::env(ASAP7_USE_VT) 0]]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt_suffix]
 
