@@ -14,9 +14,7 @@ file delete $::env(DESIGN_NAME).totCap
 
 # The mode file is read again on the extracted wires, since its port budgets
 # count from the registers' mean clock arrival at the moment it is read. The
-# repairs estimate only the nets that they change, from placement: left to the
-# global router's guides they build those nets from guides that reach only
-# part of the pins (RSZ-0074).
+# repairs estimate the nets that they change from placement.
 proc read_mode {sdc} {
   sta::clear_sta
   if {[info exists ::clock_arrival::referenced]} {
@@ -36,7 +34,6 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 remove_fillers
-global_route -start_incremental
 
 
 # TRUNK RULE
@@ -45,7 +42,6 @@ global_route -start_incremental
 # the rect-only rule of those layers refuses: 213 of the router's 223 markers
 # in run M1 were Rect Only, on trunk nets. The trunk keeps the rule on M6 and
 # M7 only, and its wires are routed again.
-set ::eco_nets {}
 set tech [[ord::get_db] getTech]
 set rule_width {}
 set rule_spacing {}
@@ -63,7 +59,6 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
   assign_ndr -ndr clock_trunk_upper -net [$net getName]
   $net setDoNotTouch $kept
-  lappend ::eco_nets [$net getName]
   incr trunk_rules
 }
 puts "ECO trunk nets with the rule on M6 and M7 only: $trunk_rules"
@@ -117,7 +112,6 @@ proc add_delay_before {iterm count name} {
   set block [ord::get_db_block]
   set net [$iterm getNet]
   lassign [[$iterm getInst] getLocation] x y
-  lappend ::eco_nets [$net getName]
   set first $net
   set kept [$first isDoNotTouch]
   $first setDoNotTouch 0
@@ -130,7 +124,6 @@ proc add_delay_before {iterm count name} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     $buffer setDoNotTouch 1
-    lappend ::eco_nets [$net getName]
   }
   $first setDoNotTouch $kept
   $net setDoNotTouch 1
@@ -147,7 +140,6 @@ proc remove_chain_end {prefix length count iterm} {
     set source [[[$block findInst ${prefix}_$keep] findITerm Y] getNet]
   }
   move_pin $iterm $source
-  lappend ::eco_nets [$source getName]
   for {set stage $length} {$stage > $keep} {incr stage -1} {
     set inst [$block findInst ${prefix}_$stage]
     set net [[$inst findITerm Y] getNet]
@@ -287,31 +279,25 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "ECO cells new, resized or moved: [llength $changed]"
 
-# ROUTES OF THE CHANGED NETS
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set nets [$net getName] $net
-  }
-}
-foreach name $::eco_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set nets $name $net
-  }
-}
-dict for {name net} $nets {
+# ROUTE
+# The changed nets alone were routed at first: global_route -start_incremental
+# ahead of the repairs, their wires destroyed, -end_incremental and the
+# detailed router on the rest. The repairs then built nets from partial guides
+# (RSZ-0074, GRT-0703), and the detailed router broke a port net it had not
+# been given (checkConnectivity on snp3_data[247]) and crashed at the end of
+# its first round (run M1). Every signal wire is therefore routed again from
+# a new global route.
+puts "ECO cells new, resized or moved: [llength $changed]"
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO nets rerouted: [dict size $nets]"
-global_route -end_incremental -allow_congestion -congestion_iterations 6 -verbose
+global_route -congestion_iterations 6 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 
