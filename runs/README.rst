@@ -296,3 +296,14 @@ failing endpoint.
      - 921 router, deck not run
      - 94,736 die
      - ``wlr_top_trunk_route.rst``
+   * - top closure run M1
+     - ``wlr_top``
+     - ``6_final``, head flow from a clean build folder, hold repaired
+       after the tree, 20 router rounds, no ECO
+     - -146.4
+     - -9,628
+     - -9.4 FF func, -16.4 FF shift
+     - 200
+     - 223 router, 189 deck (sampled)
+     - 94,736 die
+     - ``wlr_top_closure.rst``

@@ -1,0 +1,222 @@
+Top closure run M1
+==================
+
+Run M1 is the first routed run of the head flow: the landing band, the trunk
+on M6 and M7 with its own bank trees, and the controller clocks of the mode
+file (run L7 at global route, ``wlr_top_landing.rst``), now with hold
+repaired at the top and an ECO stage on the routed database. It was built
+from a clean top build folder on the signed-off partition, on eight threads.
+Placement, the clock tree and both routes ran with the flow of commit
+236b359, and the ECO stage with that of commit 6d086bc (the layer settings
+moved to ``layers.tcl`` in between, with the same commands). The SRAMs have
+typical views only, so every figure of the top is an estimate.
+
+Hold at the top
+---------------
+
+With ``HOLD_SLACK_MARGIN`` at 10 ps and the shift mode file read first, the
+clock stage found 4,696 shift hold endpoints on estimated wires. The first
+attempt stopped at the buffer limit::
+
+    [INFO RSZ-0046] Found 4696 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 12358 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The repair took ``BUFx2`` stages of about 10 ps at FF, because the platform
+bars every ``*xp*`` cell and the delay cells with them. The largest groups
+were partition outputs into the landing registers (``u_part2`` to
+``u_column_east``, 320 endpoints at -104.8 ps), whose bank tree leaves come
+about 250 ps after the partition's clock pin, the same in ``func`` and
+``shift``. The clock stage now frees the ``HB*xp67`` delay cells for the
+repair. The second attempt closed shift hold with 8,436 buffers (+1.3% area)
+and functional hold with 30 more. Read from the final database by where each
+buffer chain ends (8,519 buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - loads
+     - hold buffers
+   * - port buffers (the shift mode's port budgets start at 0 ps)
+     - 2,665
+   * - ``u_column_east`` / ``u_column_west`` landing registers
+     - 1,170 / 974
+   * - partition inputs (``u_part0`` to ``u_part7``)
+     - 1,228
+   * - ``u_rx_fifo``
+     - 741
+   * - ``u_packer``
+     - 590
+   * - ``u_link_adapter``
+     - 337
+   * - other top units
+     - 814
+
+7,894 of them are ``HB4xp67``. The functional setup repair that follows
+ended at +66.8 ps on estimated wires, inside its 70 ps margin.
+
+Global and detailed route
+-------------------------
+
+Global route left an overflow of 200, as L7 did (201), almost all of it on
+M6 and M7 at the bank columns' south ends and beside the east columns::
+
+    M3   2   M4   11   M5   3   M6   50   M7   134   Total 200
+
+The router took its 20 rounds (5,568 s, 30.7 GB at its peak). Its
+violations fell from 22,002 to 279 in five rounds and then stayed near 200,
+ending at 223. 213 of them were Rect Only markers on M4 and M5 (and 9 on
+M6), on the trunk's own nets (``core_tap_*``, ``core_leg_*``,
+``core_arm_*``, ``core_trunk_root_net``). The trunk's rule doubles width and
+spacing on M4 to M7, and where its wires come down to the buffers' pins the
+wide M4 and M5 pieces form shapes that the rect-only rule refuses. Run F11
+had left 921 violations after 12 rounds at an overflow of 2,162.
+
+ECO stage
+---------
+
+``flow/wlr_top/eco.tcl`` runs between the route and the finishing stages
+(``make eco-top``). It reads the routed database, extracts it with OpenRCX,
+reads each mode file again on those parasitics, and then:
+
+- keeps the trunk's rule on M6 and M7 only and routes the 30 trunk nets again,
+- moves delay stages ahead of any regional gate that comes more than 12 ps
+  before the latest one, taking as many out of the chain behind it (in M1
+  only the packer gate qualified, 25.0 ps early, and its leaves had no room
+  below the 590 ps insertion bound of the stage),
+- repairs shift hold, then slew, capacitance, setup and functional hold,
+- legalizes only new and resized cells, destroys the wires of every net they
+  touch, and routes those nets by an incremental global and detailed route.
+
+The first version routed only the changed nets: ``global_route
+-start_incremental`` ahead of the repairs, the changed nets' wires destroyed,
+``-end_incremental`` and the detailed router. With the global router's guides
+loaded the repairs built their changed nets from guides that reach only part
+of the pins (RSZ-0074) and later stopped on a removed buffer (GRT-0703). With
+those avoided, the repairs and the incremental global route (416 nets) ran,
+and the detailed router then broke a port net that it had not been given and
+crashed at the end of its first round::
+
+    Error: checkConnectivity break, net snp3_data[247]
+    Segmentation fault
+
+The ECO stage now destroys every signal wire after the repairs and routes
+the whole top again from a new global route (commit c04d4f2). That run, M2,
+was started on M1's routed database and its result is not in this record.
+M1's sign-off figures below are therefore those of the routed database
+without the ECO.
+
+Read by the ECO on OpenRCX parasitics (changed nets estimated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed, before the ECO
+     - after the repairs
+   * - func setup, SS
+     - -146.4 ps
+     - +15.5 ps
+   * - func hold
+     - +5.5 ps
+     - +10.0 ps
+   * - shift hold
+     - -15.9 ps (203 endpoints)
+     - +10.0 ps
+   * - slew / capacitance violators
+     - 349 / 0
+     - 0 / 0
+   * - regional gate pins, SS
+     - 246.3 to 271.3 ps
+     - unchanged
+
+Sign-off of M1
+--------------
+
+The whole ``signoff run`` on M1 (with ``--record``) passed 23 checks,
+``lvs`` and ``clocks`` among them, whose old pending rows it then named as
+stale. Open, with the tool's own lines:
+
+::
+
+    fail setup/func/SS: -0.14636 ns (at least 0), u_arbiter/row_first[4]$_SDFF_PN0_/QN
+         to u_column_west/landed_row[2]$_DFF_P_/D; 287 of 21058 endpoints miss
+    fail hold/func/FF: -0.009393 ns, u_packer/wr_flit[192]$_DFFE_PN_/QN to
+         u_tx_fifo/u_ram/u_regfile3/wdata_in[0]; 54 of 18612 endpoints miss
+    fail hold/shift/FF: -0.01642 ns, u_tx_fifo/read_gray[1]$_SDFF_PN0_/QN to
+         u_tx_fifo/u_read_gray_sync/stage1[1]$_DFF_P_/D; 67 of 18706 endpoints miss
+    fail slew/func/SS: 349 pins over; worst u_column_east/_1513_/A2 0.4674 ns
+    fail rules/Rect_Only/M5: 171 ... core_arm_bank_net at 115.686 216.860 um
+    fail rule/M6.W.3: 46 of 'M6 vertical width may not be an even integer
+         multiple of its minimum width'
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F10 (33e75d4)
+     - M1 (236b359)
+   * - func setup, SS
+     - -437.0 ps
+     - -146.4 ps (287 endpoints)
+   * - func hold, FF
+     - -120.8 ps (snoop pins, old mode file)
+     - -9.4 ps (54 endpoints)
+   * - shift hold, FF
+     - -97.5 ps
+     - -16.4 ps (67 endpoints)
+   * - router violations / overflow
+     - 663 / 1,629
+     - 223 / 200
+   * - LVS shorts
+     - 99
+     - 0
+   * - DRC markers (sampled)
+     - 159
+     - 189, all on the trunk's double-width wires
+   * - slew / capacitance misses, SS
+     - 769 / 144
+     - 349 / 1
+   * - core_clk port skew
+     - 64.8 ps (limit 44.5)
+     - passes
+   * - static IR drop
+     - 1.18% VDD, 1.15% VSS
+     - 1.79% (limit 2.0%)
+
+The DRC markers (M4.W.3 32, M5.W.3 23, M6.W.3 46, M7.W.3 10, M4.AUX.3 16,
+M5.AUX.3 62) lie on the trunk's wires: ASAP7 forbids a width that is an even
+multiple of the minimum, and the wide pieces bend where they step down to
+the buffers. A rule with the default width and double spacing, on M6 and M7
+only, avoids both; it has not been run yet.
+
+Project checks on M1
+--------------------
+
+``make flat-timing``, ``trunk-report``, ``cken-report``, ``scan-shift`` and
+``targets-top`` ran on M1's final databases (``build/flat_m1``).
+
+- Trunk report: every functional target meets at SS and FF: core insertion
+  581.9 ps, core skew 66.8 ps SS and 61.4 ps FF, gate pins within 25.0 ps
+  SS (packer gate 246.3 ps, bank gate 271.3 ps) and 18.5 ps FF, mc_clk
+  insertion 296.6 ps and skew 33.5 ps, gated share 89.8%. The shift leaf
+  spread misses at SS (110.8 ps, from ``u_part7``'s mc_clk leaves at
+  525.2 ps to the core leaves at 636.0 ps) and meets at FF (94.0 ps).
+- Flat timing: func setup -146.4 ps SS as in sign-off; func hold -9.4 ps
+  FF at the transmit FIFO's SRAM data pins; shift hold -50.5 ps SS and
+  -41.1 ps FF inside the partitions, from mc_clk registers to the first
+  stage of a core_clk synchronizer (``u_part1/u_write/epoch_toggle_seen`` to
+  ``u_part1/u_read/u_epoch_sync/stage1``, 139 endpoints at SS). In shift the
+  partitions' mc_clk leaves reach 525 to 591 ps and the core leaves 569 to
+  636 ps. The controller chains of the scan clock have two stages (about
+  21 ps each at SS); four would centre the mc_clk leaves in the core range.
+  The hierarchical sign-off run does not show these paths, since the
+  partition views hide the internal crossing.
+- cken report: the bank gate's enable passes three cells, two of them wire
+  repeaters (``wire20130``, ``wire20131``) on the 133.6 um from
+  ``u_clock_ctrl/bank_clock_on`` to the gate; limit two. Every enable meets
+  setup (+295.9 ps) and hold (+307.5 ps).
+- Scan shift passes (35 chains, 51,316 flops), and targets-top passes (SLVT
+  21.4%, channels 4.308 to 11.880 um).
+
+Not run on M1: ``make precedence`` and ``make handoff``.

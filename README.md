@@ -10,19 +10,21 @@ negative acknowledgment and epoch checkpoints from a sideband. It is built in
 ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, as a
 partition hardened once and placed eight times, and a top around it.
 
-![Routed top, run F9](runs/wlr_top_route.png)
+![Routed top, run M1](runs/wlr_top_route.png)
 
-The routed top (run F9 of `runs/wlr_top_route.rst`): the eight partitions in
+The routed top (run M1 of `runs/wlr_top_closure.rst`): the eight partitions in
 two columns, the four log bank columns above the keep-out and the packer and
 transmit FIFO macros below it.
 
 ## State
 
 The partition signs off: its whole `signoff run` gives SIGNOFF PASS
-(27 checks). The top is routed to GDS but not signed off. Its whole run gives
-SIGNOFF OPEN: 23 checks pass, grid and IR drop among them, and routing, DRC,
-LVS shorts, slack, clocks and electrical are open. The project's flat timing and
-trunk report miss too. Every miss stands in
+(28 checks, the die area goal among them). The top is routed to GDS but not
+signed off. Its whole run on run M1 passes 23 checks, LVS, clocks, grid and
+IR drop among them, and routing, DRC, slack and electrical stay open. The
+project's trunk report meets every functional clock target on M1 and misses
+the shift leaf spread at SS; flat timing misses setup and hold, and the cken
+report finds one enable behind three cells. Every miss stands in
 `signoff/pending` with its figure, and the records in `runs/` give causes.
 
 RTL freeze: the RTL (`rtl/`) and the design files (`designs/`) are frozen at
@@ -34,42 +36,40 @@ functional fault or a timing miss that a run names, each with its reason.
 
 ## Targets
 
-Figures come from the runs named beside them, on the layouts that
-`make views-part` and `make final-top` built from a clean build folder at
-commit fc3f64d (run F9), judged by the sign-off configuration of commit
-42ace4e. Run F10 rebuilt the top from the clock tree at commit 33e75d4, where
-`cts.tcl` joins the trunk buffers' supply pins. It gave F9's layout and
-figures exactly, and the grid and IR drop rows come from it. The trunk change
-merged at b0148fc (clock layers M6 and M7, own bank trees) is judged on
-global route parasitics only (`runs/wlr_top_trunk_route.rst`) and is not in
-these figures. The SRAM models are typical only and
-derated by 10% each way, so every figure at the top that rests on them is an
-estimate.
+Partition figures come from its whole sign-off run at commit 6d086bc on the
+layout that `make views-part` built from a clean build folder at commit
+fc3f64d (partition route run 4). Top figures come from run M1: `make
+final-top`'s stages from a clean top build folder with the flow of commit
+236b359 (the ECO stage did not complete, see the record), judged by the
+whole sign-off run and `make checks` at commit c04d4f2. The SRAM models are
+typical only and derated by 10% each way, so every figure at the top that
+rests on them is an estimate.
 
 | target | specification | partition | top | run |
 |---|---|---|---|---|
-| `core_clk` period at SS | 889 ps | met, +38.9 ps | missed, -437.0 ps (353 endpoints) | partition route run 4, top F9 |
-| `mc_clk` period at SS | 1,250 ps | met | met in flat timing, +272.1 ps | F9, `make flat-timing` |
-| `lnk_clk` period at SS | 1,000 ps | | met in flat timing, +112.2 ps | F9, `make flat-timing` |
-| hold, both modes | 0 ps | met, +5.3 ps FF | missed, -172.0 ps SS, -97.5 ps FF in shift (unrepaired) | same |
+| `core_clk` period at SS | 889 ps | met, +38.9 ps | missed, -146.4 ps (287 endpoints) | partition route run 4, top M1 |
+| `mc_clk` period at SS | 1,250 ps | met | met in flat timing, +143.3 ps | M1, `make flat-timing` |
+| `lnk_clk` period at SS | 1,000 ps | | met in flat timing, +91.4 ps | M1, `make flat-timing` |
+| hold, both modes | 0 ps | met, +5.3 ps FF | missed, -9.4 ps FF in func, -16.4 ps FF in shift (-50.5 ps SS in flat timing) | M1 |
 | sustained rate, `link_cycles_per_8_records` | at most 21 | | 21.00 | bench `workload` |
 | first beat to log, `first_beat_latency_cycles` | at most 18 | | 12.16 (exact probes only, 11.25 to 12.22 over seeds 1 to 12) | bench `latency` at b7aa5c3 |
-| core insertion, skew, gate pin spread | 600, 100, 30 ps | | 671.5, 169.3, 56.9 ps at SS (missed) | F9, `make trunk-report` |
-| mc insertion, skew | 350, 80 ps | 252.3, 49.0 ps at SS (partition alone) | 297.1, 33.5 ps at SS (flat) | partition route run 4, F9 |
-| gated share of core flops and SRAM clock pins | at least 85% | | 89.8% | F9, `make trunk-report` |
-| shift leaf spread | 100 ps | | 203.0 ps at SS (missed) | F9, `make trunk-report` |
+| core insertion, skew, gate pin spread | 600, 100, 30 ps | | 581.9, 66.8, 25.0 ps at SS (met) | M1, `make trunk-report` |
+| mc insertion, skew | 350, 80 ps | 252.3, 49.0 ps at SS (partition alone) | 296.6, 33.5 ps at SS (flat) | partition route run 4, M1 |
+| gated share of core flops and SRAM clock pins | at least 85% | | 89.8% | M1, `make trunk-report` |
+| shift leaf spread | 100 ps | | 110.8 ps at SS (missed), 94.0 ps at FF | M1, `make trunk-report` |
 | partition utilization | 58% | 58.7% placed, 66.9% routed | | `make targets-part` |
-| top channel width | at most 12 um | | 4.308 to 11.880 um | `make targets-top` on F9 |
-| SLVT share | at most 32% of cells | 10.8% | 24.8% | `make targets-part`, `targets-top` |
-| static IR drop | 1.0% partition, 2.0% top | 0.21% | 1.18% VDD, 1.15% VSS (estimate, ideal supplies at the M7 pins) | sign-off, F10 |
-| power | | 3.08 mW | 166.6 mW (estimate) | sign-off |
-| cells | about 21,000 a partition, 18,000 top | 20,887 placed (17,559 synthesized) | 45,191 placed (41,126 synthesized) | sign-off, `targets` |
+| top channel width | at most 12 um | | 4.308 to 11.880 um | `make targets-top` on M1 |
+| SLVT share | at most 32% of cells | 10.8% | 21.4% | `make targets-part`, `targets-top` on M1 |
+| static IR drop | 1.0% partition, 2.0% top | 0.21% | 1.79% worst (12.6 mV, estimate, ideal supplies at the M7 pins) | sign-off, M1 |
+| power | | 3.08 mW | 167.2 mW (estimate) | sign-off, M1 |
+| cells | about 21,000 a partition, 18,000 top | 20,887 placed (17,559 synthesized) | 56,556 in the layout, 8,519 of them hold buffers (41,126 synthesized) | sign-off, M1 |
 | partition outline | from 58% utilization | 59.832 x 94.500 um (5,654.1 um2) | | `flow/wlr_part/floorplan.tcl` |
 | die outline | about 1:2 | | 235.170 x 402.840 um (94,736 um2) | `flow/wlr_top/floorplan.tcl` |
 
-The top holds 45,191 cells of its own and 8 x 20,887 in the partitions,
-212,287 placed cells in all against the 186,000 planned. The packer's
-landing queue, which the sustained rate needs, takes most of the top's.
+The top holds 56,556 cells of its own in run M1 and 8 x 20,887 in the
+partitions, 223,652 placed cells in all against the 186,000 planned. The
+packer's landing queue, which the sustained rate needs, takes most of the
+top's logic, and shift hold repair added 8,519 buffers.
 
 ## Layout
 
@@ -156,41 +156,32 @@ Outside CI, since they need the routed levels:
 
 What is open, from the runs and from reading the results:
 
-- Top routing: in F9 and F10 the detailed router leaves 663 violations after
-  12 rounds, most where the bank columns' south ends meet the side channels,
-  and they give 99 LVS shorts and 159 DRC markers. Global route already
-  overflows there (1,629). The landing band merged at f92ac9c moves the
-  landing registers, their last mux gates and the configuration copies out
-  of those mouths into the spine. At global route it took the overflow to
-  675 with setup met (run L4) and to 97 at -92.7 ps (run L5)
-  (`runs/wlr_top_landing.rst`). It is not routed yet.
-- Top timing: setup misses by 437 ps at SS in F9 and F10 on the west landing
-  mux, from detoured mux and configuration nets whose slews the flow repairs
-  only on estimated wires. The landing band, repeaters on the `cfg_range`
-  bits and the repair margins address it (same record). The snoop pins'
-  hold miss at the top came from the reference of their port budget, which
-  stopped at the partition's clock pin. The mode file now times each
-  controller's ports against a virtual copy of its clock that carries the
-  partition view's tree (`runs/wlr_top_snoop.rst`), and on F9 the snoop pins
-  then meet hold in sign-off's sessions (+27.5 ps FF, +62.1 ps SS). Hold is
-  still not repaired at the top, so the top's own paths miss (-93.1 ps FF).
-- Clock trunk: core insertion, core skew, gate pin spread and shift leaf
-  spread miss in F9 and F10 (trunk report above). The loss lies in the
-  partition legs and taps, which the router detoured through the crowded
-  side channels. The trunk change merged at b0148fc keeps the trunk and the
-  tree's inner nets on M6 and M7 and gives the landing registers their own
-  bank trees. On global route parasitics it gave a gate pin spread of
-  34.3 ps SS (limit 30) and core leaves of 488.1 to 581.8 ps SS
-  (`runs/wlr_top_trunk_route.rst`, run B2). Routed on F10's placement
-  (run F11), it meets core insertion (578.0 ps SS) and core skew (85.0 ps
-  SS), and the port registers pass sign-off's port skew. The gate pin spread
-  (45.0 ps SS) and the shift leaf spread at SS (127.5 ps) still miss, and
-  the router left 921 violations against F10's 663.
-- Run L7 takes the landing band and the trunk change together, with an own
-  tree for the bank SRAMs, and at global route it meets setup (+2.7 ps SS)
-  and every trunk target, at an overflow of 201 (`runs/wlr_top_landing.rst`).
-  The flow at the head of the branch (L7 with the controller clocks) has not
-  been routed, and its hold at the top is still unrepaired.
+- Top routing (run M1, `runs/wlr_top_closure.rst`): the landing band, the
+  trunk on M6 and M7 and the bank trees together brought the router from
+  663 (F10) to 223 violations, and LVS now passes. 213 of the 223 are Rect
+  Only markers on the trunk's own nets, and the 189 DRC markers are width
+  and bend rules on the same wires: the trunk's rule doubles the width on
+  M4 to M7, and ASAP7 forbids a width that is an even multiple of the
+  minimum. The fix is a rule that doubles the spacing only, at the default
+  width, on M6 and M7. Global route still overflows by 200 on M6 and M7.
+- Top timing (run M1): hold is now repaired at the top after the tree, in
+  shift and then in func, with the kit's delay cells (8,519 buffers). Setup
+  misses by 146.4 ps at SS on the west landing mux, a few hold paths miss
+  by up to 16.4 ps, and 349 pins miss the slew limit. On M1's extracted
+  parasitics the ECO stage's repairs reach +15.5 ps setup, +10.0 ps hold
+  and no slew miss, but its incremental route crashed the detailed router
+  (record). The ECO now routes every signal wire again; run M2 takes that
+  path on M1 and is not in these figures.
+- Clock trunk (run M1): every functional target is met at SS and FF (core
+  insertion 581.9 ps, skew 66.8 ps, gate pins within 25.0 ps). The shift
+  leaf spread misses at SS (110.8 ps), because in shift the partitions'
+  mc_clk leaves come about 45 ps ahead of the core leaves, and the same
+  offset makes the partitions' mc-to-core synchronizer paths miss shift hold
+  in flat timing (-50.5 ps SS). Two more stages in the scan clock's
+  controller chains would centre them.
+- The bank gate's enable passes three cells (limit two): the repair put two
+  wire repeaters on the 133.6 um from its register to the gate. The
+  register must stand nearer the gate, or the net be kept from repair.
 - Both levels estimate clock wires with the platform's values (about
   51 ohm/um). A clock wire setting (`flow/common/wire_rc.tcl`) was named by
   `SET_RC_TCL`, which the platform sets again, so it never ran; it has been
@@ -227,7 +218,7 @@ What is open, from the runs and from reading the results:
   two cells and 138.8 um from its register (`runs/wlr_top_gate_report.rst`).
   The bank enable is at the two-cell limit.
 - Sign-off's DRC deck runs on a sample of windows: 36 of the partition's 60
-  and 197 of the top's 984, so the top's 159 markers are a lower bound.
+  and 197 of the top's 984, so the top's 189 markers (run M1) are a lower bound.
 - The crossings into the partitions at the top are listed as `other` and
   rest on the partition's own crossing check.
 - The root clock mux wrapper maps to ordinary gates.
