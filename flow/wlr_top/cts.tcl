@@ -23,17 +23,16 @@ foreach region [dict keys $gates] {
 }
 
 # ROUTING RULE
-# Double width and double spacing on the core trunk, on the clock's routing
-# layers (the flow does not pass MIN_CLK_ROUTING_LAYER and MAX_ROUTING_LAYER
-# to this stage). The lower layers keep the default rule for pin access. The
-# tree roots are left to the tree builder, and the other nets drawn here are
-# kept from the repair.
+# Double spacing on the core trunk, at the default width, on M6 and M7 only.
+# ASAP7 forbids a wire width that is an even multiple of the minimum, and a
+# double-width rule on M4 to M7 left 189 width and bend markers and 213 Rect
+# Only router markers where the trunk steps down to its buffers (run M1).
 set tech [$db getTech]
 set rule_width {}
 set rule_spacing {}
-foreach name {M4 M5 M6 M7} {
+foreach name {M6 M7} {
   set layer [$tech findLayer $name]
-  lappend rule_width $name [microns [expr {2 * [$layer getWidth]}]]
+  lappend rule_width $name [microns [$layer getWidth]]
   lappend rule_spacing $name [microns [expr {2 * [$layer getSpacing]}]]
 }
 create_ndr -name clock_trunk -width $rule_width -spacing $rule_spacing

@@ -36,33 +36,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 
-# TRUNK RULE
-# The trunk's rule doubles width and spacing on M4 to M7. Where its wires
-# come down to the buffers' pins, the wide M4 and M5 pieces form shapes that
-# the rect-only rule of those layers refuses: 213 of the router's 223 markers
-# in run M1 were Rect Only, on trunk nets. The trunk keeps the rule on M6 and
-# M7 only, and its wires are routed again.
-set tech [[ord::get_db] getTech]
-set rule_width {}
-set rule_spacing {}
-foreach name {M6 M7} {
-  set layer [$tech findLayer $name]
-  lappend rule_width $name [ord::dbu_to_microns [expr {2 * [$layer getWidth]}]]
-  lappend rule_spacing $name [ord::dbu_to_microns [expr {2 * [$layer getSpacing]}]]
-}
-create_ndr -name clock_trunk_upper -width $rule_width -spacing $rule_spacing
-set trunk_rules 0
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
-  set kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  assign_ndr -ndr clock_trunk_upper -net [$net getName]
-  $net setDoNotTouch $kept
-  incr trunk_rules
-}
-puts "ECO trunk nets with the rule on M6 and M7 only: $trunk_rules"
-
 # REGIONAL GATE PINS
 # The trunk's legs are balanced on estimated wires, and the router lengthens
 # the partition legs in the side channels more than the spine's packer and

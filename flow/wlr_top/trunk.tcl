@@ -443,6 +443,46 @@ dict set branches ungated_south [list [expr {$first_leg + $widening}] $second_le
 set ungated_nets [list $ungated_north $ungated_south]
 set tree_roots [list $ungated_north $ungated_south {*}$local_roots {*}$bank_roots [driven_net [dict get $gates packer inst]]]
 
+# ENABLE REGISTERS
+# Each enable reaches its gate through at most two cells. The bank and packer
+# gates move here to the middle of their trees, and in run M1 the repair then
+# put two wire repeaters on the 133.6 um from the bank's enable register to
+# its gate. A register more than 60 um from its gate is moved beside it, with
+# the cells between them.
+foreach region [dict keys $gates] {
+  set gate [dict get $gates $region inst]
+  set enable [$gate findITerm ENA]
+  lassign [pin_centre $enable] gate_x gate_y
+  set path {}
+  set iterm $enable
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} break
+    lappend path $driver
+    if {[regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} break
+    foreach candidate [$driver getITerms] {
+      if {[$candidate isInputSignal]} {
+        set iterm $candidate
+        break
+      }
+    }
+  }
+  set register [lindex $path end]
+  if {$register eq "" || ![regexp {^(SDF|DFF)} [[$register getMaster] getName]]} continue
+  lassign [$register getLocation] register_x register_y
+  if {[manhattan [list [microns $register_x] [microns $register_y]] [list $gate_x $gate_y]] > 60.0} {
+    foreach inst $path {
+      place_centred $inst $gate_x $gate_y
+    }
+    puts [format "Enable register %s moved beside its gate, %d cells" [$register getName] [llength $path]]
+  }
+}
+
 # GATE CELLS
 # The gates take the trunk's threshold voltage, like every other clock cell.
 # The bank and packer gates drive the root of a large tree, where the single
