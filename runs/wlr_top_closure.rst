@@ -219,4 +219,5 @@ Project checks on M1
 - Scan shift passes (35 chains, 51,316 flops), and targets-top passes (SLVT
   21.4%, channels 4.308 to 11.880 um).
 
-Not run on M1: ``make precedence`` and ``make handoff``.
+``make precedence`` passes on M1 in both modes, read as sign-off reads the
+top and read flat. ``make handoff`` was not run on M1.
