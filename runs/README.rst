@@ -307,3 +307,25 @@ failing endpoint.
      - 223 router, 189 deck (sampled)
      - 94,736 die
      - ``wlr_top_closure.rst``
+   * - top closure run M2
+     - ``wlr_top``
+     - ``6_final``, M1's route with the ECO stage (repairs on extracted
+       parasitics, every signal wire routed again)
+     - -74.5
+     - -607.6
+     - met (+7.2)
+     - 178
+     - 8 router, 64 deck (sampled)
+     - 94,736 die
+     - ``wlr_top_closure.rst``
+   * - top clock run M3
+     - ``wlr_top``
+     - ``5_1_grt`` on M1's placement, trunk rule at default width, enable
+       registers moved, longer scan controller chains
+     - not read
+     - not read
+     - +10.0 at the clock stage (estimated wires)
+     - 136
+     - not run
+     - 94,736 die
+     - ``wlr_top_closure.rst``

@@ -102,9 +102,8 @@ crashed at the end of its first round::
 
 The ECO stage now destroys every signal wire after the repairs and routes
 the whole top again from a new global route (commit c04d4f2). That run, M2,
-was started on M1's routed database and its result is not in this record.
-M1's sign-off figures below are therefore those of the routed database
-without the ECO.
+ran on M1's routed database (section below). M1's sign-off figures are those
+of the routed database without the ECO.
 
 Read by the ECO on OpenRCX parasitics (changed nets estimated):
 
@@ -221,3 +220,74 @@ Project checks on M1
 
 ``make precedence`` passes on M1 in both modes, read as sign-off reads the
 top and read flat. ``make handoff`` was not run on M1.
+
+Run M2: the ECO stage on M1
+---------------------------
+
+M2 is ``make eco-top`` and the finishing stages of commit c04d4f2 on M1's
+route, on eight threads: 90 minutes for the ECO (74 of them in the detailed
+router), 4 minutes to finish. The repairs changed 594 cells. The new global
+route left an overflow of 178 (M6 64, M7 96). The router fell from 20,155
+violations to 144 in four rounds and ended at 8, all Metal Spacing on M4
+where ``bank_row`` bits meet the bank SRAMs' pins.
+
+The whole sign-off run on M2 (``--record``) gives SIGNOFF OPEN with 25
+checks passing::
+
+    fail setup/func/SS: -0.074463 ns (at least 0), u_arbiter/row_second[4]$_SDFF_PN0_/QN
+         to u_column_west/landed_row[1]$_DFF_P_/D; 33 of 21058 endpoints miss
+    fail slew/func/SS: 88 pins over; worst u_column_east/_1669_/A2 0.446 ns
+    fail rules/Metal_Spacing/M4: 8 ... bank_row[0][128] and inst:g_bank[0].u_bank/u_low
+    fail rule/M6.W.3: 54 ... fail rule/M7.W.3: 10
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - M1
+     - M2
+   * - func setup, SS
+     - -146.4 ps (287 endpoints)
+     - -74.5 ps (33 endpoints)
+   * - hold, both modes, every corner
+     - -9.4 ps FF func, -16.4 ps FF shift
+     - met (+7.2 ps)
+   * - slew misses, SS
+     - 349
+     - 88
+   * - router violations / overflow
+     - 223 / 200
+     - 8 / 178
+   * - DRC markers (sampled)
+     - 189
+     - 64 (M6.W.3, M7.W.3)
+   * - gate pin spread, SS / FF
+     - 25.0 / 18.5 ps
+     - 24.0 / 19.2 ps
+   * - shift leaf spread, SS
+     - 110.8 ps
+     - 101.8 ps
+   * - flat shift hold
+     - -50.5 ps SS
+     - -47.8 ps FF
+
+The ECO's own reading after its repairs was +15.5 ps setup and no slew miss,
+with the changed nets estimated from placement. The full route that followed
+moved the west landing mux nets, and sign-off reads -74.5 ps. A second
+round on M2's parasitics, or an incremental route that keeps the other
+nets, is the next step. The remaining DRC markers are the M6 and M7 widths
+of the trunk rule, which the ECO still doubled there. ``make checks`` on M2:
+scan shift and targets-top pass; the cken report still finds the bank
+enable behind three cells.
+
+Run M3: the next clock stage
+----------------------------
+
+Commit 4ddcf8c takes three fixes from M1's reports: a trunk rule that
+doubles the spacing only, at the default width, on M6 and M7; two more
+stages in the scan clock's controller chains; and an enable register more
+than 60 um from its gate moved beside it. M3 ran the clock stage and global
+route on M1's placement (four threads). The bank enable then passes one
+cell from its register, the clock stage ends at +68.6 ps setup and +10.0 ps
+hold on estimated wires with 8,432 shift hold buffers, and global route
+overflows by 136 (M6 42, M7 75) against M1's 200. M3 was not routed.

@@ -10,9 +10,9 @@ negative acknowledgment and epoch checkpoints from a sideband. It is built in
 ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, as a
 partition hardened once and placed eight times, and a top around it.
 
-![Routed top, run M1](runs/wlr_top_route.png)
+![Routed top, run M2](runs/wlr_top_route.png)
 
-The routed top (run M1 of `runs/wlr_top_closure.rst`): the eight partitions in
+The routed top (run M2 of `runs/wlr_top_closure.rst`): the eight partitions in
 two columns, the four log bank columns above the keep-out and the packer and
 transmit FIFO macros below it.
 
@@ -20,12 +20,14 @@ transmit FIFO macros below it.
 
 The partition signs off: its whole `signoff run` gives SIGNOFF PASS
 (28 checks, the die area goal among them). The top is routed to GDS but not
-signed off. Its whole run on run M1 passes 23 checks, LVS, clocks, grid and
-IR drop among them, and routing, DRC, slack and electrical stay open. The
-project's trunk report meets every functional clock target on M1 and misses
-the shift leaf spread at SS; flat timing misses setup and hold, and the cken
-report finds one enable behind three cells. Every miss stands in
-`signoff/pending` with its figure, and the records in `runs/` give causes.
+signed off. Its whole run on run M2 gives SIGNOFF OPEN with 25 checks
+passing, LVS, clocks, grid, IR drop and every hold check among them, and
+routing (8 markers), DRC (64 width markers on the trunk), setup (-74.5 ps)
+and slew (88 pins) open. The project's trunk report meets every functional
+clock target and misses the shift leaf spread at SS by 1.8 ps; flat timing
+misses setup and shift hold inside the partitions, and the cken report
+finds one enable behind three cells. Every miss stands in `signoff/pending`
+with its figure, and the records in `runs/` give causes.
 
 RTL freeze: the RTL (`rtl/`) and the design files (`designs/`) are frozen at
 commit 6f41415. The last RTL change (c361966) put one `packer_clk` register
@@ -38,36 +40,37 @@ functional fault or a timing miss that a run names, each with its reason.
 
 Partition figures come from its whole sign-off run at commit 6d086bc on the
 layout that `make views-part` built from a clean build folder at commit
-fc3f64d (partition route run 4). Top figures come from run M1: `make
-final-top`'s stages from a clean top build folder with the flow of commit
-236b359 (the ECO stage did not complete, see the record), judged by the
-whole sign-off run and `make checks` at commit c04d4f2. The SRAM models are
-typical only and derated by 10% each way, so every figure at the top that
-rests on them is an estimate.
+fc3f64d (partition route run 4). Top figures come from run M2: the stages of
+`make final-top` at commit c04d4f2, of which placement, clock tree and route
+ran from a clean top build folder as run M1 (flow of 236b359, the same
+commands) and the ECO stage and finishing stages ran on M1's route. They are
+judged by the whole sign-off run and `make checks` at commit 323929c. The
+SRAM models are typical only and derated by 10% each way, so every figure at
+the top that rests on them is an estimate.
 
 | target | specification | partition | top | run |
 |---|---|---|---|---|
-| `core_clk` period at SS | 889 ps | met, +38.9 ps | missed, -146.4 ps (287 endpoints) | partition route run 4, top M1 |
-| `mc_clk` period at SS | 1,250 ps | met | met in flat timing, +143.3 ps | M1, `make flat-timing` |
-| `lnk_clk` period at SS | 1,000 ps | | met in flat timing, +91.4 ps | M1, `make flat-timing` |
-| hold, both modes | 0 ps | met, +5.3 ps FF | missed, -9.4 ps FF in func, -16.4 ps FF in shift (-50.5 ps SS in flat timing) | M1 |
+| `core_clk` period at SS | 889 ps | met, +38.9 ps | missed, -74.5 ps (33 endpoints) | partition route run 4, top M2 |
+| `mc_clk` period at SS | 1,250 ps | met | met in flat timing | M2, `make flat-timing` |
+| `lnk_clk` period at SS | 1,000 ps | | met in flat timing | M2, `make flat-timing` |
+| hold, both modes | 0 ps | met, +5.3 ps FF | met in sign-off, +7.2 ps; shift hold -47.8 ps FF inside the partitions in flat timing | M2 |
 | sustained rate, `link_cycles_per_8_records` | at most 21 | | 21.00 | bench `workload` |
 | first beat to log, `first_beat_latency_cycles` | at most 18 | | 12.16 (exact probes only, 11.25 to 12.22 over seeds 1 to 12) | bench `latency` at b7aa5c3 |
-| core insertion, skew, gate pin spread | 600, 100, 30 ps | | 581.9, 66.8, 25.0 ps at SS (met) | M1, `make trunk-report` |
-| mc insertion, skew | 350, 80 ps | 252.3, 49.0 ps at SS (partition alone) | 296.6, 33.5 ps at SS (flat) | partition route run 4, M1 |
-| gated share of core flops and SRAM clock pins | at least 85% | | 89.8% | M1, `make trunk-report` |
-| shift leaf spread | 100 ps | | 110.8 ps at SS (missed), 94.0 ps at FF | M1, `make trunk-report` |
+| core insertion, skew, gate pin spread | 600, 100, 30 ps | | 572.9, 61.6, 24.0 ps at SS (met) | M2, `make trunk-report` |
+| mc insertion, skew | 350, 80 ps | 252.3, 49.0 ps at SS (partition alone) | 296.6, 33.5 ps at SS (flat, M1) | partition route run 4, M1 |
+| gated share of core flops and SRAM clock pins | at least 85% | | 89.8% | M2, `make trunk-report` |
+| shift leaf spread | 100 ps | | 101.8 ps at SS (missed), met at FF | M2, `make trunk-report` |
 | partition utilization | 58% | 58.7% placed, 66.9% routed | | `make targets-part` |
-| top channel width | at most 12 um | | 4.308 to 11.880 um | `make targets-top` on M1 |
-| SLVT share | at most 32% of cells | 10.8% | 21.4% | `make targets-part`, `targets-top` on M1 |
-| static IR drop | 1.0% partition, 2.0% top | 0.21% | 1.79% worst (12.6 mV, estimate, ideal supplies at the M7 pins) | sign-off, M1 |
-| power | | 3.08 mW | 167.2 mW (estimate) | sign-off, M1 |
-| cells | about 21,000 a partition, 18,000 top | 20,887 placed (17,559 synthesized) | 56,556 in the layout, 8,519 of them hold buffers (41,126 synthesized) | sign-off, M1 |
+| top channel width | at most 12 um | | 4.308 to 11.880 um | `make targets-top` on M2 |
+| SLVT share | at most 32% of cells | 10.8% | 21.3% | `make targets-part`, `targets-top` on M2 |
+| static IR drop | 1.0% partition, 2.0% top | 0.21% | 1.83% worst (estimate, ideal supplies at the M7 pins) | sign-off, M2 |
+| power | | 3.08 mW | 167.3 mW (estimate) | sign-off, M2 |
+| cells | about 21,000 a partition, 18,000 top | 20,887 placed (17,559 synthesized) | 56,822 in the layout, 8,519 of them hold buffers after the tree (41,126 synthesized) | sign-off, M2 |
 | partition outline | from 58% utilization | 59.832 x 94.500 um (5,654.1 um2) | | `flow/wlr_part/floorplan.tcl` |
 | die outline | about 1:2 | | 235.170 x 402.840 um (94,736 um2) | `flow/wlr_top/floorplan.tcl` |
 
-The top holds 56,556 cells of its own in run M1 and 8 x 20,887 in the
-partitions, 223,652 placed cells in all against the 186,000 planned. The
+The top holds 56,822 cells of its own in run M2 and 8 x 20,887 in the
+partitions, 223,918 placed cells in all against the 186,000 planned. The
 packer's landing queue, which the sustained rate needs, takes most of the
 top's logic, and shift hold repair added 8,519 buffers.
 
@@ -156,32 +159,34 @@ Outside CI, since they need the routed levels:
 
 What is open, from the runs and from reading the results:
 
-- Top routing (run M1, `runs/wlr_top_closure.rst`): the landing band, the
-  trunk on M6 and M7 and the bank trees together brought the router from
-  663 (F10) to 223 violations, and LVS now passes. 213 of the 223 are Rect
-  Only markers on the trunk's own nets, and the 189 DRC markers are width
-  and bend rules on the same wires: the trunk's rule doubles the width on
-  M4 to M7, and ASAP7 forbids a width that is an even multiple of the
-  minimum. The fix is a rule that doubles the spacing only, at the default
-  width, on M6 and M7. Global route still overflows by 200 on M6 and M7.
-- Top timing (run M1): hold is now repaired at the top after the tree, in
-  shift and then in func, with the kit's delay cells (8,519 buffers). Setup
-  misses by 146.4 ps at SS on the west landing mux, a few hold paths miss
-  by up to 16.4 ps, and 349 pins miss the slew limit. On M1's extracted
-  parasitics the ECO stage's repairs reach +15.5 ps setup, +10.0 ps hold
-  and no slew miss, but its incremental route crashed the detailed router
-  (record). The ECO now routes every signal wire again; run M2 takes that
-  path on M1 and is not in these figures.
-- Clock trunk (run M1): every functional target is met at SS and FF (core
-  insertion 581.9 ps, skew 66.8 ps, gate pins within 25.0 ps). The shift
-  leaf spread misses at SS (110.8 ps), because in shift the partitions'
-  mc_clk leaves come about 45 ps ahead of the core leaves, and the same
-  offset makes the partitions' mc-to-core synchronizer paths miss shift hold
-  in flat timing (-50.5 ps SS). Two more stages in the scan clock's
-  controller chains would centre them.
-- The bank gate's enable passes three cells (limit two): the repair put two
-  wire repeaters on the 133.6 um from its register to the gate. The
-  register must stand nearer the gate, or the net be kept from repair.
+- Top routing (runs M1 and M2, `runs/wlr_top_closure.rst`): the landing
+  band, the trunk on M6 and M7 and the bank trees together brought the
+  router from 663 violations (F10) to 223 in M1, 213 of them Rect Only on
+  the trunk's double-width wires. The ECO stage of M2 kept that rule on M6
+  and M7 only and routed the top again: 8 Metal Spacing markers remain on M4
+  at the bank SRAM pins, LVS passes, and the deck finds 64 width markers on
+  the trunk's M6 and M7 wires, since ASAP7 forbids a width that is an even
+  multiple of the minimum. The rule at 4ddcf8c doubles the spacing only;
+  with it global route overflows by 136 (run M3), against 200 in M1.
+- Top timing: hold is repaired at the top after the tree, in shift and
+  then in func, with the kit's delay cells (8,519 buffers), and in M2 every
+  hold check passes in sign-off. Setup misses by 74.5 ps at SS on the west
+  landing mux (33 endpoints) and 88 pins miss the slew limit: the ECO
+  repaired on M1's extracted wires (+15.5 ps read there), and the full
+  route that followed moved those nets. The ECO's incremental route of the
+  changed nets alone crashed the detailed router, so it routes every
+  signal wire again (about 90 minutes).
+- Clock trunk (M2): every functional target is met at SS and FF (core
+  insertion 572.9 ps, skew 61.6 ps, gate pins within 24.0 ps). The shift
+  leaf spread misses at SS (101.8 ps), because in shift the partitions'
+  mc_clk leaves come about 45 ps ahead of the core leaves. The same offset
+  makes the partitions' mc-to-core synchronizer paths miss shift hold in
+  flat timing (-47.8 ps FF). Two more stages in the scan clock's controller
+  chains (4ddcf8c) centre them; not yet routed.
+- The bank gate's enable passes three cells (limit two) in M1 and M2: the
+  repair put two wire repeaters on the 133.6 um from its register to the
+  gate. At 4ddcf8c a register more than 60 um from its gate is moved beside
+  it, which gives one cell at the clock stage (run M3, not routed).
 - Both levels estimate clock wires with the platform's values (about
   51 ohm/um). A clock wire setting (`flow/common/wire_rc.tcl`) was named by
   `SET_RC_TCL`, which the platform sets again, so it never ran; it has been
@@ -218,7 +223,7 @@ What is open, from the runs and from reading the results:
   two cells and 138.8 um from its register (`runs/wlr_top_gate_report.rst`).
   The bank enable is at the two-cell limit.
 - Sign-off's DRC deck runs on a sample of windows: 36 of the partition's 60
-  and 197 of the top's 984, so the top's 189 markers (run M1) are a lower bound.
+  and 197 of the top's 984, so the top's 64 markers (run M2) are a lower bound.
 - The crossings into the partitions at the top are listed as `other` and
   rest on the partition's own crossing check.
 - The root clock mux wrapper maps to ordinary gates.
