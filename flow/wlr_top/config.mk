@@ -110,11 +110,14 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # ECO
-# Repaired on OpenRCX parasitics of the routed top. Sign-off extracts its own,
-# so the repair keeps small margins above its limits.
-export ECO_SETUP_MARGIN = 15
+# Repaired on OpenRCX parasitics of the routed top, which read M1's setup as
+# sign-off did (-146.4 ps). The changed nets are estimated from placement and
+# the detailed router draws every wire again, so setup and slew keep larger
+# margins than hold: in run M2 the setup that the ECO read at +15.5 ps came
+# out at -74.5 ps once routed.
+export ECO_SETUP_MARGIN = 25
 export ECO_HOLD_MARGIN = 10
-export ECO_SLEW_MARGIN = 15
+export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 15
 export ECO_ROUTE_ITERATIONS = 20
 # core_clk insertion 600 ps, less 10 ps for the extraction difference

@@ -35,6 +35,9 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# The global router takes the routed database's guides as its starting point,
+# so that only the nets that the repairs change get new guides (see ROUTE).
+global_route -start_incremental
 
 # REGIONAL GATE PINS
 # The trunk's legs are balanced on estimated wires, and the router lengthens
@@ -254,23 +257,38 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTE
-# The changed nets alone were routed at first: global_route -start_incremental
-# ahead of the repairs, their wires destroyed, -end_incremental and the
-# detailed router on the rest. The repairs then built nets from partial guides
-# (RSZ-0074, GRT-0703), and the detailed router broke a port net it had not
-# been given (checkConnectivity on snp3_data[247]) and crashed at the end of
-# its first round (run M1). Every signal wire is therefore routed again from
-# a new global route.
+# Run M1 routed the changed nets alone: global_route -start_incremental ahead
+# of the repairs, the changed nets' wires destroyed, -end_incremental (416
+# nets) and the detailed router on the rest, which broke a port net that it
+# had not been given (checkConnectivity on snp3_data[247]) and crashed at the
+# end of its first round. Run M2 destroyed every signal wire and routed the
+# top again from a new global route: the router ran clean of crashes, but the
+# new guides moved the west landing mux nets, and setup went from +15.5 ps
+# read by the ECO to -74.5 ps at sign-off. The ECO therefore keeps the
+# routed database's guides for every net that the repairs left alone, gives
+# new guides to the changed nets only (-end_incremental), and then destroys
+# every signal wire, so that the detailed router starts from guides alone and
+# meets no partial wire. Should the incremental global route stop with an
+# error, the whole top is routed globally again, as in run M2, and the log
+# says so.
 puts "ECO cells new, resized or moved: [llength $changed]"
+if {[catch {global_route -end_incremental -congestion_iterations 6 -allow_congestion -verbose \
+      -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt} message]} {
+  puts "ECO incremental global route stopped: $message"
+  puts "ECO global route of the whole top instead"
+  global_route -congestion_iterations 6 -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+}
+set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-global_route -congestion_iterations 6 -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+puts "ECO signal wires destroyed ahead of the detailed route: $destroyed"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 
