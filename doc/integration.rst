@@ -26,12 +26,11 @@ Placement at the chip
   the block's coordinates it is (102.585, 119.280) to (132.585, 149.280) um.
   It carries a hard placement blockage and an obstruction on every routing
   layer, so the block puts no cell, strap or wire in it.
-- The top's LEF (``write_abstract_lef -bloat_occupied_layers``) obstructs
-  M1 to M9 over the whole die and shows no opening at the keep-out, so the
-  sensor must be placed from the coordinates above. The layout has no wire
-  above M7 (the DEF of run F11 names M8 and M9 only in its tracks and
-  routing rules), so a chip route over the block on M8 and M9 needs a LEF
-  with those layers opened.
+- The top's hand-off LEF obstructs M1 to M7 over the whole die and leaves
+  M8, M9 and Pad open. The chip can route over the block on M8 and M9 and
+  drop its grid onto the block's M7 supply pins. The LEF shows no opening at
+  the keep-out on M1 to M7, so the sensor must be placed from the
+  coordinates above.
 
 Pins
 ----
@@ -182,10 +181,12 @@ Routing over the partitions
 ---------------------------
 
 The partitions route M1 to M5, and their LEF obstructs M1 to M5 over the
-whole outline. The top routes M2 to M7 and crosses the partitions on M6 and
-M7 only, with its signal wires, its inner clock nets and its
-supply straps. Clock nets that drive no register are held to M6 and M7 in
-the top's global route (``route_layers.tcl``).
+whole outline. The SRAMs' LEFs obstruct up to M4. The top routes M2 to M7
+and crosses the partitions on M6 and M7 only, with its signal wires, its
+inner clock nets and its supply straps. Clock nets that drive no register
+are held to M6 and M7 in the top's global route (``route_layers.tcl``).
+Nothing of the top may lie above M7, which the hand-off checks (see
+below), so M8 and M9 over the block belong to the chip.
 
 Hand-off files
 --------------
@@ -203,9 +204,13 @@ the clock port's driver into every arc.
    * - file
      - level
      - made by
-   * - ``wlr_part.lef``, ``wlr_top.lef``
-     - both
+   * - ``wlr_part.lef``
+     - partition
      - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``wlr_top.lef``
+     - top
+     - ``write_abstract_lef -bloat_occupied_layers``, then
+       ``scripts/handoff_lef.tcl``, see below
    * - ``wlr_part_{slow,typical,fast}.lib``, ``wlr_top_{slow,typical,fast}.lib``
      - both
      - ``write_timing_model`` with extracted SPEF and propagated clocks
@@ -226,6 +231,33 @@ the clock port's driver into every arc.
    * - ``trunk/``, ``cken/``
      - top
      - ``make trunk-report`` and ``make cken-report`` on the flat top
+
+``write_abstract_lef -bloat_occupied_layers`` writes one obstruction over
+the whole die on every layer that holds a shape of the block, and it counts
+the block's own obstructions among the shapes. The keep-out carries an
+obstruction on every routing layer of the kit, so the tool's LEF of the top
+obstructs M1 to M9 and Pad, although the top has no wire above M7.
+``make handoff-lef`` (``scripts/handoff_lef.tcl``) therefore writes the
+hand-off LEF from the tool's LEF without the obstructions above
+``MAX_ROUTING_LAYER`` (M7). It first reads the final database and fails if
+any of these lies above M7:
+
+- a wire or via of a signal or clock net
+- a special wire or via of the supply grid
+- a pin, or a fill shape
+- an obstruction of the top other than the keep-out's
+- a pin or obstruction in the LEF of any master that the top places (the
+  partitions reach M5, the SRAMs M4)
+
+The keep-out's obstructions above M7 are left out with the rest. They only
+keep the top's own router out of the square, and that router never goes
+above M7. The written LEF is read back with the kit's technology LEF. It
+must give the die's size and as many pins and shapes as were written, with
+no obstruction or pin above M7. A failure prints a line that starts with
+``FAIL``, and no LEF is written. ``make handoff-lef-case`` shows the step
+failing on a copy of the top with an M8 supply strap and an M8 wire
+(``tests/cases/lef_m8_route.tcl``), and on a LEF whose M4 pins name a layer
+that the kit lacks (``tests/cases/lef_unknown_layer.sed``).
 
 The resolved mode files serve an integration flow without the sign-off
 command. For each level, mode and corner, ``scripts/mode_sdc.tcl`` loads the

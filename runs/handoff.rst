@@ -178,6 +178,59 @@ differ. A file that still sources the helper
 (``tests/cases/sdc_helper_left.sdc``) is refused, and so is a top GDS whose
 ``wlr_part`` is an empty cell (``tests/cases/gds_empty_part.py``).
 
+Top LEF
+-------
+
+The tool's LEF of the top obstructed M1 to M9 and Pad over the whole die.
+``write_abstract_lef -bloat_occupied_layers`` covers every layer that holds
+a shape of the block, and it counts the block's own obstructions, among them
+the keep-out's 30 by 30 um obstruction on every routing layer of the kit.
+With the keep-out's obstructions on M8, M9 and Pad deleted from a copy of
+the floorplan, the tool's LEF obstructs only up to M7.
+
+``make handoff-lef`` now writes the hand-off LEF without the obstructions
+above ``MAX_ROUTING_LAYER`` (M7), after ``scripts/handoff_lef.tcl`` has found
+no wire, via, special wire, pin, fill shape or obstruction of the top above
+M7 and no master pin or obstruction there. ``handoff-files`` runs it in
+place of copying the tool's LEF. We ran it on copies of the top's
+``2_floorplan.odb`` and ``3_place.odb`` from a sign-off build that had not
+yet routed the top, with a LEF written from each by the same command as the
+views script. Neither database is routed, so the wire part read no wires
+there. It was also run on a copy of that build's routed partition
+(``6_final.odb``, 21,183 nets with wires, in 2.5 s). With the partition's
+own limit of M5 it passed, and with M4 it failed on the M5 wires and
+straps, as it must.
+
+.. list-table:: Top, placement copy
+   :header-rows: 1
+
+   * - item
+     - result
+   * - special wires read
+     - 153,063 shapes, none above M7
+   * - keep-out obstructions left out
+     - M8, M9, Pad
+   * - highest layer of the masters
+     - ``wlr_part`` M5, the three SRAMs M4, 165 cell masters M2
+   * - hand-off LEF obstructions
+     - M1 to M7 (and the implant layers), over the whole die
+   * - read back
+     - 235.170 by 402.840 um, 2,830 pins, 3,382 shapes, as written
+
+``make handoff-lef-case`` ran on the floorplan copy and passed. With an M8
+``VDD`` strap across the die and a wire that leaves M7 through a ``VIA78``
+(``tests/cases/lef_m8_route.tcl``), the step reports::
+
+   FAIL wires: 1 on M8, first lef_case_m8
+   FAIL vias: 1 on M8, first VIA78 in lef_case_m8
+   FAIL vias: 1 on V7, first VIA78 in lef_case_m8
+   FAIL swires: 1 on M8, first VDD (0.000 201.420) (235.170 201.964)
+
+With every M4 pin moved to a layer that the kit lacks
+(``tests/cases/lef_unknown_layer.sed``), the LEF reader only warns, and the
+step fails on ``FAIL lef/shapes: 974 shapes read, 3382 written``. Neither
+case leaves a LEF behind.
+
 Not run
 -------
 
@@ -189,6 +242,9 @@ Not run
   seen only to skip.
 - The top's views were not compared with flat timing, and no sign-off check
   reads them.
+- ``make handoff-lef`` has not run on a routed top, because none of the
+  current flow was at hand. Its wire and via part has read only the
+  partition's routed database and the bad case.
 - The resolved files were read only in OpenSTA. Another tool may treat an
   output delay's reference differently, which is why the files give plain
   numbers.

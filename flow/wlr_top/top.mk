@@ -64,7 +64,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_JOBS ?= 2
 PYTHON_EXE ?= python3
 
-.PHONY: handoff handoff-files handoff-reports handoff-sdc handoff-case
+.PHONY: handoff handoff-files handoff-lef handoff-reports handoff-sdc handoff-case handoff-lef-case
 
 handoff: final-top
 	$(MAKE) --no-print-directory handoff-files
@@ -77,7 +77,8 @@ handoff-files:
 	cp $(PART_RESULTS)/wlr_part.lef $(PART_RESULTS)/wlr_part_slow.lib $(PART_RESULTS)/wlr_part_typical.lib \
 	  $(PART_RESULTS)/wlr_part_fast.lib $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.v \
 	  $(PART_RESULTS)/6_final.spef $(HANDOFF)/wlr_part/
-	cp $(TOP_RESULTS)/wlr_top.lef $(TOP_RESULTS)/wlr_top_slow.lib $(TOP_RESULTS)/wlr_top_typical.lib \
+	$(MAKE) --no-print-directory handoff-lef
+	cp $(TOP_RESULTS)/wlr_top_slow.lib $(TOP_RESULTS)/wlr_top_typical.lib \
 	  $(TOP_RESULTS)/wlr_top_fast.lib $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
 	  $(TOP_RESULTS)/6_final.spef $(HANDOFF)/wlr_top/
 	$(PYTHON_EXE) scripts/gds_merged.py $(HANDOFF)/wlr_top/6_final.gds 8
@@ -92,6 +93,21 @@ handoff-reports:
 	  test -s $(HANDOFF)/trunk/trunk_$$run.txt && test -s $(HANDOFF)/trunk/trunk_$$run.log || exit 1; \
 	  test -s $(HANDOFF)/cken/cken_$$run.log || exit 1; \
 	done
+
+# TOP LEF
+# write_abstract_lef obstructs every layer that holds a shape of the top
+# over the whole die, and the keep-out's obstructions take that up to Pad.
+# The hand-off LEF leaves out the layers above MAX_ROUTING_LAYER, once the
+# final database shows no wire, via, strap, pin, fill or master shape of the
+# top on them (scripts/handoff_lef.tcl).
+LEF_DB ?= $(TOP_RESULTS)/6_final.odb
+LEF_IN ?= $(TOP_RESULTS)/wlr_top.lef
+LEF_OUT ?= $(HANDOFF)/wlr_top/wlr_top.lef
+LEF_LOG ?= handoff_lef
+
+handoff-lef:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_lef.tcl RUN_LOG_NAME_STEM=$(LEF_LOG) \
+	  LEF_DB=$(abspath $(LEF_DB)) LEF_IN=$(abspath $(LEF_IN)) LEF_OUT=$(abspath $(LEF_OUT))
 
 # RESOLVED MODE FILES
 # The mode files take the port budgets' reference from the sign-off command's
@@ -142,3 +158,26 @@ handoff-case:
 	$(PYTHON_EXE) tests/cases/gds_empty_part.py $(HANDOFF_CASE)/empty_part.gds
 	! $(PYTHON_EXE) scripts/gds_merged.py $(HANDOFF_CASE)/empty_part.gds 8 > $(HANDOFF_CASE)/gds.log 2>&1
 	grep -q '^FAIL gds: wlr_part is an empty abstract' $(HANDOFF_CASE)/gds.log
+
+# The LEF step must fail on a copy of the top with an M8 strap and an M8
+# wire, and on a LEF whose M4 pins are moved to a layer that the kit lacks.
+# It writes no LEF in either case.
+LEF_CASE := $(BUILD)/handoff_lef_case
+
+handoff-lef-case:
+	rm -rf $(LEF_CASE) && mkdir -p $(LEF_CASE)
+	CASE_DB_IN=$(LEF_DB) CASE_DB_OUT=$(LEF_CASE)/m8_route.odb openroad -exit -no_init -no_splash -threads 1 \
+	  tests/cases/lef_m8_route.tcl > $(LEF_CASE)/m8_route_db.log 2>&1
+	$(MAKE) --no-print-directory handoff-lef LEF_DB=$(LEF_CASE)/m8_route.odb LEF_OUT=$(LEF_CASE)/m8_route.lef \
+	  LEF_LOG=handoff_lef_m8_route > $(LEF_CASE)/m8_route.log 2>&1; test $$? -ne 0
+	grep '^FAIL' $(LEF_CASE)/m8_route.log
+	grep -q '^FAIL swires: 1 on M8, first VDD ' $(LEF_CASE)/m8_route.log
+	grep -q '^FAIL wires: .* on M8, first lef_case_m8$$' $(LEF_CASE)/m8_route.log
+	grep -q '^FAIL vias: 1 on V7, first VIA78 in lef_case_m8$$' $(LEF_CASE)/m8_route.log
+	test ! -e $(LEF_CASE)/m8_route.lef
+	sed -f tests/cases/lef_unknown_layer.sed $(LEF_IN) > $(LEF_CASE)/unknown_layer_in.lef
+	$(MAKE) --no-print-directory handoff-lef LEF_IN=$(LEF_CASE)/unknown_layer_in.lef LEF_OUT=$(LEF_CASE)/unknown_layer.lef \
+	  LEF_LOG=handoff_lef_unknown_layer > $(LEF_CASE)/unknown_layer.log 2>&1; test $$? -ne 0
+	grep '^FAIL' $(LEF_CASE)/unknown_layer.log
+	grep -q '^FAIL lef/shapes: ' $(LEF_CASE)/unknown_layer.log
+	test ! -e $(LEF_CASE)/unknown_layer.lef

@@ -152,7 +152,9 @@ Outside CI, since they need the routed levels:
   mode file with its port delays resolved to numbers, for every mode and
   corner of each level (`scripts/mode_sdc.tcl`), and a second session must
   time every port within 1 ps of the mode file. `make handoff-case` is its
-  bad case (`runs/handoff.rst`).
+  bad case (`runs/handoff.rst`). The top's LEF leaves M8, M9 and Pad open
+  once the final database shows nothing of the top above M7
+  (`make handoff-lef`, bad case `make handoff-lef-case`).
 - `make model` runs the two Murphi models (about 8 GB and 6 minutes).
 
 ## Status
