@@ -226,7 +226,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "slew violators [sta::max_slew_violation_count] capacitance violators [sta::max_capacitance_violation_count]"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# Buffer removal is left out: with the incremental global route open, the
+# first removed buffer stopped the repair with GRT-0703 (no route segment at
+# the pin position), on a trial of this script on the top's global route.
+repair_timing -setup -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 puts "ECO func after (estimated wires on changed nets)"
 report_worst_slack -max -digits 1
