@@ -32,6 +32,12 @@ foreach inst [$block getInsts] {
 set side_channel 11.88
 set middle_channel 16.2
 
+# Stacked macros stand apart by a gap. Abutted, the wire to the upper
+# macro's lowest pin (0.048 um above its edge) came within 0.048 um of the
+# lower macro's M4 obstruction, where M4 next to wide metal needs 0.072 um,
+# and the router left that spacing marker at every joint.
+set stack_gap 0.27
+
 set spine_west [lindex [bbox_um [$block findInst u_part4]] 2]
 set spine_east [lindex [bbox_um [$block findInst u_part0]] 0]
 set partition_top [lindex [bbox_um [$block findInst u_part0]] 3]
@@ -39,6 +45,7 @@ set bank_height 0.0
 foreach part {u_low u_middle u_high} {
   set bank_height [expr {$bank_height + [ord::dbu_to_microns [[[dict get $memories 0 $part] getMaster] getHeight]]}]
 }
+set bank_height [expr {$bank_height + 2 * $stack_gap}]
 
 # place_macro moves each macro onto the pin tracks, so every column starts
 # from where its neighbour actually ended, with a tenth of a micron to spare.
@@ -50,8 +57,10 @@ for {set bank 0} {$bank < 4} {incr bank} {
   foreach part {u_low u_middle u_high} {
     set inst [dict get $memories $bank $part]
     fix $inst $x $y [lindex $bank_orientations $bank]
-    lassign [bbox_um $inst] left bottom right y
+    lassign [bbox_um $inst] left bottom right top
+    set y [expr {$top + $stack_gap}]
   }
+  set y $top
   if {$bank == 0} {
     set bank_west $left
   }
