@@ -110,12 +110,12 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # ECO
-# Repaired on OpenRCX parasitics of the routed top, which read M1's setup as
-# sign-off did (-146.4 ps). The changed nets are estimated from placement and
-# the detailed router draws every wire again, so setup and slew keep larger
-# margins than hold: in run M2 the setup that the ECO read at +15.5 ps came
-# out at -74.5 ps once routed.
-export ECO_SETUP_MARGIN = 25
+# Repaired on OpenRCX parasitics of the routed top, which read M1's and M4's
+# setup as sign-off did (-146.4 and -34.0 ps). The changed nets are estimated
+# from placement and the detailed router draws every wire again, so setup and
+# slew keep larger margins than hold: in run M4 the setup that the ECO read
+# at +23.7 ps came out at -34.0 ps once routed.
+export ECO_SETUP_MARGIN = 60
 export ECO_HOLD_MARGIN = 10
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 15

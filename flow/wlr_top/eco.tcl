@@ -225,6 +225,36 @@ puts "ECO func before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "slew violators [sta::max_slew_violation_count] capacitance violators [sta::max_capacitance_violation_count]"
+
+# HOLD BUFFERS ON SETUP PATHS
+# The hold repair after the tree, on estimated wires, left HB4xp67 chains on
+# landing paths that the routed top times with hold to spare. In run M4 two
+# of them took 218 ps at SS ahead of u_column_west/landed_row[142], whose
+# path missed setup by 34 ps with 116 ps of hold at FF. Each hold buffer on a
+# path inside the setup margin becomes a BUFx2, and the hold repair that
+# follows the setup repair adds back what either mode needs (on M4's
+# parasitics, with paths inside 25 ps: 260 buffers, setup -34.0 to -25.0 ps,
+# TNS -777 to -88 ps, hold unchanged at +5.3 ps func and +3.7 ps shift).
+set fast_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt_suffix]
+set hold_buffers [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $::env(ECO_SETUP_MARGIN)] {
+  foreach pin [[$path_end path] pins] {
+    set sta_inst [$pin instance]
+    if {$sta_inst in {NULL {}}} continue
+    set inst [sta::sta_to_db_inst $sta_inst]
+    if {$inst in {NULL {}} || [$inst isDoNotTouch]} continue
+    if {[string match HB* [[$inst getMaster] getName]]} {
+      dict set hold_buffers [$inst getName] $inst
+    }
+  }
+}
+dict for {name inst} $hold_buffers {
+  $inst swapMaster $fast_buffer
+}
+puts "ECO hold buffers on setup paths made BUFx2: [dict size $hold_buffers]"
+report_worst_slack -max -digits 1
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 # Buffer removal is left out: with the incremental global route open, the
 # first removed buffer stopped the repair with GRT-0703 (no route segment at
