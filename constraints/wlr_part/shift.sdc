@@ -62,7 +62,8 @@ set_input_delay {*}$scan_outside 0 $resets
 set_max_delay 400 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# READ POINTER
+# CROSSINGS
+# CORE_CLK TO MC_CLK: READ POINTER
 # One scan clock reaches both clock ports, so the read pointer crossing is
 # timed from the short core_clk tree into the long mc_clk tree. Its hold check
 # is dropped on the same objects as in the functional mode file, because every

@@ -5,8 +5,12 @@
 # clock gets a tree of its own here. The controller muxes are reached through
 # an H in each edge channel, which takes about as long as the trunk, and the
 # link mux beside the port through a long chain of delay buffers. The chain
-# lengths follow the shift leaf arrivals in the trunk run record.
-set scan_delay_stages {link 17 controller 2}
+# lengths follow the shift leaf arrivals in the trunk run record. With two
+# controller stages the partitions' mc_clk leaves came 20 to 40 ps ahead of
+# the earliest core leaves in shift at SS (run M4: shift leaf spread 119.7 ps,
+# and mc_clk to core_clk synchronizers inside the partitions 34.4 ps short of
+# hold read flat), so each column's chain has four.
+set scan_delay_stages {link 17 controller 4}
 
 proc first_load {net} {
   foreach iterm [$net getITerms] {
