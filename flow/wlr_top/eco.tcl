@@ -253,6 +253,11 @@ dict for {name inst} $hold_buffers {
   $inst swapMaster $fast_buffer
 }
 puts "ECO hold buffers on setup paths made BUFx2: [dict size $hold_buffers]"
+
+# The masters are swapped in the database behind the estimator's back, and
+# repair_design then stopped with EST-0104 (inconsistent parasitics state),
+# so the mode file and the parasitics are read again.
+read_mode $::env(MODE_SDC)
 report_worst_slack -max -digits 1
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
