@@ -321,11 +321,23 @@ failing endpoint.
    * - top clock run M3
      - ``wlr_top``
      - ``5_1_grt`` on M1's placement, trunk rule at default width, enable
-       registers moved, longer scan controller chains
+       registers moved (the controller chains stayed at two stages)
      - not read
      - not read
      - +10.0 at the clock stage (estimated wires)
      - 136
      - not run
+     - 94,736 die
+     - ``wlr_top_closure.rst``
+   * - top closure run M4
+     - ``wlr_top``
+     - ``6_final``, ``make signoff`` from an empty build folder, ECO with
+       the routed guides kept (sign-off groups slack, electrical and routing
+       only)
+     - -34.0
+     - -777
+     - met (+4.5)
+     - 136
+     - 8 router (M4 spacing at the macro joints), deck not run
      - 94,736 die
      - ``wlr_top_closure.rst``

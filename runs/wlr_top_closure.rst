@@ -291,3 +291,110 @@ route on M1's placement (four threads). The bank enable then passes one
 cell from its register, the clock stage ends at +68.6 ps setup and +10.0 ps
 hold on estimated wires with 8,432 shift hold buffers, and global route
 overflows by 136 (M6 42, M7 75) against M1's 200. M3 was not routed.
+
+Commit 4ddcf8c did not change the controller chains: ``clock_scan.tcl``
+kept two stages, although the commit and this record named four. Runs M4
+and M5 therefore ran with two, and the change came with d23cdf2 (run M6).
+
+Run M4: the head flow from an empty build folder, guides kept in the ECO
+-------------------------------------------------------------------------
+
+M4 is ``make signoff`` at commit e3e2053 from an empty build folder, on a
+replaced machine whose cores are about twice as fast: the partition, its
+sign-off and views in 34 minutes, the top to the end of its detailed route
+in another 55. Its ECO stage ran with the script of 9c1e487. The partition
+gives SIGNOFF PASS (28 checks), and ``signoff run --release`` on it passes
+as well.
+
+The top's clock stage and global route repeat M3 (8,432 shift hold buffers,
+overflow 136). The detailed router fell from 20,442 violations to 14 in six
+rounds and then held at 8 for the rest of its 20 (41 minutes, 27.2 GB)::
+
+    violation type: Metal Spacing
+        srcs: inst:g_bank\[0\].u_bank/u_low net:bank_row\[0\]\[128\]
+        bbox = (76.0320, 272.4960) - (76.0560, 272.5440) on Layer M4
+
+All eight sit where two macros of a bank column abut. The upper macro's
+lowest pin (``rd_out[0]``, 0.048 um above its edge) is reached on M4 0.048
+um from the lower macro's M4 obstruction, and M4 beside wide metal needs
+0.072 um. Commit 9349728 stacks the macros 0.27 um apart.
+
+The ECO kept the routed guides of every net that it did not change. Its own
+reading on OpenRCX parasitics went from -103.3 ps setup, -11.7 ps shift
+hold and 390 slew violators to +23.7 ps, +10.0 ps and none. The incremental
+global route gave new guides to 452 nets, and the detailed router, starting
+from guides alone, ended at the same 8 markers. The first trial of the
+incremental route, on the top's global route database, had stopped with
+GRT-0703 at the first buffer that the setup repair removed, so the ECO's
+setup repair runs without buffer removal.
+
+The make that ran M4 then went on to rebuild the floorplan, because the
+macro gap of 9349728 changed a prerequisite of the floorplan stage in the
+same checkout. It was stopped, and M4's ECO database was finished with the
+flow's ``do-finish`` and ``do-gds`` steps. ``signoff run --only
+slack,electrical,routing`` and ``make flat-timing trunk-report cken-report``
+then read it::
+
+    OPEN  slack   fail setup/func/SS: -0.033971 ns, u_arbiter/row_first[5]$_SDFF_PN0_/QN
+                  to u_column_west/landed_row[142]$_DFF_P_/D; 74 of 21058 endpoints miss
+    PASS  electrical
+    OPEN  routing fail rules/Metal_Spacing/M4: 8
+
+The worst path carries two ``HB4xp67`` hold buffers ahead of the landing
+register (218 ps at SS), which the tree stage put in on estimated wires.
+Read with sign-off's own mode files on M4's parasitics, the path has
+116.5 ps of hold at FF in both modes with them. On M4's parasitics, making
+every hold buffer on a path within 25 ps of setup a ``BUFx2`` (260 of them)
+took setup from -34.0 to -25.0 ps and its total from -777 to -88 ps with
+hold unchanged (+5.3 ps func, +3.7 ps shift). Commit 850dfd1 puts that step
+into the ECO ahead of the repairs, with a setup margin of 60 ps, since the
+ECO's estimate of the nets it changes read 58 ps high in M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - M2
+     - M4
+   * - func setup, SS
+     - -74.5 ps (33 endpoints)
+     - -34.0 ps (74 endpoints)
+   * - hold, every mode and corner
+     - +7.2 ps
+     - +4.5 ps
+   * - slew misses
+     - 88
+     - none
+   * - router markers
+     - 8 (M4 spacing at the macro joints)
+     - 8 (the same)
+   * - gate pin spread, SS / FF
+     - 24.0 / 19.2 ps
+     - 17.6 / 15.2 ps
+   * - core insertion and skew, SS
+     - 572.9 / 61.6 ps
+     - 590.3 / 82.4 ps
+   * - shift leaf spread, SS / FF
+     - 101.8 / met
+     - 119.7 / 92.7 ps
+   * - cken: cells to the bank gate
+     - 3
+     - 1 (every gate 1)
+   * - flat shift hold, SS / FF
+     - -44.1 / -47.8 ps
+     - -34.4 / -46.7 ps
+
+The shift leaf spread runs from ``u_part7``'s mc_clk leaves at 525.1 ps to
+``u_checkpoint/discards[50]`` at 644.8 ps. In shift the partitions' mc_clk
+leaves of columns 0, 1 and 4 to 7 reach 525 to 565 ps and the core leaves
+562 to 645 ps. Read flat, 44 hold checks miss at SS and 104 at FF, every one
+at the D pin of a synchronizer's first stage or of ``log_row``: the read
+pointer into ``u_write/u_read_sync`` (core_clk to mc_clk, whose hold check
+the partition's shift mode file drops, but under a heading that the flat
+read did not take), and the write pointer, the epoch toggle, the records and
+``cfg_drop`` from mc_clk into core_clk, which miss because the mc_clk leaves
+come early. Commit d23cdf2 gives the controller chains their four stages
+and moves the read pointer exception under the partition's CROSSINGS
+heading, which the flat read takes for each copy.
+
+Sign-off's drc, lvs and the other groups were not run on M4.
