@@ -112,11 +112,12 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # ECO
 # Repaired on OpenRCX parasitics of the routed top, which read M1's and M4's
 # setup as sign-off did (-146.4 and -34.0 ps). The changed nets are estimated
-# from placement and the detailed router draws every wire again, so setup and
-# slew keep larger margins than hold: in run M4 the setup that the ECO read
-# at +23.7 ps came out at -34.0 ps once routed.
-export ECO_SETUP_MARGIN = 60
-export ECO_HOLD_MARGIN = 10
+# from placement and the detailed router draws every wire again, so the
+# margins cover what the route took back: in run M4 setup read +23.7 ps by
+# the ECO came out at -34.0 ps, and in run M5 +60.1 ps came out at -1.4 ps
+# and shift hold at +10.0 ps came out at -6.0 ps FF.
+export ECO_SETUP_MARGIN = 75
+export ECO_HOLD_MARGIN = 20
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 15
 export ECO_ROUTE_ITERATIONS = 20
