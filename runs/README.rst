@@ -341,3 +341,15 @@ failing endpoint.
      - 8 router (M4 spacing at the macro joints), deck not run
      - 94,736 die
      - ``wlr_top_closure.rst``
+   * - top closure run M5
+     - ``wlr_top``
+     - ``6_final``, ``make signoff`` in a clean clone, macros 0.27 um apart,
+       hold buffers on setup paths swapped in the ECO (its ECO stage run by
+       hand, see the record)
+     - -1.4
+     - -1.4
+     - -6.0 FF shift (1 endpoint)
+     - 191
+     - 1 router, none judged by the deck (sampled)
+     - 94,736 die
+     - ``wlr_top_closure.rst``

@@ -398,3 +398,71 @@ and moves the read pointer exception under the partition's CROSSINGS
 heading, which the flat read takes for each copy.
 
 Sign-off's drc, lvs and the other groups were not run on M4.
+
+Run M5: macros apart, hold buffers swapped in the ECO
+-----------------------------------------------------
+
+M5 is ``make signoff`` at commit 9349728 in a clean clone with an empty
+build folder. The partition again gives SIGNOFF PASS (27 checks; ``lock``
+has nothing to compare in a clone outside the project's folder). The top's
+clock stage put in 8,556 shift hold buffers, global route overflowed by 191
+(M7 116), and the detailed router reached 0 violations in six rounds (41
+minutes, 27.1 GB): the macro gap removed the eight markers at the joints::
+
+    20264  3464  2509  154  13  0
+
+The ECO stage read -142.9 ps setup on the routed parasitics. With the script
+of 850dfd1 it made 838 hold buffers on paths within 60 ps of setup
+``BUFx2`` (setup -74.2 ps) and then stopped in repair_design::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+Commit 9f5a434 reads the mode file and parasitics again after the swap. Its
+ECO stage was run by hand on M5's routed database, since starting ``make
+signoff`` again writes the partition's views anew, and those are
+prerequisites of the top's floorplan: the restarted make began to rebuild
+the top from the floorplan and was stopped. The ECO then read +60.1 ps
+setup, +10.0 ps hold and no slew miss, changed 1,327 cells, gave new guides
+to 444 nets, and the detailed router went from 20,810 violations to 1 in 20
+rounds. The flow's ``do-finish`` and ``do-gds`` steps wrote the final
+database.
+
+The whole sign-off run on M5 passes 23 checks, ``lvs``, ``drc``, ``ir``
+and ``electrical`` among them (those three fail only on pending rows that
+no longer match anything). It leaves::
+
+    fail setup/func/SS: -0.00142 ns, u_packer/_31010_/QN to
+         u_packer/residue[107]$_SDFFCE_PN0P_/D; 1 of 21058 endpoints miss
+    fail hold/shift/FF: -0.006015 ns, u_tx_fifo/read_gray[3]$_SDFF_PN0_/QN to
+         u_tx_fifo/u_read_gray_sync/stage1[3]$_DFF_P_/D; 1 of 18706 endpoints miss
+    fail slew/func/TT: 73.002 ps (at most 60), u_packer/entry_data[0][143]$_DFFE_PP_/CLK; 2 of 7324 pins over
+    fail rules/Metal_Spacing/M4: 1 ... pending at 102.550 135.564 um
+
+The setup and hold misses sit on paths that the ECO read at +60.1 and
++10.0 ps: what the router took back on the changed nets was more than the
+margins. Commit dfc494c raises them to 75 and 20 ps for the next run. The
+router marker lies at the keep-out's west edge, where a wire of ``pending``
+runs 0.070 um from the keep-out's M4 obstruction. The two slow clock pins
+at TT were not diagnosed in this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - M4
+     - M5
+   * - func setup, SS
+     - -34.0 ps (74 endpoints)
+     - -1.4 ps (1 endpoint)
+   * - hold, every mode and corner
+     - +4.5 ps
+     - -6.0 ps shift FF (1 endpoint)
+   * - clock pin slew at TT
+     - not run
+     - 73.0 ps on 2 pins (60)
+   * - router markers after the ECO
+     - 8
+     - 1
+   * - DRC markers (sampled)
+     - not run
+     - none judged
