@@ -353,3 +353,14 @@ failing endpoint.
      - 1 router, none judged by the deck (sampled)
      - 94,736 die
      - ``wlr_top_closure.rst``
+   * - top closure run M6
+     - ``wlr_top``
+     - ``6_final``, ``make signoff`` in a clean clone, four controller
+       stages, ECO margins 75 and 20 ps
+     - -5.3
+     - -5.3
+     - -14.5 FF shift (1 endpoint)
+     - 274
+     - 0 router, none judged by the deck (sampled)
+     - 94,736 die
+     - ``wlr_top_closure.rst``

@@ -466,3 +466,93 @@ at TT were not diagnosed in this run.
    * - DRC markers (sampled)
      - not run
      - none judged
+
+Run M6: four controller stages, from a clean clone
+--------------------------------------------------
+
+M6 is ``make signoff`` at commit 9f5a434 in a clean clone with an empty
+build folder, on eight threads for the top. The ECO margins of dfc494c
+(setup 75 ps, hold 20 ps) were pulled into the clone before its ECO stage
+began; no other file changed during the run. The partition gives SIGNOFF
+PASS. With four stages in each controller chain, the top's clock stage put
+in 9,922 shift hold buffers (8,556 in M5) and ended at +45.1 ps setup on
+estimated wires, and global route overflowed by 274 (M6 63, M7 189). The
+detailed router reached 0 violations in eight rounds (41 minutes, 27.4 GB).
+
+The ECO read -148.0 ps setup, -26.7 ps shift hold and 220 slew violators on
+the routed parasitics. It made 1,035 hold buffers ``BUFx2`` (setup -53.4 ps),
+and its shift hold repair stopped inside the 20 ps margin::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+It then read +75.1 ps setup, +20.0 ps hold and no slew miss, changed 6,436
+cells and gave new guides to 6,384 nets. The detailed router went from
+22,674 violations to 0 in 20 rounds.
+
+The whole sign-off run passes 23 checks, ``routing``, ``lvs``, ``drc``
+and ``ir`` among them (the first two fail only on pending rows that no
+longer match). It leaves::
+
+    fail setup/func/SS: -0.005347 ns, u_packer/_31010_/QN to
+         u_packer/residue[92]$_SDFFCE_PN0P_/D; 1 of 21058 endpoints miss
+    fail hold/shift/FF: -0.014543 ns, u_tx_fifo/read_gray[3]$_SDFF_PN0_/QN to
+         u_tx_fifo/u_read_gray_sync/stage1[3]$_DFF_P_/D; 1 of 18706 endpoints miss
+    fail slew/func/SS: 15 pins over; worst u_column_east/place17689/A 0.3491 ns
+    fail slew/func/FF: 33 pins over; worst u_packer/_20624_/A2 0.3443 ns
+    fail slew/func/TT: 79.818 ps (at most 60), u_packer/entry_data[0][143]$_DFFE_PP_/CLK; 2 of 7324 pins over
+
+``make checks`` on M6: scan shift (35 chains), xprop, targets and the cken
+report pass. The trunk report meets every functional target (core insertion
+580.0 ps, skew 77.5 ps, gate pins 25.5 ps SS) and the shift leaf spread at
+SS (89.7 ps), and misses it at FF (108.8 ps, from ``u_rx_fifo`` at 310.8 ps
+to ``u_column_east/landed_row[208]`` at 419.6 ps, both core leaves). Flat
+timing reads setup as sign-off does and shift hold at -25.6 ps SS (19
+endpoints) and -19.8 ps FF, at the epoch synchronizer's first stage inside
+the partitions.
+
+The ECO leaves the same two endpoints short in M5 and M6. Both lie on paths
+that its own reading put inside its margins before the route, and in M6 the
+larger margins brought more changed nets, more rerouted guides and slew
+misses on the changed east column nets. The shift hold endpoint is the link
+clock's read pointer into its core_clk synchronizer, whose hold the ECO
+repairs under the shift mode file without the ``test_mode`` constant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - M4
+     - M5
+     - M6
+   * - func setup, SS
+     - -34.0 ps (74)
+     - -1.4 ps (1)
+     - -5.3 ps (1)
+   * - shift hold, FF
+     - met
+     - -6.0 ps (1)
+     - -14.5 ps (1)
+   * - slew misses, SS / TT / FF
+     - none
+     - none
+     - 15 / 14 / 33
+   * - clock pin slew, TT
+     - not run
+     - 73.0 ps (2 pins)
+     - 79.8 ps (2 pins)
+   * - router markers after the ECO
+     - 8
+     - 1
+     - 0
+   * - shift leaf spread, SS / FF
+     - 119.7 / 92.7 ps
+     - 120.1 / 102.0 ps
+     - 89.7 / 108.8 ps
+   * - flat shift hold, SS / FF
+     - -34.4 / -46.7 ps
+     - -54.4 / -34.5 ps
+     - -25.6 / -19.8 ps
+   * - cells in the top
+     - not read
+     - 57,024
+     - 63,279
