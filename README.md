@@ -10,9 +10,9 @@ negative acknowledgment and epoch checkpoints from a sideband. It is built in
 ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, as a
 partition hardened once and placed eight times, and a top around it.
 
-![Routed top, run M5](runs/wlr_top_route.png)
+![Routed top, run M6](runs/wlr_top_route.png)
 
-The routed top (run M5 of `runs/wlr_top_closure.rst`): the eight partitions in
+The routed top (run M6 of `runs/wlr_top_closure.rst`): the eight partitions in
 two columns, the four log bank columns above the keep-out and the packer and
 transmit FIFO macros below it.
 
@@ -21,15 +21,15 @@ transmit FIFO macros below it.
 The partition signs off: its whole `signoff run` gives SIGNOFF PASS
 (28 checks, the die area goal among them), and so does its run with
 `--release`. The top is routed to GDS but not signed off. Its whole run on
-run M5 passes 23 checks, LVS, DRC, IR drop, electrical and every functional
-hold check among them, and leaves setup at -1.4 ps SS and shift hold at
--6.0 ps FF (one endpoint each), two clock pins at 73 ps of slew at TT
-(limit 60) and one router marker at the keep-out's edge. The project's
-trunk report meets every functional clock target and misses the shift leaf
-spread (120.1 ps SS), and flat timing misses shift hold at synchronizers
-inside the partitions; both come from the scan clock's controller chains,
-whose four stages run as M6. Every miss stands in `signoff/pending` with
-its figure, and the records in `runs/` give causes.
+run M6, `make signoff` in a clean clone, passes 23 checks, routing, LVS,
+DRC and IR drop among them, and leaves setup at -5.3 ps SS and shift hold
+at -14.5 ps FF (one endpoint each), slew on 15 to 33 pins, and two clock
+pins at 80 ps of slew at TT (limit 60). The project's trunk report meets
+every functional clock target and the shift leaf spread at SS, and misses
+that spread at FF (108.8 ps); flat timing misses shift hold at
+synchronizers inside the partitions (-25.6 ps SS). The cken report, scan
+shift, the four-state run and the targets pass. Every miss stands in
+`signoff/pending` with its figure, and the records in `runs/` give causes.
 
 RTL freeze: the RTL (`rtl/`) and the design files (`designs/`) are frozen at
 commit 6f41415. The last RTL change (c361966) put one `packer_clk` register
@@ -42,40 +42,39 @@ functional fault or a timing miss that a run names, each with its reason.
 
 Partition figures come from its whole sign-off run at commit 6d086bc on the
 layout that `make views-part` built from a clean build folder at commit
-fc3f64d (partition route run 4); run M4 (`make signoff` at e3e2053) and run
-M5 rebuilt it with the same figures. Top figures come from run M5: `make
-signoff` at commit 9349728 in a clean clone, whose ECO stage was run by hand
-with the script of 9f5a434 and the margins of 850dfd1
-(`runs/wlr_top_closure.rst`), judged by the whole sign-off run and `make
-flat-timing trunk-report cken-report` at that commit. The SRAM models are
-typical only and derated by 10% each way, so every figure at the top that
-rests on them is an estimate.
+fc3f64d (partition route run 4); runs M4 to M6 rebuilt it with the same
+figures. Top figures come from run M6: `make signoff` at commit 9f5a434 in
+a clean clone, with the ECO margins of dfc494c pulled in before its ECO
+stage (`runs/wlr_top_closure.rst`). The figures of the previous run, M5,
+are named where they are better. The SRAM models are typical only and
+derated by 10% each way, so every figure at the top that rests on them is
+an estimate.
 
 | target | specification | partition | top | run |
 |---|---|---|---|---|
-| `core_clk` period at SS | 889 ps | met, +38.9 ps | missed, -1.4 ps (1 endpoint) | partition route run 4, top M5 |
-| `mc_clk` period at SS | 1,250 ps | met | met in flat timing | M5, `make flat-timing` |
-| `lnk_clk` period at SS | 1,000 ps | | met in flat timing | M5, `make flat-timing` |
-| hold, both modes | 0 ps | met, +5.3 ps FF | func met (+8.4 ps FF); shift -6.0 ps FF (1 endpoint); shift -34.5 ps FF at synchronizers inside the partitions in flat timing | M5 |
+| `core_clk` period at SS | 889 ps | met, +38.9 ps | missed, -5.3 ps (1 endpoint; M5 -1.4 ps) | partition route run 4, top M6 |
+| `mc_clk` period at SS | 1,250 ps | met | met in flat timing | M6, `make flat-timing` |
+| `lnk_clk` period at SS | 1,000 ps | | met in flat timing | M6, `make flat-timing` |
+| hold, both modes | 0 ps | met, +5.3 ps FF | func met (+9.5 ps FF); shift -14.5 ps FF (1 endpoint; M5 -6.0 ps); shift -25.6 ps SS at synchronizers inside the partitions in flat timing | M6 |
 | sustained rate, `link_cycles_per_8_records` | at most 21 | | 21.00 | bench `workload` |
 | first beat to log, `first_beat_latency_cycles` | at most 18 | | 12.16 (exact probes only, 11.25 to 12.22 over seeds 1 to 12) | bench `latency` at b7aa5c3 |
-| core insertion, skew, gate pin spread | 600, 100, 30 ps | | met at SS and FF | M5, `make trunk-report` |
+| core insertion, skew, gate pin spread | 600, 100, 30 ps | | 580.0, 77.5, 25.5 ps at SS (met) | M6, `make trunk-report` |
 | mc insertion, skew | 350, 80 ps | 252.3, 49.0 ps at SS (partition alone) | 296.6, 33.5 ps at SS (flat, M1) | partition route run 4, M1 |
-| gated share of core flops and SRAM clock pins | at least 85% | | 89.8% | M5, `make trunk-report` |
-| shift leaf spread | 100 ps | | 120.1 ps at SS, 102.0 ps at FF (missed) | M5, `make trunk-report` |
+| gated share of core flops and SRAM clock pins | at least 85% | | 89.8% | M6, `make trunk-report` |
+| shift leaf spread | 100 ps | | 89.7 ps at SS (met), 108.8 ps at FF (missed) | M6, `make trunk-report` |
 | partition utilization | 58% | 58.7% placed, 66.9% routed | | `make targets-part` |
-| top channel width | at most 12 um | | 4.308 to 11.880 um | `make targets-top` on M2 |
-| SLVT share | at most 32% of cells | 10.8% | 21.3% | `make targets-part`, `targets-top` on M2 |
-| static IR drop | 1.0% partition, 2.0% top | 0.21% | 1.89% worst (estimate, ideal supplies at the M7 pins) | sign-off, M5 |
-| power | | 3.08 mW | 167.3 mW (estimate) | sign-off, M5 |
-| cells | about 21,000 a partition, 18,000 top | 20,887 placed (17,559 synthesized) | 57,024 in the layout (41,126 synthesized) | sign-off, M5 |
+| top channel width | at most 12 um | | 4.308 to 11.880 um | `make targets-top` on M6 |
+| SLVT share | at most 32% of cells | 10.8% | 19.9% | `make targets-part`, `targets-top` on M6 |
+| static IR drop | 1.0% partition, 2.0% top | 0.21% | 1.92% worst (estimate, ideal supplies at the M7 pins) | sign-off, M6 |
+| power | | 3.08 mW | 167.9 mW (estimate) | sign-off, M6 |
+| cells | about 21,000 a partition, 18,000 top | 20,887 placed (17,559 synthesized) | 63,279 in the layout (41,126 synthesized) | sign-off, M6 |
 | partition outline | from 58% utilization | 59.832 x 94.500 um (5,654.1 um2) | | `flow/wlr_part/floorplan.tcl` |
 | die outline | about 1:2 | | 235.170 x 402.840 um (94,736 um2) | `flow/wlr_top/floorplan.tcl` |
 
-The top holds 57,024 cells of its own in run M5 and 8 x 20,887 in the
-partitions, 224,120 placed cells in all against the 186,000 planned. The
+The top holds 63,279 cells of its own in run M6 and 8 x 20,887 in the
+partitions, 230,375 placed cells in all against the 186,000 planned. The
 packer's landing queue, which the sustained rate needs, takes most of the
-top's logic, and shift hold repair after the tree added 8,556 buffers.
+top's logic, and shift hold repair after the tree added 9,922 buffers.
 
 ## Layout
 
@@ -165,27 +164,36 @@ Outside CI, since they need the routed levels:
 
 What is open, from the runs and from reading the results:
 
-- Top routing (runs M1 to M5, `runs/wlr_top_closure.rst`): with the
+- Top routing (runs M1 to M6, `runs/wlr_top_closure.rst`): with the
   trunk rule at default width and double spacing on M6 and M7, and the bank
-  macros 0.27 um apart, the detailed router reaches 0 violations on the
-  route of M5. After the ECO one M4 spacing marker is left at the keep-out's
-  west edge. LVS passes, and the DRC deck finds nothing it judges.
+  macros 0.27 um apart, the detailed router reaches 0 violations before and
+  after the ECO in M6. LVS passes, and the DRC deck finds nothing it judges.
 - Top timing: hold is repaired at the top after the tree, in shift and
-  then in func (8,556 buffers in M5). The ECO stage repairs on OpenRCX
+  then in func (9,922 buffers in M6). The ECO stage repairs on OpenRCX
   parasitics, which read as sign-off does, keeps the routed guides of the
   nets it leaves alone, turns hold buffers on setup-critical paths into
-  `BUFx2`, and routes every signal wire again from those guides. In M5 it
-  took setup from -142.9 ps to -1.4 ps SS; the route took back more than
-  its margins on one setup and one shift hold endpoint, so the margins are
-  75 and 20 ps from dfc494c.
-- Clock trunk (M5): every functional target is met at SS and FF. The shift
-  leaf spread misses (120.1 ps SS, 102.0 ps FF), because in shift the
-  partitions' mc_clk leaves come 20 to 40 ps ahead of the core leaves. The
-  same offset makes the partitions' mc-to-core synchronizer paths miss
-  shift hold in flat timing. The controller chains were meant to get four
-  stages at 4ddcf8c but kept two until d23cdf2, which runs as M6.
-- Every enable reaches its gate through one cell in M4 and M5 (limit two),
+  `BUFx2`, and routes every signal wire again from those guides. It took
+  setup from -148.0 to -5.3 ps SS in M6 and from -142.9 to -1.4 ps in M5.
+  Each time the route of the changed nets took back more than the margins
+  on one setup and one shift hold endpoint, and in M6 the larger margins
+  left slew misses on changed nets. A last repair on the routed database
+  that routes only the touched nets, without drawing every wire again, has
+  not been made to work: the one attempt (run M1) crashed the detailed
+  router.
+- Clock trunk (M6): every functional target is met at SS and FF, and the
+  shift leaf spread at SS (89.7 ps). At FF it misses (108.8 ps) between
+  two core leaves, `u_rx_fifo` early and the east landing registers late.
+  Four stages in the scan clock's controller chains (d23cdf2) brought the
+  partitions' mc_clk leaves later in shift, and flat shift hold at the
+  mc-to-core synchronizers inside the partitions from -34.4 (M4) to
+  -25.6 ps SS.
+- Every enable reaches its gate through one cell in M4 to M6 (limit two),
   since a register more than 60 um from its gate is moved beside it.
+- Two clock pins of `u_packer` reach 73 to 80 ps of slew at TT (limit 60)
+  in M5 and M6. This has not been diagnosed.
+- A restarted `make signoff` writes the partition's views again, and those
+  are prerequisites of the top's floorplan, so the top is then rebuilt
+  from the floorplan (run M5). Within one `make signoff` the order holds.
 - Both levels estimate clock wires with the platform's values (about
   51 ohm/um). A clock wire setting (`flow/common/wire_rc.tcl`) was named by
   `SET_RC_TCL`, which the platform sets again, so it never ran; it has been
@@ -218,10 +226,10 @@ What is open, from the runs and from reading the results:
   shift sessions, which read the mode file alone, therefore time no
   rising-edge path into the 8,551 gated core leaves. The flat reports
   release `SE` for the analysis (`runs/wlr_top_precedence.rst`).
-- The ten enables meet at both corners in both modes on M4 and M5, each one
+- The ten enables meet at both corners in both modes on M4 to M6, each one
   cell from its register (`make cken-report`).
 - Sign-off's DRC deck runs on a sample of windows: 36 of the partition's 60
-  and 197 of the top's 984, so the top's clean result (run M5) covers a sample.
+  and 197 of the top's 984, so the top's clean result (run M6) covers a sample.
 - The crossings into the partitions at the top are listed as `other` and
   rest on the partition's own crossing check.
 - The root clock mux wrapper maps to ordinary gates.
