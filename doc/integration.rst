@@ -174,8 +174,8 @@ since their drops add.
      - partition sign-off
    * - ``wlr_top``
      - 2.0%
-     - 1.18% ``VDD``, 1.15% ``VSS`` (estimate, ideal supplies at the M7 pins)
-     - F10
+     - 1.92% worst rail (estimate, ideal supplies at the M7 pins)
+     - M6
 
 Routing over the partitions
 ---------------------------
