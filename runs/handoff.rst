@@ -248,3 +248,20 @@ Not run
 - The resolved files were read only in OpenSTA. Another tool may treat an
   output delay's reference differently, which is why the files give plain
   numbers.
+
+Run M6
+------
+
+``make handoff-files HANDOFF_JOBS=4`` and ``make handoff-reports`` ran on
+the final databases of run M6 in its clone. The target ``make handoff``
+itself was not called, because its prerequisite ``final-top`` would write
+the partition's views again and rebuild the top (README, Status). The LEF
+step passed (nothing of the top above M7), the merged GDS holds eight
+``wlr_part`` copies with 256,178 cell instances each::
+
+    gds: 8 wlr_part copies, each with 256178 cell instances and 195501 shapes of its own
+    PASS gds
+
+Every mode and corner of both levels was resolved and compared within
+0.001 ps of the mode file (limit 1 ps), and the trunk and cken reports were
+written into the hand-off. The top in the hand-off is not signed off.

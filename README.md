@@ -236,6 +236,7 @@ What is open, from the runs and from reading the results:
 - `make handoff` collects the hand-off views in `build/handoff`, but the top
   among them is not signed off. The mode files source the sign-off command's
   own `sdc.tcl` for the mean clock arrival at the port registers, so the
-  hand-off adds a copy of each with that arrival resolved to numbers. It was
-  built on the partition and on run F11 (`runs/handoff.rst`), but not run
-  whole, and its top files must be written again from the final run.
+  hand-off adds a copy of each with that arrival resolved to numbers. Its
+  steps (`handoff-files`, `handoff-reports`) ran on run M6
+  (`runs/handoff.rst`). The `handoff` target itself was not called, since its
+  `final-top` prerequisite would rebuild the top after a finished run.
