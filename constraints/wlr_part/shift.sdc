@@ -74,3 +74,15 @@ set_false_path -hold -from $resets
 set read_gray [get_cells u_read/read_gray*]
 set read_gray_sync [get_cells u_write/u_read_sync/stage1*]
 set_false_path -hold -from $read_gray -to $read_gray_sync
+
+# MC_CLK TO CORE_CLK: WRITE POINTER, RECORDS AND EPOCH SWITCH
+# Read flat at the top, the partitions' mc_clk leaves come up to 80 ps ahead
+# of their core_clk leaves in shift, and these crossings missed hold at their
+# D pins (run M6, make flat-timing: -25.6 ps SS at u_read/u_epoch_sync/stage1).
+# For the same reason as the read pointer, no D pin is captured in shift, so
+# the hold checks are dropped on the same objects as in the functional mode
+# file, and the SI pins that the chains use keep theirs.
+set_false_path -hold -from [get_cells u_write/write_gray*] -to [get_cells u_read/u_write_sync/stage1*]
+set_false_path -hold -from [get_cells u_storage/g_entry*.record*] -to [get_cells u_read/log_row*]
+set_false_path -hold -from [get_cells u_write/epoch_toggle_seen*] -to [get_cells u_read/u_epoch_sync/stage1*]
+set_false_path -hold -from [get_cells u_write/switch_pointer*] -to [get_cells u_read/switch_position*]

@@ -9,8 +9,15 @@
 # controller stages the partitions' mc_clk leaves came 20 to 40 ps ahead of
 # the earliest core leaves in shift at SS (run M4: shift leaf spread 119.7 ps,
 # and mc_clk to core_clk synchronizers inside the partitions 34.4 ps short of
-# hold read flat), so each column's chain has four.
-set scan_delay_stages {link 17 controller 4}
+# hold read flat), so each column's chain has four. With 17 link stages the
+# link leaves came 31 ps ahead of the earliest core leaf at FF, where the
+# delay buffers are relatively faster than the trunk (run M6: link leaves 311
+# to 332 ps FF and 551 to 572 ps SS, core leaves 342 to 420 ps FF and 557 to
+# 634 ps SS, shift leaf spread 108.8 ps FF against 100), and the link's
+# u_tx_fifo/read_gray into its core_clk synchronizer missed hold by 14.5 ps FF
+# in shift. Three more stages, about 19.5 ps each at SS and 11 at FF, bring
+# the link leaves inside the core leaves' range at both corners.
+set scan_delay_stages {link 20 controller 4}
 
 proc first_load {net} {
   foreach iterm [$net getITerms] {
