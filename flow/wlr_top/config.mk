@@ -124,16 +124,6 @@ export ECO_ROUTE_ITERATIONS = 20
 # core_clk insertion 600 ps, less 10 ps for the extraction difference
 export ECO_INSERTION_LIMIT = 590
 
-# LAST VIOLATIONS
-# The second ECO stage times the routed top on its own extracted wires and
-# routes only the nets that it touches, so small margins serve. A clock pin
-# over 64 ps at SS reads over the specification's 60 ps at TT (run M6:
-# 85.6 ps SS and 79.8 ps TT on u_packer/entry_data[0][143]).
-export ECO_CLOCK_SLEW_SS = 64
-export ECO_LAST_SETUP_MARGIN = 12
-export ECO_LAST_HOLD_MARGIN = 8
-export ECO_LAST_SLEW_MARGIN = 10
-
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/wlr_top/final_layers.tcl
 

@@ -16,25 +16,19 @@ cts-top: place-top
 route-top: cts-top
 	$(TOP_FLOW) route
 
-# ECO on the routed top, in two stages. The first repairs with margins on
-# extracted parasitics and routes the top again from guides (eco.tcl); the
-# second repairs what still misses on that route's own parasitics and
-# routes only the nets it touches (eco_last.tcl). Its database takes the
-# place of the routed one, so the flow's finishing stages read it.
+# ECO on the routed top: repair on extracted parasitics, then an incremental
+# route of the changed nets. Its database takes the place of the routed one,
+# so the flow's finishing stages read it.
 ECO_DB := $(TOP_RESULTS)/5_4_eco.odb
-ECO_LAST_DB := $(TOP_RESULTS)/5_5_eco.odb
 
 .PHONY: eco-top
 eco-top: route-top
-	$(MAKE) --no-print-directory $(ECO_LAST_DB)
+	$(MAKE) --no-print-directory $(ECO_DB)
 
 $(ECO_DB): $(TOP_RESULTS)/5_3_fillcell.odb
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-
-$(ECO_LAST_DB): $(ECO_DB)
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_last.tcl RUN_LOG_NAME_STEM=5_5_eco
-	cp $(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/5_5_eco.sdc $(TOP_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
 
 # Fill, the final report with its parasitics, and the merged GDS
 final-top: eco-top
