@@ -364,3 +364,16 @@ failing endpoint.
      - 0 router, none judged by the deck (sampled)
      - 94,736 die
      - ``wlr_top_closure.rst``
+   * - top closure run M7
+     - ``wlr_top``
+     - ``6_final``, ``make signoff`` in a clean clone at 48a08c5, 20 link
+       stages; its second ECO stage stopped (ORD-2018) and the top was
+       finished from the first ECO's database, as the flow at 07c3c52 does
+     - +18.9
+     - 0
+     - +11.0 SS shift
+     - 208
+     - 1 router (M4 spacing at the keep-out's corner), none judged by the
+       deck (sampled)
+     - 94,736 die
+     - ``wlr_top_closure.rst``

@@ -556,3 +556,119 @@ repairs under the shift mode file without the ``test_mode`` constant.
      - not read
      - 57,024
      - 63,279
+
+Run M7: link stages, partition shift crossings, first ECO alone
+----------------------------------------------------------------
+
+M7 is ``make signoff`` at commit 48a08c5 in a clean clone with an empty
+build folder. Against M6 it has three more stages on the link's scan clock
+chain (20), four hold false paths in the partition's shift mode file for
+the mc_clk to core_clk crossings (the same objects as in its functional
+file, since no D pin is captured while ``scan_en`` is high), and a second
+ECO stage, ``eco_last.tcl``. The partition gives every check but
+``record``, whose exception count rose from 33 to 37 with those four
+exceptions; ``signoff run --record`` wrote its figures.
+
+The first ECO (``eco.tcl``, margins 75 ps and 20 ps) read -117.7 ps setup,
+-78.9 ps shift hold and 247 slew violators on the routed parasitics, put in
+382 shift hold buffers, made 904 hold buffers ``BUFx2``, resized 218 cells
+and buffered 215 nets for slew, and read +76.5 ps setup, +20.0 ps hold and
+no slew miss on its estimate. Its detailed router went from 22,449
+violations to 1 in 20 rounds (67 minutes, 29.2 GB)::
+
+    violation type: Metal Spacing
+        srcs: obstruction: ... net:u_registers/_0009_
+        bbox = (102.5850, 149.2800) - (102.6290, 149.3280) on Layer M4
+
+The second stage read that database on its own extraction as sign-off
+does::
+
+    ECO last before func slow: setup 18.9 ps, hold 37.7 ps
+    ECO last before func fast: setup 256.6 ps, hold 15.1 ps
+    ECO last before shift slow: setup 184.9 ps, hold 10.7 ps
+    ECO last before shift fast: setup 298.2 ps, hold 15.1 ps
+    ECO last before slew violators 3 capacitance violators 0
+
+split the leaf net ``clknet_leaf_86_packer_clk`` in two groups, and then
+stopped in ``repair_design``::
+
+    [ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm.
+
+The stage had been tried on run M6's ECO database before the run began. There
+it split the same net (two packer flops), repaired shift hold from -12.1 ps
+to +13.9 ps FF and 15 slew violators to 3, and routed clean from the kept
+guides (every signal wire drawn again, 0 violations), but setup went from
+-5.3 ps to -9.3 ps SS: a slew repair put a BUFx24 behind
+``u_packer/place15754`` that the repairs, estimating on placement, read as
+met, and that the route reached through 126 ps of wire. The detailed router
+given only the changed nets' guides, with every other wire in place, broke
+4,813 untouched nets and stopped with a segmentation fault, as in run M1.
+The stage is therefore taken out of the flow (07c3c52), and M7's top was
+finished from the first ECO's database with the flow's own steps
+(``5_4_eco.odb`` as ``5_route.odb``, ORFS ``do-finish`` and ``do-gds``),
+which is what the flow at 07c3c52 does. Sign-off (with ``--record``) and
+``make checks`` ran on that layout in the clone at 07c3c52.
+
+Sign-off of the top passes 24 checks, ``slack`` (45 of 45), ``drc``,
+``lvs``, ``ir`` (1.88%) and ``power`` (143.1 mW, estimate) among them.
+It leaves::
+
+    fail slew/func/SS: 3 pins over; worst u_write_path/_1291_/A 0.3887 ns (at most 0.32),
+         u_write_path/write_address[3]$_DFF_P_/SI 0.3871 ns (at most 0.32)
+    fail rules/Metal_Spacing/M4: 1 ... u_registers/_0009_ at 102.607 149.304 um
+    fail slew/func/TT: 88.189 ps (at most 60), u_packer/entry_data[0][143]$_DFFE_PP_/CLK;
+         6 of 7324 pins over
+    fail levels: wlr_part: no run of its own has judged this GDS
+
+The three slew pins are one net, driven by the hold buffer ``hold27799``.
+The clock pins are the six sinks of ``clknet_leaf_86_packer_clk`` (two
+packer flops 104 um from its BUFx24, four ``u_range_east`` flops 32 um from
+it). The ``levels`` fail came from the partition's sign-off running at the
+same time, which empties its folder first; the top's run was repeated once
+the partition's had ended (README).
+
+``make checks`` on M7 passes every script: flat timing in both modes at SS
+and FF (func setup +18.9 ps SS, shift hold +10.3 ps SS and +5.3 ps FF), the
+trunk report in both modes at both corners (core insertion 577.8 ps, skew
+73.4 ps, gate pins 23.2 ps SS; shift leaf spread 87.5 ps SS and 73.0 ps
+FF), the cken report, scan shift, the four-state run and the targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - M5
+     - M6
+     - M7
+   * - func setup, SS
+     - -1.4 ps (1)
+     - -5.3 ps (1)
+     - +18.9 ps
+   * - hold, worst of both modes, SS and FF
+     - -6.0 ps shift FF (1)
+     - -14.5 ps shift FF (1)
+     - +11.0 ps shift SS
+   * - slew misses, SS / TT / FF
+     - none
+     - 15 / 14 / 33
+     - 3 / 0 / 0
+   * - clock pin slew, TT
+     - 73.0 ps (2 pins)
+     - 79.8 ps (2 pins)
+     - 88.2 ps (6 pins)
+   * - router markers after the ECO
+     - 1
+     - 0
+     - 1
+   * - shift leaf spread, SS / FF
+     - 120.1 / 102.0 ps
+     - 89.7 / 108.8 ps
+     - 87.5 / 73.0 ps
+   * - flat shift hold, SS / FF
+     - -54.4 / -34.5 ps
+     - -25.6 / -19.8 ps
+     - +10.3 / +5.3 ps
+   * - static IR drop (estimate)
+     - 1.89%
+     - 1.92%
+     - 1.88%

@@ -10,26 +10,30 @@ negative acknowledgment and epoch checkpoints from a sideband. It is built in
 ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, as a
 partition hardened once and placed eight times, and a top around it.
 
-![Routed top, run M6](runs/wlr_top_route.png)
+![Routed top, run M7](runs/wlr_top_route.png)
 
-The routed top (run M6 of `runs/wlr_top_closure.rst`): the eight partitions in
+The routed top (run M7 of `runs/wlr_top_closure.rst`): the eight partitions in
 two columns, the four log bank columns above the keep-out and the packer and
 transmit FIFO macros below it.
 
 ## State
 
 The partition signs off: its whole `signoff run` gives SIGNOFF PASS
-(28 checks, the die area goal among them), and so does its run with
-`--release`. The top is routed to GDS but not signed off. Its whole run on
-run M6, `make signoff` in a clean clone, passes 23 checks, routing, LVS,
-DRC and IR drop among them, and leaves setup at -5.3 ps SS and shift hold
-at -14.5 ps FF (one endpoint each), slew on 15 to 33 pins, and two clock
-pins at 80 ps of slew at TT (limit 60). The project's trunk report meets
-every functional clock target and the shift leaf spread at SS, and misses
-that spread at FF (108.8 ps); flat timing misses shift hold at
-synchronizers inside the partitions (-25.6 ps SS). The cken report, scan
-shift, the four-state run and the targets pass. Every miss stands in
-`signoff/pending` with its figure, and the records in `runs/` give causes.
+(28 checks, the die area goal among them), and its run with `--release`
+passed on the layout of runs M4 to M6. The top is routed to GDS but not
+signed off. On run M7 (`make signoff` in a clean clone at 48a08c5, its top
+finished from the first ECO stage's database as the flow at 07c3c52 does,
+see `runs/wlr_top_closure.rst`) sign-off passes 24 checks, setup and hold in
+both modes at SS, TT and FF among them (+18.9 ps setup SS, +11.0 ps hold),
+with routing clean but for one M4 spacing marker at the keep-out's corner,
+LVS, DRC and IR drop. It leaves slew on 3 pins of one net at SS (388.7 ps,
+limit 320), clock pin slew of 88.2 ps at TT on the 6 sinks of one leaf net
+(limit 60) and that router marker. The project's trunk report meets every
+clock target at SS and FF in both modes, the shift leaf spread included
+(87.5 ps SS, 73.0 ps FF), and flat timing meets setup and hold in both
+modes at SS and FF. The cken report, scan shift, the four-state run and the
+targets pass. Every miss stands in `signoff/pending` with its figure, and
+the records in `runs/` give causes.
 
 RTL freeze: the RTL (`rtl/`) and the design files (`designs/`) are frozen at
 commit 6f41415. The last RTL change (c361966) put one `packer_clk` register
@@ -42,39 +46,40 @@ functional fault or a timing miss that a run names, each with its reason.
 
 Partition figures come from its whole sign-off run at commit 6d086bc on the
 layout that `make views-part` built from a clean build folder at commit
-fc3f64d (partition route run 4); runs M4 to M6 rebuilt it with the same
-figures. Top figures come from run M6: `make signoff` at commit 9f5a434 in
-a clean clone, with the ECO margins of dfc494c pulled in before its ECO
-stage (`runs/wlr_top_closure.rst`). The figures of the previous run, M5,
-are named where they are better. The SRAM models are typical only and
-derated by 10% each way, so every figure at the top that rests on them is
-an estimate.
+fc3f64d (partition route run 4); runs M4 to M7 rebuilt it with the same
+figures (M7 with four more shift exceptions, 20,887 cells as before). Top
+figures come from run M7: `make signoff` at commit 48a08c5 in a clean clone,
+its top finished from the first ECO stage's database (the flow at 07c3c52),
+and sign-off and `make checks` at 07c3c52 on that layout
+(`runs/wlr_top_closure.rst`). The SRAM models are typical only and derated
+by 10% each way, so every figure at the top that rests on them is an
+estimate.
 
 | target | specification | partition | top | run |
 |---|---|---|---|---|
-| `core_clk` period at SS | 889 ps | met, +38.9 ps | missed, -5.3 ps (1 endpoint; M5 -1.4 ps) | partition route run 4, top M6 |
-| `mc_clk` period at SS | 1,250 ps | met | met in flat timing | M6, `make flat-timing` |
-| `lnk_clk` period at SS | 1,000 ps | | met in flat timing | M6, `make flat-timing` |
-| hold, both modes | 0 ps | met, +5.3 ps FF | func met (+9.5 ps FF); shift -14.5 ps FF (1 endpoint; M5 -6.0 ps); shift -25.6 ps SS at synchronizers inside the partitions in flat timing | M6 |
+| `core_clk` period at SS | 889 ps | met, +38.9 ps | met, +18.9 ps (sign-off and flat timing) | partition route run 4, top M7 |
+| `mc_clk` period at SS | 1,250 ps | met | met in flat timing (+73.1 ps) | M7, `make flat-timing` |
+| `lnk_clk` period at SS | 1,000 ps | | met in sign-off and flat timing | M7 |
+| hold, both modes | 0 ps | met, +5.3 ps FF | met at SS, TT and FF: +11.0 ps (shift SS), +15.0 ps FF; flat timing +5.3 ps FF | M7 |
 | sustained rate, `link_cycles_per_8_records` | at most 21 | | 21.00 | bench `workload` |
 | first beat to log, `first_beat_latency_cycles` | at most 18 | | 12.16 (exact probes only, 11.25 to 12.22 over seeds 1 to 12) | bench `latency` at b7aa5c3 |
-| core insertion, skew, gate pin spread | 600, 100, 30 ps | | 580.0, 77.5, 25.5 ps at SS (met) | M6, `make trunk-report` |
-| mc insertion, skew | 350, 80 ps | 252.3, 49.0 ps at SS (partition alone) | 296.6, 33.5 ps at SS (flat, M1) | partition route run 4, M1 |
-| gated share of core flops and SRAM clock pins | at least 85% | | 89.8% | M6, `make trunk-report` |
-| shift leaf spread | 100 ps | | 89.7 ps at SS (met), 108.8 ps at FF (missed) | M6, `make trunk-report` |
+| core insertion, skew, gate pin spread | 600, 100, 30 ps | | 577.8, 73.4, 23.2 ps at SS (met) | M7, `make trunk-report` |
+| mc insertion, skew | 350, 80 ps | 252.3, 49.0 ps at SS (partition alone) | 296.9, 33.5 ps at SS (flat) | partition route run 4, M7 |
+| gated share of core flops and SRAM clock pins | at least 85% | | 89.8% | M7, `make trunk-report` |
+| shift leaf spread | 100 ps | | 87.5 ps at SS, 73.0 ps at FF (met) | M7, `make trunk-report` |
 | partition utilization | 58% | 58.7% placed, 66.9% routed | | `make targets-part` |
-| top channel width | at most 12 um | | 4.308 to 11.880 um | `make targets-top` on M6 |
-| SLVT share | at most 32% of cells | 10.8% | 19.9% | `make targets-part`, `targets-top` on M6 |
-| static IR drop | 1.0% partition, 2.0% top | 0.21% | 1.92% worst (estimate, ideal supplies at the M7 pins) | sign-off, M6 |
-| power | | 3.08 mW | 167.9 mW (estimate) | sign-off, M6 |
-| cells | about 21,000 a partition, 18,000 top | 20,887 placed (17,559 synthesized) | 63,279 in the layout (41,126 synthesized) | sign-off, M6 |
+| top channel width | at most 12 um | | 4.308 to 11.880 um | `make targets-top` on M7 |
+| SLVT share | at most 32% of cells | 10.8% | 18.7% | `make targets-part`, `targets-top` on M7 |
+| static IR drop | 1.0% partition, 2.0% top | 0.21% | 1.88% worst (estimate, ideal supplies at the M7 pins) | sign-off, M7 |
+| power | | 3.08 mW | 143.1 mW (estimate) | sign-off, M7 |
+| cells | about 21,000 a partition, 18,000 top | 20,887 placed (17,559 synthesized) | 62,986 in the layout (41,126 synthesized) | `make targets-top`, sign-off, M7 |
 | partition outline | from 58% utilization | 59.832 x 94.500 um (5,654.1 um2) | | `flow/wlr_part/floorplan.tcl` |
 | die outline | about 1:2 | | 235.170 x 402.840 um (94,736 um2) | `flow/wlr_top/floorplan.tcl` |
 
-The top holds 63,279 cells of its own in run M6 and 8 x 20,887 in the
-partitions, 230,375 placed cells in all against the 186,000 planned. The
+The top holds 62,986 cells of its own in run M7 and 8 x 20,887 in the
+partitions, 230,082 placed cells in all against the 186,000 planned. The
 packer's landing queue, which the sustained rate needs, takes most of the
-top's logic, and shift hold repair after the tree added 9,922 buffers.
+top's logic, and shift hold repair after the tree added 9,557 buffers (M7).
 
 ## Layout
 
@@ -164,33 +169,39 @@ Outside CI, since they need the routed levels:
 
 What is open, from the runs and from reading the results:
 
-- Top routing (runs M1 to M6, `runs/wlr_top_closure.rst`): with the
+- Top routing (runs M1 to M7, `runs/wlr_top_closure.rst`): with the
   trunk rule at default width and double spacing on M6 and M7, and the bank
-  macros 0.27 um apart, the detailed router reaches 0 violations before and
-  after the ECO in M6. LVS passes, and the DRC deck finds nothing it judges.
+  macros 0.27 um apart, the detailed router reaches 0 violations before the
+  ECO and 0 or 1 after it (M6 0; M7 1, an M4 spacing marker against the
+  keep-out's obstruction at its north-west corner). LVS passes, and the DRC
+  deck finds nothing it judges.
 - Top timing: hold is repaired at the top after the tree, in shift and
-  then in func (9,922 buffers in M6). The ECO stage repairs on OpenRCX
+  then in func (9,557 buffers in M7). The ECO stage repairs on OpenRCX
   parasitics, which read as sign-off does, keeps the routed guides of the
   nets it leaves alone, turns hold buffers on setup-critical paths into
-  `BUFx2`, and routes every signal wire again from those guides. It took
-  setup from -148.0 to -5.3 ps SS in M6 and from -142.9 to -1.4 ps in M5.
-  Each time the route of the changed nets took back more than the margins
-  on one setup and one shift hold endpoint, and in M6 the larger margins
-  left slew misses on changed nets. A last repair on the routed database
-  that routes only the touched nets, without drawing every wire again, has
-  not been made to work: the one attempt (run M1) crashed the detailed
-  router.
-- Clock trunk (M6): every functional target is met at SS and FF, and the
-  shift leaf spread at SS (89.7 ps). At FF it misses (108.8 ps) between
-  two core leaves, `u_rx_fifo` early and the east landing registers late.
-  Four stages in the scan clock's controller chains (d23cdf2) brought the
-  partitions' mc_clk leaves later in shift, and flat shift hold at the
-  mc-to-core synchronizers inside the partitions from -34.4 (M4) to
-  -25.6 ps SS.
-- Every enable reaches its gate through one cell in M4 to M6 (limit two),
+  `BUFx2`, and routes every signal wire again from those guides. In M7 it
+  took setup from -117.7 to +18.9 ps SS and shift hold from -78.9 ps to a
+  met +11.0 ps, and left slew on one net that its route lengthened
+  (hold27799, 388.7 ps SS). A second ECO stage that repairs the last
+  violations on the routed database was tried on M6 and in M7 and is not
+  in the flow: routing only the touched nets broke thousands of untouched
+  ones in the detailed router, drawing every wire again from the guides
+  moved setup by 4 ps the wrong way, and in M7 it stopped in
+  `repair_design` (ORD-2018).
+- Clock trunk (M7): every target is met at SS and FF in both modes, the
+  shift leaf spread included (87.5 ps SS, 73.0 ps FF), with 20 stages in
+  the link's scan clock chain. Flat timing meets setup and hold in both
+  modes; the partition's shift mode file drops hold on the D pins of its
+  mc_clk to core_clk crossings, as for the read pointer, since no D pin is
+  captured while `scan_en` is high (the scan shift simulation shows every
+  chain shifting its exact length).
+- Every enable reaches its gate through one cell in M4 to M7 (limit two),
   since a register more than 60 um from its gate is moved beside it.
-- Two clock pins of `u_packer` reach 73 to 80 ps of slew at TT (limit 60)
-  in M5 and M6. This has not been diagnosed.
+- The six sinks of one leaf net, `clknet_leaf_86_packer_clk`, reach 88.2 ps
+  of clock slew at TT in M7 (limit 60): the tree builder gave two packer
+  flops 104 um from the net's BUFx24 and four `u_range_east` flops 32 um
+  from it the same net. A split of that net cured it on a trial on M6's
+  database, in the second ECO stage that is not in the flow.
 - A restarted `make signoff` writes the partition's views again, and those
   are prerequisites of the top's floorplan, so the top is then rebuilt
   from the floorplan (run M5). Within one `make signoff` the order holds.
@@ -226,10 +237,10 @@ What is open, from the runs and from reading the results:
   shift sessions, which read the mode file alone, therefore time no
   rising-edge path into the 8,551 gated core leaves. The flat reports
   release `SE` for the analysis (`runs/wlr_top_precedence.rst`).
-- The ten enables meet at both corners in both modes on M4 to M6, each one
+- The ten enables meet at both corners in both modes on M4 to M7, each one
   cell from its register (`make cken-report`).
 - Sign-off's DRC deck runs on a sample of windows: 36 of the partition's 60
-  and 197 of the top's 984, so the top's clean result (run M6) covers a sample.
+  and 197 of the top's 984, so the top's clean result (run M7) covers a sample.
 - The crossings into the partitions at the top are listed as `other` and
   rest on the partition's own crossing check.
 - The root clock mux wrapper maps to ordinary gates.
