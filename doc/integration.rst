@@ -8,8 +8,7 @@ because the top's own views are built on them and a flat analysis reads
 both levels.
 
 Figures of the partition come from its signed-off layout. Figures of the top
-name their run. Those marked F10 or F11 are from the last routed tops and
-must be replaced by the final run's. Every top figure that rests on the
+name their run: M7 is the final routed top. Every top figure that rests on the
 SRAMs' typical-only models is an estimate.
 
 Placement at the chip
@@ -36,9 +35,10 @@ Pins
 ----
 
 Every signal pin is on the die edge. The tables count pins from the LEFs of
-the partition (signed off) and of the top (run F11).
+the partition (signed off) and of the top (run M7: 2,408 pins on M4 and
+420 on M5, besides VDD and VSS).
 
-.. list-table:: Top pins (``wlr_top.lef``, run F11)
+.. list-table:: Top pins (``wlr_top.lef``, run M7)
    :header-rows: 1
 
    * - edge
@@ -118,21 +118,21 @@ pin, and the top's views carry the top's tree in the same way.
      - 181.0 / 228.1
      - 138.3 / 177.2
      - 114.5 / 149.7
-   * - ``wlr_top`` (F11)
+   * - ``wlr_top`` (M7)
      - ``core_clk``
-     - 443.0 / 547.6
-     - 341.7 / 426.6
-     - 281.9 / 358.7
-   * - ``wlr_top`` (F11)
+     - 433.8 / 574.9
+     - 331.5 / 449.8
+     - 272.1 / 379.7
+   * - ``wlr_top`` (M7)
      - ``lnk_clk``
-     - 138.3 / 169.0
-     - 106.4 / 130.1
-     - 88.6 / 108.2
-   * - ``wlr_top`` (F11)
+     - 112.3 / 157.2
+     - 85.8 / 124.2
+     - 71.0 / 106.3
+   * - ``wlr_top`` (M7)
      - ``mc_clk0`` to ``mc_clk7``
-     - 39.0 to 39.7
-     - 28.5 to 29.0
-     - 22.5 to 23.0
+     - 37.0 / 41.3
+     - 27.0 / 30.1
+     - 21.3 / 23.8
 
 The top's ``mc_clkN`` path ends at the partition's clock pin. The
 partition's own tree is counted in the setup and hold arcs of the snoop
@@ -174,8 +174,8 @@ since their drops add.
      - partition sign-off
    * - ``wlr_top``
      - 2.0%
-     - 1.92% worst rail (estimate, ideal supplies at the M7 pins)
-     - M6
+     - 1.88% worst rail (estimate, ideal supplies at the M7 pins)
+     - M7
 
 Routing over the partitions
 ---------------------------
@@ -285,5 +285,6 @@ Estimates and open items
   drop are estimates, and so are its views.
 - Sign-off's DRC runs on a sample of windows: 36 of the partition's 60 and
   197 of the top's 984. The top's marker count is a lower bound.
-- The top is not signed off (README and ``signoff/pending``). Its views and
-  resolved mode files describe run F11 until the final run replaces them.
+- The top is not signed off (README and ``signoff/pending``). Its views,
+  LEF and resolved mode files were written from run M7's layout
+  (``make handoff-files handoff-reports``).

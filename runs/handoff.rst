@@ -265,3 +265,22 @@ step passed (nothing of the top above M7), the merged GDS holds eight
 Every mode and corner of both levels was resolved and compared within
 0.001 ps of the mode file (limit 1 ps), and the trunk and cken reports were
 written into the hand-off. The top in the hand-off is not signed off.
+
+Run M7
+------
+
+``make handoff-files`` and ``make handoff-reports`` ran on the final
+databases of run M7 in its clone at 744a639, after the top had been
+finished from the first ECO stage's database (``runs/wlr_top_closure.rst``).
+``make handoff`` itself was not called, for the reason given under M6. The
+LEF step passed (nothing of the top above M7; 2,830 pins and 3,382 shapes
+read and written, M8, M9 and Pad open), and the merged GDS holds eight
+``wlr_part`` copies::
+
+    gds: 8 wlr_part copies, each with 256178 cell instances and 195501 shapes of its own
+    PASS gds
+
+Every mode and corner of both levels was resolved and compared within
+0.001 ps of the mode file (limit 1 ps). The top's views give the clock tree
+paths of ``doc/integration.rst`` (core_clk 433.8 / 574.9 ps at SS). The top
+in the hand-off is not signed off.

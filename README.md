@@ -248,6 +248,6 @@ What is open, from the runs and from reading the results:
   among them is not signed off. The mode files source the sign-off command's
   own `sdc.tcl` for the mean clock arrival at the port registers, so the
   hand-off adds a copy of each with that arrival resolved to numbers. Its
-  steps (`handoff-files`, `handoff-reports`) ran on run M6
+  steps (`handoff-files`, `handoff-reports`) ran on run M7
   (`runs/handoff.rst`). The `handoff` target itself was not called, since its
   `final-top` prerequisite would rebuild the top after a finished run.
