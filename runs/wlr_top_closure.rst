@@ -610,7 +610,7 @@ which is what the flow at 07c3c52 does. Sign-off (with ``--record``) and
 ``make checks`` ran on that layout in the clone at 07c3c52.
 
 Sign-off of the top passes 24 checks, ``slack`` (45 of 45), ``drc``,
-``lvs``, ``ir`` (1.88%) and ``power`` (143.1 mW, estimate) among them.
+``lvs`` and ``ir`` (1.88%) among them.
 It leaves::
 
     fail slew/func/SS: 3 pins over; worst u_write_path/_1291_/A 0.3887 ns (at most 0.32),
@@ -624,8 +624,13 @@ The three slew pins are one net, driven by the hold buffer ``hold27799``.
 The clock pins are the six sinks of ``clknet_leaf_86_packer_clk`` (two
 packer flops 104 um from its BUFx24, four ``u_range_east`` flops 32 um from
 it). The ``levels`` fail came from the partition's sign-off running at the
-same time, which empties its folder first; the top's run was repeated once
-the partition's had ended (README).
+same time, which empties its folder first. The same overlap left the
+partitions out of the top's power (143.1 mW). The top's run was repeated
+once the partition's had ended: ``levels`` passes and the power reads
+167.7 mW (estimate), 24.6 mW more, eight times the partition's 3.08 mW. That
+run's verdict is ``SIGNOFF FAIL`` on ``record`` alone (the power figure of
+the first run), with routing, clocks and electrical open on their pending
+rows, and a third run with ``--record`` wrote the figures again.
 
 ``make checks`` on M7 passes every script: flat timing in both modes at SS
 and FF (func setup +18.9 ps SS, shift hold +10.3 ps SS and +5.3 ps FF), the

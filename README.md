@@ -23,7 +23,7 @@ The partition signs off: its whole `signoff run` gives SIGNOFF PASS
 passed on the layout of runs M4 to M6. The top is routed to GDS but not
 signed off. On run M7 (`make signoff` in a clean clone at 48a08c5, its top
 finished from the first ECO stage's database as the flow at 07c3c52 does,
-see `runs/wlr_top_closure.rst`) sign-off passes 24 checks, setup and hold in
+see `runs/wlr_top_closure.rst`) sign-off passes 25 checks, setup and hold in
 both modes at SS, TT and FF among them (+18.9 ps setup SS, +11.0 ps hold),
 with routing clean but for one M4 spacing marker at the keep-out's corner,
 LVS, DRC and IR drop. It leaves slew on 3 pins of one net at SS (388.7 ps,
@@ -71,7 +71,7 @@ estimate.
 | top channel width | at most 12 um | | 4.308 to 11.880 um | `make targets-top` on M7 |
 | SLVT share | at most 32% of cells | 10.8% | 18.7% | `make targets-part`, `targets-top` on M7 |
 | static IR drop | 1.0% partition, 2.0% top | 0.21% | 1.88% worst (estimate, ideal supplies at the M7 pins) | sign-off, M7 |
-| power | | 3.08 mW | 143.1 mW (estimate) | sign-off, M7 |
+| power | | 3.08 mW | 167.7 mW (estimate) | sign-off, M7 |
 | cells | about 21,000 a partition, 18,000 top | 20,887 placed (17,559 synthesized) | 62,986 in the layout (41,126 synthesized) | `make targets-top`, sign-off, M7 |
 | partition outline | from 58% utilization | 59.832 x 94.500 um (5,654.1 um2) | | `flow/wlr_part/floorplan.tcl` |
 | die outline | about 1:2 | | 235.170 x 402.840 um (94,736 um2) | `flow/wlr_top/floorplan.tcl` |
