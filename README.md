@@ -18,9 +18,10 @@ transmit FIFO macros below it.
 
 ## State
 
-The partition signs off: its whole `signoff run` gives SIGNOFF PASS
-(28 checks, the die area goal among them), and its run with `--release`
-passed on the layout of runs M4 to M6. The top is routed to GDS but not
+The partition signs off: its whole `signoff run` on run M7's layout, with
+`--record` after its four new shift exceptions, gives SIGNOFF PASS (26
+checks, the die area goal among them), and its run with `--release` passed
+on the layout of runs M4 to M6 (not repeated on M7). The top is routed to GDS but not
 signed off. On run M7 (`make signoff` in a clean clone at 48a08c5, its top
 finished from the first ECO stage's database as the flow at 07c3c52 does,
 see `runs/wlr_top_closure.rst`) sign-off passes 25 checks, setup and hold in
@@ -34,6 +35,11 @@ clock target at SS and FF in both modes, the shift leaf spread included
 modes at SS and FF. The cken report, scan shift, the four-state run and the
 targets pass. Every miss stands in `signoff/pending` with its figure, and
 the records in `runs/` give causes.
+
+Release 1.0 is not named: the top is not signed off, and its open items
+have not each been missed by three different attempts. Run M7 was also not
+one uninterrupted `make signoff` (its second ECO stage stopped, and the top
+was finished by hand with the flow's own steps).
 
 RTL freeze: the RTL (`rtl/`) and the design files (`designs/`) are frozen at
 commit 6f41415. The last RTL change (c361966) put one `packer_clk` register
