@@ -24,7 +24,7 @@ wlr_top,exceptions,34
 wlr_top,hold_slack_ns,0.010961
 wlr_top,max_delays_ns,3.628
 wlr_top,period_ns,0.889
-wlr_top,power_mw,143.087
+wlr_top,power_mw,167.71
 wlr_top,setup_slack_ns,0.018875
 wlr_top,synth_cells,41126
 wlr_top,timed_endpoints,42814

@@ -630,7 +630,9 @@ once the partition's had ended: ``levels`` passes and the power reads
 167.7 mW (estimate), 24.6 mW more, eight times the partition's 3.08 mW. That
 run's verdict is ``SIGNOFF FAIL`` on ``record`` alone (the power figure of
 the first run), with routing, clocks and electrical open on their pending
-rows, and a third run with ``--record`` wrote the figures again.
+rows, and a third run with ``--record`` wrote the figures again and gave
+``SIGNOFF OPEN wlr_top (not signed off): 25 passed; open: routing, clocks,
+electrical``.
 
 ``make checks`` on M7 passes every script: flat timing in both modes at SS
 and FF (func setup +18.9 ps SS, shift hold +10.3 ps SS and +5.3 ps FF), the
