@@ -1,5 +1,66 @@
 hang_sram_clocks
 
+# FAR LEAF SINKS
+# The tree builder clusters sinks within 50 um, but left one leaf of the
+# packer's tree with two sinks 103 um from its buffer (run M7:
+# clknet_leaf_86_packer_clk, whose six sinks then read 88.2 ps of clock pin
+# slew at TT against 60 ps; every other leaf net keeps its sinks within 50 um
+# of its buffer). Sinks more than 60 um from their leaf buffer are grouped
+# within 30 um of each other, and each group gets a buffer of the leaf's own
+# size at its centre, driven from the net that drives the leaf buffer, so the
+# group stays at the leaf's level of the tree.
+proc split_far_leaves {reach radius} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+    set net [driven_net $leaf]
+    set origin [pin_centre [$leaf findITerm Y]]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[manhattan $origin [pin_centre $iterm]] > $reach} {
+        lappend far $iterm
+      }
+    }
+    while {[llength $far]} {
+      set seed [pin_centre [lindex $far 0]]
+      set group {}
+      set rest {}
+      foreach iterm $far {
+        if {[manhattan $seed [pin_centre $iterm]] <= $radius} {
+          lappend group $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set far $rest
+      set x 0.0
+      set y 0.0
+      foreach iterm $group {
+        lassign [pin_centre $iterm] px py
+        set x [expr {$x + $px / [llength $group]}]
+        set y [expr {$y + $py / [llength $group]}]
+      }
+      set name clock_far_$index
+      set inst [odb::dbInst_create $block [$leaf getMaster] $name]
+      [$inst findITerm A] connect [[$leaf findITerm A] getNet]
+      set group_net [odb::dbNet_create $block ${name}_net]
+      $group_net setSigType CLOCK
+      [$inst findITerm Y] connect $group_net
+      foreach iterm $group {
+        move_sink $iterm $group_net
+      }
+      place_centred $inst $x $y
+      puts [format "Far leaf sinks: %d of %s moved to %s at (%.1f, %.1f) um" \
+        [llength $group] [$net getName] $name $x $y]
+      incr index
+    }
+  }
+  puts "Far leaf sinks: $index groups given their own buffer"
+}
+split_far_leaves 60.0 30.0
+
 # LEAF ARRIVALS
 # Read at the slow corner with the tree built and estimated wires, before the
 # repair below moves anything.

@@ -116,9 +116,16 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # margins cover what the route took back: in run M4 setup read +23.7 ps by
 # the ECO came out at -34.0 ps, and in run M5 +60.1 ps came out at -1.4 ps
 # and shift hold at +10.0 ps came out at -6.0 ps FF.
+# Slew aims 35% below the limit. In run M7 the ECO read hold buffer
+# hold27799's net at 258.4 ps on the routed parasitics and resized it to
+# meet the 20% margin at 242.3 ps (the repair run again on M7's database),
+# and the legalizer moved it 0.5 um: the net's new guides took it from 9.3 to
+# 15.2 fF extracted and its slew to 388.7 ps against 320 at sign-off. With
+# 35% (208 ps) a net that a resize alone brings only just inside the margin
+# gets a buffer instead.
 export ECO_SETUP_MARGIN = 75
 export ECO_HOLD_MARGIN = 20
-export ECO_SLEW_MARGIN = 20
+export ECO_SLEW_MARGIN = 35
 export ECO_CAP_MARGIN = 15
 export ECO_ROUTE_ITERATIONS = 20
 # core_clk insertion 600 ps, less 10 ps for the extraction difference
