@@ -92,11 +92,14 @@ model:
 # outside CI. A failing part leaves the others running.
 .PHONY: signoff signoff-part signoff-top checks
 
+# SIGNOFF_ARGS passes flags to both runs, such as --release or --record.
+SIGNOFF_ARGS ?=
+
 signoff-part: views-part
-	signoff run signoff/wlr_part.toml
+	signoff run signoff/wlr_part.toml $(SIGNOFF_ARGS)
 
 signoff-top: final-top
-	signoff run signoff/wlr_top.toml
+	signoff run signoff/wlr_top.toml $(SIGNOFF_ARGS)
 
 checks: final-top
 	$(MAKE) --no-print-directory -k flat-timing trunk-report cken-report scan-shift xprop targets-part targets-top CHECK_STAGE=6_final
