@@ -92,7 +92,9 @@ model:
 # outside CI. A failing part leaves the others running.
 .PHONY: signoff signoff-part signoff-top checks
 
-# SIGNOFF_ARGS passes flags to both runs, such as --release or --record.
+# SIGNOFF_ARGS passes flags to both runs, such as --record. The command
+# refuses --release together with --record, since a release compares the
+# figures with the record: a release run follows a recorded one.
 SIGNOFF_ARGS ?=
 
 signoff-part: views-part

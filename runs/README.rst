@@ -377,3 +377,16 @@ failing endpoint.
        deck (sampled)
      - 94,736 die
      - ``wlr_top_closure.rst``
+   * - top closure run M8
+     - ``wlr_top``
+     - ``6_final``, ``make signoff SIGNOFF_ARGS=--record`` in a clean clone
+       at 07654ca, uninterrupted; far leaf sinks buffered, ECO slew margin
+       35%, 1 um band round the keep-out
+     - +13.2
+     - 0
+     - -11.3 SS shift (24 endpoints)
+     - 197
+     - 13 router (8 at the keep-out's edge), 1 short, 2 judged by the deck
+       (M4.AUX.3, sampled)
+     - 94,736 die
+     - ``wlr_top_closure.rst``

@@ -679,3 +679,109 @@ FF), the cken report, scan shift, the four-state run and the targets.
      - 1.89%
      - 1.92%
      - 1.88%
+
+Run M8: far leaf sinks, ECO slew margin 35%, a band round the keep-out
+----------------------------------------------------------------------
+
+M8 is ``make signoff SIGNOFF_ARGS=--record`` at commit 07654ca in a clean
+clone with an empty build folder, run once from start to end. Against M7 it
+changes three things, one for each of M7's open items:
+
+- ``clock_post.tcl`` gives the sinks that lie more than 60 um from their
+  leaf buffer a buffer of the leaf's size at their centre, fed from the net
+  that feeds the leaf buffer. In M8 this was one sink of
+  ``clknet_leaf_191_packer_clk`` (``clock_far_0`` at (88.9, 47.1) um). A CTS
+  trial from M7's synthesis, on the same inputs, left every leaf net within
+  50.4 um of its buffer.
+- ``ECO_SLEW_MARGIN`` 20 to 35. The ECO's repair, run again on M7's
+  database, then makes ``hold27799`` a ``BUFx2`` (65.4 ps) instead of an
+  ``HB1xp67`` at 242.3 ps.
+- The keep-out's placement blockage grows by 1 um on each side, with the
+  rows cut at the wider box, so that no cell stands against the
+  obstruction.
+
+An earlier start of the same commit with ``SIGNOFF_ARGS='--release
+--record'`` stopped at the partition's sign-off at once::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+That run was stopped while its top was in global route, and M8 was started
+again in a fresh clone. The Makefile's comment now says that a release run
+follows a recorded one.
+
+The partition's sign-off in M8 gives ``SIGNOFF PASS wlr_part: 27 passed``
+with the same figures as M7 (the record file is unchanged for it). Its
+``signoff run --release`` on M8's layout, after that, gives ``SIGNOFF PASS
+wlr_part: 28 passed``.
+
+The top: 9,331 hold buffers after the tree (M7 9,557), global route
+overflow 197 (M7 208), and the first detailed route from 21,091 violations
+to 0 (46.5 minutes). The ECO read -145.7 ps setup, -89.8 ps shift hold and
+339 slew violators on the routed parasitics; it put in 356 shift hold
+buffers, made 744 hold buffers ``BUFx2``, and at the 35% margin found 964
+slew violations, resized 446 cells and buffered 628 nets (539 buffers). It
+then read +74.8 ps setup, +20.0 ps hold and no slew miss on its estimate,
+with 9,478 cells new, resized or moved (M7 6,439). Its detailed router began
+at 27,879 violations (M7 22,449) and ended its 20 rounds at 13, still
+falling slowly (14 at the 17th round), in 59 minutes at 29.3 GB.
+
+Sign-off of the top gives ``SIGNOFF FAIL wlr_top (not signed off): 23
+passed; failed: drc, lvs, slack, clocks, electrical; open: routing``:
+
+- ``clocks`` and ``electrical`` fail only on their pending rows ("nothing
+  fails under the pending row ... remove the row"). Clock pin slew at TT is
+  within 60 ps, and the worst slew at SS is 303.2 ps against 320
+  (``u_packer/_23938_/A2``). Both M7 items are cured, and their rows are
+  removed.
+- ``slack``: ``fail hold/shift/SS: -0.011278 ns (at least 0), lnk_tx_ready to
+  u_link_adapter/lnk_tx_flit[200]$_DFFE_PP_/D; 24 of 18706 endpoints miss,
+  by 0.2079 ns in all``. The port's input delay is referenced to a packer
+  leaf (0.5186 ns at SS), and the flit registers capture through the link's
+  20-stage scan clock chain. The ECO had read +20.0 ps hold before its
+  route. Setup is +13.2 ps SS.
+- ``lvs``: ``fail shorts: 1 shorts: VSS to net15591 on M4 at 166.320
+  170.646 um``, with ``drc`` failing on two M4.AUX.3 markers on that wire
+  (``M4 may not bend`` at (166.27, 170.64) and (166.37, 170.64) um).
+- ``routing``: the router's 13 markers. Eight lie on the keep-out's north
+  edge and its corners (M2 to M4, ``u_packer`` nets, ``close_ready`` and
+  VSS), in the 1 um band that the wider blockage left empty of cells, where
+  the router ran wires along the obstruction. Two lie at the edge of
+  ``g_bank[0].u_bank/u_low``, and three between VDD or VSS and signal wires
+  at (166.3, 166.0 to 170.6) um.
+
+The run wrote the top's figures to ``runs/signoff.csv`` (setup
+0.013208 ns, hold -0.011278 ns, power 168 mW as an estimate).
+
+``make checks`` on M8, from the same ``make signoff``:
+
+- flat timing fails func setup at SS (-6.1 ps at
+  ``u_part4/u_read/discard_count[0]``) and shift hold at SS (-5.1 ps,
+  19 endpoints, ``u_link_adapter/lnk_tx_flit[200]``). Func and shift pass
+  at FF.
+- The trunk report passes func at both corners (core insertion 577.6 ps,
+  skew 74.3 ps, gate pins 20.9 ps SS) and shift at FF (leaf spread
+  81.4 ps). It fails shift at SS, with a leaf spread of 102.5 ps
+  (limit 100): ``u_part1/u_capture/beat_data[136]`` at 541.1 ps against the
+  link SRAM's ``rclk`` at 643.7 ps.
+- The cken report passes in both modes at both corners.
+- Scan shift (35 chains), the four-state run and the targets pass: SLVT
+  18.6% of the top's 63,102 cells, channels 4.308 to 11.880 um.
+
+``make signoff`` therefore ended with an error from ``checks``, after every
+step had run.
+
+Diagnosis and what follows:
+
+- The band round the keep-out is taken out again (``floorplan.tcl``). It
+  moved the router's trouble from one marker beside a cell at the corner
+  (M7) to eight wires along the box's edge.
+- The 35% slew margin cured the slew. It also gave the ECO's router more to
+  redraw, and the router did not finish within its 20 rounds. Two further
+  steps are not yet tried: more ECO route rounds while the count still
+  falls, and a hold margin for the ports whose reference is a leaf of
+  another tree.
+- A further detailed route on M8's ECO database, with every wire kept and
+  the guides that the database holds (69,556 nets), was tried outside the
+  flow. Its first round had reached half way with 53 violations after about
+  15 minutes when the machine's memory ran out under ``make checks`` and the
+  process was killed. It gave no result.

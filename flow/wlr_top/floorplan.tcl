@@ -64,29 +64,24 @@ puts [format "Top outline: die %.3f x %.3f um, partition %.3f x %.3f um, spine %
 # The thermal sensor and process monitor take a 30 um square on the spine's
 # centre line a third of the way up. It gets a hard placement blockage and an
 # obstruction on every routing layer, so no cell, strap or wire enters it.
+# Both share one box. Run M8 drew the placement blockage 1 um wider: the
+# router then ran wires in the empty band along the box, and 8 of its 13
+# markers after the ECO lay on the box's north edge and corners, against one
+# in run M7 without the band.
 set keepout_x0 [expr {$die_width / 2 - 15.0}]
 set keepout_y0 [expr {$die_height / 3 - 15.0}]
 set keepout [list $keepout_x0 $keepout_y0 [expr {$keepout_x0 + 30.0}] [expr {$keepout_y0 + 30.0}]]
 set keepout_dbu [lmap value $keepout {ord::microns_to_dbu $value}]
+odb::dbBlockage_create $block {*}$keepout_dbu
 foreach layer [[$db getTech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {
     odb::dbObstruction_create $block $layer {*}$keepout_dbu
   }
 }
 
-# The placement blockage reaches 1 um past the obstructions, as the macros'
-# row halos do. With cells against the box, the detailed router left one M4
-# spacing marker between a cell's wire and the obstruction's edge or corner
-# in run M5 (west edge) and in run M7 (north-west corner, beside
-# u_registers/_0009_).
-set keepout_halo 1.0
-set blocked_dbu [lmap value [list [expr {$keepout_x0 - $keepout_halo}] [expr {$keepout_y0 - $keepout_halo}] \
-  [expr {$keepout_x0 + 30.0 + $keepout_halo}] [expr {$keepout_y0 + 30.0 + $keepout_halo}]] {ord::microns_to_dbu $value}]
-odb::dbBlockage_create $block {*}$blocked_dbu
-
-# The rows are cut at the blockage too, since tap and end cells follow rows
-# and not blockages.
-lassign $blocked_dbu left bottom right top
+# The rows are cut at the box too, since tap and end cells follow rows and
+# not blockages.
+lassign $keepout_dbu left bottom right top
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $bottom || [$box yMin] >= $top} continue

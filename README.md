@@ -18,11 +18,20 @@ transmit FIFO macros below it.
 
 ## State
 
-The partition signs off: its whole `signoff run` on run M7's layout, with
-`--record` after its four new shift exceptions, gives SIGNOFF PASS (26
-checks, the die area goal among them), and its run with `--release` passed
-on the layout of runs M4 to M6 (not repeated on M7). The top is routed to GDS but not
-signed off. On run M7 (`make signoff` in a clean clone at 48a08c5, its top
+The partition signs off: in run M8 (`make signoff SIGNOFF_ARGS=--record`
+at 07654ca in a clean clone, uninterrupted) its sign-off gives SIGNOFF PASS
+(27 checks, the same figures as M7), and `signoff run --release` on that
+layout gives SIGNOFF PASS (28 checks). The top is routed to GDS but not
+signed off.
+
+Run M8 is the latest run of the top. It cured M7's slew and clock pin slew
+misses (worst slew 303.2 ps at SS against 320; clock pin slew within 60 ps
+at TT), but its ECO router ended at 13 markers with one short to VSS, and
+shift hold misses by 11.3 ps at SS from the port `lnk_tx_ready`
+(`runs/wlr_top_closure.rst`, run M8). `signoff/pending` and
+`runs/signoff.csv` hold M8's items and figures. The best routed top is
+still run M7, described next, and the figures below are M7's unless they
+name M8. On run M7 (`make signoff` in a clean clone at 48a08c5, its top
 finished from the first ECO stage's database as the flow at 07c3c52 does,
 see `runs/wlr_top_closure.rst`) sign-off passes 25 checks, setup and hold in
 both modes at SS, TT and FF among them (+18.9 ps setup SS, +11.0 ps hold),
@@ -33,13 +42,15 @@ limit 320), clock pin slew of 88.2 ps at TT on the 6 sinks of one leaf net
 clock target at SS and FF in both modes, the shift leaf spread included
 (87.5 ps SS, 73.0 ps FF), and flat timing meets setup and hold in both
 modes at SS and FF. The cken report, scan shift, the four-state run and the
-targets pass. Every miss stands in `signoff/pending` with its figure, and
-the records in `runs/` give causes.
+targets pass. M7's three misses had their rows in `signoff/pending` until
+M8's items took their place, and the records in `runs/` give causes.
 
 Release 1.0 is not named: the top is not signed off, and its open items
-have not each been missed by three different attempts. Run M7 was also not
-one uninterrupted `make signoff` (its second ECO stage stopped, and the top
-was finished by hand with the flow's own steps).
+have not each been missed by three different attempts. Run M7 was not one
+uninterrupted `make signoff` (its second ECO stage stopped, and the top was
+finished by hand with the flow's own steps). Run M8 was, but its top fails
+sign-off. The flow at the head of the branch has taken out M8's band round
+the keep-out and has not been run in full since.
 
 RTL freeze: the RTL (`rtl/`) and the design files (`designs/`) are frozen at
 commit 6f41415. The last RTL change (c361966) put one `packer_clk` register
@@ -147,7 +158,10 @@ Outside CI, since they need the routed levels:
 - `make signoff` builds both levels from a clean checkout to GDS (about 35
   minutes for the partition on 4 threads and 2 hours for the top on 8, run
   M5), runs
-  `signoff run` on each level and then `make checks`.
+  `signoff run` on each level and then `make checks`. `SIGNOFF_ARGS=--record`
+  passes `--record` to both sign-off runs; the command refuses `--release`
+  together with `--record`, so a release run follows a recorded one
+  (run M8 took 3 hours 45 minutes in all).
 - `make checks` runs the project's own checks on the final databases:
   `flat-timing`, `trunk-report` and `cken-report` (`scripts/flat_timing.tcl`,
   `scripts/trunk_report.tcl`, `scripts/cken_report.tcl`, both netlists and
@@ -175,11 +189,15 @@ Outside CI, since they need the routed levels:
 
 What is open, from the runs and from reading the results:
 
-- Top routing (runs M1 to M7, `runs/wlr_top_closure.rst`): with the
+- Top routing (runs M1 to M8, `runs/wlr_top_closure.rst`): with the
   trunk rule at default width and double spacing on M6 and M7, and the bank
   macros 0.27 um apart, the detailed router reaches 0 violations before the
-  ECO and 0 or 1 after it (M6 0; M7 1, an M4 spacing marker against the
-  keep-out's obstruction at its north-west corner). LVS passes, and the DRC
+  ECO and 0 or 1 after it in M6 and M7 (M7: an M4 spacing marker against
+  the keep-out's obstruction at its north-west corner). In M8 it ended the
+  ECO's 20 rounds at 13 markers: 8 along the keep-out's north edge, where
+  that run's 1 um placement band let wires run beside the obstruction (the
+  band is taken out since), and one short to VSS at (166.3, 170.6) um that
+  fails LVS and gives two judged DRC markers. In M7 LVS passes, and the DRC
   deck finds nothing it judges.
 - Top timing: hold is repaired at the top after the tree, in shift and
   then in func (9,557 buffers in M7). The ECO stage repairs on OpenRCX
@@ -188,7 +206,10 @@ What is open, from the runs and from reading the results:
   `BUFx2`, and routes every signal wire again from those guides. In M7 it
   took setup from -117.7 to +18.9 ps SS and shift hold from -78.9 ps to a
   met +11.0 ps, and left slew on one net that its route lengthened
-  (hold27799, 388.7 ps SS). A second ECO stage that repairs the last
+  (hold27799, 388.7 ps SS). M8 aims slew 35% below the limit (20% before)
+  and meets slew, but its ECO changed 9,478 cells against M7's 6,439, and
+  shift hold from `lnk_tx_ready` came out at -11.3 ps SS after the ECO had
+  read +20.0 ps on its estimate. A second ECO stage that repairs the last
   violations on the routed database was tried on M6 and in M7 and is not
   in the flow: routing only the touched nets broke thousands of untouched
   ones in the detailed router, drawing every wire again from the guides
@@ -206,8 +227,11 @@ What is open, from the runs and from reading the results:
 - The six sinks of one leaf net, `clknet_leaf_86_packer_clk`, reach 88.2 ps
   of clock slew at TT in M7 (limit 60): the tree builder gave two packer
   flops 104 um from the net's BUFx24 and four `u_range_east` flops 32 um
-  from it the same net. A split of that net cured it on a trial on M6's
-  database, in the second ECO stage that is not in the flow.
+  from it the same net. Since M8 the stage after the tree gives sinks more
+  than 60 um from their leaf buffer a buffer of their own on the leaf's
+  level, and M8's clock pin slew meets the limit. M8's make checks show the
+  shift leaf spread at 102.5 ps SS (limit 100), and flat timing missing
+  func setup by 6.1 ps and shift hold by 5.1 ps at SS.
 - A restarted `make signoff` writes the partition's views again, and those
   are prerequisites of the top's floorplan, so the top is then rebuilt
   from the floorplan (run M5). Within one `make signoff` the order holds.
