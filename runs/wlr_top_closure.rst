@@ -782,6 +782,13 @@ Diagnosis and what follows:
   another tree.
 - A further detailed route on M8's ECO database, with every wire kept and
   the guides that the database holds (69,556 nets), was tried outside the
-  flow. Its first round had reached half way with 53 violations after about
-  15 minutes when the machine's memory ran out under ``make checks`` and the
-  process was killed. It gave no result.
+  flow. The first try had reached half way through its first round, at 53
+  violations after about 15 minutes, when the machine ran out of memory
+  under ``make checks`` and the process was killed. A second try, once the
+  checks had ended, ran its 10 rounds in 25.7 minutes (26.6 GB). It went
+  from 104 violations after its first rounds to 12, on the same places as
+  M8's 13, VSS short included: 8 at the keep-out's north edge and corners,
+  2 at ``g_bank[0].u_bank/u_low`` and 2 at (166.3, 166.0 to 170.6) um. More
+  rounds do not clear these markers. What is left to try is their causes:
+  the band, now taken out; the macro's edge; and the supply wires at
+  x = 166.3 um.
