@@ -266,20 +266,55 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 # the pin position), on a trial of this script on the top's global route.
 repair_timing -setup -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Shift hold is read again after the functional repairs, and repaired where
+# the swap or the setup repair took delay off a path that shift needs. In run
+# M8 the swap made hold30058 a BUFx2 on the path from the port lnk_tx_ready to
+# u_link_adapter/lnk_tx_flit[200], and shift hold at SS went from the +20.0 ps
+# that the first shift repair left to -11.3 ps at sign-off, since nothing
+# read shift again. Kept from the swap instead, the 54 hold buffers that
+# shift needed left func setup at -15.5 ps on the ECO's estimate (a trial on
+# M8's routed top), against +74.8 ps with the swap; this repair, on the same
+# trial after a partial swap, read -7.8 ps and left +20.0 ps with 1 buffer.
+read_mode $shift_sdc
+puts "ECO shift after (estimated wires on changed nets)"
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_worst_slack -min -digits 1
+
+read_mode $::env(MODE_SDC)
 puts "ECO func after (estimated wires on changed nets)"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "slew violators [sta::max_slew_violation_count] capacitance violators [sta::max_capacitance_violation_count]"
 
 # LEGALIZATION
-# Only new and resized cells may move: every other cell is locked around the
-# placer and released after it.
+# Only new and grown cells may move: every other cell is locked around the
+# placer and released after it. A cell that took a master no wider than its
+# own at the same place, such as a hold buffer made BUFx2 (0.270 um against
+# HB4xp67's 0.378 um), is still legal where it stands and is locked too. In
+# run M8 the placer moved such cells by up to 1 um among the east landing
+# column's cells, and 3 of the 13 router markers after the ECO lay there.
 set changed {}
 set locked {}
+set kept_in_place 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq $now} {
+  set master [$inst getMaster]
+  set now [list [$master getName] {*}[$inst getLocation]]
+  set same_place 0
+  if {[dict exists $masters $name]} {
+    set before [dict get $masters $name]
+    if {$before eq $now} {
+      set same_place 1
+    } elseif {[lrange $before 1 2] eq [lrange $now 1 2]
+              && [$master getWidth] <= [[[ord::get_db] findMaster [lindex $before 0]] getWidth]} {
+      set same_place 1
+      incr kept_in_place
+      lappend changed $inst
+    }
+  }
+  if {$same_place} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -288,6 +323,8 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+puts "ECO cells with a master no wider, kept in place: $kept_in_place"
+
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
