@@ -49,6 +49,16 @@ set_input_delay {*}$scan_outside -min 0 $functional_inputs
 set functional_outputs [get_ports {snp*_credit lnk_tx_valid lnk_tx_kind* lnk_tx_flit* sb_ckpt_ack sb_epoch*}]
 set_output_delay {*}$scan_outside -max 4000 $functional_outputs
 set_output_delay {*}$scan_outside -min 0 $functional_outputs
+# No D pin captures a functional input in shift: every flop takes SI while
+# scan_en is high at its SE pin, as the partition's shift mode file says for
+# its own inputs. The scan shift simulation (make scan-shift) gives every
+# functional input a new random value at each scan clock cycle, and every
+# chain still delivers its pattern with its exact length. These inputs are
+# timed from the mean leaf arrival, which in shift lies among the core leaves,
+# and the link leaves behind them come later through the scan clock's link
+# chain: run M8 missed hold by 11.3 ps at SS from lnk_tx_ready to
+# u_link_adapter/lnk_tx_flit[200], a D pin. Setup keeps its bound.
+set_false_path -hold -from $functional_inputs
 
 # CLOCK GATE ENABLES
 # The enable paths keep their own group in shift too, although every gate is

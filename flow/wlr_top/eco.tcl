@@ -272,20 +272,52 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # M8 the swap made hold30058 a BUFx2 on the path from the port lnk_tx_ready to
 # u_link_adapter/lnk_tx_flit[200], and shift hold at SS went from the +20.0 ps
 # that the first shift repair left to -11.3 ps at sign-off, since nothing
-# read shift again. Kept from the swap instead, the 54 hold buffers that
-# shift needed left func setup at -15.5 ps on the ECO's estimate (a trial on
-# M8's routed top), against +74.8 ps with the swap; this repair, on the same
-# trial after a partial swap, read -7.8 ps and left +20.0 ps with 1 buffer.
+# read shift again. That port is timed against a link leaf in func and
+# against a core leaf in shift (the retention bank's, 111 ps ahead of the
+# link's leaf at SS on M8's routed top); the shift mode file now drops hold
+# from the functional inputs, whose values no D pin captures in shift, and
+# this repair covers the paths between registers. Kept from the swap
+# instead, the 54 hold buffers that shift needed left func setup at -15.5 ps
+# on the ECO's estimate (a trial on M8's routed top), against +74.8 ps with
+# the swap. The repair below runs in shift with every net of a func path
+# inside the setup margin kept from it (dont_touch), so that it cannot take
+# func setup below the margin. The func figures printed after it are read
+# again from the routed SPEF, which still holds the old wires of the nets
+# that the repairs split, so they read lower than the repairs' own estimate.
+set func_critical [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $::env(ECO_SETUP_MARGIN)] {
+  foreach pin [[$path_end path] pins] {
+    foreach net [get_nets -quiet -of_objects $pin] {
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net ne "NULL" && $db_net ne ""} {
+        dict set func_critical [$db_net getName] $db_net
+      }
+    }
+  }
+}
 read_mode $shift_sdc
 puts "ECO shift after (estimated wires on changed nets)"
 report_worst_slack -min -digits 1
+set held {}
+dict for {name db_net} $func_critical {
+  if {![$db_net isDoNotTouch]} {
+    $db_net setDoNotTouch 1
+    lappend held $db_net
+  }
+}
+puts "ECO nets of func paths inside the setup margin, kept from the shift repair: [llength $held]"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+foreach db_net $held {
+  $db_net setDoNotTouch 0
+}
 report_worst_slack -min -digits 1
 
 read_mode $::env(MODE_SDC)
 puts "ECO func after (estimated wires on changed nets)"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 puts "slew violators [sta::max_slew_violation_count] capacitance violators [sta::max_capacitance_violation_count]"
 
 # LEGALIZATION

@@ -14,6 +14,37 @@ module scan_shift_tb;
   logic [34:0] scan_in = '0;
   wire  [34:0] scan_out;
 
+  // Every functional input takes a new random value at each falling scan
+  // clock edge of the shift, and every chain must still deliver its pattern
+  // with its exact length: no D pin captures a functional input while
+  // scan_en is high. The mode files of both levels drop the hold checks from
+  // these ports in shift for that reason.
+  logic [7:0]   snp_valid = '0;
+  logic [7:0]   snp_first = '0;
+  logic [39:0]  snp_addr [8];
+  logic [255:0] snp_data [8];
+  logic         lnk_tx_ready = 1'b0;
+  logic         lnk_rx_valid = 1'b0;
+  logic [1:0]   lnk_rx_kind = '0;
+  logic [63:0]  lnk_rx_data = '0;
+  logic         sb_ckpt_req = 1'b0;
+
+  task automatic scramble_inputs();
+    snp_valid = 8'($urandom);
+    snp_first = 8'($urandom);
+    for (int part = 0; part < 8; part++) begin
+      snp_addr[part] = {8'($urandom), $urandom};
+      for (int word = 0; word < 8; word++) begin
+        snp_data[part][word * 32 +: 32] = $urandom;
+      end
+    end
+    lnk_tx_ready = 1'($urandom);
+    lnk_rx_valid = 1'($urandom);
+    lnk_rx_kind = 2'($urandom);
+    lnk_rx_data = {$urandom, $urandom};
+    sb_ckpt_req = 1'($urandom);
+  endtask
+
   wlr_top dut (
     .core_clk    (1'b0),
     .mc_clk0     (1'b0),
@@ -36,54 +67,54 @@ module scan_shift_tb;
     .mc_rst_n6   (1'b1),
     .mc_rst_n7   (1'b1),
     .lnk_rst_n   (1'b1),
-    .snp0_valid  (1'b0),
-    .snp0_first  (1'b0),
-    .snp0_addr   ('0),
-    .snp0_data   ('0),
+    .snp0_valid  (snp_valid[0]),
+    .snp0_first  (snp_first[0]),
+    .snp0_addr   (snp_addr[0]),
+    .snp0_data   (snp_data[0]),
     .snp0_credit (),
-    .snp1_valid  (1'b0),
-    .snp1_first  (1'b0),
-    .snp1_addr   ('0),
-    .snp1_data   ('0),
+    .snp1_valid  (snp_valid[1]),
+    .snp1_first  (snp_first[1]),
+    .snp1_addr   (snp_addr[1]),
+    .snp1_data   (snp_data[1]),
     .snp1_credit (),
-    .snp2_valid  (1'b0),
-    .snp2_first  (1'b0),
-    .snp2_addr   ('0),
-    .snp2_data   ('0),
+    .snp2_valid  (snp_valid[2]),
+    .snp2_first  (snp_first[2]),
+    .snp2_addr   (snp_addr[2]),
+    .snp2_data   (snp_data[2]),
     .snp2_credit (),
-    .snp3_valid  (1'b0),
-    .snp3_first  (1'b0),
-    .snp3_addr   ('0),
-    .snp3_data   ('0),
+    .snp3_valid  (snp_valid[3]),
+    .snp3_first  (snp_first[3]),
+    .snp3_addr   (snp_addr[3]),
+    .snp3_data   (snp_data[3]),
     .snp3_credit (),
-    .snp4_valid  (1'b0),
-    .snp4_first  (1'b0),
-    .snp4_addr   ('0),
-    .snp4_data   ('0),
+    .snp4_valid  (snp_valid[4]),
+    .snp4_first  (snp_first[4]),
+    .snp4_addr   (snp_addr[4]),
+    .snp4_data   (snp_data[4]),
     .snp4_credit (),
-    .snp5_valid  (1'b0),
-    .snp5_first  (1'b0),
-    .snp5_addr   ('0),
-    .snp5_data   ('0),
+    .snp5_valid  (snp_valid[5]),
+    .snp5_first  (snp_first[5]),
+    .snp5_addr   (snp_addr[5]),
+    .snp5_data   (snp_data[5]),
     .snp5_credit (),
-    .snp6_valid  (1'b0),
-    .snp6_first  (1'b0),
-    .snp6_addr   ('0),
-    .snp6_data   ('0),
+    .snp6_valid  (snp_valid[6]),
+    .snp6_first  (snp_first[6]),
+    .snp6_addr   (snp_addr[6]),
+    .snp6_data   (snp_data[6]),
     .snp6_credit (),
-    .snp7_valid  (1'b0),
-    .snp7_first  (1'b0),
-    .snp7_addr   ('0),
-    .snp7_data   ('0),
+    .snp7_valid  (snp_valid[7]),
+    .snp7_first  (snp_first[7]),
+    .snp7_addr   (snp_addr[7]),
+    .snp7_data   (snp_data[7]),
     .snp7_credit (),
     .lnk_tx_valid (),
     .lnk_tx_kind (),
     .lnk_tx_flit (),
-    .lnk_tx_ready (1'b0),
-    .lnk_rx_valid (1'b0),
-    .lnk_rx_kind ('0),
-    .lnk_rx_data ('0),
-    .sb_ckpt_req (1'b0),
+    .lnk_tx_ready (lnk_tx_ready),
+    .lnk_rx_valid (lnk_rx_valid),
+    .lnk_rx_kind (lnk_rx_kind),
+    .lnk_rx_data (lnk_rx_data),
+    .sb_ckpt_req (sb_ckpt_req),
     .sb_ckpt_ack (),
     .sb_epoch    (),
     .test_mode   (1'b1),
@@ -162,6 +193,7 @@ module scan_shift_tb;
         pattern[t][chain] = 1'($urandom);
       end
       scan_in = pattern[t];
+      scramble_inputs();
       #1;
       seen[t] = scan_out;
     end
