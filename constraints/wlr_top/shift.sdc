@@ -44,8 +44,7 @@ set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 # Functional outputs toggle during shift and are timed like the scan outputs,
 # so that no endpoint is left unconstrained.
 set functional_inputs [get_ports {snp*_valid snp*_first snp*_addr* snp*_data* lnk_tx_ready lnk_rx_* sb_ckpt_req}]
-set_input_delay {*}$scan_outside -max 4000 $functional_inputs
-set_input_delay {*}$scan_outside -min 0 $functional_inputs
+set_input_delay {*}$scan_outside 0 $functional_inputs
 set functional_outputs [get_ports {snp*_credit lnk_tx_valid lnk_tx_kind* lnk_tx_flit* sb_ckpt_ack sb_epoch*}]
 set_output_delay {*}$scan_outside -max 4000 $functional_outputs
 set_output_delay {*}$scan_outside -min 0 $functional_outputs
@@ -57,7 +56,10 @@ set_output_delay {*}$scan_outside -min 0 $functional_outputs
 # timed from the mean leaf arrival, which in shift lies among the core leaves,
 # and the link leaves behind them come later through the scan clock's link
 # chain: run M8 missed hold by 11.3 ps at SS from lnk_tx_ready to
-# u_link_adapter/lnk_tx_flit[200], a D pin. Setup keeps its bound.
+# u_link_adapter/lnk_tx_flit[200], a D pin. As in the partition's file, the
+# inputs are then bounded like asynchronous ones, with no input delay and
+# 1,250 ps from the port to any endpoint (the longest bound the limits allow).
+set_max_delay 1250 -ignore_clock_latency -from $functional_inputs
 set_false_path -hold -from $functional_inputs
 
 # CLOCK GATE ENABLES
