@@ -390,3 +390,17 @@ failing endpoint.
        (M4.AUX.3, sampled)
      - 94,736 die
      - ``wlr_top_closure.rst``
+   * - top closure run M9
+     - ``wlr_top``
+     - ``6_final``, ``make signoff SIGNOFF_ARGS=--record`` in a clean clone
+       at 5910711, uninterrupted; no band, shift hold dropped from the
+       functional inputs, second shift repair in the ECO, narrower cells
+       kept in place
+     - -35.2 (retention cone)
+     - -1,005 (38 endpoints)
+     - +10.5
+     - 190
+     - 9 router (all at the keep-out's north-west corner), 1 short, none
+       judged by the deck (sampled)
+     - 94,736 die
+     - ``wlr_top_closure.rst``

@@ -792,3 +792,160 @@ Diagnosis and what follows:
   rounds do not clear these markers. What is left to try is their causes:
   the band, now taken out; the macro's edge; and the supply wires at
   x = 166.3 um.
+
+Run M9: shift hold from the functional inputs, ECO shift repair, swapped cells kept in place
+------------------------------------------------------------------------------------------
+
+M9 is ``make signoff SIGNOFF_ARGS=--record`` at commit 5910711 in a clean
+clone with an empty build folder, run once from start to end. Against M8 it
+changes:
+
+- The band round the keep-out is gone (as at dbc76d3): the keep-out is drawn
+  as in M7.
+- The top's shift mode file drops hold from the functional inputs and bounds
+  them like asynchronous inputs (no input delay, ``set_max_delay 1250
+  -ignore_clock_latency``), as the partition's shift file has done since its
+  first version. M8's slack miss was such a path: ``lnk_tx_ready`` is timed
+  in shift from the mean leaf arrival, which lies among the core leaves (the
+  retention bank's leaf at 519.3 ps SS on M8's routed top), and captured by
+  ``u_link_adapter/lnk_tx_flit[200]`` at 630.0 ps through the scan clock's
+  link chain; its func setup slack on the same wires is 250.0 ps. No D pin
+  captures a functional input while ``scan_en`` is high. The scan shift
+  bench now gives every functional input a new random value at each scan
+  clock cycle; on M8's netlists it gives ``SCAN PASS: 35 chains, 51316 scan
+  flops, 7548 shift cycles``. A first version with hold cut and the setup
+  check kept was refused by sign-off's early run (``fail port_hold: 2405
+  ports are timed against a clock for setup, with hold cut``), and a bound
+  of one scan period by its limits (``set_max_delay: 10 (at most 1.25)``);
+  the committed version passes ``constrained``, ``sdc`` and ``exceptions``
+  in the early run.
+- The ECO repairs shift hold a second time after its functional repairs,
+  with every net of a func path inside the setup margin set dont_touch for
+  that repair. On M8's routed top (same inputs, stopped before the route)
+  the second shift repair read -8.0 ps at 35 endpoints and left +20.0 ps with
+  one buffer; 15 nets were held.
+- Cells that the ECO gave a master no wider than before at the same place
+  (mostly hold buffers made ``BUFx2``) stay locked through legalisation: 1,026
+  cells in the same trial, which M8's legalisation had moved by up to 1 um
+  among the east landing column's cells.
+
+The partition gives ``SIGNOFF PASS wlr_part: 27 passed`` with the same
+figures as M8.
+
+The top, before sign-off:
+
+- The tree step's hold repair, now without the functional inputs' shift
+  hold, put in 4,856 hold buffers (M8: 9,331). One far sink group was
+  buffered (two sinks of ``clknet_leaf_86_packer_clk`` to ``clock_far_0``).
+- Global route overflow 190 (M2 1, M3 4, M4 9, M5 13, M6 51, M7 112; M8
+  197). The first detailed route went from 20,277 violations to 0.
+- The ECO read -158.6 ps setup and -37.2 ps shift hold on the routed
+  parasitics; it put in 102 shift hold buffers, made 901 hold buffers
+  ``BUFx2``, found 939 slew violations (377 cells resized, 583 buffers in 640
+  nets) and put in 20 func hold buffers. Its second shift repair found 3
+  endpoints at +17.8 ps and added one buffer (+20.0 ps); no func path was
+  inside the setup margin on the repairs' estimate, so no net was held.
+  Read again from the routed SPEF, func setup was -12.6 ps at
+  ``u_retention/replay[23]``. 1,263 cells stayed in place with a narrower
+  master, and 7,024 cells were new, resized or moved (M8 9,478). Its router
+  went from 25,834 violations to 9 in 20 rounds (11 at rounds 17 to 19).
+
+Sign-off of the top gives ``SIGNOFF FAIL wlr_top (not signed off): 24
+passed; failed: routing, ir, lvs, slack, electrical``. DRC passes (the
+deck's 197 sampled windows), hold meets (+10.5 ps), and M8's shift hold miss
+is gone with its cause::
+
+    fail setup/func/SS: -0.035175 ns (at least 0), u_packer/issue_valid$_SDFF_PP0_/QN
+         to u_retention/replay[23]$_SDFFE_PN0P_/D; 38 of 21058 endpoints miss, by 1.005 ns in all
+    fail slew/func/SS: 3 pins over; worst u_write_path/write_row[111]$_DFF_P_/SI 0.3865 ns (at most 0.32)
+    fail shorts: 1 shorts: net17133 to u_packer/_11159_ on M2 at 102.368 150.039 um
+    fail drop/VDD: 2.429 % (at most 2), 17 mV at u_packer/place13821 (118.476, 149.31)
+    fail rules/...: 9 markers, all within 1.2 um of the keep-out's north-west corner
+
+Power reads 166.9 mW (estimate). ``runs/signoff.csv`` holds the run's
+figures.
+
+``make checks`` on M9, from the same ``make signoff``:
+
+- Flat timing misses func setup at SS on the same path (-35.2 ps, 44
+  endpoints) and meets everything else: func hold +31.8 ps SS and +8.5 ps
+  FF, shift hold +13.9 ps SS and +3.4 ps FF, path_delay bounds met.
+- The trunk report passes at SS and FF in both modes: core insertion 582.7
+  ps, skew 72.2 ps, gate pin spread 24.5 ps SS, gated share 89.8%, shift
+  leaf spread 96.5 ps SS and 86.7 ps FF.
+- The cken report, scan shift (35 chains, functional inputs toggling), the
+  four-state run and the targets (SLVT 20.0% of the top's 58,746 cells,
+  channels 4.308 to 11.880 um) pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - M7
+     - M8
+     - M9
+   * - func setup, SS (sign-off)
+     - +18.9 ps
+     - +13.2 ps
+     - -35.2 ps (38 endpoints, retention cone)
+   * - hold, worst of both modes
+     - +11.0 ps
+     - -11.3 ps shift SS
+     - +10.5 ps
+   * - slew misses at SS
+     - 3 (388.7 ps)
+     - none (303.2 ps)
+     - 3 (386.5 ps, one net of ``u_write_path``, as in M7)
+   * - router markers after the ECO
+     - 1
+     - 13
+     - 9, all at the keep-out's north-west corner
+   * - LVS shorts
+     - 0
+     - 1
+     - 1 (at that corner)
+   * - static IR drop, VDD (estimate)
+     - 1.88%
+     - pass
+     - 2.43%
+   * - hold buffers after the tree
+     - 9,557
+     - 9,331
+     - 4,856
+   * - shift leaf spread, SS
+     - 87.5 ps
+     - 102.5 ps
+     - 96.5 ps
+   * - flat timing
+     - met
+     - func setup -6.1, shift hold -5.1 ps
+     - func setup -35.2 ps
+
+Diagnosis and what follows:
+
+- Routing: every marker of M9 and M7's single marker lie at the keep-out's
+  north-west corner, and M5's single marker at its west edge (a wire
+  0.070 um from the M4 obstruction). At the corner the packer's nets pass
+  between the box, the VDD strap at x = 101.764 um and the row that starts
+  30 nm above the box's north edge (149.280 um, inside a row). The router
+  takes the obstruction as metal of its own width, and the kit's M4 spacing
+  table asks 72 nm from a shape wider than 25 nm against 24 nm between
+  minimum wires; M5's marker at 0.070 um fits that rule. Setting the
+  obstruction's design-rule width would not help: OpenROAD's detailed
+  router (drt io.cpp, setObstructions, read in its public source) takes a
+  block obstruction's box and not its DEF DESIGNRULEWIDTH, so it was not
+  tried. Left to try: the box's edges snapped outward to whole rows and to
+  each layer's tracks, so that no row starts 30 nm from it, and a local
+  blockage of the corner's M3 tracks beside the strap.
+- IR: the worst VDD drop sits in the row along the box's north edge, at
+  (118.476, 149.310) um; the grid's straps and vias there were not read for
+  this record.
+- Setup: the retention cone (u_packer/issue_valid, 191 ps of slew into 17 fF
+  at SS) was read as met by the ECO's repairs on estimated wires and missed
+  by 35.2 ps on the routed wires; the re-read after the repairs showed
+  -12.6 ps. A last setup repair on the re-read parasitics, before the route,
+  is the next step.
+- Slew: three pins of one ``u_write_path`` net (``_1315_/A`` and
+  ``write_row[111]`` SI) are over the limit at the 35% margin, where M7's
+  three were on ``hold27799``'s net in the same unit; the net's driver was
+  not read before this record was written.

@@ -18,39 +18,44 @@ transmit FIFO macros below it.
 
 ## State
 
-The partition signs off: in run M8 (`make signoff SIGNOFF_ARGS=--record`
-at 07654ca in a clean clone, uninterrupted) its sign-off gives SIGNOFF PASS
-(27 checks, the same figures as M7), and `signoff run --release` on that
-layout gives SIGNOFF PASS (28 checks). The top is routed to GDS but not
-signed off.
+The partition signs off: in run M9 (`make signoff SIGNOFF_ARGS=--record`
+at 5910711 in a clean clone, uninterrupted) its sign-off gives SIGNOFF PASS
+(27 checks, the same figures as M7 and M8); `signoff run --release` on M8's
+identical layout gave SIGNOFF PASS (28 checks). The top is routed to GDS
+but not signed off. Figures in this README come from the commit that
+records run M9 unless they name another run.
 
-Run M8 is the latest run of the top. It cured M7's slew and clock pin slew
-misses (worst slew 303.2 ps at SS against 320; clock pin slew within 60 ps
-at TT), but its ECO router ended at 13 markers with one short to VSS, and
-shift hold misses by 11.3 ps at SS from the port `lnk_tx_ready`
-(`runs/wlr_top_closure.rst`, run M8). `signoff/pending` and
-`runs/signoff.csv` hold M8's items and figures. The best routed top is
-still run M7, described next, and the figures below are M7's unless they
-name M8. On run M7 (`make signoff` in a clean clone at 48a08c5, its top
-finished from the first ECO stage's database as the flow at 07c3c52 does,
-see `runs/wlr_top_closure.rst`) sign-off passes 25 checks, setup and hold in
-both modes at SS, TT and FF among them (+18.9 ps setup SS, +11.0 ps hold),
-with routing clean but for one M4 spacing marker at the keep-out's corner,
-LVS, DRC and IR drop. It leaves slew on 3 pins of one net at SS (388.7 ps,
-limit 320), clock pin slew of 88.2 ps at TT on the 6 sinks of one leaf net
-(limit 60) and that router marker. The project's trunk report meets every
-clock target at SS and FF in both modes, the shift leaf spread included
-(87.5 ps SS, 73.0 ps FF), and flat timing meets setup and hold in both
-modes at SS and FF. The cken report, scan shift, the four-state run and the
-targets pass. M7's three misses had their rows in `signoff/pending` until
-M8's items took their place, and the records in `runs/` give causes.
+Run M9 is the latest run of the top (`runs/wlr_top_closure.rst`, run M9).
+It cured M8's shift hold miss at its cause (the shift mode file drops hold
+from the functional inputs, as the partition's does; hold +10.5 ps), halved
+the hold buffers after the tree (4,856), and passes DRC, the trunk report
+at SS and FF in both modes (shift leaf spread 96.5 ps SS), flat hold, the
+cken report, scan shift, the four-state run and the targets. Its sign-off
+gives SIGNOFF FAIL with 24 checks passed, and five items open, each with a
+row in `signoff/pending`:
 
-Release 1.0 is not named: the top is not signed off, and its open items
-have not each been missed by three different attempts. Run M7 was not one
-uninterrupted `make signoff` (its second ECO stage stopped, and the top was
-finished by hand with the flow's own steps). Run M8 was, but its top fails
-sign-off. The flow at the head of the branch has taken out M8's band round
-the keep-out and has not been run in full since.
+- routing: 9 router markers, all at the keep-out's north-west corner;
+- lvs: one short at that corner;
+- slack: func setup -35.2 ps at SS in the retention cone, which flat timing
+  reads the same;
+- electrical: slew on 3 pins of one `u_write_path` net (386.5 ps against
+  320);
+- ir: VDD drop 2.43% (limit 2%) in the row along the keep-out's north edge.
+
+`runs/signoff.csv` holds M9's figures. The best routed top is still run M7,
+and the targets table below keeps M7's figures. On run M7 (`make signoff`
+in a clean clone at 48a08c5, its top finished from the first ECO stage's
+database as the flow at 07c3c52 does) sign-off passes 25 checks, setup and
+hold in both modes at SS, TT and FF among them (+18.9 ps setup SS, +11.0 ps
+hold), with routing clean but for one M4 spacing marker at the keep-out's
+north-west corner, LVS, DRC and IR drop. It leaves slew on 3 pins of one
+net at SS (388.7 ps, limit 320), clock pin slew of 88.2 ps at TT (cured
+since M8) and that router marker.
+
+Release 1.0 is not named: the top is not signed off. Router markers
+against the keep-out have stood in runs M5, M7, M8 and M9 under different
+changes, and only M8's band was aimed at the box; the causes read so far and
+the next steps are in the M9 record.
 
 RTL freeze: the RTL (`rtl/`) and the design files (`designs/`) are frozen at
 commit 6f41415. The last RTL change (c361966) put one `packer_clk` register
@@ -161,12 +166,12 @@ Outside CI, since they need the routed levels:
   `signoff run` on each level and then `make checks`. `SIGNOFF_ARGS=--record`
   passes `--record` to both sign-off runs; the command refuses `--release`
   together with `--record`, so a release run follows a recorded one
-  (run M8 took 3 hours 45 minutes in all).
+  (run M9 took 3 hours 9 minutes in all, M8 3 hours 45 minutes).
 - `make checks` runs the project's own checks on the final databases:
   `flat-timing`, `trunk-report` and `cken-report` (`scripts/flat_timing.tcl`,
   `scripts/trunk_report.tcl`, `scripts/cken_report.tcl`, both netlists and
   SPEF read flat, one session for each mode and corner), `scan-shift`
-  (Verilator, every one of the 35 chains), `xprop`, and `targets-part` and
+  (Verilator, every one of the 35 chains, with every functional input toggling at random), `xprop`, and `targets-part` and
   `targets-top` (`scripts/targets.tcl`). Each has a bad case that it must
   fail on: `flat-case`, `trunk-case`, `cken-case`, `scan-shift-case`,
   `xprop-case`, `targets-part-case`, `targets-top-case`.
@@ -189,7 +194,7 @@ Outside CI, since they need the routed levels:
 
 What is open, from the runs and from reading the results:
 
-- Top routing (runs M1 to M8, `runs/wlr_top_closure.rst`): with the
+- Top routing (runs M1 to M9, `runs/wlr_top_closure.rst`): with the
   trunk rule at default width and double spacing on M6 and M7, and the bank
   macros 0.27 um apart, the detailed router reaches 0 violations before the
   ECO and 0 or 1 after it in M6 and M7 (M7: an M4 spacing marker against
@@ -198,7 +203,9 @@ What is open, from the runs and from reading the results:
   that run's 1 um placement band let wires run beside the obstruction (the
   band is taken out since), and one short to VSS at (166.3, 170.6) um that
   fails LVS and gives two judged DRC markers. In M7 LVS passes, and the DRC
-  deck finds nothing it judges.
+  deck finds nothing it judges. In M9 the ECO's router ended at 9 markers,
+  all within 1.2 um of the keep-out's north-west corner, one of them an M2
+  short that fails LVS; the deck judged none.
 - Top timing: hold is repaired at the top after the tree, in shift and
   then in func (9,557 buffers in M7). The ECO stage repairs on OpenRCX
   parasitics, which read as sign-off does, keeps the routed guides of the
@@ -214,7 +221,12 @@ What is open, from the runs and from reading the results:
   in the flow: routing only the touched nets broke thousands of untouched
   ones in the detailed router, drawing every wire again from the guides
   moved setup by 4 ps the wrong way, and in M7 it stopped in
-  `repair_design` (ORD-2018).
+  `repair_design` (ORD-2018). In M9 the top's shift mode file drops hold
+  from the functional inputs (bounded at 1,250 ps like asynchronous ones,
+  as in the partition's file) and the ECO repairs shift hold again after
+  its functional repairs: hold meets (+10.5 ps) with 4,856 buffers after
+  the tree, but func setup misses by 35.2 ps at SS in the retention cone,
+  which the ECO's repairs read as met on estimated wires.
 - Clock trunk (M7): every target is met at SS and FF in both modes, the
   shift leaf spread included (87.5 ps SS, 73.0 ps FF), with 20 stages in
   the link's scan clock chain. Flat timing meets setup and hold in both
