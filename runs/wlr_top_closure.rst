@@ -863,7 +863,10 @@ is gone with its cause::
     fail rules/...: 9 markers, all within 1.2 um of the keep-out's north-west corner
 
 Power reads 166.9 mW (estimate). ``runs/signoff.csv`` holds the run's
-figures.
+figures. With the five items in ``signoff/pending``, ``signoff run
+signoff/wlr_top.toml`` on the same layout (its own ``--out``) gives
+``SIGNOFF OPEN wlr_top (not signed off): 25 passed; open: routing, ir, lvs,
+slack, electrical``.
 
 ``make checks`` on M9, from the same ``make signoff``:
 
