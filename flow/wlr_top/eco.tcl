@@ -31,15 +31,16 @@ set ::clock_tree_built 1
 # WIRE ESTIMATE
 # The repairs estimate the nets that they change from placement, at the
 # platform's capacitance per micron, and the routed wires of those nets came
-# out heavier. Run M9's ECO read its setup repair at u_retention/replay[23]
-# as met, sign-off read -35.2 ps there, and slew on a u_write_path net that
-# the ECO had repaired came out at 386.5 ps against 320. On M9's routed top
-# the extracted wire capacitance was 1.22 times the estimate over all signal
-# nets, 1.21 over the nets estimated at 3 to 10 fF and 1.28 over those above
-# 10 fF, while the nets below 1 fF, whose wires hardly load their drivers,
-# read 0.92. The estimate's capacitance per micron is therefore scaled by the
-# ratio of extracted to estimated wire capacitance over the nets estimated at
-# 3 fF or more, measured here on this run's routed top.
+# out heavier: on M9's routed top the extracted wire capacitance was 1.25
+# times the estimate over the nets estimated at 3 fF or more. Run M10 scaled
+# the estimate by that ratio (1.259): its repairs then changed 11,553 cells
+# against M9's 7,024, and its router, which draws every signal wire again,
+# fell from 32,409 to 183 violations in 16 rounds, about 8 minutes a round at
+# the end, against M9's 152 in 11. The setup and slew that the estimate
+# misses are now repaired on the extracted routed top by the threshold-voltage
+# stage that follows (eco_vt.tcl), which moves no wire. The ratio is still
+# measured and printed for the run record, and the estimate is left as the
+# platform sets it.
 proc signal_wire_caps {} {
   set scene [sta::cmd_scene]
   set caps [dict create]
@@ -69,13 +70,8 @@ if {$counted < 1000} {
   utl::error FLW 921 "Wire estimate: only $counted nets estimated at 3 fF or more."
 }
 set wire_ratio [expr {$extracted_sum / $estimated_sum}]
-set scene [sta::cmd_scene]
-set unit_length [sta::distance_sta_ui 1.0]
-set signal_r [expr {[sta::resistance_sta_ui [est::wire_signal_resistance $scene]] / $unit_length}]
-set signal_c [expr {[sta::capacitance_sta_ui [est::wire_signal_capacitance $scene]] / $unit_length}]
-set_wire_rc -signal -resistance $signal_r -capacitance [expr {$signal_c * $wire_ratio}]
-puts [format "ECO wire estimate: %d nets at 3 fF or more, extracted %.1f fF against %.1f fF estimated, capacitance per micron %.4f scaled by %.3f" \
-  $counted [expr {$extracted_sum * 1e15}] [expr {$estimated_sum * 1e15}] $signal_c $wire_ratio]
+puts [format "ECO wire estimate: %d nets at 3 fF or more, extracted %.1f fF against %.1f fF estimated, ratio %.3f (not applied)" \
+  $counted [expr {$extracted_sum * 1e15}] [expr {$estimated_sum * 1e15}] $wire_ratio]
 
 # STARTING POINT
 set masters [dict create]
