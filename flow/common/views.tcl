@@ -41,7 +41,9 @@ foreach clock [all_clocks] {
 }
 
 # VIEWS
-write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
+# They are written to VIEW_DIR; the flow's views target then copies each one
+# into the results only where its content changed.
+write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
 }
