@@ -93,10 +93,16 @@ foreach inst $barred {
 
 # SLEW
 # A pin over the slew limit takes its net's driver to SLVT, the strongest
-# twin of the same size.
+# twin of the same size. The hold buffers are among them: run M7's slew miss
+# (388.7 ps against 320 at SS) was on the net of hold27799, an HB4xp67. The
+# platform bars the *xp* cells from the repairs, which pick among all sizes,
+# but the SLVT twin of a hold buffer that is already placed and routed has its
+# footprint, pins and obstructions, so it is taken here by name.
 proc slvt_master {master_name} {
-  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master_name -> stem vt] || $vt eq "SL"
-      || [string match *xp* $master_name]} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master_name -> stem vt] || $vt eq "SL"} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster ${stem}SL] eq "NULL" || [llength [get_lib_cells -quiet */${stem}SL]] == 0} {
     return ""
   }
   return ${stem}SL
