@@ -441,7 +441,9 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO signal wires destroyed ahead of the detailed route: $destroyed"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+# A report every fifth round shows where the router's markers stay, for a
+# run that stops at its round limit.
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 5 \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 
 # FILL AND SUPPLIES
