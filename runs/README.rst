@@ -417,3 +417,16 @@ failing endpoint.
      - 359 in the ECO's router when stopped
      - 94,736 die
      - ``wlr_top_closure.rst``
+   * - top closure run M11
+     - ``wlr_top``
+     - ECO detailed route, 20 rounds; resumed from M10's build (stages
+       before the ECO unchanged) at 8e9b572 to 887682a, ECO estimate not
+       scaled, ``ECO_ROUTE_ITERATIONS=20`` on the command line; the top's
+       sign-off not reached before the record
+     - -9.8 on the ECO's estimate (not signed off)
+     -
+     - +19.0 func, +20.0 shift on the ECO's estimate
+     - 196 (first route); 0 in the ECO's incremental route
+     - 122 in the ECO's router (117 at the keep-out's north-west corner)
+     - 94,736 die
+     - ``wlr_top_closure.rst``

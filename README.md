@@ -67,6 +67,19 @@ cell and no wire; on M10's routed top before its ECO it took setup from
 -140.3 to -66.7 ps with 135 swaps and nothing moved. It has not yet run in
 a whole `make signoff` (`runs/wlr_top_closure.rst`, run M10).
 
+Run M11 (`runs/wlr_top_closure.rst`, run M11) resumed M10's build at
+commits 8e9b572 to 887682a: the ECO's estimate no longer scaled, hold
+buffers among the threshold-voltage stage's slew drivers, and the ECO's
+router given 20 rounds on the command line so as to end inside the
+session. The partition again gives SIGNOFF PASS (27 checks). The ECO
+changed 11,169 cells (M10 11,553), and its router ended its 20 rounds at
+122 markers, 117 of them at the keep-out's north-west corner (148 after 16
+rounds, M10 183). The threshold-voltage stage then read func setup -28.2
+ps, hold +13.7 ps in both modes and one slew violator on the extracted
+routed top, and took setup to -11.6 ps with 15 swaps, moving nothing. The
+top's sign-off was not reached before this commit, so M9's five pending
+rows stand, each with M11's note.
+
 Release 1.0 is not named: the top is not signed off. Router markers
 against the keep-out have stood in runs M5, M7, M8 and M9 under different
 changes, and only M8's band was aimed at the box; the causes read so far and
@@ -259,9 +272,14 @@ What is open, from the runs and from reading the results:
   level, and M8's clock pin slew meets the limit. M8's make checks show the
   shift leaf spread at 102.5 ps SS (limit 100), and flat timing missing
   func setup by 6.1 ps and shift hold by 5.1 ps at SS.
-- A restarted `make signoff` writes the partition's views again, and those
-  are prerequisites of the top's floorplan, so the top is then rebuilt
-  from the floorplan (run M5). Within one `make signoff` the order holds.
+- A restarted `make signoff` wrote the partition's views again, and those
+  are prerequisites of the top's synthesis, so the top was then rebuilt
+  from the start (runs M5 and M11). Since e8a2aad the views target writes
+  them to a folder of its own and copies each one into the results only
+  where its content changed; a restart in run M11 then went on from the
+  ECO. The partition's merged GDS is still written again on every call
+  (the flow's `check-klayout` step is always out of date), which only
+  reaches the top's own GDS merge.
 - Both levels estimate clock wires with the platform's values (about
   51 ohm/um). A clock wire setting (`flow/common/wire_rc.tcl`) was named by
   `SET_RC_TCL`, which the platform sets again, so it never ran; it has been
