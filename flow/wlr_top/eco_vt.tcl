@@ -210,5 +210,17 @@ puts [format "ECO VT after: %d cells swapped, func setup %.1f ps, func hold %.1f
   [dict size $changes] [worst_ps max] [worst_ps min] $shift_after [sta::max_slew_violation_count] $slvt $cells]
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format end
 
-write_db $::env(RESULTS_DIR)/5_5_eco_vt.odb
+# The swaps are written out and applied to the ECO's database by
+# eco_vt_apply.tcl in a session of its own. In this session a master swap
+# took the routed wires off the swapped cell's nets (run M11: 28 nets open at
+# sign-off after 15 swaps; a trial on the routed partition: 7 nets after 4
+# swaps, 11 with the guides read instead of the incremental route), while the
+# same swaps on the database read alone kept every wire (50 swaps on the
+# routed partition).
+set swap_file [open $::env(RESULTS_DIR)/5_5_eco_vt_swaps.txt w]
+dict for {name before} $changes {
+  puts $swap_file "$name [[[$block findInst $name] getMaster] getName]"
+}
+close $swap_file
+puts "ECO VT swaps written: [dict size $changes]"
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco_vt.sdc

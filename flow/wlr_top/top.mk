@@ -31,7 +31,9 @@ $(ECO_DB): $(TOP_RESULTS)/5_3_fillcell.odb
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(ECO_VT_DB): $(ECO_DB)
+	rm -f $(TOP_RESULTS)/5_5_eco_vt_swaps.txt
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_apply
 	cp $(TOP_RESULTS)/5_5_eco_vt.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_5_eco_vt.sdc $(TOP_RESULTS)/5_route.sdc
 

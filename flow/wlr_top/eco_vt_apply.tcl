@@ -1,0 +1,70 @@
+# THRESHOLD-VOLTAGE SWAPS, APPLIED
+# Reads the ECO's routed database alone (no timing, no global route) and
+# applies the swaps that eco_vt.tcl chose, one twin of the same size for
+# another. It stops with FLW-0922 should a swap name a missing cell or
+# master, or a master that is not a twin of the same size, or should any
+# cell move, any net appear or vanish, or any routed wire be lost.
+read_db $::env(RESULTS_DIR)/5_4_eco.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+set net_count [llength [$block getNets]]
+set wired {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend wired [$net getName]
+  }
+}
+
+set swap_file [open $::env(RESULTS_DIR)/5_5_eco_vt_swaps.txt]
+set swaps [split [string trim [read $swap_file]] "\n"]
+close $swap_file
+set applied 0
+foreach line $swaps {
+  if {[string trim $line] eq ""} continue
+  if {[llength $line] != 2} {
+    utl::error FLW 922 "ECO VT apply: cannot read the swap line '$line'."
+  }
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    utl::error FLW 922 "ECO VT apply: no instance $name or no master $master_name."
+  }
+  set was [$inst getMaster]
+  if {[$master getWidth] != [$was getWidth] || [$master getHeight] != [$was getHeight]
+      || [regsub {_(L|R|SL)$} $master_name {}] ne [regsub {_(L|R|SL)$} [$was getName] {}]} {
+    utl::error FLW 922 "ECO VT apply: $name would go from [$was getName] to $master_name, not a twin of one size."
+  }
+  $inst swapMaster $master
+  incr applied
+}
+
+if {[llength [$block getNets]] != $net_count} {
+  utl::error FLW 922 "ECO VT apply: the net count changed; only swaps are allowed here."
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name]} {
+    utl::error FLW 922 "ECO VT apply: instance $name is new; only swaps are allowed here."
+  }
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $places $name]} {
+    utl::error FLW 922 "ECO VT apply: instance $name moved; only swaps are allowed here."
+  }
+}
+set unwired {}
+foreach name $wired {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    lappend unwired $name
+  }
+}
+if {[llength $unwired] > 0} {
+  utl::error FLW 922 "ECO VT apply: [llength $unwired] nets lost their routed wire, first [lrange $unwired 0 4]."
+}
+puts "ECO VT applied: $applied swaps, every one of [llength $wired] routed nets keeps its wire, no cell moved"
+write_db $::env(RESULTS_DIR)/5_5_eco_vt.odb
