@@ -63,8 +63,9 @@ missed setup on the wires that the ECO's router draws after its repairs,
 the flow now ends the ECO with a threshold-voltage stage
 (`flow/wlr_top/eco_vt.tcl`) that repairs setup and slew on the extracted
 routed top by swaps between same-size LVT, RVT and SLVT twins, which move no
-cell and no wire; on M10's routed top before its ECO it took setup from
--140.3 to -66.7 ps with 135 swaps and nothing moved. It has not yet run in
+cell; on M10's routed top before its ECO it took setup from
+-140.3 to -66.7 ps with 135 swaps and no cell moved (run M11 then found
+that the swaps took the wires off their cells' nets). It has not yet run in
 a whole `make signoff` (`runs/wlr_top_closure.rst`, run M10).
 
 Run M11 (`runs/wlr_top_closure.rst`, run M11) resumed M10's build at
@@ -76,9 +77,14 @@ changed 11,169 cells (M10 11,553), and its router ended its 20 rounds at
 122 markers, 117 of them at the keep-out's north-west corner (148 after 16
 rounds, M10 183). The threshold-voltage stage then read func setup -28.2
 ps, hold +13.7 ps in both modes and one slew violator on the extracted
-routed top, and took setup to -11.6 ps with 15 swaps, moving nothing. The
-top's sign-off was not reached before this commit, so M9's five pending
-rows stand, each with M11's note.
+routed top, and took setup to -11.6 ps with 15 swaps. Those swaps took
+the routed wires off 28 nets, which the top's sign-off read as open
+(parasitics FAIL; lvs and routing OPEN with 28 opens), so M11's sign-off
+figures are not a judgement of the layout. The stage now chooses its swaps
+in one session and applies them in another to the database read alone,
+stopping should any wire be lost (1951eae, tried on the routed partition
+only). M9's five pending rows stand, each with M11's note, and a
+parasitics row carries the opens.
 
 Release 1.0 is not named: the top is not signed off. Router markers
 against the keep-out have stood in runs M5, M7, M8 and M9 under different
