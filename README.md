@@ -83,7 +83,10 @@ the routed wires off 28 nets, which the top's sign-off read as open
 figures are not a judgement of the layout. The stage now chooses its swaps
 in one session and applies them in another to the database read alone,
 stopping should any wire be lost (1951eae, tried on the routed partition
-only). M9's five pending rows stand, each with M11's note, and a
+only). The IR drop now meets its limit: M11's sign-off reads
+1.11% on VDD and 1.15% on VSS (limit 2%, M9 2.43%; estimate, ideal
+supplies), with the keep-out drawn out to mid-row, and that pending row is
+removed. M9's other four pending rows stand, each with M11's note, and a
 parasitics row carries the opens.
 
 Release 1.0 is not named: the top is not signed off. Router markers
