@@ -421,11 +421,12 @@ failing endpoint.
      - ``wlr_top``
      - ECO detailed route, 20 rounds; resumed from M10's build (stages
        before the ECO unchanged) at 8e9b572 to 887682a, ECO estimate not
-       scaled, ``ECO_ROUTE_ITERATIONS=20`` on the command line; the top's
-       sign-off not reached before the record
-     - -9.8 on the ECO's estimate (not signed off)
+       scaled, ``ECO_ROUTE_ITERATIONS=20`` on the command line; top
+       sign-off: parasitics FAIL, lvs and routing OPEN on 28 nets opened by
+       the threshold-voltage stage, IR 1.11% VDD (met)
+     - -11.6 after the threshold-voltage stage (OpenRCX, not signed off)
      -
-     - +19.0 func, +20.0 shift on the ECO's estimate
+     - +13.7 func and shift (OpenRCX)
      - 196 (first route); 0 in the ECO's incremental route
      - 122 in the ECO's router (117 at the keep-out's north-west corner)
      - 94,736 die
