@@ -86,8 +86,13 @@ stopping should any wire be lost (1951eae, tried on the routed partition
 only). The IR drop now meets its limit: M11's sign-off reads
 1.11% on VDD and 1.15% on VSS (limit 2%, M9 2.43%; estimate, ideal
 supplies), with the keep-out drawn out to mid-row, and that pending row is
-removed. M9's other four pending rows stand, each with M11's note, and a
-parasitics row carries the opens.
+removed. With M11's 15 swaps applied again by the two-session stage (no
+open net), sign-off reads func setup -11.6 ps at SS (22 endpoints, from
+`u_clock_ctrl/u_core_reset_sync` to a partition enable register) and slew
+on one pin (355.3 ps SS, limit 320). M11's DRC fails with thousands of V1
+enclosure and corner-spacing counts, most of them in the east landing
+column (new `drc` pending row). The routing, lvs, slack and electrical rows
+stand with M11's figures.
 
 Release 1.0 is not named: the top is not signed off. Router markers
 against the keep-out have stood in runs M5, M7, M8 and M9 under different
