@@ -136,6 +136,11 @@ export ECO_ROUTE_ITERATIONS = 40
 # whose hold slack falls under the floor, in either mode.
 export ECO_VT_SETUP_MARGIN = 10
 export ECO_VT_HOLD_FLOOR = 5
+# New and changed cells are kept out of the keep-out's north-west corner by
+# the ECO's legalizer: 3.5 um on both sides of its west edge, from 3.5 um
+# below to 6 um above its north edge (eco.tcl).
+export ECO_CORNER_CLEAR_WEST = 3.5
+export ECO_CORNER_CLEAR_NORTH = 6.0
 # core_clk insertion 600 ps, less 10 ps for the extraction difference
 export ECO_INSERTION_LIMIT = 590
 

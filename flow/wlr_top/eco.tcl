@@ -329,9 +329,18 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # func setup below the margin. The func figures printed after it are read
 # again from the routed SPEF, which still holds the old wires of the nets
 # that the repairs split, so they read lower than the repairs' own estimate.
+# The set is read in the functional mode, loaded afresh. Runs M9 to M11
+# printed no net kept here: the set was read straight after the functional
+# hold repair and came out empty, and the last shift repair then put an
+# HB4xp67 on the core reset synchronizer's output (hold31327 in run M11, for
+# a removal check in shift), 161 ps at SS ahead of the reset tree and of the
+# path that missed func setup by 11.6 ps at sign-off. An empty set while a
+# func path lies inside the margin now stops the ECO.
+read_mode $::env(MODE_SDC)
+set func_paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $::env(ECO_SETUP_MARGIN)]
 set func_critical [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                    -slack_max $::env(ECO_SETUP_MARGIN)] {
+foreach path_end $func_paths {
   foreach pin [[$path_end path] pins] {
     foreach net [get_nets -quiet -of_objects $pin] {
       set db_net [sta::sta_to_db_net $net]
@@ -340,6 +349,13 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
       }
     }
   }
+}
+puts "ECO func paths inside the setup margin: [llength $func_paths], on [dict size $func_critical] nets"
+if {[llength $func_paths] > 0 && [dict size $func_critical] == 0} {
+  utl::error FLW 923 "ECO: [llength $func_paths] func paths inside the setup margin, but none of their nets was found."
+}
+if {[llength $func_paths] == 0 && [sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN) * 1e-12} {
+  utl::error FLW 924 "ECO: func setup lies inside the margin, but no path was found."
 }
 read_mode $shift_sdc
 puts "ECO shift after (estimated wires on changed nets)"
@@ -364,6 +380,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 puts "slew violators [sta::max_slew_violation_count] capacitance violators [sta::max_capacitance_violation_count]"
+report_check_types -max_slew -max_capacitance -violators
 
 # LEGALIZATION
 # Only new and grown cells may move: every other cell is locked around the
@@ -402,9 +419,50 @@ foreach inst [$block getInsts] {
 }
 puts "ECO cells with a master no wider, kept in place: $kept_in_place"
 
+# NORTH-WEST CORNER OF THE KEEP-OUT
+# The ECO's router left 117 of run M11's 122 markers within 3.1 um west and
+# 5.8 um north of the keep-out's north-west corner, on nets of u_registers
+# and u_packer, where the ECO had placed 29 cells (28 of them hold buffers)
+# among the 395 that the first detailed route there had left with one
+# marker. New and changed cells are kept out of that corner: a hard
+# placement blockage stands over it while the legalizer runs, and is taken
+# away after. Cells that the ECO left alone stay where they are.
+set keepout ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && abs([ord::dbu_to_microns [$box dx]] - 30.0) < 0.5} {
+    set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {$keepout eq ""} {
+  utl::error FLW 925 "ECO: the keep-out's placement blockage was not found."
+}
+lassign $keepout keep_west keep_south keep_east keep_north
+set clear_west [ord::microns_to_dbu $::env(ECO_CORNER_CLEAR_WEST)]
+set clear_north [ord::microns_to_dbu $::env(ECO_CORNER_CLEAR_NORTH)]
+set corner_blockages [list \
+  [odb::dbBlockage_create $block [expr {$keep_west - $clear_west}] [expr {$keep_north - $clear_west}] \
+     $keep_west [expr {$keep_north + $clear_north}]] \
+  [odb::dbBlockage_create $block $keep_west $keep_north \
+     [expr {$keep_west + $clear_west}] [expr {$keep_north + $clear_north}]]]
+set corner_moved 0
+foreach inst $changed {
+  if {[$inst getPlacementStatus] eq "LOCKED"} continue
+  lassign [$inst getLocation] x y
+  if {$x >= $keep_west - $clear_west && $x < $keep_west + $clear_west
+      && $y >= $keep_north - $clear_west && $y < $keep_north + $clear_north
+      && !($x >= $keep_west && $y < $keep_north)} {
+    incr corner_moved
+  }
+}
+puts "ECO new or changed cells in the keep-out's north-west corner, moved out: $corner_moved"
+
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach blockage $corner_blockages {
+  odb::dbBlockage_destroy $blockage
 }
 check_placement -verbose
 

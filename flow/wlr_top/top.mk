@@ -1,8 +1,8 @@
 .PHONY: synth-top place-top cts-top route-top final-top
 
-# The top runs on eight threads, since it is built after the partition and
+# The top runs on twelve threads, since it is built after the partition and
 # alone. The count is pinned because runs repeat only at a fixed count.
-TOP_ARGS += NUM_CORES=8
+TOP_ARGS += NUM_CORES=12
 
 synth-top: views-part
 	$(TOP_FLOW) synth
