@@ -430,7 +430,7 @@ puts "ECO cells with a master no wider, kept in place: $kept_in_place"
 set keepout ""
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {![$blockage isSoft] && abs([ord::dbu_to_microns [$box dx]] - 30.0) < 0.5} {
+  if {![$blockage isSoft] && abs([ord::dbu_to_microns [$box getDX]] - 30.0) < 0.5} {
     set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
