@@ -131,6 +131,9 @@ export ECO_CAP_MARGIN = 15
 # it still fell at its twentieth in run M9 (11, 11, 11, 9, 9 over its last
 # five, all at the keep-out's north-west corner); it stops at zero by itself.
 export ECO_ROUTE_ITERATIONS = 40
+# The ECO's router keeps the wires of the nets that the ECO left alone
+# (eco.tcl, ROUTE).
+export ECO_KEEP_WIRES = 1
 # The threshold-voltage ECO on the routed top (eco_vt.tcl) repairs setup to
 # this margin on extracted parasitics, and takes back any swap on a path
 # whose hold slack falls under the floor, in either mode.

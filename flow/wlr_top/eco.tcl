@@ -78,6 +78,19 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# Each signal net's pins, so that the route can tell the nets that the ECO
+# changed from those it left alone.
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
 remove_fillers
 
 # The global router takes the routed database's guides as its starting point,
@@ -475,30 +488,65 @@ check_placement -verbose
 # top again from a new global route: the router ran clean of crashes, but the
 # new guides moved the west landing mux nets, and setup went from +15.5 ps
 # read by the ECO to -74.5 ps at sign-off. The ECO therefore keeps the
-# routed database's guides for every net that the repairs left alone, gives
-# new guides to the changed nets only (-end_incremental), and then destroys
-# every signal wire, so that the detailed router starts from guides alone and
-# meets no partial wire. Should the incremental global route stop with an
-# error, the whole top is routed globally again, as in run M2, and the log
-# says so.
+# routed database's guides for every net that the repairs left alone, and
+# gives new guides to the changed nets only (-end_incremental). Should the
+# incremental global route stop with an error, the whole top is routed
+# globally again, as in run M2, and the log says so.
+#
+# Runs M3 to M12 then destroyed every signal wire, so that the detailed
+# router started from guides alone. The top's first detailed route (run
+# M10) ends at one marker, none at the keep-out, after 132 in its fourth
+# round; the ECO's router, drawing the same corner again beside the changed
+# nets, left 117 of run M11's 122 markers at the keep-out's north-west
+# corner and had 312 there after five rounds in run M12, whose ECO kept its
+# new cells out of that corner. With ECO_KEEP_WIRES = 1 the ECO now
+# destroys only the wires of the nets that it changed: a net whose pins
+# differ from those it had, or that reaches a new, resized or moved cell.
+# Every other net keeps the first route's wires. With 0, every signal wire
+# is destroyed as before.
 puts "ECO cells new, resized or moved: [llength $changed]"
-if {[catch {global_route -end_incremental -congestion_iterations 6 -allow_congestion -verbose \
-      -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt} message]} {
-  puts "ECO incremental global route stopped: $message"
-  puts "ECO global route of the whole top instead"
-  global_route -congestion_iterations 6 -allow_congestion -verbose \
-    -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+set reroute [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set reroute $name $net
+  }
 }
 set destroyed 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  if {$wire eq "NULL"} continue
+  if {$::env(ECO_KEEP_WIRES) && ![dict exists $reroute [$net getName]]} {
+    incr kept
+    continue
   }
+  odb::dbWire_destroy $wire
+  incr destroyed
 }
-puts "ECO signal wires destroyed ahead of the detailed route: $destroyed"
+puts "ECO nets changed: [dict size $reroute]; signal wires destroyed ahead of the detailed route: $destroyed, kept: $kept"
+if {[catch {global_route -end_incremental -congestion_iterations 6 -allow_congestion -verbose \
+      -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt} message]} {
+  puts "ECO incremental global route stopped: $message"
+  puts "ECO global route of the whole top instead, every signal wire destroyed"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_iterations 6 -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+}
 # A report every fifth round shows where the router's markers stay, for a
 # run that stops at its round limit.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 5 \
