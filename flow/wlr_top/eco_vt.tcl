@@ -91,13 +91,6 @@ foreach inst $barred {
   $inst setDoNotTouch 0
 }
 
-# SLEW
-# A pin over the slew limit takes its net's driver to SLVT, the strongest
-# twin of the same size. The hold buffers are among them: run M7's slew miss
-# (388.7 ps against 320 at SS) was on the net of hold27799, an HB4xp67. The
-# platform bars the *xp* cells from the repairs, which pick among all sizes,
-# but the SLVT twin of a hold buffer that is already placed and routed has its
-# footprint, pins and obstructions, so it is taken here by name.
 proc slvt_master {master_name} {
   if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master_name -> stem vt] || $vt eq "SL"} {
     return ""
@@ -107,6 +100,38 @@ proc slvt_master {master_name} {
   }
   return ${stem}SL
 }
+
+# The barred cells on a path still inside the setup margin are then taken
+# to their SLVT twin by name. In run M11 an HB4xp67 that the ECO's hold
+# repair had put on the core reset synchronizer's output took 161 ps at SS
+# on the path that missed func setup by 11.6 ps at sign-off, and the repair
+# above could not swap it. The hold step below takes a swap back where hold
+# falls under the floor.
+set barred_swaps 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $::env(ECO_VT_SETUP_MARGIN)] {
+  foreach pin [[$path_end path] pins] {
+    set sta_inst [$pin instance]
+    if {$sta_inst in {NULL {}}} continue
+    set db_inst [sta::sta_to_db_inst $sta_inst]
+    if {$db_inst in {NULL {}} || [$db_inst isDoNotTouch]} continue
+    set master_name [[$db_inst getMaster] getName]
+    if {![string match *xp* $master_name]} continue
+    set to [slvt_master $master_name]
+    if {$to eq ""} continue
+    replace_cell $sta_inst [lindex [get_lib_cells */$to] 0]
+    incr barred_swaps
+  }
+}
+puts "ECO VT barred cells on setup paths made SLVT: $barred_swaps"
+
+# SLEW
+# A pin over the slew limit takes its net's driver to SLVT, the strongest
+# twin of the same size. The hold buffers are among them: run M7's slew miss
+# (388.7 ps against 320 at SS) was on the net of hold27799, an HB4xp67. The
+# platform bars the *xp* cells from the repairs, which pick among all sizes,
+# but the SLVT twin of a hold buffer that is already placed and routed has its
+# footprint, pins and obstructions, so it is taken here by name.
 set slew_drivers 0
 sta::redirect_string_begin
 report_check_types -max_slew -violators -digits 4
