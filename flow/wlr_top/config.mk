@@ -131,9 +131,12 @@ export ECO_CAP_MARGIN = 15
 # it still fell at its twentieth in run M9 (11, 11, 11, 9, 9 over its last
 # five, all at the keep-out's north-west corner); it stops at zero by itself.
 export ECO_ROUTE_ITERATIONS = 40
-# The ECO's router keeps the wires of the nets that the ECO left alone
-# (eco.tcl, ROUTE).
-export ECO_KEEP_WIRES = 1
+# With 1, the ECO's router keeps the wires of the nets that the ECO left
+# alone (eco.tcl, ROUTE). Run M13 did so (2,449 wires destroyed, 44,202
+# kept), and the router counted 870,308 violations 30% into its first round,
+# against 9,477 when every wire is drawn again (M12): the cells that the
+# repairs' legalizer moved lie under the kept wires. It was stopped there.
+export ECO_KEEP_WIRES = 0
 # The threshold-voltage ECO on the routed top (eco_vt.tcl) repairs setup to
 # this margin on extracted parasitics, and takes back any swap on a path
 # whose hold slack falls under the floor, in either mode.

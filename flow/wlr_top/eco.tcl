@@ -547,15 +547,14 @@ if {[catch {global_route -end_incremental -congestion_iterations 6 -allow_conges
   global_route -congestion_iterations 6 -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 }
-# A report every fifth round shows where the router's markers stay, for a
-# run that stops at its round limit.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 5 \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+# The detailed route runs in a session of its own (eco_route.tcl), on the
+# database written here, as the flow's own route stage reads the global
+# route's database. In this session, where the repairs, the timer and the
+# incremental global route had run, the router left 117 of run M11's 122
+# markers at the keep-out's north-west corner (312 there after five rounds
+# in M12), while the flow's route stage on the same placement leaves none
+# there; and in the threshold-voltage stage a master swap inside such a
+# session took the routed wires off the cell's nets, where the same swap on
+# the database read alone kept them.
+write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_grt.sdc

@@ -18,24 +18,31 @@ route-top: cts-top
 
 # ECO on the routed top: repair on extracted parasitics, then an incremental
 # route of the changed nets, then threshold-voltage swaps on the extracted
-# routed top, which change no wire. The last database takes the place of the
-# routed one, so the flow's finishing stages read it.
+# routed top, which change no wire, then a copy of the driver beside each
+# pin still over the slew limit, with its nets routed again. The last
+# database takes the place of the routed one, so the flow's finishing stages
+# read it.
 ECO_DB := $(TOP_RESULTS)/5_4_eco.odb
 ECO_VT_DB := $(TOP_RESULTS)/5_5_eco_vt.odb
+ECO_SLEW_DB := $(TOP_RESULTS)/5_6_eco_slew.odb
 
 .PHONY: eco-top
 eco-top: route-top
-	$(MAKE) --no-print-directory $(ECO_VT_DB)
+	$(MAKE) --no-print-directory $(ECO_SLEW_DB)
 
 $(ECO_DB): $(TOP_RESULTS)/5_3_fillcell.odb
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 
 $(ECO_VT_DB): $(ECO_DB)
 	rm -f $(TOP_RESULTS)/5_5_eco_vt_swaps.txt
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_apply
-	cp $(TOP_RESULTS)/5_5_eco_vt.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/5_5_eco_vt.sdc $(TOP_RESULTS)/5_route.sdc
+
+$(ECO_SLEW_DB): $(ECO_VT_DB)
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew
+	cp $(TOP_RESULTS)/5_6_eco_slew.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_6_eco_slew.sdc $(TOP_RESULTS)/5_route.sdc
 
 # Fill, the final report with its parasitics, and the merged GDS
 final-top: eco-top

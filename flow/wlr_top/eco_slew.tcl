@@ -1,0 +1,183 @@
+utl::set_metrics_stage "eco_slew__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_5_eco_vt.odb 5_5_eco_vt.sdc
+source [file join [file dirname [info script]] final_layers.tcl]
+source [file join [file dirname [info script]] layers.tcl]
+set block [ord::get_db_block]
+
+# SLEW ON THE ROUTED TOP
+# The ECO repairs slew on estimated wires for the nets that it changes, and
+# the threshold-voltage stage can only take a driver to its SLVT twin. Run
+# M11's top kept one pin over the limit after both: place17525/A at 355.3 ps
+# SS (limit 320), the far end of an 88 um branch of a reset buffer net,
+# net30980, whose driver (load_slew30981, BUFx16f) was already SLVT and also
+# feeds seven more buffers 20 to 37 um away on the other side of the
+# keep-out. Here each pin still over the limit on the extracted routed top
+# gets a copy of its net's driver, placed beside it, with the same inputs:
+# the copy drives the violating pins alone, and the rest of the net keeps
+# its wires. Only the nets that the copy touches lose their wires, and the
+# detailed router draws them again among the others.
+
+# ROUTED PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/5_6_eco_slew.spef
+write_spef $spef
+file delete $::env(DESIGN_NAME).totCap
+set ::clock_tree_built 1
+proc read_mode {spef sdc} {
+  sta::clear_sta
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
+  read_spef $spef
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+read_mode $spef $::env(MODE_SDC)
+
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    set pin_name [lindex [string trim $line] 0]
+    if {[sta::find_pin $pin_name] in {NULL {}}} {
+      utl::error FLW 926 "ECO slew: no pin $pin_name from the slew report."
+    }
+    if {$pin_name ni $pins} {
+      lappend pins $pin_name
+    }
+  }
+  return $pins
+}
+set violators [slew_violators]
+puts "ECO slew violators before: [llength $violators] [lrange $violators 0 9]"
+
+# The violating load pins, grouped by their net.
+set loads [dict create]
+foreach pin_name $violators {
+  set pin [sta::find_pin $pin_name]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm in {NULL {}} || ![$iterm isInputSignal]} {
+    utl::error FLW 926 "ECO slew: $pin_name is not an input pin of a cell."
+  }
+  dict lappend loads [[$iterm getNet] getName] $iterm
+}
+
+set changed_nets [dict create]
+set copies {}
+if {[dict size $loads] > 0} {
+  remove_fillers
+  global_route -start_incremental
+}
+dict for {net_name iterms} $loads {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [$net isDoNotTouch] || [[$driver getInst] isDoNotTouch]} {
+    utl::error FLW 926 "ECO slew: net $net_name has no driver that may be copied."
+  }
+  set original [$driver getInst]
+  set master [$original getMaster]
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  if {$outputs != 1} {
+    utl::error FLW 926 "ECO slew: driver [$original getName] of $net_name has $outputs outputs."
+  }
+  set copy [odb::dbInst_create $block $master [$original getName]_slew]
+  foreach iterm [$original getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set input_net [$iterm getNet]
+    if {$input_net eq "NULL"} continue
+    [$copy findITerm [[$iterm getMTerm] getName]] connect $input_net
+    dict set changed_nets [$input_net getName] $input_net
+  }
+  set copy_net [odb::dbNet_create $block ${net_name}_slew]
+  $copy_net setSigType SIGNAL
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation {*}[$original getLocation]
+  $copy setOrient [$original getOrient]
+  $copy setPlacementStatus PLACED
+  dict set changed_nets $net_name $net
+  dict set changed_nets [$copy_net getName] $copy_net
+  lappend copies $copy
+  puts "ECO slew: [$copy getName] ([$master getName]) drives [llength $iterms] pins of $net_name"
+}
+
+if {[llength $copies] > 0} {
+  # LEGALIZATION
+  # Only the copies move: every other cell is locked around the placer.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $copies $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach copy $copies {
+    puts "ECO slew: [$copy getName] at [lmap value [$copy getLocation] {ord::dbu_to_microns $value}]"
+  }
+  check_placement -verbose
+
+  # ROUTE
+  # The touched nets lose their wires; every other net keeps its own.
+  set destroyed 0
+  dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO slew: [dict size $changed_nets] nets touched, $destroyed wires destroyed"
+  global_route -end_incremental -congestion_iterations 6 -allow_congestion -verbose
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_slew_drc.rpt \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  # Every signal net with two pins or more must have its wire again.
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open] > 0} {
+    utl::error FLW 926 "ECO slew: [llength $open] nets have no wire after the route, first [lrange $open 0 4]."
+  }
+
+  # The result, read on the extracted routed top.
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  file delete $::env(DESIGN_NAME).totCap
+  read_mode $spef $::env(MODE_SDC)
+  set after [slew_violators]
+  puts "ECO slew violators after: [llength $after] [lrange $after 0 9]"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+write_db $::env(RESULTS_DIR)/5_6_eco_slew.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_6_eco_slew.sdc
