@@ -11,7 +11,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+# The M5 offset sets the straps beside the keep-out. At 1.08 um the pair west
+# of the box stood 0.81 um from its west edge (VDD 101.652 to 101.772 um,
+# box from 102.585 um), with an M2 to M5 via stack on every rail, and the
+# pair east of it 3.44 um from its east edge. After the ECO's full reroute,
+# every marker of sign-off's DRC on run M11's swapped top (M4.S.1, M4.S.2,
+# V3.S.1, V3.S.2, V4.S.1-2-3) and every short of its routing check lay
+# within 4 um of the box's north-west corner, on the layers of those
+# stacks. At 0.39 um the west pair stands 1.50 um from the box and the east
+# pair 2.75 um.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.39
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504 -extend_to_boundary
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 8.64 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
