@@ -12,11 +12,14 @@ set block [ord::get_db_block]
 # SS (limit 320), the far end of an 88 um branch of a reset buffer net,
 # net30980, whose driver (load_slew30981, BUFx16f) was already SLVT and also
 # feeds seven more buffers 20 to 37 um away on the other side of the
-# keep-out. Here each pin still over the limit on the extracted routed top
-# gets a copy of its net's driver, placed beside it, with the same inputs:
-# the copy drives the violating pins alone, and the rest of the net keeps
-# its wires. Only the nets that the copy touches lose their wires, and the
-# detailed router draws them again among the others.
+# keep-out. Here the pins still over the limit on the extracted routed top
+# get a copy of their net's driver, with the same inputs: the copy drives
+# the violating pins alone, and the rest of the net keeps its wires. The
+# copy is placed halfway from the driver to the centre of the violating
+# pins, so that a long branch is split in two, as a repeater would split
+# it, and the driver no longer carries the rest of the net's load. Only the
+# nets that the copy touches lose their wires, and the detailed router
+# draws them again among the others.
 
 # ROUTED PARASITICS
 define_process_corner -ext_model_index 0 X
@@ -110,13 +113,28 @@ dict for {net_name iterms} $loads {
     $iterm disconnect
     $iterm connect $copy_net
   }
-  $copy setLocation {*}[$original getLocation]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lassign [$original getLocation] driver_x driver_y
+  set copy_x [expr {int(($driver_x + $sum_x / [llength $iterms]) / 2)}]
+  set copy_y [expr {int(($driver_y + $sum_y / [llength $iterms]) / 2)}]
+  $copy setLocation $copy_x $copy_y
   $copy setOrient [$original getOrient]
   $copy setPlacementStatus PLACED
   dict set changed_nets $net_name $net
   dict set changed_nets [$copy_net getName] $copy_net
   lappend copies $copy
-  puts "ECO slew: [$copy getName] ([$master getName]) drives [llength $iterms] pins of $net_name"
+  puts [format "ECO slew: %s (%s) drives %d pins of %s, placed at (%.3f, %.3f) um from the driver's (%.3f, %.3f) um" \
+    [$copy getName] [$master getName] [llength $iterms] $net_name \
+    [ord::dbu_to_microns $copy_x] [ord::dbu_to_microns $copy_y] \
+    [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]]
 }
 
 if {[llength $copies] > 0} {
