@@ -431,3 +431,52 @@ failing endpoint.
      - 122 in the ECO's router (117 at the keep-out's north-west corner)
      - 94,736 die
      - ``wlr_top_closure.rst``
+   * - M11's swapped top
+     - ``wlr_top``
+     - ``6_final`` from M11's ECO database with its swaps applied in a
+       session of their own; ``signoff run --only`` groups (routing, lvs,
+       drc, slack, electrical); with the barred hold buffer also swapped
+       (16 swaps, f2b1666) for slack, electrical and lvs
+     - -11.6 with 15 swaps; +12.0 with 16 (sign-off, SS)
+     -
+     - +15.0 (sign-off, 16 swaps)
+     - 196 (first route)
+     - routing: 26 shorts and rule markers at the keep-out's north-west
+       corner, one M3 spacing in the east landing column; drc: 10 markers
+       at that corner
+     - 94,736 die
+     - ``wlr_top_closure.rst``
+   * - top closure run M12
+     - ``wlr_top``
+     - ECO detailed route, stopped in round 9 of 20; resumed from M10's
+       build at 53f043c and a3be8fc
+     - -9.8 on the ECO's estimate after its repairs (not signed off)
+     -
+     - +19.0 on that estimate
+     - 196 (first route)
+     - 914 after 8 rounds; 312 at the keep-out's north-west corner in the
+       report after 5
+     - 94,736 die
+     - ``wlr_top_closure.rst``
+   * - top closure run M13
+     - ``wlr_top``
+     - ECO detailed route, stopped 30% into its first round; resumed from
+       M10's build at 015f33f, untouched nets' wires kept
+     - not read
+     -
+     -
+     - 196 (first route)
+     - 870,308 30% into the first round
+     - 94,736 die
+     - ``wlr_top_closure.rst``
+   * - top closure run M14
+     - ``wlr_top``
+     - ECO detailed route in a session of its own, ended with the machine
+       after its first round; resumed from M10's build at 5a77b44
+     - not read
+     -
+     -
+     - 196 (first route)
+     - 31,183 after the first round
+     - 94,736 die
+     - ``wlr_top_closure.rst``
