@@ -137,6 +137,10 @@ export ECO_ROUTE_ITERATIONS = 40
 # against 9,477 when every wire is drawn again (M12): the cells that the
 # repairs' legalizer moved lie under the kept wires. It was stopped there.
 export ECO_KEEP_WIRES = 0
+# incremental: the ECO's global route gives new guides to the changed nets
+# only; full: it routes the whole top again, as the flow's stage does
+# (eco.tcl, ROUTE).
+export ECO_GLOBAL_ROUTE = incremental
 # The threshold-voltage ECO on the routed top (eco_vt.tcl) repairs setup to
 # this margin on extracted parasitics, and takes back any swap on a path
 # whose hold slack falls under the floor, in either mode.
