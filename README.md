@@ -18,86 +18,46 @@ transmit FIFO macros below it.
 
 ## State
 
-The partition signs off: in run M9 (`make signoff SIGNOFF_ARGS=--record`
-at 5910711 in a clean clone, uninterrupted) its sign-off gives SIGNOFF PASS
-(27 checks, the same figures as M7 and M8); `signoff run --release` on M8's
-identical layout gave SIGNOFF PASS (28 checks). The top is routed to GDS
-but not signed off. Figures in this README come from the commit that
-records run M9 unless they name another run.
+The partition signs off: in run M15 (`make signoff-part` at 1dded5d on an
+empty build folder, `runs/wlr_top_closure.rst`, run M15) its sign-off
+gives SIGNOFF PASS (28 checks: setup +38.9 ps SS, hold +5.3 ps FF,
+3.08 mW, IR drop 0.21%), the figures of runs M9 and M10. The top is not
+signed off; its open items (routing, lvs, drc, slack, electrical) each have
+a row in `signoff/pending`. Figures in this README come from the commit
+that records run M15 unless they name another run.
 
-Run M9 is the latest run of the top (`runs/wlr_top_closure.rst`, run M9).
-It cured M8's shift hold miss at its cause (the shift mode file drops hold
-from the functional inputs, as the partition's does; hold +10.5 ps), halved
-the hold buffers after the tree (4,856), and passes DRC, the trunk report
-at SS and FF in both modes (shift leaf spread 96.5 ps SS), flat hold, the
-cken report, scan shift, the four-state run and the targets. Its sign-off
-gives SIGNOFF FAIL with 24 checks passed, and five items open, each with a
-row in `signoff/pending`:
+The best top sign-off figures so far are those of run M11's top with its
+threshold-voltage swaps applied in a session of their own
+(`runs/wlr_top_closure.rst`, "M11's swapped top" and run M13): with 16
+swaps, func setup +12.0 ps at SS and hold +15.0 ps, and IR drop 1.11% on
+VDD (M11's sign-off; limit 2%). What it still misses is slew on one pin
+(`place17525/A`, 355.3 ps SS against 320) and the keep-out's north-west
+corner, where all 26 of its routing shorts, all of its router rule
+markers but one M3 spacing marker, all 13 LVS shorts and all 10 DRC
+markers lie. The top's
+first detailed route leaves that corner clean in every run; the ECO's
+reroute of the whole top, after its repairs, draws the markers there. Runs
+M12 to M14 tried the corner from the ECO's side (new cells kept out of the
+corner; untouched nets keeping their wires; the ECO's detailed route in a
+session of its own), and none of them reached an answer: M12 was no
+better, M13's router diverged, and M14 ended with the machine.
 
-- routing: 9 router markers, all at the keep-out's north-west corner;
-- lvs: one short at that corner;
-- slack: func setup -35.2 ps at SS in the retention cone, which flat timing
-  reads the same;
-- electrical: slew on 3 pins of one `u_write_path` net (386.5 ps against
-  320);
-- ir: VDD drop 2.43% (limit 2%) in the row along the keep-out's north edge.
+Run M15 is the whole flow from an empty build folder on a replaced
+machine, with the top's M5 straps moved so that the pair west of the
+keep-out stands 1.50 um from it instead of 0.81 um (its via stacks are on
+the layers of the corner's markers), and the slew stage's driver copy
+placed halfway to the violating pins. The top's tree step put in 4,524 hold
+buffers (M10 the same), and its global route ends with an overflow of 163
+(M10 196), none of it at the keep-out. Its first detailed route read 20,040 and
+3,611 violations after its first two rounds (M10 21,340 and 3,630); the
+run had gone no further when this was written.
 
-`runs/signoff.csv` holds M9's figures. The best routed top is still run M7,
-and the targets table below keeps M7's figures. On run M7 (`make signoff`
-in a clean clone at 48a08c5, its top finished from the first ECO stage's
-database as the flow at 07c3c52 does) sign-off passes 25 checks, setup and
-hold in both modes at SS, TT and FF among them (+18.9 ps setup SS, +11.0 ps
-hold), with routing clean but for one M4 spacing marker at the keep-out's
-north-west corner, LVS, DRC and IR drop. It leaves slew on 3 pins of one
-net at SS (388.7 ps, limit 320), clock pin slew of 88.2 ps at TT (cured
-since M8) and that router marker.
+The top's figures in the targets table are still run M7's, its best
+routed top with a whole sign-off (25 checks passed, setup +18.9 ps SS, hold
++11.0 ps, LVS and DRC clean, one router marker at the same corner, slew on
+3 pins of one net).
 
-Run M10 (`make signoff SIGNOFF_ARGS=--record` at b093e09, keep-out edges
-at mid-row for the IR drop, the ECO's wire estimate scaled by the routed
-top's extracted-to-estimated capacitance, 40 router rounds) gave the same
-partition SIGNOFF PASS (27 checks) but did not reach the top's sign-off: it
-stopped in the ECO's router at round 13 of 40 (359 violations) when the
-session ended. Its ECO changed 11,553 cells against M9's 7,024, and its
-router fell more slowly (570 at round 11, M9 152). Since two runs have
-missed setup on the wires that the ECO's router draws after its repairs,
-the flow now ends the ECO with a threshold-voltage stage
-(`flow/wlr_top/eco_vt.tcl`) that repairs setup and slew on the extracted
-routed top by swaps between same-size LVT, RVT and SLVT twins, which move no
-cell; on M10's routed top before its ECO it took setup from
--140.3 to -66.7 ps with 135 swaps and no cell moved (run M11 then found
-that the swaps took the wires off their cells' nets). It has not yet run in
-a whole `make signoff` (`runs/wlr_top_closure.rst`, run M10).
-
-Run M11 (`runs/wlr_top_closure.rst`, run M11) resumed M10's build at
-commits 8e9b572 to 887682a: the ECO's estimate no longer scaled, hold
-buffers among the threshold-voltage stage's slew drivers, and the ECO's
-router given 20 rounds on the command line so as to end inside the
-session. The partition again gives SIGNOFF PASS (27 checks). The ECO
-changed 11,169 cells (M10 11,553), and its router ended its 20 rounds at
-122 markers, 117 of them at the keep-out's north-west corner (148 after 16
-rounds, M10 183). The threshold-voltage stage then read func setup -28.2
-ps, hold +13.7 ps in both modes and one slew violator on the extracted
-routed top, and took setup to -11.6 ps with 15 swaps. Those swaps took
-the routed wires off 28 nets, which the top's sign-off read as open
-(parasitics FAIL; lvs and routing OPEN with 28 opens), so M11's sign-off
-figures are not a judgement of the layout. The stage now chooses its swaps
-in one session and applies them in another to the database read alone,
-stopping should any wire be lost (1951eae, tried on the routed partition
-only). The IR drop now meets its limit: M11's sign-off reads
-1.11% on VDD and 1.15% on VSS (limit 2%, M9 2.43%; estimate, ideal
-supplies), with the keep-out drawn out to mid-row, and that pending row is
-removed. With M11's 15 swaps applied again by the two-session stage (no
-open net), sign-off reads func setup -11.6 ps at SS (22 endpoints, from
-`u_clock_ctrl/u_core_reset_sync` to a partition enable register) and slew
-on one pin (355.3 ps SS, limit 320). M11's DRC fails with thousands of V1
-enclosure and corner-spacing counts, most of them in the east landing
-column (new `drc` pending row). The routing, lvs, slack and electrical rows
-stand with M11's figures.
-
-Release 1.0 is not named: the top is not signed off. Router markers
-against the keep-out have stood in runs M5, M7, M8 and M9 under different
-changes, and only M8's band was aimed at the box; the causes read so far and
-the next steps are in the M9 record.
+Release 1.0 is not named: the top is not signed off.
 
 RTL freeze: the RTL (`rtl/`) and the design files (`designs/`) are frozen at
 commit 6f41415. The last RTL change (c361966) put one `packer_clk` register
