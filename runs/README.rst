@@ -480,3 +480,17 @@ failing endpoint.
      - 31,183 after the first round
      - 94,736 die
      - ``wlr_top_closure.rst``
+   * - top closure run M15
+     - ``wlr_top``
+     - ECO's global route (``5_4_eco_grt.odb``), stopped as its detailed
+       route began; whole flow from an empty build folder at 1dded5d (the
+       partition signs off, 28 checks); M5 straps 1.50 um off the keep-out
+     - -113.5 before the ECO's repairs, +5.0 on its estimate after (not
+       signed off)
+     -
+     - shift -34.3 before, +13.4 after (estimate)
+     - 163 (first route); 0 in the ECO's incremental route
+     - 3 after the first route (M4 spacing at the keep-out's west edge,
+       none at its corners)
+     - 94,736 die
+     - ``wlr_top_closure.rst``

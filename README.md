@@ -48,9 +48,14 @@ keep-out stands 1.50 um from it instead of 0.81 um (its via stacks are on
 the layers of the corner's markers), and the slew stage's driver copy
 placed halfway to the violating pins. The top's tree step put in 4,524 hold
 buffers (M10 the same), and its global route ends with an overflow of 163
-(M10 196), none of it at the keep-out. Its first detailed route read 20,040 and
-3,611 violations after its first two rounds (M10 21,340 and 3,630); the
-run had gone no further when this was written.
+(M10 196), none of it at the keep-out. Its first detailed route ended at 3
+markers (M4 spacing against the keep-out's west edge, none at its corners;
+M10 1 of the same kind). The ECO read func setup -113.5 ps and shift hold
+-34.3 ps at SS on the routed parasitics (M10 -140.3 and -36.9), changed
+7,006 cells (M11 11,169), read +5.0 ps setup and +13.4 ps shift hold on its
+estimate after, and ended its global route with no overflow. M15 was
+stopped as the ECO's detailed route began: whether the corner stays clean
+after the ECO is not yet known, and it has no top sign-off.
 
 The top's figures in the targets table are still run M7's, its best
 routed top with a whole sign-off (25 checks passed, setup +18.9 ps SS, hold
