@@ -121,6 +121,7 @@ module wlr_part #(
 
   // SEC-DED AND CRC
   wire         line_dropped;
+  wire         line_taken;
   wire         line_open;
   wire         line_full;
   wire [33:0]  line_address;
@@ -142,6 +143,7 @@ module wlr_part #(
     .beat_data       (beat_data),
     .beat_in_range   (beat_in_range),
     .line_dropped    (line_dropped),
+    .line_taken      (line_taken),
     .line_open       (line_open),
     .line_full       (line_full),
     .line_address    (line_address),
@@ -172,6 +174,7 @@ module wlr_part #(
     .beat_valid        (beat_valid),
     .beat_first        (beat_first),
     .line_dropped      (line_dropped),
+    .line_taken        (line_taken),
     .line_open         (line_open),
     .line_full         (line_full),
     .line_address      (line_address),

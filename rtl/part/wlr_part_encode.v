@@ -13,6 +13,7 @@ module wlr_part_encode (
   input  wire         beat_in_range,
 
   output wire         line_dropped,
+  output wire         line_taken,
   output reg          line_open,
   output reg          line_full,
   output reg  [33:0]  line_address,
@@ -25,13 +26,12 @@ module wlr_part_encode (
 
   wire beat_0;
   wire beat_1;
-  wire keep;
 
   assign beat_0 = beat_valid & beat_first;
   assign beat_1 = beat_valid & !beat_first;
 
   assign line_dropped = beat_0 & beat_core_reset;
-  assign keep = beat_0 & !beat_core_reset & beat_in_range & core_reset_n;
+  assign line_taken = beat_0 & !beat_core_reset & beat_in_range & core_reset_n;
 
   // CHECK BITS
   wire [31:0] beat_check;
@@ -69,7 +69,7 @@ module wlr_part_encode (
       line_open <= 1'b0;
       line_full <= 1'b0;
     end else begin
-      line_open <= keep;
+      line_open <= line_taken;
       line_full <= beat_1 & line_open & core_reset_n;
     end
   end

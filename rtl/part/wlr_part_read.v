@@ -25,11 +25,9 @@ module wlr_part_read #(
   // POINTER CODE
   localparam integer FIRST_VALUE = 8 - XFIFO_DEPTH;
   localparam integer LAST_VALUE  = 7 + XFIFO_DEPTH;
-  localparam integer SPAN_VALUE  = 2 * XFIFO_DEPTH;
 
   localparam [3:0] POINTER_FIRST = FIRST_VALUE[3:0];
   localparam [3:0] POINTER_LAST  = LAST_VALUE[3:0];
-  localparam [4:0] POINTER_SPAN  = SPAN_VALUE[4:0];
 
   function [3:0] next_pointer;
     input [3:0] pointer;
@@ -45,16 +43,6 @@ module wlr_part_read #(
     end
   endfunction
 
-  function [3:0] to_binary;
-    input [3:0] gray;
-    begin
-      to_binary[3] = gray[3];
-      to_binary[2] = gray[3] ^ gray[2];
-      to_binary[1] = gray[3] ^ gray[2] ^ gray[1];
-      to_binary[0] = gray[3] ^ gray[2] ^ gray[1] ^ gray[0];
-    end
-  endfunction
-
   // GRANT
   // The arbiter decides on the previous cycle's log_avail, which can fall at
   // an epoch switch or an mc reset while the grant is on its way. A grant
@@ -64,16 +52,60 @@ module wlr_part_read #(
   reg  offered;
   wire take;
   wire busy;
-  wire flush;
+  wire discard_step;
+  wire advance;
 
   assign take = log_grant & offered;
   assign busy = take | second_row;
+  assign advance = second_row | discard_step;
 
-  // An mc reset empties the core side only between records, so a granted
-  // record still sends both rows from the held storage. The flush waits until
-  // log_avail has been low for a cycle, since a grant may still be on its way,
-  // and that also keeps log_grant off the pointer reset path.
-  assign flush = !mc_reset_n & !second_row & !log_avail & !offered;
+  // MC RESET
+  // The write side's pointer covers the lines that an mc reset discarded
+  // three mc_clk edges after the reset at the latest, and crosses in two more
+  // core_clk cycles. It is taken RESET_WAIT cycles after the reset is seen,
+  // before a line sent after the release can have been written, and the head
+  // then steps up to it one record a cycle, each step a discarded line. The
+  // wait also lets a grant that was on its way send both of its rows first.
+  localparam [3:0] RESET_WAIT = 4'd8;
+
+  reg        mc_reset_n_last;
+  reg  [3:0] reset_wait;
+  reg        discarding;
+  reg  [3:0] discard_gray;             // write pointer after the reset
+  wire       reset_start;
+  wire       reset_pending;
+  wire       discard_done;
+  wire [3:0] write_gray_synced;
+
+  assign reset_start = !mc_reset_n & mc_reset_n_last;
+  assign reset_pending = (reset_wait != 4'd0) | discarding;
+  assign discard_step = discarding & (read_gray != discard_gray);
+  assign discard_done = discarding & (read_gray == discard_gray);
+
+  always @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      mc_reset_n_last <= 1'b0;
+      reset_wait <= 4'd0;
+      discarding <= 1'b0;
+    end else begin
+      mc_reset_n_last <= mc_reset_n;
+      if (reset_start) begin
+        reset_wait <= RESET_WAIT;
+        discarding <= 1'b0;
+      end else if (reset_wait != 4'd0) begin
+        reset_wait <= reset_wait - 4'd1;
+        discarding <= reset_wait == 4'd1;
+      end else if (discard_done) begin
+        discarding <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (reset_wait == 4'd1) begin
+      discard_gray <= write_gray_synced;
+    end
+  end
 
   // HEAD POINTER
   reg  [3:0]             head_pointer;
@@ -82,8 +114,8 @@ module wlr_part_read #(
   reg  [XFIFO_DEPTH-1:0] head_slot;        // one-hot entry
   wire [XFIFO_DEPTH-1:0] head_slot_next;
 
-  assign head_slot_next = (!core_reset_n || flush) ? {{(XFIFO_DEPTH-1){1'b0}}, 1'b1}
-                        : second_row ? {head_slot[XFIFO_DEPTH-2:0], head_slot[XFIFO_DEPTH-1]}
+  assign head_slot_next = !core_reset_n ? {{(XFIFO_DEPTH-1){1'b0}}, 1'b1}
+                        : advance ? {head_slot[XFIFO_DEPTH-2:0], head_slot[XFIFO_DEPTH-1]}
                         : head_slot;
 
   always @(posedge core_clk) begin
@@ -91,12 +123,12 @@ module wlr_part_read #(
   end
 
   always @(posedge core_clk) begin
-    if (!core_reset_n || flush) begin
+    if (!core_reset_n) begin
       head_pointer <= POINTER_FIRST;
       head_next_pointer <= next_pointer(POINTER_FIRST);
       read_gray <= to_gray(POINTER_FIRST);
       head_next_gray <= to_gray(next_pointer(POINTER_FIRST));
-    end else if (second_row) begin
+    end else if (advance) begin
       head_pointer <= head_next_pointer;
       head_next_pointer <= next_pointer(head_next_pointer);
       read_gray <= head_next_gray;
@@ -141,8 +173,6 @@ module wlr_part_read #(
   end
 
   // WRITE POINTER
-  wire [3:0] write_gray_synced;
-
   wlr_sync #(.WIDTH(4)) u_write_sync (
     .clk (core_clk),
     .d   (write_gray),
@@ -198,20 +228,35 @@ module wlr_part_read #(
     if (!core_reset_n) begin
       log_avail <= 1'b0;
     end else begin
-      log_avail <= mc_reset_n & !take & (write_gray_synced != candidate_gray) & !epoch_block;
+      log_avail <= mc_reset_n & !reset_pending & !take & (write_gray_synced != candidate_gray) & !epoch_block;
     end
   end
 
   // ACKNOWLEDGE
-  // A flush is acknowledged one cycle later, together with its discard count,
-  // to keep log_grant off the counter path.
-  reg        flushed;
-  reg  [4:0] flush_discards;
-  wire       drained;
-  wire       ep_ack_next;
+  // A channel in reset acknowledges at once, once its discards are counted.
+  // A switch that the head reaches while records are being discarded is
+  // acknowledged when the discarding ends, with all of its discards.
+  reg  ack_held;
+  reg  discard_ended;
+  wire at_switch;
+  wire drained;
+  wire reset_idle;
+  wire ep_ack_next;
 
-  assign drained = epoch_pending & switch_known & !second_row & !offered & (head_pointer == switch_position);
-  assign ep_ack_next = (flushed | drained) ? ep_toggle : ep_ack;
+  assign at_switch = epoch_pending & switch_known & !second_row & !offered & (head_pointer == switch_position);
+  assign drained = at_switch & !reset_pending;
+  assign reset_idle = !mc_reset_n & !reset_start & !reset_pending & !second_row & !offered;
+  assign ep_ack_next = ((discard_ended & ack_held) | reset_idle | drained) ? ep_toggle : ep_ack;
+
+  always @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      ack_held <= 1'b0;
+      discard_ended <= 1'b0;
+    end else begin
+      ack_held <= !discard_ended & (ack_held | (at_switch & reset_pending));
+      discard_ended <= discard_done;
+    end
+  end
 
   always @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -221,45 +266,26 @@ module wlr_part_read #(
     end
   end
 
-  // DISCARDED RECORDS
+  // DISCARDED LINES
   // ep_discard holds the discards counted between the last two changes of
   // ep_ack and stays still until the next change, so the top may read it at
   // any time after every partition has acknowledged.
-  reg  [3:0] write_gray_last;
   reg  [7:0] discard_count;
-  wire [4:0] pointer_difference;
-  wire [4:0] records_discarded;
   wire [8:0] discard_sum;
   wire [7:0] discard_total;
 
-  always @(posedge core_clk) begin
-    if (!core_reset_n || flush) begin
-      write_gray_last <= to_gray(POINTER_FIRST);
-    end else if (mc_reset_n) begin
-      write_gray_last <= write_gray_synced;
-    end
-  end
-
-  assign pointer_difference = {1'b0, to_binary(write_gray_last)} - {1'b0, head_pointer};
-  assign records_discarded = pointer_difference[4] ? pointer_difference + POINTER_SPAN : pointer_difference;
-  assign discard_sum = {1'b0, discard_count} + {4'd0, flush_discards};
+  assign discard_sum = {1'b0, discard_count} + {8'd0, discard_step};
   assign discard_total = discard_sum[8] ? 8'hFF : discard_sum[7:0];
 
   always @(posedge core_clk) begin
     if (!core_reset_n) begin
-      flushed <= 1'b0;
-      flush_discards <= 5'd0;
       discard_count <= 8'd0;
       ep_discard <= 8'd0;
+    end else if (ep_ack_next != ep_ack) begin
+      discard_count <= 8'd0;
+      ep_discard <= discard_total;
     end else begin
-      flushed <= flush;
-      flush_discards <= flush ? records_discarded : 5'd0;
-      if (ep_ack_next != ep_ack) begin
-        discard_count <= 8'd0;
-        ep_discard <= discard_total;
-      end else begin
-        discard_count <= discard_total;
-      end
+      discard_count <= discard_total;
     end
   end
 

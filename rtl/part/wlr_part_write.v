@@ -15,6 +15,7 @@ module wlr_part_write #(
   input  wire                   beat_valid,
   input  wire                   beat_first,
   input  wire                   line_dropped,
+  input  wire                   line_taken,
   input  wire                   line_open,
   input  wire                   line_full,
   input  wire [33:0]            line_address,
@@ -71,22 +72,53 @@ module wlr_part_write #(
     end
   endfunction
 
+  // LINES LOST TO AN MC RESET
+  // The first edge of an mc reset clears the capture and SEC-DED stages. The
+  // write pointer then steps once for each line they held, one Gray step a
+  // cycle and without a write, so that the core side discards and counts
+  // those lines together with the records left in the FIFO.
+  reg        lost_line;            // a second lost line still to step over
+  wire       lost_line_next;
+  wire [1:0] lines_in_stages;
+  wire       lost_step;
+
+  assign lines_in_stages = {1'b0, line_taken} + {1'b0, line_open} + {1'b0, line_full};
+  assign lost_step = lost_line | (!mc_reset_n & (lines_in_stages != 2'd0));
+  assign lost_line_next = !lost_line & !mc_reset_n & lines_in_stages[1];
+
+  always @(posedge mc_clk) begin
+    if (!core_reset_n) begin
+      lost_line <= 1'b0;
+    end else begin
+      lost_line <= lost_line_next;
+    end
+  end
+
   // WRITE POINTER
+  // An mc reset leaves the pointer where it is, so that the pointer crossing
+  // moves only in single Gray steps. A core reset empties both sides and
+  // returns it to the start.
   reg  [3:0]             write_pointer;
   reg  [XFIFO_DEPTH-1:0] write_slot;      // one-hot entry
   wire                   write_enable;
+  wire                   write_step;
   wire [3:0]             write_pointer_next;
+  wire [3:0]             write_pointer_after;
+  wire [3:0]             write_pointer_final;  // after the steps still due
 
   assign write_enable = line_full & mc_reset_n & core_reset_n;
+  assign write_step = write_enable | lost_step;
   assign write_pointer_next = next_pointer(write_pointer);
+  assign write_pointer_after = write_step ? write_pointer_next : write_pointer;
+  assign write_pointer_final = lost_line_next ? next_pointer(write_pointer_after) : write_pointer_after;
   assign write_select = write_slot & {XFIFO_DEPTH{write_enable}};
 
   always @(posedge mc_clk) begin
-    if (!mc_reset_n || !core_reset_n) begin
+    if (!core_reset_n) begin
       write_pointer <= POINTER_FIRST;
       write_gray <= to_gray(POINTER_FIRST);
       write_slot <= {{(XFIFO_DEPTH-1){1'b0}}, 1'b1};
-    end else if (write_enable) begin
+    end else if (write_step) begin
       write_pointer <= write_pointer_next;
       write_gray <= to_gray(write_pointer_next);
       write_slot <= {write_slot[XFIFO_DEPTH-2:0], write_slot[XFIFO_DEPTH-1]};
@@ -161,28 +193,50 @@ module wlr_part_write #(
   // toggle follows within two cycles and switches again before the first
   // record can be written.
   always @(posedge mc_clk) begin
-    if (!mc_reset_n || !core_reset_n) begin
+    if (!core_reset_n) begin
       epoch <= ep_epoch;
       epoch_toggle_seen <= epoch_toggle_synced;
       switch_pointer <= POINTER_FIRST;
-    end else if (epoch_toggle_synced != epoch_toggle_seen) begin
+    end else if (!mc_reset_n || epoch_toggle_synced != epoch_toggle_seen) begin
       epoch <= ep_epoch;
       epoch_toggle_seen <= epoch_toggle_synced;
-      switch_pointer <= write_enable ? write_pointer_next : write_pointer;
+      if (epoch_toggle_synced != epoch_toggle_seen) begin
+        switch_pointer <= write_pointer_final;
+      end
     end
   end
 
   // CORE RESET DROPS
+  // cfg_drop crosses as Gray code, so it moves one step at a time. An mc
+  // reset alone marks the whole count as old, and the count then steps back
+  // to zero one a cycle. A drop in that time takes the place of a step down.
   reg  [7:0] drop_count;
-  wire [7:0] drop_count_next;
+  reg  [7:0] drops_old;
+  reg  [7:0] drop_count_next;
+  wire [7:0] drops_to_remove;
+  wire       remove_step;
 
-  assign drop_count_next = drop_count + 8'd1;
+  assign drops_to_remove = mc_reset_n ? drops_old : drop_count;
+  assign remove_step = drops_to_remove != 8'd0;
 
+  always @* begin
+    drop_count_next = drop_count;
+    if (line_dropped && !remove_step) begin
+      drop_count_next = drop_count + 8'd1;
+    end else if (!line_dropped && remove_step) begin
+      drop_count_next = drop_count - 8'd1;
+    end
+  end
+
+  // With both resets asserted nothing on the core side can read the count,
+  // so it is cleared at once.
   always @(posedge mc_clk) begin
-    if (!mc_reset_n) begin
+    if (!mc_reset_n && !core_reset_n) begin
+      drops_old <= 8'd0;
       drop_count <= 8'd0;
       cfg_drop <= 8'd0;
-    end else if (line_dropped) begin
+    end else begin
+      drops_old <= remove_step ? drops_to_remove - 8'd1 : 8'd0;
       drop_count <= drop_count_next;
       cfg_drop <= drop_count_next ^ (drop_count_next >> 1);
     end

@@ -97,6 +97,10 @@ module wlr_clock_ctrl (
   // region release on a running clock and every flop sees the reset.
   localparam [1:0] HOLD_CYCLES = 2'd3;
 
+  // A partition's gate stays open longer, since its core side discards what
+  // an mc reset left in the crossing FIFO up to 17 cycles after the reset.
+  localparam [3:0] PART_HOLD_CYCLES = 4'd15;
+
   wire [7:0] part_reset = ~mc_rst_core_n | {8{~core_rst_sync_n}};
   wire       bank_reset = ~core_rst_sync_n;
   wire       packer_reset = ~core_rst_sync_n | ~lnk_rst_core_n;
@@ -108,18 +112,18 @@ module wlr_clock_ctrl (
 
   generate
     for (n = 0; n < 8; n = n + 1) begin : g_part_enable
-      reg [1:0] hold;
+      reg [3:0] hold;
 
       always @(posedge core_root) begin
         if (part_reset[n]) begin
-          hold <= HOLD_CYCLES;
-        end else if (hold != 2'd0) begin
-          hold <= hold - 2'd1;
+          hold <= PART_HOLD_CYCLES;
+        end else if (hold != 4'd0) begin
+          hold <= hold - 4'd1;
         end
       end
 
       always @(posedge core_root) begin
-        part_clock_on[n] <= part_request[n] | wake_core[n] | part_reset[n] | (hold != 2'd0);
+        part_clock_on[n] <= part_request[n] | wake_core[n] | part_reset[n] | (hold != 4'd0);
       end
     end
   endgenerate
