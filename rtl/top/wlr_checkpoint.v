@@ -130,11 +130,13 @@ module wlr_checkpoint (
 
   // POSITION AGAINST THE BARRIER
 
-  // Behind the barrier a pointer is at most 512 records away, so any larger
-  // distance means the pointer is at or past it. The distances are registered
-  // before they are judged, and a judgement is held off for the two cycles in
-  // which a new barrier has not yet reached them. at_barrier is an equality,
-  // so it follows replay in the next cycle, in time for the frame boundary.
+  // Behind the barrier head is at most 512 records away. replay can be 1024
+  // away, because it stays at the old head after an ACK until the packer
+  // jumps, and head can then be 512 past it. A larger distance means the
+  // pointer is at or past the barrier. The distances are registered before
+  // they are judged, and a judgement is held off for the two cycles in which
+  // a new barrier has not yet reached them. at_barrier is an equality, so it
+  // follows replay in the next cycle, in time for the frame boundary.
   reg  [31:0] head_to_barrier;
   reg  [31:0] replay_to_barrier;
   reg         finish_seen;
@@ -145,7 +147,7 @@ module wlr_checkpoint (
   end
 
   wire head_beyond = (|head_to_barrier[31:10]) | (head_to_barrier[9] & (|head_to_barrier[8:0]));
-  wire replay_beyond = (|replay_to_barrier[31:10]) | (replay_to_barrier[9] & (|replay_to_barrier[8:0]));
+  wire replay_beyond = (|replay_to_barrier[31:11]) | (replay_to_barrier[10] & (|replay_to_barrier[9:0]));
   wire barrier_settled = barrier_valid & ~finish & ~finish_seen;
 
   always @(posedge clk) begin

@@ -87,6 +87,13 @@ module wlr_packer (
   wire room = ({1'b0, queue_count} + {3'd0, issue_valid}) < {1'b0, QUEUE_LAST};
   wire go = clock_on & ready & room & ~lnk_down & ~replay_request;
 
+  // Row 0 of a record issues only when the queue has room for both rows, so
+  // a stalled link cannot hold row 1 back while an ACK releases the record.
+  // Row 1 then follows within three cycles (a bank write can hold it for
+  // two), and the arbiter cannot write the released slot again until five
+  // cycles after the last row 0 that can still start for it.
+  wire pair_room = ({1'b0, queue_count} + {3'd0, issue_valid}) < {1'b0, QUEUE_LAST - 3'd1};
+
   wire start_free = ~(|(bank_write & replay_bank));
   wire second_free = ~(|(bank_write & record_bank));
   // No record and no close leaves before the standby confirms the restart,
@@ -106,12 +113,12 @@ module wlr_packer (
 
   wire do_second = in_record & second_free;
   wire do_trailer = at_boundary & close_now;
-  wire do_next = at_boundary & ~close_now & start_free;
+  wire do_next = at_boundary & ~close_now & start_free & pair_room;
   wire do_restart = between & want_restart;
   wire do_close = between & ~want_restart & want_close;
   wire do_read = between & ~want_restart & ~want_close & read_valid;
   wire do_jump = between & ~want_restart & ~want_close & ~read_valid & passed;
-  wire do_first = between & ~want_restart & ~want_close & ~read_valid & ~passed & records_open & start_free;
+  wire do_first = between & ~want_restart & ~want_close & ~read_valid & ~passed & records_open & start_free & pair_room;
 
   wire do_row = do_first | do_next | do_second;
   wire do_status = do_restart | do_close | do_read;
@@ -122,8 +129,8 @@ module wlr_packer (
   // only in a later cycle, so the late bank_write stays off the macro pins.
   // second_row holds only inside a frame, so it tells the second row of a
   // record from a first row without waiting for the issue decision.
-  wire want_row = in_record | (at_boundary & ~close_now) |
-                  (between & ~want_restart & ~want_close & ~read_valid & ~passed & records_open);
+  wire want_row = in_record | (at_boundary & ~close_now & pair_room) |
+                  (between & ~want_restart & ~want_close & ~read_valid & ~passed & records_open & pair_room);
 
   wire [1:0] row_bank = second_row ? record_sequence[1:0] : replay[1:0];
 

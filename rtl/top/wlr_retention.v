@@ -184,7 +184,10 @@ module wlr_retention (
 
   // DERIVED FLAGS
 
-  // The pointers stay within 512 of each other, so their low bits decide.
+  // tail stays within 512 of head and replay within 512 of head, so their
+  // low bits decide. commit_point can run 1024 ahead of replay, where pending
+  // reads clear, but only with head 512 past replay, and passed then moves
+  // the packer to head.
   // A flag is cleared for one cycle after replay is reloaded, since it was
   // computed from the old value. pending stays clear for a second cycle, so
   // that the close judgement on the new replay point is ready before the
