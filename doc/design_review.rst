@@ -31,7 +31,8 @@ check has not run yet or has failed, with the figure.
        line logs stale entries and returns too many credits. An idle packer
        keeps a stale TX write pointer through a link reset in the same way.
      - A regional gate is held open while any reset that reaches its region is
-       asserted, and for the synchronizer depth after release.
+       asserted, and for the synchronizer depth after release (15 cycles for a
+       partition, whose core side discards what an ``mc`` reset left).
      - runs ``credits`` (``dr1_mc_reset_idle``, ``dr1_link_reset_idle``) and
        ``mcreset`` (``mc_reset_alone_0`` to ``_7``): reset alone on an
        idle design with non-zero pointers, then a line in the first
@@ -108,7 +109,8 @@ check has not run yet or has failed, with the figure.
      - The sustained rate is specified with at least two busy channels. The
        single-channel rate is derived in the specification.
      - run ``workload`` (``dr9_sustained_rate``, ``dr9_one_channel``)
-     - passes: 21.00 link cycles per 8 records with eight channels and with one
+     - passes: 21.00 link cycles per 8 records with eight channels. The
+       one-channel case checks no figure.
    * - DR-10
      - medium
      - Identical partitions on one pitch put bit i of ``log_*`` 318 um apart

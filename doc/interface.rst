@@ -6,10 +6,9 @@ controller, the link to the standby node, the checkpoint sideband and the test
 port. This page gives every port, frame, packet and register, and the outcome
 wherever two requests meet on one resource. All resets are asynchronous and
 active low, and each must stay asserted for at least 4 ns (three cycles of the
-slowest functional clock), so that the pointers of every crossing it empties are
-seen reset on both sides before it is released. Bit 0 is the least significant
-bit, and a field ``[h:l]`` of a flit or packet counts from bit 0 of that flit or
-packet.
+slowest functional clock), so that every domain that it resets sees it on a
+clock edge before it is released. Bit 0 is the least significant bit, and a
+field ``[h:l]`` of a flit or packet counts from bit 0 of that flit or packet.
 
 Top ports
 ---------
@@ -45,7 +44,7 @@ Top ports
    * - ``mc_rst_n0`` .. ``mc_rst_n7``
      - in
      - async
-     - resets snoop port N and the controller side of its crossing FIFO
+     - resets snoop port N, and partition N discards the lines it holds
    * - ``lnk_rst_n``
      - in
      - async
@@ -136,8 +135,9 @@ carries the address and data bits 255:0, beat 1 has ``snpN_first`` = 0 and
 carries data bits 511:256. A new line may start in the cycle after beat 1. Each
 line uses one credit. The controller starts from zero credits after its reset
 and after each ``mc_rst_nN`` release the partition returns ``XFIFO_DEPTH``
-credits, one pulse per cycle. A line is returned its credit when it is dropped
-by the filter, or once its record has left the crossing FIFO.
+credits, at most one pulse a cycle. The delivered design has ``XFIFO_DEPTH`` 6.
+A line is returned its credit when it is dropped by the filter, or once its
+record has left the crossing FIFO.
 
 Every line that arrives with a credit is accepted. Its outcome is one of:
 
@@ -148,6 +148,12 @@ Every line that arrives with a credit is accepted. Its outcome is one of:
   arrives. It reaches ``mc_clkN`` through a two-stage synchronizer, so a beat 0
   taken while ``core_rst_n`` is low, or on the first two ``mc_clkN`` edges
   after it rises, is dropped. Counted in ``DROP_CORE``.
+- discarded: the line is still in the partition (crossing FIFO, capture or
+  SEC-DED stage) when ``mc_rst_nN`` is asserted. Counted in the close notice's
+  discard count.
+
+Lines accepted before ``core_rst_n`` falls and not yet logged are lost with the
+log and are not counted.
 
 A beat 1 without a beat 0, a beat 0 that is not followed by beat 1, and a line
 without a credit are protocol errors of the controller, and the outcome is not
@@ -264,7 +270,7 @@ flits.
      - 2
      - close
      - [15:8] generation, [29:16] closed epoch, [63:32] B (first sequence number
-       of the next epoch), [127:64] lines discarded by an ``mc`` reset since the
+       of the next epoch), [127:64] lines discarded by ``mc`` resets since the
        previous close, 8 bits per channel (channel N at 8N+71:8N+64), saturating
    * - 0x03
      - 2
@@ -305,7 +311,9 @@ Receive packets
    * - 3
      - configuration read
      - [47:40] register address, [0] read tag
-     - the value is returned in a read-data status flit with the same tag
+     - the value is returned in a read-data status flit with the same tag.
+       It is the register's value when the read is processed, not when its
+       answer leaves.
 
 The standby may have at most one configuration read outstanding. It sends the
 next read, with the other tag, only after the previous read data has arrived,
@@ -319,9 +327,14 @@ discards the others. The receive FIFO is drained one packet per ``core_clk``
 cycle, faster than ``lnk_clk`` can fill it, so it never overflows with the core
 out of reset. Packets that arrive while ``core_rst_n`` or ``lnk_rst_n`` is
 asserted are discarded, and so are those in the synchronizer delay after a
-release: the first two ``lnk_clk`` cycles after ``lnk_rst_n`` rises and the
-first three after ``core_rst_n`` rises. A read lost this way is sent again
-after the marker that follows every reset.
+release. After ``lnk_rst_n`` rises that delay is the first two ``lnk_clk``
+cycles. After ``core_rst_n`` rises it is the first ``lnk_clk`` cycle, and the
+second and third in some phases of ``core_clk``, and packets from the fourth
+cycle on are processed. A configuration write or other packet taken up to four
+``lnk_clk`` cycles before ``lnk_rst_n`` falls may also be lost, without a
+report. A read lost in any of these ways is sent again after the marker that
+follows every reset, and the standby can write its configuration again after
+that marker.
 
 Log and replay
 --------------
@@ -364,10 +377,11 @@ Generation
   asserted together, and otherwise incremented at each release of
   ``core_rst_n``. The two count as asserted together when the link reset, as
   seen on ``core_clk``, is asserted in any cycle in which the synchronized core
-  reset is. Both pass through synchronizers, so a link reset that starts a few
-  cycles after ``core_rst_n`` rises (up to about 8 ns) also clears the count.
-  The standby does not depend on the generation, so either outcome is safe. It appears in the restart notice, trailers and status flits,
-  and ACKs carry it back.
+  reset is. Both pass through synchronizers, so a link reset that starts up to
+  two ``core_clk`` cycles after ``core_rst_n`` rises also clears the count.
+  The standby does not depend on the generation, so either outcome is safe.
+  It appears in the restart notice, trailers and status flits, and ACKs carry
+  it back.
 
 Checkpoint
 ----------
@@ -382,15 +396,20 @@ end. A request also waits while the close notice of the previous checkpoint is
 unconfirmed and while the head has not reached its B, so the log never holds
 more than one epoch boundary. The packer closes the frame that ends at B and
 sends the close notice after it. A disabled channel counts as drained only once
-it holds no record before its switch. A channel in reset counts as drained at
-once, and the lines that its reset discarded are reported in the close notice.
+it holds no record before its switch. A channel in reset counts as drained
+once its crossing FIFO has been emptied, and the lines that its reset discarded
+are reported in the close notice.
 
 Registers
 ---------
 
 Registers are 32 bits wide, written and read by link packets. Writes to
-read-only addresses and to unlisted addresses are ignored; unlisted addresses
-read as zero. Every register resets with ``core_rst_n``.
+read-only addresses and to unlisted addresses are ignored. Unlisted addresses,
+``NOTICE`` and bits outside the listed fields read as zero. Every register
+except ``DROP_CORE``\ N resets with ``core_rst_n``. ``DROP_CORE``\ N is kept
+through a core reset and cleared by ``mc_rst_nN``. It returns to zero one Gray
+step per ``mc_clkN`` cycle from the first ``mc_clkN`` edge of the reset, and
+drops in that time are still counted.
 
 .. list-table::
    :header-rows: 1
@@ -485,9 +504,10 @@ Where requests meet
    * - NAK while the packer is inside a frame
      - the frame ends without a trailer; the marker follows
    * - configuration write to ``CTRL`` or a range against lines in flight
-     - each partition applies the whole new set between two lines; a line that
-       arrives while the write crosses is filtered by the old or the new set,
-       and which one is free
+     - each partition applies the whole new set between two lines. A write
+       applies to every line whose beat 0 arrives 40 ns or more after the
+       ``lnk_clk`` edge that takes the write. An earlier line is filtered by
+       the old or the new set, and which one is free.
    * - configuration read while a frame is being sent
      - the read data waits for the frame's trailer
    * - checkpoint request during a core reset
@@ -532,7 +552,8 @@ Partition ports
    * - ``log_avail``
      - out
      - ``core_clk``
-     - the FIFO head is a complete record that may be granted
+     - the FIFO head is a complete record that may be granted, 0 in the cycle
+       after a grant
    * - ``log_grant``
      - in
      - ``core_clk``
@@ -545,23 +566,31 @@ Partition ports
    * - ``cfg_enable``
      - in
      - ``core_clk``
-     - channel enable, held stable while ``cfg_toggle`` crosses
+     - channel enable, held stable for 15 ``core_clk`` cycles after each
+       change of ``cfg_toggle``
    * - ``cfg_range[275:0]``
      - in
      - ``core_clk``
-     - range R at bits 69R+68:69R as {enable, limit[33:0], base[33:0]}, held stable while ``cfg_toggle`` crosses
+     - range R at bits 69R+68:69R as {enable, limit[33:0], base[33:0]}, held
+       stable for 15 ``core_clk`` cycles after each change of ``cfg_toggle``
    * - ``cfg_toggle``
      - in
      - ``core_clk``
-     - changes once for each configuration write
+     - changes once for each configuration write. The partition loads its
+       copy of ``cfg_enable`` and ``cfg_range`` when it sees the change. While
+       ``mc_rst_n`` or ``core_rst_n`` is asserted, the copy follows
+       ``cfg_enable`` and ``cfg_range``.
    * - ``cfg_drop[7:0]``
      - out
      - ``mc_clk``
-     - Gray count of lines dropped while the core was in reset
+     - Gray count of lines dropped while the core was in reset. Each change
+       is one Gray step.
    * - ``ep_toggle``, ``ep_epoch[13:0]``
      - in
      - ``core_clk``
-     - a change of ``ep_toggle`` asks the partition to switch to ``ep_epoch``
+     - a change of ``ep_toggle`` asks the partition to switch to
+       ``ep_epoch``. ``ep_epoch`` is held stable from each change of
+       ``ep_toggle`` until ``ep_ack`` equals ``ep_toggle``.
    * - ``ep_ack``
      - out
      - ``core_clk``
@@ -569,11 +598,18 @@ Partition ports
    * - ``ep_discard[7:0]``
      - out
      - ``core_clk``
-     - records discarded by ``mc`` resets since the last switch, saturating
+     - lines discarded by ``mc`` resets (records in the crossing FIFO and
+       lines in the capture and SEC-DED stages), counted between the two
+       latest switches and held until the next, saturating at 255. The
+       partition empties its crossing FIFO in the ``core_clk`` cycles after
+       it sees the reset (about eight cycles, then one record a cycle),
+       whether or not the reset is still asserted.
    * - ``wake``
      - out
      - ``mc_clk``
-     - 1 from the first beat of a line until the partition is empty
+     - registered on ``mc_clk``, 1 from the cycle after any beat until the
+       capture stages are idle and the crossing FIFO, as seen on ``mc_clk``,
+       is empty
    * - ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - test

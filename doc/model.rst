@@ -104,7 +104,8 @@ The model leaves out:
   in the same step, and the standby's packet enters the receive FIFO in the
   same step. We assume that a reset lasts longer than a link round trip.
 - synchronizer delay. A reset empties both sides of each FIFO that it touches
-  at once, and the adapter sees a NAK before the core does.
+  at once (the partition's eight-cycle wait before it discards after an ``mc``
+  reset is left out), and the adapter sees a NAK before the core does.
 - channel enables, address ranges, the filter, counters and the discard counts
   in the close notice. A disabled channel behaves like a channel that receives
   no lines.
@@ -290,13 +291,14 @@ follows:
 - "Asserted together" for the generation clear means that ``core_rst_n`` and
   ``lnk_rst_n`` are both asserted at some moment during the core reset.
 - A partition released from an ``mc`` reset during a barrier takes the new
-  epoch, since it already counted as drained.
-- The packer reads the two rows of a record back to back and checks for
-  transmit FIFO space before row 0. A NAK abandons the record being read. An
-  ACK that releases it lets it finish, because the next record for that slot
-  is four grants (eight cycles) behind the one that shares its bank, so the
-  row 1 read still finds its data. The pipeline model checks this without any
-  hold on the slot.
+  epoch, since it counts as drained once it has discarded what it held.
+- The packer issues row 0 of a record only when its landing queue has room
+  for both rows, so row 1 follows within three cycles. A NAK abandons the
+  record being read. An ACK that releases it lets it finish, because the
+  arbiter writes the released slot again no earlier than five cycles after
+  the last row 0 that can still start for it, so the row 1 read still finds
+  its data. The pipeline model reads the two rows back to back and checks
+  this without any hold on the slot.
 - The standby sends an ACK after each trailer that it takes or drops as a
   duplicate, and needs no periodic ACK. Every way to lose an ACK is a reset,
   and a replay or a new incarnation follows it.

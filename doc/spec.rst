@@ -98,8 +98,10 @@ A full frame is 20 data flits and one trailer, so one flit per ``lnk_clk``
 cycle gives eight records per 21 link cycles (21 ns). The log write port then
 takes 16 rows per 23.6 core cycles (68%), and each bank holds 4 writes and 4
 reads in that time (34%). The sustained rate needs at least two busy channels.
-One channel alone is limited by its credit loop of about 16 ns: at depth 6 it
-reaches eight records in 21 to 22 link cycles, at depth 4 about 32.
+One channel alone is limited by its credit loop of about 16 ns, and its
+partition offers a record at most every third ``core_clk`` cycle. At depth 6 it
+reaches eight records in 21 to 22 link cycles (24 core cycles, 21.34 ns), and
+at depth 4 in about 32.
 
 The packer issues 16 row reads and a trailer for a full frame, and its gearbox
 needs 21 cycles, so it has about 2.6 core cycles to spare in each 21 ns. While the log refills after an
@@ -108,7 +110,7 @@ two reads of one record then lose up to three cycles to the rows of writes.
 The landing queue holds five rows so that the reads run far enough ahead of
 the gearbox to hide that wait. With three rows the bench ``workload`` run
 measured 21.34 link cycles per eight records. With five it measures 21.00 with
-all channels busy and 21.00 with one channel alone.
+all channels busy.
 
 Latency
 -------
@@ -209,7 +211,8 @@ corners.
 
 A partition's gate opens while its synchronized ``wake`` is 1, while a
 checkpoint or configuration change waits for it, and while any reset that
-reaches it is asserted and for the synchronizer depth after release. The bank
+reaches it is asserted and for 15 cycles after release, the time that its core
+side needs to discard what an ``mc`` reset left in the crossing FIFO. The bank
 gate opens while any record is in flight toward the banks or the packer reads.
 The packer gate opens while committed records wait, a notice or read answer is
 pending, or the transmit FIFO holds a flit.
@@ -232,11 +235,15 @@ Each domain has its own reset, asserted asynchronously and released through a
 reset synchronizer. Other flops use the synchronized reset synchronously,
 because no ASAP7 scan flop has an asynchronous reset.
 
-- A reset of one domain empties every crossing FIFO that it touches, on both
+- A core or link reset empties every crossing FIFO that it touches, on both
   sides. The other side learns of it through a reset synchronizer.
-- ``mc_rst_nN``: partition N ignores its port and returns no credit. After
-  release it returns ``XFIFO_DEPTH`` credits. A record already granted
-  completes both rows before the core side is emptied.
+- ``mc_rst_nN``: partition N ignores its port and returns no credit. Its write
+  pointer stays where it is and steps once, without a write, for each line
+  that the reset takes from the capture and SEC-DED stages. Eight cycles after
+  the core side sees the reset it takes that pointer and steps its head up to
+  it, one discarded line a cycle, so every pointer crossing moves in single
+  Gray steps. A record already granted completes both rows first. After
+  release the partition returns ``XFIFO_DEPTH`` credits as entries free up.
 - ``core_rst_n``: every partition drops arriving lines, counts them and
   returns their credits. The log, the sequence numbers and the epoch restart
   at zero and the generation increments. A restart notice follows a marker
@@ -245,9 +252,9 @@ because no ASAP7 scan flop has an asynchronous reset.
   After release the packer sends a marker and every unconfirmed notice, and
   replays from the head, so no record is lost.
 - A regional gate is held open while any reset that reaches its region is
-  asserted, and for the synchronizer depth after release. A synchronous reset
-  would otherwise miss flops whose clock is stopped, and stale pointers would
-  survive.
+  asserted, and for the synchronizer depth after release (15 cycles for a
+  partition). A synchronous reset would otherwise miss flops whose clock is
+  stopped, and stale pointers would survive.
 
 Port budgets
 ------------
