@@ -102,8 +102,8 @@ targets-top:
 	$(CHECK_OPENROAD) -db $(CHECK_TOP_DB) scripts/targets.tcl
 
 # The partition case swaps every LVT cell for SLVT and draws the core out to
-# the die edge, and the top case moves u_part3 8 um toward the spine. Each
-# must miss exactly what it broke.
+# the die edge, and the top case moves u_part3 6 um toward the spine and the
+# east bank pair 4.32 um east. Each must miss exactly what it broke.
 targets-part-case:
 	mkdir -p $(CHECKS_DIR)
 	$(CHECK_OPENROAD) -db $(CHECK_PART_DB) tests/cases/targets_part_bad.tcl > $(CHECKS_DIR)/targets_part_case.log 2>&1; test $$? -eq 1
@@ -116,5 +116,6 @@ targets-top-case:
 	mkdir -p $(CHECKS_DIR)
 	$(CHECK_OPENROAD) -db $(CHECK_TOP_DB) tests/cases/targets_top_bad.tcl > $(CHECKS_DIR)/targets_top_case.log 2>&1; test $$? -eq 1
 	grep '^FAIL' $(CHECKS_DIR)/targets_top_case.log
-	test "$$(grep -c '^FAIL' $(CHECKS_DIR)/targets_top_case.log)" -eq 1
+	test "$$(grep -c '^FAIL' $(CHECKS_DIR)/targets_top_case.log)" -eq 4
 	grep -q '^FAIL channel/u_part3 east edge:' $(CHECKS_DIR)/targets_top_case.log
+	test "$$(grep -c '^FAIL channel/g_bank\[1\].u_bank/u_[a-z]* - g_bank\[2\].u_bank/u_[a-z]*: 16.200 um' $(CHECKS_DIR)/targets_top_case.log)" -eq 3

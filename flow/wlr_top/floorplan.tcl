@@ -14,10 +14,10 @@ set bank_width [ord::dbu_to_microns [$bank_macro getWidth]]
 set site_width 0.054
 set row_height 0.27
 set margin 1.08              ;# die edge to core
-set edge_channel 3.24        ;# core edge to partition, on both sides
+set edge_channel 5.4         ;# core edge to partition, on both sides
 set channel 5.4              ;# between partitions of one column
-set side_channel 11.88            ;# partition column to the outer bank
-set middle_channel 16.2      ;# between the bank pairs
+set side_channel 11.88       ;# partition column to the outer bank
+set middle_channel 11.88     ;# between the bank pairs
 
 proc snap {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]

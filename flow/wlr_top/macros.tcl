@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 }
 
 set side_channel 11.88
-set middle_channel 16.2
+set middle_channel 11.88
 
 # Stacked macros stand apart by a gap. Abutted, the wire to the upper
 # macro's lowest pin (0.048 um above its edge) came within 0.048 um of the
@@ -76,8 +76,8 @@ puts [format "Banks: x %.3f to %.3f, y %.3f to %.3f, %.3f um below the die's nor
 # adapter's strip along the south edge, one pair each side of the centre line,
 # with the packer between them and the keep-out.
 set regfile_width [ord::dbu_to_microns [[$db findMaster fakeregfile_64x64] getWidth]]
-set south_strip 16.2
-set pair_gap 24.0
+set south_strip 10.8
+set pair_gap 11.88
 set centre [expr {($spine_west + $spine_east) / 2}]
 set y [expr {ceil(($south_strip + 1.08) / 0.27) * 0.27}]
 set regfile_orientations {R0 MY R0 MY}

@@ -48,8 +48,8 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set x [ord::dbu_to_microns $x]
   set y [ord::dbu_to_microns $y]
-  if {$y > 187.5 && $y < 206.0 && ($x < 80.0 || $x > 140.0)} {
-    set x [expr {$x < 80.0 ? max($x, 65.2) : min($x, 170.0)}]
+  if {$y > 187.5 && $y < 206.0 && ($x < 82.16 || $x > 137.84)} {
+    set x [expr {$x < 82.16 ? max($x, 67.36) : min($x, 167.84)}]
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu 187.0]
     incr moved
   }
