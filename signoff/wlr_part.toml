@@ -89,8 +89,8 @@ reason = "the configuration update request toggles on the top's core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_read.read_gray", "u_write.write_gray", "u_write.epoch_toggle_seen"]
-reason = "Gray FIFO pointers, and the toggle that reports an epoch switch"
+from = ["u_read.read_gray", "u_read.head_pointer[3]", "u_write.write_gray", "u_write.epoch_toggle_seen"]
+reason = "Gray FIFO pointers, and the toggle that reports an epoch switch; head_pointer[3] is the read pointer bit that synthesis merged with the equal Gray bit"
 
 [[crossing]]
 scheme = "reset"

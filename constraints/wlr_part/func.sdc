@@ -128,7 +128,8 @@ set_false_path -hold -from [get_ports ep_epoch*] -to $epoch_copy
 # CORE_CLK TO MC_CLK: READ POINTER
 # The Gray read pointer steps once per record, so it takes the destination
 # period. The bound keeps the bits of one step from arriving a cycle apart.
-set read_gray [get_cells u_read/read_gray*]
+# Gray bit 3 equals binary bit 3, and synthesis keeps head_pointer[3] for both.
+set read_gray [get_cells {u_read/read_gray* u_read/head_pointer[3]*}]
 set read_gray_sync [get_cells u_write/u_read_sync/stage1*]
 set_max_delay 1250 -ignore_clock_latency -from $read_gray -to $read_gray_sync
 set_false_path -hold -from $read_gray -to $read_gray_sync

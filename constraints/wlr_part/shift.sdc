@@ -71,7 +71,7 @@ set_false_path -hold -from $resets
 # The scan shift simulation (make scan-shift) shows it on the netlist: every
 # chain, the synchronizer's flops among them, delivers its pattern with its
 # exact length while scan_en is high.
-set read_gray [get_cells u_read/read_gray*]
+set read_gray [get_cells {u_read/read_gray* u_read/head_pointer[3]*}]
 set read_gray_sync [get_cells u_write/u_read_sync/stage1*]
 set_false_path -hold -from $read_gray -to $read_gray_sync
 
