@@ -7,6 +7,8 @@ module wlr_part_tb;
   localparam real MC_PERIOD = 1.25;
   localparam real WATCHDOG_NS = 20000.0;
   localparam int LINES = 24;
+  localparam int DROPS = 40;
+  localparam int RETURN_DROPS = 8;
 
   real core_period = 0.889;
   int errors = 0;
@@ -127,11 +129,19 @@ module wlr_part_tb;
   int lines_to_send = 0;
   logic lines_pass = 1'b1;             // the partition's applied set keeps the next lines
   logic beat1_pending = 1'b0;
+  logic line_dropped = 1'b0;           // beat 0 went out while core_rst_n was low
   logic [511:0] line_data;
   logic [33:0] line_address;
 
+  // A beat 0 sent while core_rst_n is low is dropped. The bench sends none in
+  // the first mc_clk cycles after core_rst_n rises, where the synchronizer
+  // decides the outcome.
   always @(posedge mc_clk) begin
-    if (mc_rst_n && core_rst_n) begin
+    if (!mc_rst_n) begin
+      credits = 0;
+      beat1_pending = 1'b0;
+      snp_valid <= 1'b0;
+    end else begin
       if (snp_credit === 1'b1) begin
         credits++;
         if (credit_limit > 0 && credits > credit_limit) begin
@@ -145,12 +155,13 @@ module wlr_part_tb;
         snp_first <= 1'b0;
         snp_data <= line_data[511:256];
         beat1_pending = 1'b0;
-        if (lines_pass) begin
+        if (lines_pass && !line_dropped) begin
           expected.push_back(make_record(line_address, ep_epoch, line_data));
         end
       end else if (lines_to_send > 0 && credits > 0) begin
         lines_to_send--;
         credits--;
+        line_dropped = !core_rst_n;
         line_data = {random64(), random64(), random64(), random64(), random64(), random64(), random64(), random64()};
         line_address = 34'(random64());
         snp_valid <= 1'b1;
@@ -217,7 +228,69 @@ module wlr_part_tb;
     end
   end
 
+  // DROP COUNT
+
+  // cfg_drop crosses to core_clk through a two-flop synchronizer, so every
+  // change must be one Gray step
+  logic [7:0] drop_last;
+  logic drop_known = 1'b0;
+
+  initial begin
+    wait (mc_rst_n === 1'b1);
+    drop_last = cfg_drop;
+    drop_known = 1'b1;
+  end
+
+  always @(cfg_drop) begin
+    if (drop_known) begin
+      if ($isunknown(cfg_drop)) begin
+        fail("cfg_drop is unknown");
+      end else if ($countones(cfg_drop ^ drop_last) != 1) begin
+        fail($sformatf("cfg_drop went from %b to %b, %0d bits in one step of a Gray count",
+                       drop_last, cfg_drop, $countones(cfg_drop ^ drop_last)));
+      end
+      drop_last = cfg_drop;
+    end
+  end
+
+  function automatic int drop_count();
+    return int'(gray_to_binary(cfg_drop));
+  endfunction
+
+  task automatic expect_drops(int count, string when);
+    if (drop_count() != count) begin
+      fail($sformatf("cfg_drop holds %0d %s, expected %0d", drop_count(), when, count));
+    end
+  endtask
+
   // MAIN
+
+  task automatic send_lines(int count);
+    lines_to_send = count;
+    while (lines_to_send > 0 || beat1_pending) begin
+      @(posedge mc_clk);
+    end
+  endtask
+
+  task automatic core_reset_drops(int count);
+    @(negedge mc_clk);
+    core_rst_n = 1'b0;
+    #(20.0);
+    send_lines(count);
+    #(20.0);
+    expect_drops(count, "after lines sent in a core reset");
+    @(negedge mc_clk);
+    core_rst_n = 1'b1;
+    #(100.0);
+    expect_drops(count, "after the core reset");
+  endtask
+
+  task automatic mc_reset_alone();
+    @(negedge mc_clk);
+    mc_rst_n = 1'b0;
+    #(4.0);
+    mc_rst_n = 1'b1;
+  endtask
 
   task automatic send_and_drain(int count);
     real deadline;
@@ -311,6 +384,28 @@ module wlr_part_tb;
     if (!wake_seen) begin
       fail("wake did not rise for a line");
     end
+
+    // an mc reset alone returns the count to zero one step a cycle
+    core_reset_drops(DROPS);
+    mc_reset_alone();
+    #(100.0);
+    expect_drops(0, "after an mc reset alone");
+
+    // Lines dropped while the count steps down are still counted. The core
+    // reset waits until the mc reset has left its synchronizer, because the
+    // count is cleared at once while both are asserted.
+    core_reset_drops(DROPS);
+    mc_reset_alone();
+    repeat (4) @(negedge mc_clk);
+    core_rst_n = 1'b0;
+    send_lines(RETURN_DROPS);
+    if (drop_count() <= RETURN_DROPS) begin
+      fail($sformatf("cfg_drop holds %0d when the last line is dropped, so the lines missed the return to zero", drop_count()));
+    end
+    #(100.0);
+    expect_drops(RETURN_DROPS, "after lines dropped during the return to zero");
+    @(negedge mc_clk);
+    core_rst_n = 1'b1;
     #(100.0);
     if (credits != credit_limit) begin
       fail($sformatf("%0d credits held when idle, expected %0d", credits, credit_limit));

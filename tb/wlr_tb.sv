@@ -29,8 +29,19 @@ module wlr_tb;
   localparam real FILTER_SETTLE_NS = 100.0;
   localparam real WATCHDOG_NS = 30000.0;
   localparam real CHECKPOINT_WATCHDOG_NS = 400000.0;
+  localparam real REPLAY_WATCHDOG_NS = 90000.0;  // sixteen link stalls of 1.5 us
   localparam int HISTORY = 2048;
   localparam int MAX_ERRORS = 10;
+
+  // A read of DROP_CORE samples the count about 7 ns after the bench drives
+  // the packet. The mc resets of the drop_count_clear case step from 5 ns
+  // before the packet to 9.4 ns after it, so that for every phase of mc_clkN
+  // some reads sample the old count, some the cleared one and some a count
+  // on its way down.
+  localparam int DROP_ROUNDS = 3;
+  localparam real DROP_LEAD_NS = 6.0;
+  localparam real DROP_OFFSET_FIRST = -5.0;
+  localparam real DROP_OFFSET_STEP = 0.625;
 
   // RUN CONTROL
 
@@ -402,6 +413,9 @@ module wlr_tb;
     logic [13:0]  epoch_low;
     logic [13:0]  epoch_high;
     logic [31:0]  number;
+    logic [63:0]  beat0_ps;
+    logic         reset_taken;   // taken by the partition before an mc reset of reset_epoch
+    logic [13:0]  reset_epoch;
   } entry_t;
 
   entry_t scoreboard [8][$];
@@ -436,6 +450,9 @@ module wlr_tb;
   logic reset_beats [8];               // beats the port must ignore, well inside an mc reset
   int discard_exact [8];               // discards the next close must report, or -1
   real first_line_time [8];            // first beat 0 driven after an mc reset
+  real mc_reset_time [8];
+  logic [13:0] reset_losses [8][$];    // epoch of each line taken before an mc reset that never reached the link
+  logic floor_unsure [8];              // an mc reset too close to the request to say which close counts it
 
   logic [13:0] open_epoch = 14'd0;
   logic checkpoint_open = 1'b0;
@@ -528,6 +545,9 @@ module wlr_tb;
     entry.data = data;
     entry.required = outcome == 2 && !unsure;
     entry.number = line_number;
+    entry.beat0_ps = 64'($rtoi($realtime * 1000.0));
+    entry.reset_taken = 1'b0;
+    entry.reset_epoch = 14'd0;
     if (unsure || $realtime - core_release_time < FILTER_SETTLE_NS) begin
       entry.epoch_low = 14'd0;
       entry.epoch_high = open_epoch + 14'(checkpoint_open);
@@ -542,10 +562,59 @@ module wlr_tb;
     end
   endfunction
 
+  // A core reset loses every line in flight, and no close of the old generation follows
   function automatic void make_optional(int c);
     for (int i = 0; i < scoreboard[c].size(); i++) begin
       scoreboard[c][i].required = 1'b0;
+      scoreboard[c][i].reset_taken = 1'b0;
     end
+    reset_losses[c].delete();
+    floor_unsure[c] = 1'b0;
+  endfunction
+
+  // A line whose credit came back was granted, so its record is committed and
+  // stays required. Only the newest credit_limit - credits lines can still be
+  // in the partition. Lines taken before the reset edge are marked, so that
+  // the close can count those that never reach the link. While a checkpoint
+  // is open the bench cannot tell which close reports them.
+  function automatic void mc_reset_scoreboard(int c);
+    int in_flight;
+    for (int i = 0; i < scoreboard[c].size(); i++) begin
+      if (scoreboard[c][i].required && !checkpoint_open
+          && real'(scoreboard[c][i].beat0_ps) / 1000.0 + MC_PERIOD + 0.01 < $realtime) begin
+        scoreboard[c][i].reset_taken = 1'b1;
+        scoreboard[c][i].reset_epoch = open_epoch;
+      end
+    end
+    in_flight = credit_limit - credits[c];
+    for (int i = scoreboard[c].size() - 1; i >= 0 && in_flight > 0; i--) begin
+      if (scoreboard[c][i].required) begin
+        scoreboard[c][i].required = 1'b0;
+        in_flight--;
+      end
+    end
+  endfunction
+
+  // Lines taken before an mc reset in this epoch that never reached the link.
+  // Those still waiting count only once every record before B has arrived.
+  function automatic int lines_lost_at_reset(int c, logic [13:0] epoch, logic all_arrived);
+    int count;
+    count = 0;
+    for (int i = reset_losses[c].size() - 1; i >= 0; i--) begin
+      if (reset_losses[c][i] == epoch) begin
+        count++;
+        reset_losses[c].delete(i);
+      end
+    end
+    for (int i = 0; i < scoreboard[c].size(); i++) begin
+      if (scoreboard[c][i].reset_taken && scoreboard[c][i].reset_epoch == epoch) begin
+        if (all_arrived) begin
+          count++;
+        end
+        scoreboard[c][i].reset_taken = 1'b0;
+      end
+    end
+    return count;
   endfunction
 
   function automatic int required_waiting(int c);
@@ -717,6 +786,10 @@ module wlr_tb;
   int answer_frame_flits = 0;      // open frame when the last answer arrived
   int answer_markers = 0;          // markers seen when the last answer arrived
   int close_early = 0;             // closes taken before their last record
+  logic close_order_checked = 1'b0;  // every close must follow the frame that ends at B
+  logic frame_since_marker = 1'b0;
+  logic [31:0] last_frame_end = 32'd0;
+  logic [31:0] marker_sequence = 32'd0;
 
   logic latency_probe = 1'b0;
   logic [255:0] latency_data;
@@ -1000,7 +1073,10 @@ module wlr_tb;
       return;
     end
     for (int i = 0; i < found_index; i++) begin
-      void'(scoreboard[found_channel].pop_front());
+      entry = scoreboard[found_channel].pop_front();
+      if (entry.reset_taken) begin
+        reset_losses[found_channel].push_back(entry.reset_epoch);
+      end
     end
     entry = scoreboard[found_channel].pop_front();
     delivered_by_channel[found_channel]++;
@@ -1044,7 +1120,12 @@ module wlr_tb;
     if (sequence_number < next_seq) begin
       duplicates++;
       if (next_seq - sequence_number <= HISTORY && history[sequence_number % HISTORY] != record) begin
-        fail($sformatf("replayed record %0d differs from its first delivery", sequence_number));
+        if (history[sequence_number % HISTORY][319:0] == record[319:0]) begin
+          fail($sformatf("replayed record %0d carries its own row 0 but another row 1 (data 511:256 begins %h, logged %h)",
+                         sequence_number, record[575:544], history[sequence_number % HISTORY][575:544]));
+        end else begin
+          fail($sformatf("replayed record %0d differs from its first delivery", sequence_number));
+        end
       end
       return;
     end
@@ -1167,6 +1248,8 @@ module wlr_tb;
     end
     new_records = int'(next_seq - start_seq);
     frames++;
+    frame_since_marker = 1'b1;
+    last_frame_end = first + 32'(count);
     if (verbose > 0) begin
       $display("%0.3f frame seq %0d count %0d epoch %0d gen %0d, %0d new", $realtime, first, count, epoch, flit[57:50], new_records);
     end
@@ -1189,6 +1272,11 @@ module wlr_tb;
     end
     epoch = flit[29:16];
     boundary = flit[63:32];
+    if (close_order_checked && frame_since_marker && last_frame_end != boundary) begin
+      fail($sformatf("close of epoch %0d (B = %0d) follows the frame that ends at %0d, not the one that ends at B", epoch, boundary, last_frame_end));
+    end else if (close_order_checked && !frame_since_marker && marker_sequence < boundary) begin
+      fail($sformatf("close of epoch %0d (B = %0d) follows the replay marker from %0d, ahead of the frames up to B", epoch, boundary, marker_sequence));
+    end
     index = -1;
     foreach (closes[i]) begin
       if (closes[i].epoch == epoch) begin
@@ -1237,7 +1325,9 @@ module wlr_tb;
     end
     for (int c = 0; c < 8; c++) begin
       logic [7:0] discarded;
+      int lost;
       discarded = flit[64 + 8*c +: 8];
+      lost = lines_lost_at_reset(c, epoch, next_seq >= boundary);
       if (mc_resets_since_close[c] == 0 && discarded != 8'd0) begin
         fail($sformatf("close of epoch %0d reports %0d discarded lines on channel %0d, which was not reset", epoch, discarded, c));
       end
@@ -1249,6 +1339,11 @@ module wlr_tb;
         fail($sformatf("close of epoch %0d reports %0d discarded lines on channel %0d, but %0d resets found at most %0d lines in flight",
                        epoch, discarded, c, mc_resets_since_close[c], discard_bound[c]));
       end
+      if (!floor_unsure[c] && int'(discarded) < (lost < 255 ? lost : 255)) begin
+        fail($sformatf("close of epoch %0d reports %0d discarded lines on channel %0d, but %0d lines that the partition took before its mc resets never reached the link",
+                       epoch, discarded, c, lost));
+      end
+      floor_unsure[c] = 1'b0;
       if (discarded != 0) begin
         $display("%0.3f close of epoch %0d: channel %0d discarded %0d lines", $realtime, epoch, c, discarded);
       end
@@ -1362,6 +1457,8 @@ module wlr_tb;
     end
     drop_frame();
     markers++;
+    frame_since_marker = 1'b0;
+    marker_sequence = sequence_number;
     expect_marker_first = 1'b0;
     if (read_retry && read_waiting) begin
       resend_read();
@@ -1647,11 +1744,18 @@ module wlr_tb;
     wait_ns(FILTER_SETTLE_NS);
   endtask
 
+  // The partition empties its FIFO some cycles after it sees an mc reset, and
+  // a switch that overtakes that flush leaves the discards to the next close
   task automatic request_checkpoint();
     @(posedge core_clk);
     request_level = 1'b1;
     checkpoint_epoch = open_epoch;
     checkpoint_open = 1'b1;
+    for (int c = 0; c < 8; c++) begin
+      if ($realtime - mc_reset_time[c] < 30.0) begin
+        floor_unsure[c] = 1'b1;
+      end
+    end
   endtask
 
   task automatic complete_checkpoint(real timeout);
@@ -1679,18 +1783,27 @@ module wlr_tb;
     complete_checkpoint(4000.0);
   endtask
 
-  // Reset edges are kept off the clock edges, so the bench and the design see them in the same cycle
-  task automatic mc_reset(int c, real width);
-    #(random_real(0.05, 0.4));
+  function automatic void mc_reset_assert(int c);
     mc_rst_n[c] = 1'b0;
+    mc_reset_time[c] = $realtime;
     first_credit_time[c] = -1.0;
     first_line_time[c] = -1.0;
-    make_optional(c);
+    mc_reset_scoreboard(c);
     mc_resets_since_close[c]++;
     discard_bound[c] += credit_limit - credits[c];
     drop_certain[c] = 0;
     drop_unsure[c] = 0;
     drop_exact[c] = 0;
+  endfunction
+
+  // Reset edges are kept off the clock edges, so the bench and the design see them in the same cycle
+  task automatic mc_reset(int c, real width);
+    #(random_real(0.05, 0.4));
+    mc_reset_pulse(c, width);
+  endtask
+
+  task automatic mc_reset_pulse(int c, real width);
+    mc_reset_assert(c);
     if (width > 4.0 * MC_PERIOD) begin
       reset_beats[c] = 1'b1;
       #(width - 2.5 * MC_PERIOD);
@@ -1708,15 +1821,7 @@ module wlr_tb;
     wait_drivers_idle();
     #(random_real(0.05, 0.4));
     for (int c = 0; c < 8; c++) begin
-      mc_rst_n[c] = 1'b0;
-      first_credit_time[c] = -1.0;
-      first_line_time[c] = -1.0;
-      make_optional(c);
-      mc_resets_since_close[c]++;
-      discard_bound[c] += credit_limit - credits[c];
-      drop_certain[c] = 0;
-      drop_unsure[c] = 0;
-      drop_exact[c] = 0;
+      mc_reset_assert(c);
     end
     wait_ns(10.0);
     mc_parked = 1'b1;
@@ -2445,6 +2550,9 @@ module wlr_tb;
     case_end();
     finish_run();
 
+    close_after_replayed_frames();
+    finish_run();
+
     // Every epoch up to 8192, so that records, close notices, STATUS and
     // sb_epoch carry bit 13. The controllers are parked meanwhile, and a
     // channel in reset counts as drained at once, which keeps each
@@ -2587,6 +2695,9 @@ module wlr_tb;
     send_nak(current_gen);
     wait_ns(200.0);
     case_end();
+    finish_run();
+
+    ack_past_replay_in_stall();
     finish_run();
   endtask
 
@@ -2893,8 +3004,8 @@ module wlr_tb;
     wait_ns(300.0);
 
     // reset edge swept across the grant of one record on channel 2, with a
-    // close after each step: the line is delivered, discarded or lost, and
-    // never both delivered and reported discarded
+    // close after each step: the line is either delivered or reported
+    // discarded, exactly once
     case_begin("dr2_reset_at_grant");
     set_traffic(0);
     wait_drivers_idle();
@@ -2918,7 +3029,7 @@ module wlr_tb;
       checkpoint();
       wait_closes_confirmed();
       discarded = closes.size() > 0 ? int'(closes[closes.size() - 1].discards[23:16]) : 0;
-      if (delivered_by_channel[2] - delivered_before + discarded > 1) begin
+      if (delivered_by_channel[2] - delivered_before + discarded != 1) begin
         fail($sformatf("step %0d: the line on channel 2 was delivered %0d times and reported discarded %0d times",
                        step, delivered_by_channel[2] - delivered_before, discarded));
       end
@@ -2927,6 +3038,9 @@ module wlr_tb;
     wait_ns(300.0);
     checkpoint();
     case_end();
+    finish_run();
+
+    mc_reset_lines_in_flight();
     finish_run();
   endtask
 
@@ -3123,6 +3237,9 @@ module wlr_tb;
     wait_ns(300.0);
     case_end();
     finish_run();
+
+    drop_count_clear();
+    finish_run();
   endtask
 
   task automatic test_generation();
@@ -3308,6 +3425,290 @@ module wlr_tb;
     finish_run();
   endtask
 
+  task automatic wait_credits(int c);
+    real deadline;
+    deadline = $realtime + 200.0;
+    while (credits[c] < credit_limit && $realtime < deadline) begin
+      @(posedge mc_clk[c]);
+    end
+    if (credits[c] < credit_limit) begin
+      fail($sformatf("channel %0d holds %0d credits 200 ns after its mc reset", c, credits[c]));
+    end
+  endtask
+
+  task automatic wait_log_full();
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + 4000.0;
+    status = 32'd0;
+    while (status[9:0] != 10'd512 && $realtime < deadline) begin
+      wait_ns(200.0);
+      register_read(REG_STATUS, status);
+    end
+    if (status[9:0] != 10'd512) begin
+      fail($sformatf("STATUS shows %0d records held, the log did not fill behind withheld ACKs", status[9:0]));
+    end
+  endtask
+
+  // Each channel in turn sends one to six lines back to back behind a full
+  // log, and its mc_rst_n is asserted d mc_clk cycles and 0.3 ns after the
+  // last beat 1 is taken, four times with d = c, c + 2, c + 4 and c + 6
+  // (modulo 8). Every channel thus has one reset with lines still in its
+  // capture and SEC-DED stages and one with a pointer step still crossing.
+  // No record is granted meanwhile, so every line that the channel sent
+  // since the log filled is lost, and the close must count each.
+  task automatic mc_reset_lines_in_flight();
+    int expected;
+    int lines;
+    int delivered_before;
+    int delay;
+    case_begin("mc_reset_lines_in_flight");
+    for (int c = 0; c < 8; c++) begin
+      ack_policy = 0;
+      set_traffic(100);
+      wait_log_full();
+      traffic_percent[c] = 0;
+      wait_drivers_idle();
+      wait_link_idle(60.0);
+      if (credits[c] != 0) begin
+        fail($sformatf("channel %0d holds %0d credits behind a full log", c, credits[c]));
+      end
+
+      // the first reset empties the channel
+      delivered_before = delivered_by_channel[c];
+      expected = scoreboard[c].size();
+      mc_reset(c, random_real(4.0, 7.0));
+      for (int round = 0; round < 4; round++) begin
+        wait_credits(c);
+        lines = 1 + random_below(6);
+        send_requests[c] = lines;
+        do begin
+          @(negedge mc_clk[c]);
+        end while (send_requests[c] > 0 || beat1_pending[c]);
+        delay = (c + 2 * round) % 8;
+        wait_ns(0.5 * MC_PERIOD + real'(delay) * MC_PERIOD + 0.3);
+        mc_reset_pulse(c, random_real(4.0, 7.0));
+        expected += lines;
+      end
+      wait_credits(c);
+
+      // acknowledge everything and close
+      discard_exact[c] = expected - (delivered_by_channel[c] - delivered_before);
+      $display("%0.3f channel %0d lost %0d lines behind the full log", $realtime, c, expected);
+      ack_policy = 1;
+      send_ack(next_seq, current_gen);
+      checkpoint();
+      wait_closes_confirmed();
+      if (delivered_by_channel[c] != delivered_before) begin
+        fail($sformatf("%0d lines that channel %0d sent behind the full log reached the link after its mc resets",
+                       delivered_by_channel[c] - delivered_before, c));
+      end
+    end
+    case_end();
+  endtask
+
+  // All channels busy. After an ACK and a NAK the standby holds 200 records
+  // for replay, the link stalls one to four replayed frames later, and an ACK
+  // of everything it holds arrives during the stall. The arbiter then refills
+  // the released slots, and a record that the packer has started must still
+  // go out as it was logged.
+  task automatic ack_past_replay_in_stall();
+    real deadline;
+    logic [31:0] start;
+    logic [31:0] expected;
+    int target;
+    int replayed;
+    int frames_before;
+    int markers_before;
+    set_traffic(100);
+    wait_ns(300.0);
+    case_begin("ack_past_replay_in_stall");
+    for (int round = 0; round < 16; round++) begin
+      send_ack(next_seq, current_gen);
+      ack_policy = 0;
+      start = next_seq;
+      target = 208 + random_below(80);
+      deadline = $realtime + 3000.0;
+      while (int'(next_seq - start) < target && $realtime < deadline) begin
+        @(posedge lnk_clk);
+      end
+      expected = next_seq;
+      markers_before = markers;
+      send_ack(expected - 32'd200, current_gen);
+      send_nak(current_gen);
+      while (markers == markers_before && $realtime < deadline) begin
+        @(posedge lnk_clk);
+      end
+      frames_before = frames;
+      replayed = 1 + random_below(4);
+      while (frames < frames_before + replayed && $realtime < deadline) begin
+        @(posedge lnk_clk);
+      end
+      if ($realtime >= deadline) begin
+        fail($sformatf("round %0d: %0d replayed frames did not arrive, so the case was not reached", round, replayed));
+      end
+
+      // The stall point steps through the 21 flits of a frame, so that the
+      // packer stops in a different row of a record each round.
+      wait_link((4 * round) % 21);
+      ready_percent = 0;
+      wait_ns(random_real(30.0, 90.0));
+      send_ack(expected, current_gen);
+      wait_ns(1500.0);
+      ready_percent = 100;
+      wait_ns(300.0);
+    end
+    ack_policy = 1;
+    send_ack(next_seq, current_gen);
+    case_end();
+  endtask
+
+  // The log is full and every FIFO behind it holds records. With the link
+  // held, a NAK sets the replay point to the head, and a late ACK moves the
+  // head past it before the packer can jump. A checkpoint then completes with
+  // B more than 512 records ahead of the replay point, and its close must
+  // still wait for the frame that ends at B.
+  task automatic close_after_replayed_frames();
+    logic [31:0] head;
+    int acked_before;
+    case_begin("close_after_replayed_frames");
+    close_order_checked = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      head = next_seq;
+      ack_policy = 0;
+      set_traffic(100);
+      wait_log_full();
+      set_traffic(0);
+      wait_drivers_idle();
+      wait_link_idle(60.0);
+      if (next_seq != head + 32'd512) begin
+        fail($sformatf("round %0d: %0d records arrived from record %0d with ACKs withheld, expected 512", round, next_seq - head, head));
+      end
+
+      ready_percent = 0;
+      wait_link(2);
+      // the marker and replayed frames fill the transmit FIFO, and the packer stops
+      send_nak(current_gen);
+      wait_ns(random_real(150.0, 250.0));
+      send_ack(head + 32'(56 + random_below(40)), current_gen);
+      while (packet_queue.size() > 0) begin
+        @(negedge lnk_clk);
+      end
+      wait_ns(random_real(2.0, 8.0));
+      acked_before = checkpoints_acked;
+      checkpoint();
+      ready_percent = 100;
+      wait_closes_confirmed();
+      if (checkpoints_acked != acked_before + 1) begin
+        fail($sformatf("round %0d: the checkpoint did not complete while the link was held", round));
+      end
+      ack_policy = 1;
+      send_ack(next_seq, current_gen);
+      wait_ns(100.0);
+    end
+    close_order_checked = 1'b0;
+    case_end();
+  endtask
+
+  // Five lines of every channel are dropped in a core reset, and each
+  // channel's mc reset then clears its count while a read of DROP_CORE is on
+  // its way. The reset is swept across the cycle in which the read samples
+  // the count. Every read must return a count from 5 down to 0, and because
+  // the count steps down once per mc_clk cycle, some reads must fall between.
+  task automatic drop_count_clear();
+    real deadline;
+    real offset;
+    logic [7:0] value;
+    int old_reads;
+    int zero_reads;
+    int other_reads;
+    set_traffic(0);
+    wait_drivers_idle();
+    case_begin("drop_count_clear");
+
+    // Earlier core resets leave counts of up to 255, which step back to zero
+    // in at most 320 ns.
+    for (int c = 0; c < 8; c++) begin
+      mc_reset(c, 4.0);
+    end
+    wait_ns(400.0);
+    for (int c = 0; c < 8; c++) begin
+      expect_register(REG_DROP_CORE + 8'(c), 32'h000000FF, 32'd0);
+    end
+
+    old_reads = 0;
+    zero_reads = 0;
+    other_reads = 0;
+    for (int round = 0; round < DROP_ROUNDS; round++) begin
+      fork
+        core_reset(40.0);
+        begin
+          wait_ns(8.0);
+          for (int c = 0; c < 8; c++) begin
+            send_requests[c] = 5;
+          end
+        end
+      join
+      wait_drivers_idle();
+      wait_restart(1500.0);
+      configure();
+      for (int c = 0; c < 8; c++) begin
+        if (drop_certain[c] != 5) begin
+          fail($sformatf("channel %0d: %0d of five lines fell certainly inside the core reset, so the case was not reached", c, drop_certain[c]));
+        end
+        expect_register(REG_DROP_CORE + 8'(c), 32'h000000FF, 32'(drop_exact[c]));
+      end
+
+      // each channel alone, the reset a little later each time
+      for (int c = 0; c < 8; c++) begin
+        offset = DROP_OFFSET_FIRST + DROP_OFFSET_STEP * real'(8 * round + c);
+        @(negedge lnk_clk);
+        fork
+          begin
+            wait_ns(DROP_LEAD_NS);
+            send_read(REG_DROP_CORE + 8'(c));
+          end
+          begin
+            wait_ns(DROP_LEAD_NS + offset);
+            mc_reset_pulse(c, 4.0);
+          end
+        join
+        deadline = $realtime + 1000.0;
+        while (read_waiting && $realtime < deadline) begin
+          @(posedge lnk_clk);
+        end
+        if (read_waiting) begin
+          fail($sformatf("no read data for DROP_CORE%0d", c));
+          read_waiting = 1'b0;
+        end
+        value = read_value[7:0];
+        if (value > 8'd5) begin
+          fail($sformatf("DROP_CORE%0d read %0d while its mc reset cleared a count of 5", c, value));
+        end
+        if (value == 8'd5) begin
+          old_reads++;
+        end else if (value == 8'd0) begin
+          zero_reads++;
+        end else begin
+          other_reads++;
+        end
+        if (verbose > 0) begin
+          $display("%0.3f DROP_CORE%0d read %0d with the reset %0.2f ns after the read", $realtime, c, value, offset);
+        end
+        wait_credits(c);
+        wait_ns(40.0);
+        expect_register(REG_DROP_CORE + 8'(c), 32'h000000FF, 32'd0);
+      end
+    end
+    $display("reads across the clearing: %0d of the old count, %0d between, %0d of zero", old_reads, other_reads, zero_reads);
+    if (old_reads == 0 || zero_reads == 0) begin
+      fail("the reads did not span the clearing of the count, so the case was not reached");
+    end else if (other_reads == 0) begin
+      fail("no read returned a count between 5 and 0, so the count was cleared in one step");
+    end
+    case_end();
+  endtask
+
   // MAIN
 
   initial begin
@@ -3329,6 +3730,8 @@ module wlr_tb;
       drop_exact[c] = 0;
       discard_bound[c] = 0;
       discard_exact[c] = -1;
+      mc_reset_time[c] = -1000.0;
+      floor_unsure[c] = 1'b0;
       reset_beats[c] = 1'b0;
       mc_phase[c] = random_real(0.0, MC_PERIOD);
       traffic_percent[c] = 0;
@@ -3356,6 +3759,8 @@ module wlr_tb;
     check_codes();
     if (test_name == "checkpoint") begin
       watchdog_ns = CHECKPOINT_WATCHDOG_NS;
+    end else if (test_name == "replay") begin
+      watchdog_ns = REPLAY_WATCHDOG_NS;
     end
     clocks_ready = 1'b1;
     start_up();

@@ -154,6 +154,17 @@ package wlr_tb_pkg;
     return record[285:272];
   endfunction
 
+  // GRAY CODE
+
+  function automatic logic [7:0] gray_to_binary(logic [7:0] gray);
+    logic [7:0] value;
+    value[7] = gray[7];
+    for (int i = 6; i >= 0; i--) begin
+      value[i] = value[i + 1] ^ gray[i];
+    end
+    return value;
+  endfunction
+
   // FILTER
 
   function automatic logic in_any_range(filter_t filter, logic [33:0] line);
