@@ -409,7 +409,8 @@ read-only addresses and to unlisted addresses are ignored. Unlisted addresses,
 except ``DROP_CORE``\ N resets with ``core_rst_n``. ``DROP_CORE``\ N is kept
 through a core reset and cleared by ``mc_rst_nN``. It returns to zero one Gray
 step per ``mc_clkN`` cycle from the first ``mc_clkN`` edge of the reset, and
-drops in that time are still counted.
+drops in that time are still counted. While ``core_rst_n`` is asserted as
+well, the count is cleared at once.
 
 .. list-table::
    :header-rows: 1
