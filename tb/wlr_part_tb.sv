@@ -181,6 +181,7 @@ module wlr_part_tb;
 
   // A grant follows log_avail by one to four cycles, and rows come in the two cycles after it
   int grant_wait = 0;
+  logic grants_held = 1'b0;            // the log is full
   int row_phase = 0;                   // row expected in this cycle, plus one
   int records = 0;
 
@@ -217,7 +218,7 @@ module wlr_part_tb;
       end
 
       log_grant <= 1'b0;
-      if (log_avail === 1'b1 && !log_grant && row_phase == 0) begin
+      if (log_avail === 1'b1 && !log_grant && row_phase == 0 && !grants_held) begin
         if (grant_wait == 0) begin
           log_grant <= 1'b1;
           grant_wait = int'(random64() % 4);
@@ -406,6 +407,43 @@ module wlr_part_tb;
     expect_drops(RETURN_DROPS, "after lines dropped during the return to zero");
     @(negedge mc_clk);
     core_rst_n = 1'b1;
+    #(100.0);
+    if (credits != credit_limit) begin
+      fail($sformatf("%0d credits held when idle, expected %0d", credits, credit_limit));
+    end
+
+    // Two records before a switch to epoch 6 and two after it wait for a
+    // grant when an mc reset discards all four. The head passes the switch
+    // while the FIFO is emptied, so the switch is acknowledged when the
+    // discarding ends, with all four lines, although the reset has left the
+    // synchronizer long before.
+    if (ep_ack !== ep_toggle) begin
+      fail("ep_ack does not follow ep_toggle after the core reset");
+    end
+    grants_held = 1'b1;
+    send_lines(2);
+    #(30.0);
+    @(posedge core_clk);
+    ep_epoch = 14'd6;
+    ep_toggle = ~ep_toggle;
+    #(40.0);
+    if (ep_ack === ep_toggle) begin
+      fail("ep_ack follows ep_toggle while two records before the switch wait for a grant");
+    end
+    send_lines(2);
+    #(30.0);
+    mc_reset_alone();
+    expected.delete();
+    #(60.0);
+    if (ep_ack !== ep_toggle) begin
+      fail("ep_ack does not follow ep_toggle once an mc reset has discarded the records before the switch");
+    end
+    if (ep_discard !== 8'd4) begin
+      fail($sformatf("ep_discard is %0d after an mc reset discarded four records, expected 4", ep_discard));
+    end
+    grants_held = 1'b0;
+    #(40.0);
+    send_and_drain(4);
     #(100.0);
     if (credits != credit_limit) begin
       fail($sformatf("%0d credits held when idle, expected %0d", credits, credit_limit));

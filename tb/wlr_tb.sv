@@ -3042,6 +3042,9 @@ module wlr_tb;
 
     mc_reset_lines_in_flight();
     finish_run();
+
+    mc_reset_across_switch();
+    finish_run();
   endtask
 
   // A packet driven so that the first lnk_clk edge after the release takes it
@@ -3239,6 +3242,9 @@ module wlr_tb;
     finish_run();
 
     drop_count_clear();
+    finish_run();
+
+    switch_after_short_reset();
     finish_run();
   endtask
 
@@ -3503,6 +3509,117 @@ module wlr_tb;
         fail($sformatf("%0d lines that channel %0d sent behind the full log reached the link after its mc resets",
                        delivered_by_channel[c] - delivered_before, c));
       end
+    end
+    case_end();
+  endtask
+
+  // Channel 6 holds two records before its switch and two after it behind a
+  // full log when a 4 ns mc reset discards all four. The head passes the
+  // switch while the FIFO is emptied, and the reset has left the partition's
+  // synchronizer before the last discard, so the channel must acknowledge
+  // when the discarding ends and this close must count all four lines.
+  task automatic mc_reset_across_switch();
+    int c;
+    c = 6;
+    case_begin("mc_reset_across_switch");
+    ack_policy = 0;
+    set_traffic(100);
+    traffic_percent[c] = 0;
+    wait_log_full();
+    wait_drivers_idle();
+    wait_link_idle(60.0);
+    if (credits[c] != credit_limit) begin
+      fail($sformatf("channel %0d holds %0d credits with its FIFO empty, expected %0d", c, credits[c], credit_limit));
+    end
+
+    // two lines before the switch and two after it
+    send_requests[c] = 2;
+    wait_drivers_idle();
+    wait_ns(30.0);
+    request_checkpoint();
+    wait_ns(60.0);
+    send_requests[c] = 2;
+    wait_drivers_idle();
+    wait_ns(30.0);
+
+    discard_exact[c] = 4;
+    mc_reset(c, 4.0);
+    wait_ns(100.0);
+    if (sb_ckpt_ack !== 1'b0) begin
+      fail("checkpoint completed while the log was full, so the case was not reached");
+    end
+    ack_policy = 1;
+    send_ack(next_seq, current_gen);
+    complete_checkpoint(4000.0);
+    wait_closes_confirmed();
+    case_end();
+  endtask
+
+  // In the first mc reset of channel 6 after a core reset, five records wait
+  // behind a full log and the reset lasts 1.5 ns. The line sent on the first
+  // credit after it is written about 11 ns after the reset edge, while the
+  // five are discarded until about 13 ns. The request is timed so that the
+  // partition sees the switch about 9.5 ns after the edge and its write side
+  // takes it after that line. The line belongs to the closing epoch, so the
+  // channel must not acknowledge until it has been granted.
+  localparam real SHORT_RESET_NS = 1.5;
+  localparam real SHORT_RESET_REQUEST_NS = 7.5;
+
+  task automatic switch_after_short_reset();
+    real deadline;
+    int c;
+    c = 6;
+    case_begin("switch_after_short_reset");
+    set_traffic(0);
+    wait_drivers_idle();
+    core_reset(20.0);
+    wait_restart(1500.0);
+    configure();
+
+    ack_policy = 0;
+    set_traffic(100);
+    traffic_percent[c] = 0;
+    wait_log_full();
+    wait_drivers_idle();
+    wait_link_idle(60.0);
+    if (credits[c] != credit_limit) begin
+      fail($sformatf("channel %0d holds %0d credits with its FIFO empty, expected %0d", c, credits[c], credit_limit));
+    end
+    send_requests[c] = 5;
+    wait_drivers_idle();
+    wait_ns(30.0);
+
+    // reset 0.3 ns after an mc_clk edge, so that exactly one edge falls inside it
+    discard_exact[c] = 5;
+    @(posedge mc_clk[c]);
+    wait_ns(0.3);
+    fork
+      mc_reset_pulse(c, SHORT_RESET_NS);
+      begin
+        wait_ns(0.1);
+        send_requests[c] = 1;
+        wait_ns(SHORT_RESET_REQUEST_NS - 0.1);
+        request_checkpoint();
+      end
+    join
+    wait_drivers_idle();
+    if (first_line_time[c] < 0.0 || first_line_time[c] - mc_reset_time[c] > SHORT_RESET_NS + 4.0 * MC_PERIOD) begin
+      fail($sformatf("channel %0d sent its first line %0.3f ns after the reset, so the case was not reached", c, first_line_time[c] - mc_reset_time[c]));
+    end
+    wait_ns(100.0);
+    if (sb_ckpt_ack !== 1'b0) begin
+      fail("checkpoint completed while the log was full, so the case was not reached");
+    end
+    ack_policy = 1;
+    send_ack(next_seq, current_gen);
+    complete_checkpoint(4000.0);
+    wait_closes_confirmed();
+    deadline = $realtime + 1000.0;
+    while (required_waiting(c) > 0 && $realtime < deadline) begin
+      wait_ns(10.0);
+    end
+    if (required_waiting(c) > 0) begin
+      fail($sformatf("the line that channel %0d sent after its reset never arrived", c));
     end
     case_end();
   endtask
