@@ -494,3 +494,15 @@ failing endpoint.
        none at its corners)
      - 94,736 die
      - ``wlr_top_closure.rst``
+   * - top closure run M16
+     - ``wlr_part``, ``wlr_top``
+     - partition signed off (second layout of the mended RTL, sign-off at
+       4edda69); top to global route (``5_1_grt.odb``), stopped as its
+       detailed route began; middle channel 11.88 um
+     - partition +89.4; top not timed after global route
+     -
+     - partition +6.2
+     - 342 (M6 143, M7 175)
+     - partition 0
+     - 94,736 die; 5,654.1 partition
+     - ``wlr_top_closure.rst``

@@ -286,3 +286,43 @@ Not run
   sequence of resets only.
 - The Gray crossings' skews were read on F11 at SS only, not at FF and not
   on the flow at the head of the branch, which has not been routed.
+
+Surviving mutants after the mended faults
+-----------------------------------------
+
+After the four functional faults were mended (381df34, 3657d9e) and their
+cases added, ``signoff run --only lock,design,bench,coverage,mutants``
+passed on both levels with these survivors. Two more cases
+(``mc_reset_across_switch`` in ``mcreset`` and
+``switch_after_short_reset`` in ``corereset``, with the partition bench's
+two-and-two switch case) killed the mutants of ``discard_ended`` and
+``ack_held`` in ``wlr_part_read.v``. Each of these ran against a copy of
+the RTL with the mutation applied by hand. The four that still survive
+were read against the RTL and judged equivalent at the ports. No proof
+settled them (sign-off's proofs stopped at 8 timeframes without a result).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port sees it
+   * - top 8, ``wlr_clock_ctrl.v:121``, bit 0 of ``hold - 1`` held at 0
+     - the partition gate's hold lasts 8 cycles instead of 15; with an empty
+       FIFO the partition needs its clock up to the 11th edge after the
+       reset, which the reset itself keeps open, and with lines to discard
+       the wake request or a pending switch keeps the gate open
+   * - top 31, ``wlr_packer.v:466``, flush clear of ``term_valid`` held at 0
+     - the flush is seen on at least two ``packer_clk`` edges whenever
+       ``term_valid`` can be 1, and the second reloads it as 0; the CRC
+       state that it touches is seeded again before it is read
+   * - partition 5, a capture clock gate's enable held at 1
+     - the beat registers are read only while a beat is valid, when both
+       versions hold the same beat
+   * - partition 25, ``write_enable`` without the mc reset term
+     - the pointer steps the same way, and the record written falls in a
+       slot that is discarded and rewritten before it is read
+
+Runs: ``signoff run signoff/wlr_top.toml`` and ``signoff/wlr_part.toml
+--only lock,design,bench,coverage,mutants`` at 2145336, every check PASS
+(top bench 24 of 24, partition bench 15 of 15, partition own-bench mutant
+score 86.7%).

@@ -18,66 +18,63 @@ transmit FIFO macros below it.
 
 ## State
 
-The partition signs off: in run M15 (`make signoff-part` at 1dded5d on an
-empty build folder, `runs/wlr_top_closure.rst`, run M15) its sign-off
-gives SIGNOFF PASS (28 checks: setup +38.9 ps SS, hold +5.3 ps FF,
-3.08 mW, IR drop 0.21%), the figures of runs M9 and M10. The top is not
-signed off; its open items (routing, lvs, drc, slack, electrical) each have
-a row in `signoff/pending`. Figures in this README come from the commit
-that records run M15 unless they name another run.
+Figures in this README come from the commit that records run M16 unless
+they name another run.
+
+The partition signs off on the mended RTL. In run M16 (`make views-part`
+at 59d9621 on an empty build folder, `runs/wlr_top_closure.rst`, run M16)
+its sign-off at 4edda69 gives SIGNOFF PASS (28 checks: setup +89.4 ps SS,
+hold +6.2 ps, 17,592 synthesized cells, 3.07 mW, IR drop 0.16%). Its
+first layout of the mended RTL missed hold by 133.3 ps on one crossing endpoint, since
+synthesis had kept `head_pointer[3]` for the equal Gray bit that the mode
+files named; the mode files and the crossing entry now name it.
+
+The top is not signed off, and no top of the mended RTL and the new
+floorplan has been routed. Run M16's top (`make final-top` on the
+partition's second layout) reached global route before it was stopped:
+2,513 hold buffers after the tree (M15 4,524), overflow 342 (M6 143, M7
+175; M15 163), all of its congestion markers in the east side channel and
+over bank 3 at y 160 to 280 um. Its open items stand in `signoff/pending`,
+each keyed to the sign-off items that it names, and all of their figures
+come from earlier tops of the RTL before the mends.
 
 The best top sign-off figures so far are those of run M11's top with its
 threshold-voltage swaps applied in a session of their own
-(`runs/wlr_top_closure.rst`, "M11's swapped top" and run M13): with 16
-swaps, func setup +12.0 ps at SS and hold +15.0 ps, and IR drop 1.11% on
-VDD (M11's sign-off; limit 2%). What it still misses is slew on one pin
-(`place17525/A`, 355.3 ps SS against 320) and the keep-out's north-west
-corner, where all 26 of its routing shorts, all of its router rule
-markers but one M3 spacing marker, all 13 LVS shorts and all 10 DRC
-markers lie. The top's
-first detailed route leaves that corner clean in every run; the ECO's
-reroute of the whole top, after its repairs, draws the markers there. Runs
-M12 to M14 tried the corner from the ECO's side (new cells kept out of the
-corner; untouched nets keeping their wires; the ECO's detailed route in a
-session of its own), and none of them reached an answer: M12 was no
-better, M13's router diverged, and M14 ended with the machine.
-
-Run M15 is the whole flow from an empty build folder on a replaced
-machine, with the top's M5 straps moved so that the pair west of the
-keep-out stands 1.50 um from it instead of 0.81 um (its via stacks are on
-the layers of the corner's markers), and the slew stage's driver copy
-placed halfway to the violating pins. The top's tree step put in 4,524 hold
-buffers (M10 the same), and its global route ends with an overflow of 163
-(M10 196), none of it at the keep-out. Its first detailed route ended at 3
-markers (M4 spacing against the keep-out's west edge, none at its corners;
-M10 1 of the same kind). The ECO read func setup -113.5 ps and shift hold
--34.3 ps at SS on the routed parasitics (M10 -140.3 and -36.9), changed
-7,006 cells (M11 11,169), read +5.0 ps setup and +13.4 ps shift hold on its
-estimate after, and ended its global route with no overflow. M15 was
-stopped as the ECO's detailed route began: whether the corner stays clean
-after the ECO is not yet known, and it has no top sign-off.
+(`runs/wlr_top_closure.rst`, "M11's swapped top" and run M13; RTL before
+the mends, middle channel 16.2 um): with 16 swaps, func setup +12.0 ps at
+SS and hold +15.0 ps, and IR drop 1.11% on VDD (limit 2%). It still misses
+slew on one pin (`place17525/A`, 355.3 ps SS against 320) and the
+keep-out's north-west corner, where all 26 of its routing shorts, all of
+its router rule markers but one, all 13 LVS shorts and all 10 DRC markers
+lie. The top's first detailed route leaves that corner clean in every run
+(M15: 3 M4 spacing markers on the keep-out's west edge and none at its
+corners); the ECO's reroute of the whole top, after its repairs, drew the
+markers there in M9 and M11, and runs M12 to M15 did not reach an answer.
 
 The top's figures in the targets table are still run M7's, its best
-routed top with a whole sign-off (25 checks passed, setup +18.9 ps SS, hold
-+11.0 ps, LVS and DRC clean, one router marker at the same corner, slew on
-3 pins of one net).
+routed top with a whole sign-off (25 checks passed, setup +18.9 ps SS,
+hold +11.0 ps, LVS and DRC clean, one router marker at the same corner,
+slew on 3 pins of one net), of the RTL before the mends.
 
 Release 1.0 is not named: the top is not signed off.
 
-RTL freeze: the RTL (`rtl/`) and the design files (`designs/`) are frozen at
-commit 6f41415. The last RTL change (c361966) put one `packer_clk` register
-stage of the configuration bus in front of each partition column, since the
-top's global route overflowed under the bus's 276 eight-sink trees
-(`runs/wlr_top_route_trial.rst`). From here on the RTL changes only for a
-functional fault or a timing miss that a run names, each with its reason.
+RTL freeze: the RTL (`rtl/`) and the design files (`designs/`) were frozen at
+commit 6f41415, and have since changed only to mend four functional faults
+(381df34 and 3657d9e), each with a bench case that fails on the RTL before
+it: an mc reset now counts every line that it discards (crossing FIFO and
+the capture and SEC-DED stages) in the close notice, the drop count crosses
+to the core only in single Gray steps, the packer reads the two rows of a
+record within three cycles, and the checkpoint judges replay against the
+barrier over 1,024 records. The layout of this RTL is run M16
+(`runs/wlr_top_closure.rst`).
 
 ## Targets
 
-Partition figures come from its whole sign-off run at commit 6d086bc on the
-layout that `make views-part` built from a clean build folder at commit
-fc3f64d (partition route run 4); runs M4 to M7 rebuilt it with the same
-figures (M7 with four more shift exceptions, 20,887 cells as before). Top
-figures come from run M7: `make signoff` at commit 48a08c5 in a clean clone,
+Partition figures come from run M16: the layout of the mended RTL that
+`make views-part` built from an empty build folder at 59d9621, its whole
+sign-off at 4edda69, and `scripts/targets.tcl` on its placed and final
+databases, except where the row names another run. Top figures come from
+run M7, of the RTL before the mends: `make signoff` at commit 48a08c5 in a clean clone,
 its top finished from the first ECO stage's database (the flow at 07c3c52),
 and sign-off and `make checks` at 07c3c52 on that layout
 (`runs/wlr_top_closure.rst`). The SRAM models are typical only and derated
@@ -86,22 +83,22 @@ estimate.
 
 | target | specification | partition | top | run |
 |---|---|---|---|---|
-| `core_clk` period at SS | 889 ps | met, +38.9 ps | met, +18.9 ps (sign-off and flat timing) | partition route run 4, top M7 |
+| `core_clk` period at SS | 889 ps | met, +89.4 ps | met, +18.9 ps (sign-off and flat timing) | partition M16, top M7 |
 | `mc_clk` period at SS | 1,250 ps | met | met in flat timing (+73.1 ps) | M7, `make flat-timing` |
 | `lnk_clk` period at SS | 1,000 ps | | met in sign-off and flat timing | M7 |
-| hold, both modes | 0 ps | met, +5.3 ps FF | met at SS, TT and FF: +11.0 ps (shift SS), +15.0 ps FF; flat timing +5.3 ps FF | M7 |
+| hold, both modes | 0 ps | met, +6.2 ps | met at SS, TT and FF: +11.0 ps (shift SS), +15.0 ps FF; flat timing +5.3 ps FF | M7 |
 | sustained rate, `link_cycles_per_8_records` | at most 21 | | 21.00 | bench `workload` |
 | first beat to log, `first_beat_latency_cycles` | at most 18 | | 12.16 (exact probes only, 11.25 to 12.22 over seeds 1 to 12) | bench `latency` at b7aa5c3 |
 | core insertion, skew, gate pin spread | 600, 100, 30 ps | | 577.8, 73.4, 23.2 ps at SS (met) | M7, `make trunk-report` |
-| mc insertion, skew | 350, 80 ps | 252.3, 49.0 ps at SS (partition alone) | 296.9, 33.5 ps at SS (flat) | partition route run 4, M7 |
+| mc insertion, skew | 350, 80 ps | 252.3, 49.0 ps at SS (partition alone, partition route run 4, RTL before the mends) | 296.9, 33.5 ps at SS (flat) | partition route run 4, M7 |
 | gated share of core flops and SRAM clock pins | at least 85% | | 89.8% | M7, `make trunk-report` |
 | shift leaf spread | 100 ps | | 87.5 ps at SS, 73.0 ps at FF (met) | M7, `make trunk-report` |
-| partition utilization | 58% | 58.7% placed, 66.9% routed | | `make targets-part` |
-| top channel width | at most 12 um | | 4.308 to 11.880 um | `make targets-top` on M7 |
-| SLVT share | at most 32% of cells | 10.8% | 18.7% | `make targets-part`, `targets-top` on M7 |
-| static IR drop | 1.0% partition, 2.0% top | 0.21% | 1.88% worst (estimate, ideal supplies at the M7 pins) | sign-off, M7 |
-| power | | 3.08 mW | 167.7 mW (estimate) | sign-off, M7 |
-| cells | about 21,000 a partition, 18,000 top | 20,887 placed (17,559 synthesized) | 62,986 in the layout (41,126 synthesized) | `make targets-top`, sign-off, M7 |
+| partition utilization | 58% | 58.8% placed, 66.8% routed | | `scripts/targets.tcl`, M16 |
+| top channel width | at most 12 um | | M7 to M15: 16.2 um between the bank pairs (missed); floorplan of this commit: 0.100 to 11.904 um over all 54 channels (trial floorplan, M16), not yet on a routed top | `make targets-top` |
+| SLVT share | at most 32% of cells | 11.2% (routed) | 18.7% | `scripts/targets.tcl` on M16 (partition) and M7 (top) |
+| static IR drop | 1.0% partition, 2.0% top | 0.16% | 1.88% worst (estimate, ideal supplies at the M7 pins) | sign-off, M7 |
+| power | | 3.07 mW | 167.7 mW (estimate) | sign-off, M16 (partition), M7 (top) |
+| cells | about 21,000 a partition, 18,000 top | 20,816 in the layout (17,592 synthesized) | 62,986 in the layout (41,126 synthesized) | `make targets-top`, sign-off, M7 |
 | partition outline | from 58% utilization | 59.832 x 94.500 um (5,654.1 um2) | | `flow/wlr_part/floorplan.tcl` |
 | die outline | about 1:2 | | 235.170 x 402.840 um (94,736 um2) | `flow/wlr_top/floorplan.tcl` |
 
@@ -201,6 +198,27 @@ Outside CI, since they need the routed levels:
 
 What is open, from the runs and from reading the results:
 
+- The mended RTL (run M16) is signed off in the partition only. Its top has
+  not been routed, so the top's pending rows still carry figures of tops
+  of the RTL before the mends, and the channel target is measured on the
+  floorplan alone.
+- After an mc reset the partition takes the write pointer eight `core_clk`
+  cycles after it sees the reset, which rests on timing: the pointer steps
+  over the lost lines within three `mc_clk` edges and crosses in two more
+  `core_clk` cycles, while a line sent after the release reaches the FIFO
+  no sooner than 7.5 ns after the release, and the interface holds every
+  reset for at least 4 ns. The bench
+  exercises resets of 1.5 to 7 ns; the margins are reasoned from the cycle
+  counts, not measured on the layout.
+- Four mutants of the mended RTL survive and are judged equivalent at the
+  ports by reading the RTL (top 8 and 31, partition 5 and 25,
+  `runs/test_checks.rst`); no proof settled them.
+- The bench's one-channel rate case (`dr9_one_channel`) prints 21.00 link
+  cycles per eight records, because it measures right after the
+  eight-channel run and times the backlog in the log, not one channel
+  alone. The specification's 21.34 at depth 6 for one busy channel comes
+  from the partition's offer rate (a record at most every third
+  `core_clk` cycle), not from a run.
 - Top routing (runs M1 to M9, `runs/wlr_top_closure.rst`): with the
   trunk rule at default width and double spacing on M6 and M7, and the bank
   macros 0.27 um apart, the detailed router reaches 0 violations before the
