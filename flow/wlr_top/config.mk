@@ -137,6 +137,13 @@ export ECO_ROUTE_ITERATIONS = 40
 # against 9,477 when every wire is drawn again (M12): the cells that the
 # repairs' legalizer moved lie under the kept wires. It was stopped there.
 export ECO_KEEP_WIRES = 0
+# global_route: the ECO repairs on the first global route's parasitics, so
+# the top is routed in detail once, after the ECO (the first detailed route
+# took 1 hour 30 minutes of run M16, and the ECO drew every wire again); the
+# threshold-voltage stage then repairs on the extracted routed top. route:
+# the ECO starts from the first detailed route and its extraction, as in
+# runs M1 to M16.
+export ECO_SOURCE ?= global_route
 # incremental: the ECO's global route gives new guides to the changed nets
 # only; full: the whole top is routed globally again in a session of its own,
 # as the flow's stage does (eco_global.tcl).

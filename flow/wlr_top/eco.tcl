@@ -1,16 +1,33 @@
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+# ECO_SOURCE names the database that the ECO starts from and the wires that
+# it reads: route, the first detailed route (5_3_fillcell.odb) with its
+# OpenRCX parasitics; global_route, the first global route (5_1_grt.odb)
+# with the parasitics that its guides give. Its route draws every signal
+# wire again in either case (eco_global.tcl, eco_route.tcl), so with
+# global_route the top is routed in detail once.
+set source_stage [dict get {route 5_3_fillcell global_route 5_1_grt} $::env(ECO_SOURCE)]
+load_design $source_stage.odb [expr {$::env(ECO_SOURCE) eq "route" ? "5_route.sdc" : "5_1_grt.sdc"}]
 source [file join [file dirname [info script]] final_layers.tcl]
 source [file join [file dirname [info script]] layers.tcl]
 set block [ord::get_db_block]
 
-# ROUTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# PARASITICS
 set spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
-write_spef $spef
-file delete $::env(DESIGN_NAME).totCap
+if {$::env(ECO_SOURCE) eq "route"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  file delete $::env(DESIGN_NAME).totCap
+} else {
+  # The estimate writes one file a corner, named with the corner's suffix;
+  # its wires are the same at both, so the slow one serves the ECO.
+  set stem [file rootname $spef]
+  estimate_parasitics -global_routing -spef_file $stem.spef
+  file rename -force ${stem}_slow.spef $spef
+  file delete ${stem}_fast.spef
+}
+puts "ECO source: $source_stage.odb, parasitics from [expr {$::env(ECO_SOURCE) eq "route" ? "extraction" : "the global route"}]"
 
 # The mode file is read again on the extracted wires, since its port budgets
 # count from the registers' mean clock arrival at the moment it is read. The

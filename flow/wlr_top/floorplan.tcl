@@ -14,7 +14,8 @@ set bank_width [ord::dbu_to_microns [$bank_macro getWidth]]
 set site_width 0.054
 set row_height 0.27
 set margin 1.08              ;# die edge to core
-set edge_channel 5.4         ;# core edge to partition, on both sides
+set side_edge 5.4            ;# core edge to partition, east and west
+set end_edge 3.24            ;# core edge to partition, north and south
 set channel 5.4              ;# between partitions of one column
 set side_channel 11.88       ;# partition column to the outer bank
 set middle_channel 11.88     ;# between the bank pairs
@@ -24,8 +25,8 @@ proc snap {value step} {
 }
 
 set spine_width [expr {4 * $bank_width + 2 * $side_channel + $middle_channel}]
-set core_width [snap [expr {2 * ($edge_channel + $part_width) + $spine_width}] $site_width]
-set core_height [snap [expr {2 * $edge_channel + 4 * $part_height + 3 * $channel}] [expr {2 * $row_height}]]
+set core_width [snap [expr {2 * ($side_edge + $part_width) + $spine_width}] $site_width]
+set core_height [snap [expr {2 * $end_edge + 4 * $part_height + 3 * $channel}] [expr {2 * $row_height}]]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
@@ -44,13 +45,13 @@ source $::env(MAKE_TRACKS)
 # East column R0, MX, R0, MX and west column MY, R180, MY, R180 from north to
 # south, so the snoop pins face the die edge and the log pins of each pair
 # meet at the pair's shared edge.
-set east_x [snap [expr {$margin + $core_width - $edge_channel - $part_width}] $site_width]
-set west_x [expr {$margin + $edge_channel}]
+set east_x [snap [expr {$margin + $core_width - $side_edge - $part_width}] $site_width]
+set west_x [expr {$margin + $side_edge}]
 set orientations {R0 MX R0 MX MY R180 MY R180}
 for {set index 0} {$index < 8} {incr index} {
   set row [expr {$index % 4}]
   set x [expr {$index < 4 ? $east_x : $west_x}]
-  set y [snap [expr {$margin + $core_height - $edge_channel - $part_height - $row * ($part_height + $channel)}] $row_height]
+  set y [snap [expr {$margin + $core_height - $end_edge - $part_height - $row * ($part_height + $channel)}] $row_height]
   place_macro -macro_name u_part$index -location [list $x $y] -orientation [lindex $orientations $index]
   [$block findInst u_part$index] setPlacementStatus FIRM
 }

@@ -6,8 +6,8 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.10
+set_global_routing_layer_adjustment M6 0
+set_global_routing_layer_adjustment M7 0
 
 # CLOCK LAYERS
 # The drawn trunk and the tree's inner nets go on M6 and M7 only. Below M6

@@ -1,4 +1,4 @@
-.PHONY: synth-top place-top cts-top route-top final-top
+.PHONY: synth-top place-top cts-top grt-top route-top final-top
 
 # The top runs on twelve threads, since it is built after the partition and
 # alone. The count is pinned because runs repeat only at a fixed count.
@@ -16,13 +16,21 @@ cts-top: place-top
 route-top: cts-top
 	$(TOP_FLOW) route
 
-# ECO on the routed top: repair on extracted parasitics, then a global and a
-# detailed route of the whole top, then threshold-voltage swaps on the extracted
-# routed top, which change no wire, then a copy of the driver beside each
-# pin still over the slew limit, and delay cells in front of each endpoint
-# still under the hold floor, each with its nets routed again. The last
-# database takes the place of the routed one, so the flow's finishing stages
-# read it.
+grt-top: cts-top
+	$(TOP_FLOW) grt
+
+# ECO: repair on the parasitics of the first global route (ECO_SOURCE =
+# global_route) or of the first detailed route (route), then a global and a
+# detailed route of the whole top, then threshold-voltage swaps on the
+# extracted routed top, which change no wire, then a copy of the driver
+# beside each pin still over the slew limit, and delay cells in front of each
+# endpoint still under the hold floor, each with its nets routed again. The
+# last database takes the place of the routed one, and the flow's finishing
+# stages read it without its own route stages ahead of them.
+ECO_SOURCE ?= global_route
+TOP_ARGS += ECO_SOURCE=$(ECO_SOURCE)
+ECO_START := $(TOP_RESULTS)/$(if $(filter route,$(ECO_SOURCE)),5_3_fillcell,5_1_grt).odb
+ECO_BASE := $(if $(filter route,$(ECO_SOURCE)),route-top,grt-top)
 ECO_GRT_DB := $(TOP_RESULTS)/5_4_eco_grt.odb
 ECO_GLOBAL_DB := $(TOP_RESULTS)/5_4_eco_global.odb
 ECO_DB := $(TOP_RESULTS)/5_4_eco.odb
@@ -31,13 +39,13 @@ ECO_SLEW_DB := $(TOP_RESULTS)/5_6_eco_slew.odb
 ECO_HOLD_DB := $(TOP_RESULTS)/5_7_eco_hold.odb
 
 .PHONY: eco-top
-eco-top: route-top
+eco-top: $(ECO_BASE)
 	$(MAKE) --no-print-directory $(ECO_HOLD_DB)
 
 # The ECO's repairs with their incremental global route, the global route
 # of the whole top (ECO_GLOBAL_ROUTE = full) and the detailed route are
 # targets of their own, so that a stopped run goes on from the last one.
-$(ECO_GRT_DB): $(TOP_RESULTS)/5_3_fillcell.odb
+$(ECO_GRT_DB): $(ECO_START)
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(ECO_GLOBAL_DB): $(ECO_GRT_DB)
@@ -59,9 +67,15 @@ $(ECO_HOLD_DB): $(ECO_SLEW_DB)
 	cp $(TOP_RESULTS)/5_7_eco_hold.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_7_eco_hold.sdc $(TOP_RESULTS)/5_route.sdc
 
-# Fill, the final report with its parasitics, and the merged GDS
+# Fill, the final report with its parasitics, and the merged GDS, from the
+# hold stage's database.
+TOP_FINAL_GDS := $(TOP_RESULTS)/6_final.gds
+$(TOP_FINAL_GDS): $(ECO_HOLD_DB)
+	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
+
 final-top: eco-top
-	$(TOP_FLOW) finish
+	$(MAKE) --no-print-directory $(TOP_FINAL_GDS)
 
 # The run record's picture: drawn fine enough to show the cells, then scaled
 # down to a small file.

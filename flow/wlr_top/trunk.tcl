@@ -218,7 +218,11 @@ foreach side {east west} {
   }
   set column [lsort -real -decreasing -index 0 $column]
   set pin_x [lindex $column 0 2]
-  set gate_x [expr {$side eq "east" ? $pin_x - 1.0 - $gate_width / 2 : $pin_x + 1.0 + $gate_width / 2}]
+  # The gate and its leg stand 2.5 um from the partition's edge, clear of the
+  # M7 strap pair that runs 1 um from the east column's edge: there the
+  # global router's clock guides overflowed the strap tracks (about 59 units
+  # in run M16).
+  set gate_x [expr {$side eq "east" ? $pin_x - 2.5 - $gate_width / 2 : $pin_x + 2.5 + $gate_width / 2}]
   set arm_net [add_stage core_arm_$side $point_net $point_x $point_y]
   foreach {upper lower} $column half {north south} {
     set pair_y [expr {([lindex $upper 0] + [lindex $lower 0]) / 2}]
