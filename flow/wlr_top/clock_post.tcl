@@ -61,6 +61,66 @@ proc split_far_leaves {reach radius} {
 }
 split_far_leaves 60.0 30.0
 
+# ENABLE DRIVERS
+# Each regional gate's enable comes from its register on the ungated root
+# through two cells at most. The enable's last cell also drives other logic
+# (the packer reads packer_clock_on), and in run M16 the repairs put a hold
+# buffer ahead of that cell and a setup buffer behind it for those other
+# loads, which took the packer gate's enable to three cells. Where the cell
+# that drives a gate's ENA drives anything else, a copy of it on the same
+# inputs drives ENA alone; the copy and its net are kept from the repairs.
+# The enable paths have hundreds of picoseconds of setup slack (run M16:
+# +364.2 ps at SS on the packer gate), so they need no buffer of their own.
+proc own_enable_drivers {} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach icg [$block getInsts] {
+    if {![string match ICG* [[$icg getMaster] getName]]} continue
+    set ena [$icg findITerm ENA]
+    set net [$ena getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 931 "Enable of [$icg getName] has no driving cell."
+    }
+    if {[$net getITermCount] > 2 || [$net getBTermCount] > 0} {
+      set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_enable]
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set copy_net [odb::dbNet_create $block [$driver getName]_enable_net]
+      $copy_net setSigType SIGNAL
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
+        }
+      }
+      set kept [$icg isDoNotTouch]
+      $icg setDoNotTouch 0
+      $ena disconnect
+      $ena connect $copy_net
+      $icg setDoNotTouch $kept
+      $copy setLocation {*}[$driver getLocation]
+      $copy setOrient [$driver getOrient]
+      $copy setPlacementStatus PLACED
+      set net $copy_net
+      set driver $copy
+      incr copies
+    }
+    $net setDoNotTouch 1
+    $driver setDoNotTouch 1
+    puts "Enable driver: [$icg getName] ENA from [$driver getName] ([[$driver getMaster] getName])"
+  }
+  puts "Enable drivers copied: $copies"
+}
+own_enable_drivers
+
 # LEAF ARRIVALS
 # Read at the slow corner with the tree built and estimated wires, before the
 # repair below moves anything.
