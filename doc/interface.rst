@@ -319,10 +319,11 @@ The standby may have at most one configuration read outstanding. It sends the
 next read, with the other tag, only after the previous read data has arrived,
 and it sends its outstanding read again, with the same tag, after each replay
 marker, since every reset that can lose a read or its answer is followed by a
-marker. The core holds one read until its answer is written to the transmit
-FIFO. A read that arrives while one is held is dropped and counted in
-``READ_DROPPED`` when its tag equals the held one, and replaces the held read
-otherwise. The standby takes the first answer with the tag it expects and
+marker. The core holds one read until the packer takes its answer, which can
+be while the link is stalled. A copy that arrives after that is a new read and
+is answered again. A read that arrives while one is held is dropped and
+counted in ``READ_DROPPED`` when its tag equals the held one, and replaces the
+held read otherwise. The standby takes the first answer with the tag it expects and
 discards the others. The receive FIFO is drained one packet per ``core_clk``
 cycle, faster than ``lnk_clk`` can fill it, so it never overflows with the core
 out of reset. Packets that arrive while ``core_rst_n`` or ``lnk_rst_n`` is
@@ -511,6 +512,9 @@ Where requests meet
        the old or the new set, and which one is free.
    * - configuration read while a frame is being sent
      - the read data waits for the frame's trailer
+   * - ignored ACK followed on the next ``lnk_clk`` edge by a read of
+       ``ACK_IGNORED``
+     - the read may return the count without that ACK
    * - checkpoint request during a core reset
      - the request is seen after the release and closes epoch 0 of the new
        generation

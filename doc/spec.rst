@@ -285,22 +285,27 @@ Port budgets
 Floorplan
 ---------
 
-- The die is tall. The partitions stand in two columns of four, with
-  channels of 3.24 um at the die's edges, 5.40 um between the partitions of a
-  column and 11.88 um between each column and its outer bank (12 um at most).
+- The die is tall. The partitions stand in two columns of four, 3.24 um from
+  the core's north and south edges and 5.40 um from its east and west edges
+  (the die's edge lies 1.08 um beyond the core's), with 5.40 um between the
+  partitions of a column, 11.88 um between each column and its outer bank and
+  11.88 um between the bank pairs (12 um at most).
   The partition height is a whole number of row pairs. The plan's first
   outline (die about 242 by 450 um, partitions about 64 by 102 um) assumed
   6,500 um2 for each partition. The first synthesis gives 3,081 um2 of cells
   with scan flops, so at 58% utilization the partition core is 57.672 by
   92.340 um (171 row pairs) and its outline 59.832 by 94.500 um (5,654.1 um2).
   The die drawn from it by ``flow/wlr_top/floorplan.tcl`` is 235.170 by
-  402.840 um (94,736 um2), with a spine of 106.866 um between the partition
+  402.840 um (94,736 um2), with a spine of 102.546 um between the partition
   columns. These outlines join the targets at RTL freeze.
 - Partition utilization is the area of its standard cells and taps, fill
   and decap left out, over its core area. A channel is the free distance
-  between a partition side and the nearest object that faces it: another
-  partition, a log bank macro or the die edge. The SLVT share is the count of
-  SLVT cells over all standard cells of the level, taps and fill left out.
+  from a side of a hard block (partition, log bank macro or transmit FIFO
+  macro) to the nearest block that faces it, or else to the die edge. Gaps
+  that lie wholly in the spine's logic area south of the bank columns,
+  outside the transmit FIFO's box, are not channels. The SLVT share is the
+  count of SLVT cells over all standard cells of the level, taps and fill
+  left out.
   ``scripts/targets.tcl`` measures all three.
 - ``u_part0`` to ``u_part3`` form the east column, north to south, placed R0,
   MX, R0, MX. ``u_part4`` to ``u_part7`` form the west column, placed MY,
