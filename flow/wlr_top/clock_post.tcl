@@ -61,6 +61,63 @@ proc split_far_leaves {reach radius} {
 }
 split_far_leaves 60.0 30.0
 
+# TREE BUFFERS AT THEIR LOADS
+# The tree builder places each inner buffer at the centre of what it drives,
+# and moves it out of a blockage when that centre falls inside one. Around
+# the keep-out this left a zig-zag in run M16's packer tree: a level-4
+# buffer west of the box (91.0, 126.1 um) drove 20 leaf buffers north and
+# east of it (x 112 to 142, y 140 to 169 um), and its parents stood east,
+# south and south-west of the box in turn; the 449 registers behind it
+# arrived 640 to 676 ps at SS against 520 to 600 ps for the rest of the
+# packer. Each inner buffer of the lowest level (one that drives leaf
+# buffers or registers, no inner buffer) farther than the reach from the
+# centre of its loads is moved to that centre, to the nearest row outside a
+# blockage. Its input net grows by about what its output net loses, but
+# carries one load instead of up to 20. The levels above keep the tree
+# builder's places and balance. The repairs that follow read the moved
+# tree.
+proc centre_tree_buffers {reach} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_([0-9]+)_} [$inst getName] -> level]} {
+      lappend buffers [list $level $inst]
+    }
+  }
+  set moved 0
+  foreach entry [lsort -integer -decreasing -index 0 $buffers] {
+    set inst [lindex $entry 1]
+    set net [driven_net $inst]
+    if {$net eq "NULL"} continue
+    set loads {}
+    set inner 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [pin_centre $iterm]
+        if {[regexp {^clkbuf_[0-9]+_} [[$iterm getInst] getName]]} {
+          incr inner
+        }
+      }
+    }
+    if {[llength $loads] < 2 || $inner > 0} continue
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      set x [expr {$x + [lindex $load 0] / [llength $loads]}]
+      set y [expr {$y + [lindex $load 1] / [llength $loads]}]
+    }
+    set origin [pin_centre [$inst findITerm Y]]
+    set distance [manhattan $origin [list $x $y]]
+    if {$distance <= $reach} continue
+    place_centred $inst $x $y
+    puts [format "Tree buffer %s: %d loads centred at (%.1f, %.1f) um, %.1f um from (%.1f, %.1f) um, moved to (%.1f, %.1f) um" \
+      [$inst getName] [llength $loads] $x $y $distance {*}$origin {*}[pin_centre [$inst findITerm Y]]]
+    incr moved
+  }
+  puts "Tree buffers moved to their loads: $moved of [llength $buffers]"
+}
+centre_tree_buffers 15.0
+
 # ENABLE DRIVERS
 # Each regional gate's enable comes from its register on the ungated root
 # through two cells at most. The enable's last cell also drives other logic
