@@ -3,6 +3,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_6_eco_slew.odb 5_6_eco_slew.sdc
 source [file join [file dirname [info script]] final_layers.tcl]
 source [file join [file dirname [info script]] layers.tcl]
+source [file join [file dirname [info script]] eco_reroute.tcl]
 set block [ord::get_db_block]
 
 # HOLD ON THE ROUTED TOP
@@ -16,11 +17,12 @@ set block [ord::get_db_block]
 # move in legalization, and only the nets that they touch are routed again.
 
 # ROUTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/5_7_eco_hold.spef
-write_spef $spef
-file delete $::env(DESIGN_NAME).totCap
+# The slew stage's extraction of its database (its copy of the threshold-
+# voltage stage's when it changed nothing). The top is not extracted in this
+# session ahead of its route (see eco_slew.tcl), and the database is written
+# before the extraction that reads the result.
+eco_parasitics_file $::env(OBJECTS_DIR)/5_6_eco_slew.spef
+set spef $::env(OBJECTS_DIR)/5_6_eco_slew.spef
 set ::clock_tree_built 1
 proc read_mode {spef sdc} {
   sta::clear_sta
@@ -155,18 +157,10 @@ if {[llength $added] > 0} {
   check_placement -verbose
 
   # ROUTE
-  # The touched nets lose their wires; every other net keeps its own.
-  set destroyed 0
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "ECO hold: [llength $added] cells, [dict size $touched] nets touched, $destroyed wires destroyed"
-  global_route -end_incremental -congestion_iterations 6 -allow_congestion -verbose
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_7_eco_hold_drc.rpt \
-    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+  # The touched nets lose their wires and are routed again; every other net
+  # keeps its own (eco_reroute.tcl).
+  puts "ECO hold: [llength $added] cells added"
+  eco_reroute $touched $::env(REPORTS_DIR)/5_7_eco_hold_drc.rpt "ECO hold"
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
@@ -183,13 +177,18 @@ if {[llength $added] > 0} {
   if {[llength $open] > 0} {
     utl::error FLW 928 "ECO hold: [llength $open] nets have no wire after the route, first [lrange $open 0 4]."
   }
+}
 
-  # The result, read on the extracted routed top.
+write_db $::env(RESULTS_DIR)/5_7_eco_hold.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_7_eco_hold.sdc
+
+if {[llength $added] > 0} {
+  # The result, read on the extracted routed top, after the database is
+  # written.
+  set spef $::env(OBJECTS_DIR)/5_7_eco_hold.spef
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   file delete $::env(DESIGN_NAME).totCap
   report_modes after
 }
-
-write_db $::env(RESULTS_DIR)/5_7_eco_hold.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_7_eco_hold.sdc

@@ -3,6 +3,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_eco_vt.odb 5_5_eco_vt.sdc
 source [file join [file dirname [info script]] final_layers.tcl]
 source [file join [file dirname [info script]] layers.tcl]
+source [file join [file dirname [info script]] eco_reroute.tcl]
 set block [ord::get_db_block]
 
 # SLEW ON THE ROUTED TOP
@@ -22,11 +23,17 @@ set block [ord::get_db_block]
 # draws them again among the others.
 
 # ROUTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The threshold-voltage stage's extraction of the routed top, whose swaps
+# change no wire. The top is not extracted in this session ahead of its
+# route: after an extraction in the same session the detailed router took
+# every wire as new (run M16's slew stage: 2,007,589 markers half-way
+# through its first round, each on one net's own short M2 or M3 shape; a
+# trial at this commit with the extraction and with the untouched nets'
+# guides cleared read 1,348,346 markers 30% into it). The database is
+# written before the extraction that reads the result.
+eco_parasitics_file $::env(OBJECTS_DIR)/5_5_eco_vt.spef
 set spef $::env(OBJECTS_DIR)/5_6_eco_slew.spef
-write_spef $spef
-file delete $::env(DESIGN_NAME).totCap
+file copy -force $::env(OBJECTS_DIR)/5_5_eco_vt.spef $spef
 set ::clock_tree_built 1
 proc read_mode {spef sdc} {
   sta::clear_sta
@@ -157,18 +164,9 @@ if {[llength $copies] > 0} {
   check_placement -verbose
 
   # ROUTE
-  # The touched nets lose their wires; every other net keeps its own.
-  set destroyed 0
-  dict for {name net} $changed_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "ECO slew: [dict size $changed_nets] nets touched, $destroyed wires destroyed"
-  global_route -end_incremental -congestion_iterations 6 -allow_congestion -verbose
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_slew_drc.rpt \
-    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+  # The touched nets lose their wires and are routed again; every other net
+  # keeps its own (eco_reroute.tcl).
+  eco_reroute $changed_nets $::env(REPORTS_DIR)/5_6_eco_slew_drc.rpt "ECO slew"
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
@@ -185,8 +183,15 @@ if {[llength $copies] > 0} {
   if {[llength $open] > 0} {
     utl::error FLW 926 "ECO slew: [llength $open] nets have no wire after the route, first [lrange $open 0 4]."
   }
+}
 
-  # The result, read on the extracted routed top.
+write_db $::env(RESULTS_DIR)/5_6_eco_slew.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_6_eco_slew.sdc
+
+if {[llength $copies] > 0} {
+  # The result, read on the extracted routed top, after the database is
+  # written. The hold stage reads this extraction.
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   file delete $::env(DESIGN_NAME).totCap
@@ -196,6 +201,3 @@ if {[llength $copies] > 0} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 }
-
-write_db $::env(RESULTS_DIR)/5_6_eco_slew.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_6_eco_slew.sdc
