@@ -66,15 +66,32 @@ proc slew_violators {} {
 set violators [slew_violators]
 puts "ECO slew violators before: [llength $violators] [lrange $violators 0 9]"
 
-# The violating load pins, grouped by their net.
+# The violating load pins, grouped by their net. A driver's output pin is
+# listed too when its own slew is over the limit; its net must then have a
+# violating load pin, which the copy takes (run M17: hold29746/Y with the
+# scan input that it drives).
 set loads [dict create]
+set outputs {}
 foreach pin_name $violators {
   set pin [sta::find_pin $pin_name]
   set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm in {NULL {}} || ![$iterm isInputSignal]} {
-    utl::error FLW 926 "ECO slew: $pin_name is not an input pin of a cell."
+  if {$iterm in {NULL {}}} {
+    utl::error FLW 926 "ECO slew: $pin_name is not a pin of a cell."
+  }
+  if {[$iterm isOutputSignal]} {
+    lappend outputs $pin_name $iterm
+    continue
+  }
+  if {![$iterm isInputSignal]} {
+    utl::error FLW 926 "ECO slew: $pin_name is not an input or output pin of a cell."
   }
   dict lappend loads [[$iterm getNet] getName] $iterm
+}
+foreach {pin_name iterm} $outputs {
+  if {![dict exists $loads [[$iterm getNet] getName]]} {
+    utl::error FLW 926 "ECO slew: output $pin_name is over the limit, but no load pin of its net is."
+  }
+  puts "ECO slew: output $pin_name is over the limit; its net's violating loads take the copy"
 }
 
 set changed_nets [dict create]
