@@ -169,6 +169,9 @@ proc own_enable_drivers {} {
       set net $copy_net
       set driver $copy
       incr copies
+      # Its supply pins are tied before it is kept from the repairs, since
+      # global_connect skips do-not-touch cells (ODB-0383).
+      global_connect
     }
     $net setDoNotTouch 1
     $driver setDoNotTouch 1

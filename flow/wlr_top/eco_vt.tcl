@@ -199,6 +199,79 @@ foreach sdc [list $::env(MODE_SDC) $shift_sdc] {
 }
 puts "ECO VT swaps taken back for hold: $reverted"
 
+# HOLD BY THE CAPTURE CLOCK
+# An endpoint still under the hold floor in either mode whose data pin no
+# swap can slow (run M17: u_part1/wake straight to
+# u_clock_ctrl/u_wake_sync/stage1[1]/D, -0.3 ps in shift at FF at sign-off,
+# with no cell between) gets its capture clock earlier: the leaf buffer that
+# drives its clock pin takes its SLVT twin. The swaps are kept only if func
+# setup at SS stays within 5 ps of the setup margin and the worst hold gets
+# better in one mode and worse in neither; otherwise every one is taken
+# back.
+proc leaf_driver {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin in {NULL {}}} {
+    return ""
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst in {NULL {}}} {
+    return ""
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return ""
+  }
+  foreach load [[$clock getNet] getITerms] {
+    if {[$load isOutputSignal]} {
+      return [$load getInst]
+    }
+  }
+  return ""
+}
+proc sta_cell {name} {
+  return [lindex [get_cells [string map {[ \\[ ] \\]} $name]] 0]
+}
+set leaf_swaps [dict create]
+set hold_before [dict create]
+foreach sdc [list $::env(MODE_SDC) $shift_sdc] {
+  read_mode $sdc
+  dict set hold_before $sdc [worst_ps min]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $::env(ECO_VT_HOLD_FLOOR)] {
+    set leaf [leaf_driver [get_full_name [$path_end pin]]]
+    if {$leaf eq "" || [$leaf isDoNotTouch] || [dict exists $leaf_swaps [$leaf getName]]} continue
+    set from [[$leaf getMaster] getName]
+    set to [slvt_master $from]
+    if {$to eq ""} continue
+    replace_cell [sta_cell [$leaf getName]] [lindex [get_lib_cells */$to] 0]
+    dict set leaf_swaps [$leaf getName] $from
+    puts "ECO VT capture clock: [$leaf getName] $from to $to, for [get_full_name [$path_end pin]]"
+  }
+}
+if {[dict size $leaf_swaps] > 0} {
+  set worse 0
+  set better 0
+  foreach sdc [list $shift_sdc $::env(MODE_SDC)] {
+    read_mode $sdc
+    set now [worst_ps min]
+    puts [format "ECO VT capture clock: hold %.1f ps before, %.1f ps after" [dict get $hold_before $sdc] $now]
+    if {$now < [dict get $hold_before $sdc] - 0.05} {
+      set worse 1
+    } elseif {$now > [dict get $hold_before $sdc] + 0.05} {
+      set better 1
+    }
+  }
+  set setup_now [worst_ps max]
+  if {$worse || !$better || $setup_now < $::env(ECO_VT_SETUP_MARGIN) - 5.0} {
+    dict for {name from} $leaf_swaps {
+      replace_cell [sta_cell $name] [lindex [get_lib_cells */$from] 0]
+    }
+    puts [format "ECO VT capture clock: %d swaps taken back (setup %.1f ps)" [dict size $leaf_swaps] $setup_now]
+  } else {
+    puts [format "ECO VT capture clock: %d leaf buffers made SLVT, setup %.1f ps" [dict size $leaf_swaps] $setup_now]
+  }
+}
+
 # RESULT
 # Every change must be a swap between twins of one size at the same place.
 set changes [swapped]

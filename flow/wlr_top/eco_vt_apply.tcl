@@ -70,4 +70,39 @@ if {[llength $unwired] > 0} {
   utl::error FLW 922 "ECO VT apply: [llength $unwired] nets lost their routed wire, first [lrange $unwired 0 4]."
 }
 puts "ECO VT applied: $applied swaps, every one of [llength $wired] routed nets keeps its wire, no cell moved"
+
+# SUPPLY PINS
+# Every cell's supply pins are tied to their nets by the platform's rules
+# before the database goes on. In run M17 the packer gate's own enable
+# inverter, made by the tree stage's hook after the flow's last
+# global_connect, reached sign-off with VDD and VSS on no net (grid check):
+# it is kept from the repairs, and global_connect skips such cells
+# (ODB-0383), so the mark is lifted for the moment.
+set kept {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend kept $inst
+      $inst setDoNotTouch 0
+      break
+    }
+  }
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+puts "ECO VT apply: supply pins tied, [llength $kept] do-not-touch cells among them"
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend loose [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $loose] > 0} {
+  utl::error FLW 922 "ECO VT apply: [llength $loose] supply pins on no net, first [lrange $loose 0 4]."
+}
 write_db $::env(RESULTS_DIR)/5_5_eco_vt.odb
