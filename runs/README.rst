@@ -507,3 +507,16 @@ failing endpoint.
      - partition 0; top 0 (1 router marker)
      - 95,752 die; 5,654.1 partition
      - ``wlr_top_closure.rst``
+   * - top closure run M17
+     - ``wlr_top``
+     - new top floorplan (die 402.84 um tall), ECO on the global route's
+       parasitics, one detailed route (0 violations), threshold-voltage
+       stage; slew and hold stages stopped in their route (DRT-1231);
+       sign-off fails on slew, capacitance and clock pin slew only
+     - top +15.5
+     -
+     - top met in sign-off; -9.8 in flat timing (13 endpoints, shift FF)
+     - 76 (M6 45, M7 27); ECO 85
+     - 0 (0 router markers)
+     - 94,736 die
+     - ``wlr_top_closure.rst``

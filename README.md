@@ -10,16 +10,17 @@ negative acknowledgment and epoch checkpoints from a sideband. It is built in
 ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, as a
 partition hardened once and placed eight times, and a top around it.
 
-![Routed top, run M16](runs/wlr_top_route.png)
+![Routed top, run M17](runs/wlr_top_route.png)
 
-The routed top (run M16 of `runs/wlr_top_closure.rst`): the eight partitions in
+The routed top (run M17 of `runs/wlr_top_closure.rst`): the eight partitions in
 two columns, the four log bank columns above the keep-out and the packer and
 transmit FIFO macros below it.
 
 ## State
 
-Figures in this README come from the commit that records run M16 unless
-they name another run.
+Figures in this README come from the commit that records run M17 unless
+they name another run. Run M17 is the top's layout; the partition's
+figures are run M16's, whose partition the top reads unchanged.
 
 The partition signs off on the mended RTL. In run M16 (`make views-part`
 at 59d9621 on an empty build folder, `runs/wlr_top_closure.rst`, run M16)
@@ -29,24 +30,25 @@ first layout of the mended RTL missed hold by 133.3 ps on one crossing endpoint,
 synthesis had kept `head_pointer[3]` for the equal Gray bit that the mode
 files named; the mode files and the crossing entry now name it.
 
-The top is not signed off. Run M16's top (`make final-top` on the
-partition's second layout, the ECO stages at 1e16561) is routed: its first
-detailed route ended at 0 violations, and the ECO's route, after a global
-route of the whole top, at one M5 spacing marker against the keep-out's
-south edge. The slew stage's router took every net again and was stopped,
-so the top was finished from the threshold-voltage stage's database
-without the slew and hold stages. Its sign-off (`signoff run
-signoff/wlr_top.toml`) gives SIGNOFF FAIL with 24 checks passed, LVS, DRC
-(0 markers), IR drop (1.18%), clocks and the bench among them: func setup
-+10.8 ps at SS, but hold -21.7 ps at FF on 22 packer endpoints, slew on 3
-pins at SS and 6 clock buffer inputs at FF, the one router marker, the die
-area goal (95,752 um2 against 94,800), `levels` (the partition's GDS had
-been merged again since its sign-off; it passes once the partition's
-sign-off is run again on that GDS) and `record`. `make checks` misses
-the core insertion (675.9 ps), skew (172.7 ps) and shift leaf spread
-(174.9 ps), all in the packer's branch, and one enable depth (3 cells at
-the packer's gate). Its open items stand in `signoff/pending`, each keyed
-to the sign-off items that it names.
+The top is not signed off. Run M17's top (the flow from synthesis to its
+global route at 14e8424 and 19d38c7, the ECO on the global route's
+parasitics and one detailed route, which ended at 0 violations, then the
+threshold-voltage stage at 5dcd410 and the flow's finishing stages) has
+the die back to 235.170 x 402.840 um (94,736 um2). The slew and hold
+stages on the routed database did not run through: the slew stage's
+router stopped with DRT-1231 on a pin of a net that it had not touched.
+Its sign-off (`signoff run signoff/wlr_top.toml`) passes LVS, DRC, grid,
+IR drop, setup (+15.5 ps at SS) and hold in both modes at every corner,
+and fails on slew at SS on 3 pins and capacitance on one hold buffer's net
+(`hold29746`, east of the keep-out, driving a scan input west of it), and
+on clock pin slew at TT (67.1 ps against 60) on one packer leaf net that
+crosses the keep-out. `make checks` misses the core insertion (603.3 ps
+against 600), its skew (146.9 ps against 100), the shift leaf spread
+(146.9 ps) and, read flat with the partition's routed netlist, shift hold
+at FF by 9.8 ps on 13 partition outputs that enter the top's
+synchronizers; every enable now reaches its gate within the limit. Its
+open items stand in `signoff/pending`, each keyed to the items that it
+names.
 
 Of the tops before the mends, run M7's is the best with a whole sign-off
 (25 checks passed, setup +18.9 ps SS, hold +11.0 ps, LVS and DRC clean, one
@@ -65,7 +67,7 @@ it: an mc reset now counts every line that it discards (crossing FIFO and
 the capture and SEC-DED stages) in the close notice, the drop count crosses
 to the core only in single Gray steps, the packer reads the two rows of a
 record within three cycles, and the checkpoint judges replay against the
-barrier over 1,024 records. The layout of this RTL is run M16
+barrier over 1,024 records. The layouts of this RTL are runs M16 and M17
 (`runs/wlr_top_closure.rst`).
 
 ## Targets
@@ -74,37 +76,38 @@ Partition figures come from run M16: the layout of the mended RTL that
 `make views-part` built from an empty build folder at 59d9621, its whole
 sign-off at 4edda69, and `scripts/targets.tcl` on its placed and final
 databases, except where the row names another run. Top figures come from
-run M16's top (`runs/wlr_top_closure.rst`): the flow at 1e16561 up to its
-threshold-voltage stage, then the flow's `finish` alone, without the slew
-and hold stages, and its sign-off and `make checks` at the commit that
-records it. The SRAM models are typical only and derated by 10% each way,
+run M17's top (`runs/wlr_top_closure.rst`): the flow at 14e8424 and
+19d38c7 up to its ECO route, the threshold-voltage stage at 5dcd410, then
+the flow's finishing stages alone, without the slew and hold stages, and
+its sign-off and `make checks` at 5dcd410 (its second finish). The SRAM models are typical only and derated by 10% each way,
 so every figure at the top that rests on them is an estimate.
 
 | target | specification | partition | top | run |
 |---|---|---|---|---|
-| `core_clk` period at SS | 889 ps | met, +89.4 ps | met, +10.8 ps (sign-off and flat timing) | M16 |
-| `mc_clk` period at SS | 1,250 ps | met | met in flat timing (+266.0 ps) | M16, `make flat-timing` |
-| `lnk_clk` period at SS | 1,000 ps | | met in sign-off and flat timing (+101.6 ps) | M16 |
-| hold, both modes | 0 ps | met, +6.2 ps | missed at FF: -21.7 ps in both modes, 22 endpoints in the packer (+2.6 ps TT, +25.2 ps SS) | M16 |
-| sustained rate, `link_cycles_per_8_records` | at most 21 | | 21.00 | bench `workload`, M16 sign-off |
-| first beat to log, `first_beat_latency_cycles` | at most 18 | | 12.16 (exact probes only, 11.25 to 12.22 over seeds 1 to 12) | bench `latency` at b7aa5c3, 12.16 in M16's sign-off |
-| core insertion, skew, gate pin spread | 600, 100, 30 ps | | 675.9, 172.7, 26.8 ps at SS (insertion and skew missed, in the packer's branch) | M16, `make trunk-report` |
-| mc insertion, skew | 350, 80 ps | 252.3, 49.0 ps at SS (partition alone, partition route run 4, RTL before the mends) | 302.6, 35.8 ps at SS (flat) | partition route run 4, M16 |
-| gated share of core flops and SRAM clock pins | at least 85% | | 89.6% | M16, `make trunk-report` |
-| shift leaf spread | 100 ps | | 174.9 ps at SS, 160.8 ps at FF (missed) | M16, `make trunk-report` |
+| `core_clk` period at SS | 889 ps | met, +89.4 ps (M16) | met, +15.5 ps in sign-off, +14.2 ps in flat timing | M17 |
+| `mc_clk` period at SS | 1,250 ps | met (M16) | met in flat timing (+265.7 ps) | M17, `make flat-timing` |
+| `lnk_clk` period at SS | 1,000 ps | | met in sign-off and flat timing (+110.3 ps) | M17 |
+| hold, both modes | 0 ps | met, +6.2 ps (M16) | met in sign-off, +0.3 ps (shift, FF); missed in flat timing, -9.8 ps on 13 endpoints (shift, FF) | M17 |
+| sustained rate, `link_cycles_per_8_records` | at most 21 | | 21.00 | bench `workload`, M17 sign-off |
+| first beat to log, `first_beat_latency_cycles` | at most 18 | | 12.16 (exact probes only, 11.25 to 12.22 over seeds 1 to 12) | bench `latency` at b7aa5c3, 12.16 in M17's sign-off |
+| core insertion, skew, gate pin spread | 600, 100, 30 ps | | 603.3, 146.9, 27.3 ps at SS (insertion and skew missed) | M17, `make trunk-report` |
+| mc insertion, skew | 350, 80 ps | 252.3, 49.0 ps at SS (partition alone, partition route run 4, RTL before the mends) | 302.4 to 302.8, 35.8 ps at SS (flat) | partition route run 4, M17 |
+| gated share of core flops and SRAM clock pins | at least 85% | | 89.6% | M17, `make trunk-report` |
+| shift leaf spread | 100 ps | | 146.9 ps at SS, 117.0 ps at FF (missed) | M17, `make trunk-report` |
 | partition utilization | 58% | 58.8% placed, 66.8% routed | | `scripts/targets.tcl`, M16 |
-| top channel width | at most 12 um | | 0.100 to 11.904 um over all 54 channels (met) | `make targets-top`, M16 |
-| SLVT share | at most 32% of cells | 11.2% (routed) | 20.8% | `scripts/targets.tcl`, M16 |
-| static IR drop | 1.0% partition, 2.0% top | 0.16% | 1.18% worst (estimate, ideal supplies at the M7 pins) | sign-off, M16 |
-| power | | 3.07 mW | 143.0 mW (estimate) | sign-off, M16 |
-| cells | about 21,000 a partition, 18,000 top | 20,816 in the layout (17,592 synthesized) | 59,747 in the layout (41,271 synthesized) | `make targets-top`, sign-off, M16 |
+| top channel width | at most 12 um | | 0.100 to 11.904 um over all 54 channels (met) | `make targets-top`, M17 |
+| SLVT share | at most 32% of cells | 11.2% (routed, M16) | 19.4% | `scripts/targets.tcl`, M17 |
+| static IR drop | 1.0% partition, 2.0% top | 0.16% (M16) | 1.23% worst (estimate, ideal supplies at the M7 pins) | sign-off, M17 |
+| power | | 3.07 mW (M16) | 166.6 mW (estimate) | sign-off, M17 |
+| cells | about 21,000 a partition, 18,000 top | 20,816 in the layout (17,592 synthesized, M16) | 57,469 in the layout (41,271 synthesized) | `make targets-top`, sign-off, M17 |
 | partition outline | from 58% utilization | 59.832 x 94.500 um (5,654.1 um2) | | `flow/wlr_part/floorplan.tcl` |
-| die outline | about 1:2, at most 94,800 um2 | | 235.170 x 407.160 um (95,752 um2, missed) | `flow/wlr_top/floorplan.tcl`, M16 sign-off |
+| die outline | about 1:2, at most 94,800 um2 | | 235.170 x 402.840 um (94,736 um2, met) | `flow/wlr_top/floorplan.tcl`, M17 sign-off |
 
-The top holds 59,747 cells of its own in run M16 and 8 x 20,816 in the
-partitions, 226,275 placed cells in all against the 186,000 planned. The
+The top holds 57,469 cells of its own in run M17 and 8 x 20,816 in the
+partitions, 223,997 placed cells in all against the 186,000 planned. The
 packer's landing queue, which the sustained rate needs, takes most of the
-top's logic, and hold repair after the tree added 2,513 buffers (M16).
+top's logic, and hold repair added 3,794 buffers after the tree and 5,293
+in the ECO's shift repair (M17).
 
 ## Layout
 
@@ -197,10 +200,18 @@ Outside CI, since they need the routed levels:
 
 What is open, from the runs and from reading the results:
 
-- The mended RTL (run M16) is signed off in the partition only. Its top
-  misses hold, slew, the die area and the packer's clock branch (above);
-  the slew and hold stages on the routed database have not run through
-  their route on it.
+- The mended RTL is signed off in the partition only (run M16). Its top
+  (run M17) misses slew and capacitance on one hold buffer's net, clock
+  pin slew on one packer leaf net, and in `make checks` the core insertion
+  and skew, the shift leaf spread and flat shift hold (above).
+- The slew and hold stages on the routed top (`eco_slew.tcl`,
+  `eco_hold.tcl`) route the nets that they touch among the kept wires of
+  all others. Extracting the top in the same session before the router
+  made it report every wire (over a million markers in M16 and in a trial
+  on M16's database); they now read the previous stage's extraction.
+  In M17 the slew stage's router then stopped at 90% of its first round
+  with DRT-1231 (a pin of an untouched scan enable net without an access
+  point), so neither stage has yet run through its route.
 - After an mc reset the partition takes the write pointer eight `core_clk`
   cycles after it sees the reset, which rests on timing: the pointer steps
   over the lost lines within three `mc_clk` edges and crosses in two more
@@ -231,9 +242,12 @@ What is open, from the runs and from reading the results:
   all within 1.2 um of the keep-out's north-west corner, one of them an M2
   short that fails LVS; the deck judged none.
 - Top timing: hold is repaired at the top after the tree, in shift and
-  then in func (9,557 buffers in M7, 4,524 in M10). The ECO stage repairs on OpenRCX
-  parasitics, which read as sign-off does, and turns hold buffers on
-  setup-critical paths into `BUFx2`. Its database is then routed globally
+  then in func (9,557 buffers in M7, 4,524 in M10). The ECO stage repairs on the parasitics
+  of the first global route (since M17; on OpenRCX parasitics of a first
+  detailed route before, `ECO_SOURCE`), and turns hold buffers on
+  setup-critical paths into `BUFx2`; in M17 it read func setup -47.2 ps on
+  its estimate, and the routed top -16.8 ps before the threshold-voltage
+  stage, which took it to +15.5 ps. Its database is then routed globally
   again as a whole (`eco_global.tcl`) and every signal wire is drawn again:
   in run M16 the incremental global route that kept the first route's
   guides gave the ECO's new nets detours of up to 491 um and took func
@@ -244,11 +258,12 @@ What is open, from the runs and from reading the results:
   and meets slew, but its ECO changed 9,478 cells against M7's 6,439, and
   shift hold from `lnk_tx_ready` came out at -11.3 ps SS after the ECO had
   read +20.0 ps on its estimate. A second ECO stage that repairs the last
-  violations on the routed database was tried on M6 and in M7 and is not
-  in the flow: routing only the touched nets broke thousands of untouched
-  ones in the detailed router, drawing every wire again from the guides
-  moved setup by 4 ps the wrong way, and in M7 it stopped in
-  `repair_design` (ORD-2018). In M9 the top's shift mode file drops hold
+  violations on the routed database by `repair_design` was tried on M6
+  and in M7 and is not in the flow: routing only the touched nets broke
+  thousands of untouched ones in the detailed router, drawing every wire
+  again from the guides moved setup by 4 ps the wrong way, and in M7 it
+  stopped in `repair_design` (ORD-2018). The slew and hold stages (above)
+  take its place with fixed edits. In M9 the top's shift mode file drops hold
   from the functional inputs (bounded at 1,250 ps like asynchronous ones,
   as in the partition's file) and the ECO repairs shift hold again after
   its functional repairs: hold meets (+10.5 ps) with 4,856 buffers after
