@@ -38,9 +38,16 @@ ECO_VT_DB := $(TOP_RESULTS)/5_5_eco_vt.odb
 ECO_SLEW_DB := $(TOP_RESULTS)/5_6_eco_slew.odb
 ECO_HOLD_DB := $(TOP_RESULTS)/5_7_eco_hold.odb
 
+# ECO_FINAL names the stage whose database the finishing stages read: hold
+# (after the slew and hold stages) or vt (the threshold-voltage stage's,
+# as run M17 was finished, since its slew stage stopped in its route with
+# DRT-1231).
+ECO_FINAL ?= vt
+ECO_LAST_DB := $(if $(filter vt,$(ECO_FINAL)),$(ECO_VT_DB),$(ECO_HOLD_DB))
+
 .PHONY: eco-top
 eco-top: $(ECO_BASE)
-	$(MAKE) --no-print-directory $(ECO_HOLD_DB)
+	$(MAKE) --no-print-directory $(ECO_LAST_DB)
 
 # The ECO's repairs with their incremental global route, the global route
 # of the whole top (ECO_GLOBAL_ROUTE = full) and the detailed route are
@@ -64,13 +71,13 @@ $(ECO_SLEW_DB): $(ECO_VT_DB)
 
 $(ECO_HOLD_DB): $(ECO_SLEW_DB)
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_7_eco_hold
-	cp $(TOP_RESULTS)/5_7_eco_hold.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/5_7_eco_hold.sdc $(TOP_RESULTS)/5_route.sdc
 
 # Fill, the final report with its parasitics, and the merged GDS, from the
-# hold stage's database.
+# database that ECO_FINAL names, copied as the flow's routed database.
 TOP_FINAL_GDS := $(TOP_RESULTS)/6_final.gds
-$(TOP_FINAL_GDS): $(ECO_HOLD_DB)
+$(TOP_FINAL_GDS): $(ECO_LAST_DB)
+	cp $(ECO_LAST_DB) $(TOP_RESULTS)/5_route.odb
+	cp $(basename $(ECO_LAST_DB)).sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
 

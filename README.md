@@ -211,7 +211,10 @@ What is open, from the runs and from reading the results:
   on M16's database); they now read the previous stage's extraction.
   In M17 the slew stage's router then stopped at 90% of its first round
   with DRT-1231 (a pin of an untouched scan enable net without an access
-  point), so neither stage has yet run through its route.
+  point), so neither stage has yet run through its route. `make
+  final-top` therefore finishes the top from the threshold-voltage
+  stage's database, as M17 was finished (`ECO_FINAL = vt`); `ECO_FINAL =
+  hold` runs the two stages first.
 - After an mc reset the partition takes the write pointer eight `core_clk`
   cycles after it sees the reset, which rests on timing: the pointer steps
   over the lost lines within three `mc_clk` edges and crosses in two more
