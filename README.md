@@ -34,7 +34,7 @@ The top is not signed off. Run M17's top (the flow from synthesis to its
 global route at 14e8424 and 19d38c7, the ECO on the global route's
 parasitics and one detailed route, which ended at 0 violations, then the
 threshold-voltage stage at 5dcd410 and the flow's finishing stages) has
-the die back to 235.170 x 402.840 um (94,736 um2). The slew and hold
+a die of 235.170 x 402.840 um (94,736 um2). The slew and hold
 stages on the routed database did not run through: the slew stage's
 router stopped with DRT-1231 on a pin of a net that it had not touched.
 Its sign-off (`signoff run signoff/wlr_top.toml`) passes LVS, DRC, grid,
@@ -46,7 +46,7 @@ crosses the keep-out. `make checks` misses the core insertion (603.3 ps
 against 600), its skew (146.9 ps against 100), the shift leaf spread
 (146.9 ps) and, read flat with the partition's routed netlist, shift hold
 at FF by 9.8 ps on 13 partition outputs that enter the top's
-synchronizers; every enable now reaches its gate within the limit. Its
+synchronizers; every enable reaches its gate within the limit. Its
 open items stand in `signoff/pending`, each keyed to the items that it
 names.
 
