@@ -28,6 +28,15 @@ endef
 flat-timing:
 	$(call flat_sessions,scripts/flat_timing.tcl,flat,flat timing)
 
+# The flat hold lists that the top's fix stage reads (flow/wlr_top/config.mk,
+# ECO_FLAT_HOLD_LISTS), written again from the routed results of both levels.
+.PHONY: flat-hold-lists
+flat-hold-lists: export FLAT_HOLD_DIR ?= $(CURDIR)/flow/wlr_top/flat_hold
+flat-hold-lists: export FLAT_HOLD_FLOOR ?= 5
+flat-hold-lists:
+	mkdir -p $(FLAT_HOLD_DIR)
+	$(call flat_sessions,scripts/flat_hold_list.tcl,flat_hold,flat hold list)
+
 trunk-report:
 	$(call flat_sessions,scripts/trunk_report.tcl,trunk,trunk report)
 

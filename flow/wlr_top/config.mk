@@ -162,6 +162,16 @@ export ECO_HOLD_FLOOR = 15
 export ECO_HOLD_SETUP_MARGIN = 30
 export ECO_HOLD_PASSES = 4
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+# The fix stage (eco_fix.tcl) puts delay cells in front of each endpoint of
+# the top that the flat hold lists (scripts/flat_hold_list.tcl, written from
+# run M17's final top read flat) put under this floor, as many as the
+# shortfall needs at the cell's fast-corner delay: BUFx2_ASAP7_75t_R with
+# one register input as its load, rounded down to 10 ps at FF (10.5 ps for
+# its LVT twin in run M17's flat paths) and up to 25 ps at SS.
+export ECO_FLAT_HOLD_FLOOR = 5
+export ECO_HOLD_CELL_FAST_PS = 10
+export ECO_HOLD_CELL_SLOW_PS = 25
+export ECO_FLAT_HOLD_LISTS = $(foreach run,func_fast func_slow shift_fast shift_slow,$(PROJECT)/flow/wlr_top/flat_hold/$(run).txt)
 # New and changed cells are kept out of the keep-out's north-west corner by
 # the ECO's legalizer: 3.5 um on both sides of its west edge, from 3.5 um
 # below to 6 um above its north edge (eco.tcl).

@@ -1,6 +1,6 @@
 utl::set_metrics_stage "eco_hold__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_6_eco_slew.odb 5_6_eco_slew.sdc
+load_design 5_6_eco_fix.odb 5_6_eco_fix.sdc
 source [file join [file dirname [info script]] final_layers.tcl]
 source [file join [file dirname [info script]] layers.tcl]
 source [file join [file dirname [info script]] eco_reroute.tcl]
@@ -17,12 +17,12 @@ set block [ord::get_db_block]
 # move in legalization, and only the nets that they touch are routed again.
 
 # ROUTED PARASITICS
-# The slew stage's extraction of its database (its copy of the threshold-
+# The fix stage's extraction of its database (its copy of the threshold-
 # voltage stage's when it changed nothing). The top is not extracted in this
-# session ahead of its route (see eco_slew.tcl), and the database is written
+# session ahead of its route (see eco_fix.tcl), and the database is written
 # before the extraction that reads the result.
-eco_parasitics_file $::env(OBJECTS_DIR)/5_6_eco_slew.spef
-set spef $::env(OBJECTS_DIR)/5_6_eco_slew.spef
+eco_parasitics_file $::env(OBJECTS_DIR)/5_6_eco_fix.spef
+set spef $::env(OBJECTS_DIR)/5_6_eco_fix.spef
 set ::clock_tree_built 1
 proc read_mode {spef sdc} {
   sta::clear_sta
@@ -160,7 +160,7 @@ if {[llength $added] > 0} {
   # The touched nets lose their wires and are routed again; every other net
   # keeps its own (eco_reroute.tcl).
   puts "ECO hold: [llength $added] cells added"
-  eco_reroute $touched $::env(REPORTS_DIR)/5_7_eco_hold_drc.rpt "ECO hold"
+  eco_reroute $touched $::env(REPORTS_DIR)/5_7_eco_hold_drc.rpt "ECO hold" $::env(OBJECTS_DIR)/5_7_eco_hold_access.txt
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement

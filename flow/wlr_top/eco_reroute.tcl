@@ -15,8 +15,33 @@ proc eco_parasitics_file {path} {
 # wire loses its guides before the detailed route, and track assignment
 # lays only the touched nets (on run M16's routed partition with one buffer
 # added: 6 wires, against 82,681 with every guide kept).
-proc eco_reroute {touched drc_report stage} {
+# The router can stop with DRT-1231 on a pin of a net that was not touched
+# (run M17's slew stage: u_rx_fifo/entry[4][28]/SE, 90% through its first
+# round). The stage's make rule then runs the stage again with each such pin
+# listed in access_file, and their nets are touched too: they lose their
+# wires, keep their guides and are routed again.
+proc eco_reroute {touched drc_report stage {access_file ""}} {
   set block [ord::get_db_block]
+  if {$access_file ne "" && [file exists $access_file]} {
+    set channel [open $access_file]
+    while {[gets $channel line] >= 0} {
+      set line [string trim $line]
+      if {$line eq ""} continue
+      set slash [string last / $line]
+      set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 936 "$stage: no instance for the pin $line of $access_file."
+      }
+      set iterm [$inst findITerm [string range $line [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 936 "$stage: the pin $line of $access_file has no net."
+      }
+      set net [$iterm getNet]
+      dict set touched [$net getName] $net
+      puts "$stage: net [$net getName] of $line, which had no access point in an earlier attempt, is routed again"
+    }
+    close $channel
+  }
   set destroyed 0
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {

@@ -22,9 +22,12 @@ grt-top: cts-top
 # ECO: repair on the parasitics of the first global route (ECO_SOURCE =
 # global_route) or of the first detailed route (route), then a global and a
 # detailed route of the whole top, then threshold-voltage swaps on the
-# extracted routed top, which change no wire, then a copy of the driver
-# beside each pin still over the slew limit, and delay cells in front of each
-# endpoint still under the hold floor, each with its nets routed again. The
+# extracted routed top, which change no wire, then the fix stage (a copy of
+# the driver beside each pin still over the slew limit, a buffer of their own
+# for clock sinks behind the keep-out from their leaf buffer, and delay cells
+# in front of the endpoints that the flat hold lists name), and delay cells
+# in front of each endpoint still under the hold floor, each stage with its
+# nets routed again. The
 # last database takes the place of the routed one, and the flow's finishing
 # stages read it without its own route stages ahead of them.
 ECO_SOURCE ?= global_route
@@ -35,15 +38,14 @@ ECO_GRT_DB := $(TOP_RESULTS)/5_4_eco_grt.odb
 ECO_GLOBAL_DB := $(TOP_RESULTS)/5_4_eco_global.odb
 ECO_DB := $(TOP_RESULTS)/5_4_eco.odb
 ECO_VT_DB := $(TOP_RESULTS)/5_5_eco_vt.odb
-ECO_SLEW_DB := $(TOP_RESULTS)/5_6_eco_slew.odb
+ECO_FIX_DB := $(TOP_RESULTS)/5_6_eco_fix.odb
 ECO_HOLD_DB := $(TOP_RESULTS)/5_7_eco_hold.odb
 
-# ECO_FINAL names the stage whose database the finishing stages read: hold
-# (after the slew and hold stages) or vt (the threshold-voltage stage's,
-# as run M17 was finished, since its slew stage stopped in its route with
-# DRT-1231).
-ECO_FINAL ?= vt
-ECO_LAST_DB := $(if $(filter vt,$(ECO_FINAL)),$(ECO_VT_DB),$(ECO_HOLD_DB))
+# ECO_FINAL names the stage whose database the finishing stages read: vt
+# (the threshold-voltage stage's, as run M17 was finished), fix (after the
+# fix stage) or hold (after the fix and hold stages).
+ECO_FINAL ?= fix
+ECO_LAST_DB := $(if $(filter vt,$(ECO_FINAL)),$(ECO_VT_DB),$(if $(filter fix,$(ECO_FINAL)),$(ECO_FIX_DB),$(ECO_HOLD_DB)))
 
 .PHONY: eco-top
 eco-top: $(ECO_BASE)
@@ -66,11 +68,35 @@ $(ECO_VT_DB): $(ECO_DB)
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_apply
 
-$(ECO_SLEW_DB): $(ECO_VT_DB)
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew
+# A stage whose detailed route stops with DRT-1231 (a pin without access
+# point, on a net that the stage did not touch) runs again with that pin
+# listed in the stage's access file, whose net is then routed again too
+# (eco_reroute.tcl), up to ECO_ACCESS_ATTEMPTS times in all. Each attempt's
+# log is kept.
+ECO_ACCESS_ATTEMPTS ?= 4
+TOP_LOGS := $(BUILD)/wlr_top/logs/asap7/wlr_top/base
+TOP_OBJECTS := $(BUILD)/wlr_top/objects/asap7/wlr_top/base
 
-$(ECO_HOLD_DB): $(ECO_SLEW_DB)
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_7_eco_hold
+# $(1) stage name, $(2) script
+define eco_attempts
+	rm -f $(TOP_OBJECTS)/$(1)_access.txt
+	for attempt in $$(seq $(ECO_ACCESS_ATTEMPTS)); do \
+	  if $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/$(2) RUN_LOG_NAME_STEM=$(1); then \
+	    cp $(TOP_LOGS)/$(1).log $(TOP_LOGS)/$(1)_attempt$$attempt.log; exit 0; fi; \
+	  cp $(TOP_LOGS)/$(1).log $(TOP_LOGS)/$(1)_attempt$$attempt.log; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/$(1).log); \
+	  if [ -z "$$pins" ]; then echo "$(1): attempt $$attempt failed, not on DRT-1231"; exit 1; fi; \
+	  echo "$(1): attempt $$attempt stopped on DRT-1231 at $$pins"; \
+	  echo "$$pins" >> $(TOP_OBJECTS)/$(1)_access.txt; \
+	done; \
+	echo "$(1): $(ECO_ACCESS_ATTEMPTS) attempts failed"; exit 1
+endef
+
+$(ECO_FIX_DB): $(ECO_VT_DB)
+	$(call eco_attempts,5_6_eco_fix,eco_fix.tcl)
+
+$(ECO_HOLD_DB): $(ECO_FIX_DB)
+	$(call eco_attempts,5_7_eco_hold,eco_hold.tcl)
 
 # Fill, the final report with its parasitics, and the merged GDS, from the
 # database that ECO_FINAL names, copied as the flow's routed database.
