@@ -168,6 +168,11 @@ export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 # shortfall needs at the cell's fast-corner delay: BUFx2_ASAP7_75t_R with
 # one register input as its load, rounded down to 10 ps at FF (10.5 ps for
 # its LVT twin in run M17's flat paths) and up to 25 ps at SS.
+# The fix and hold stages' route (eco_reroute.tcl): touched keeps the wires
+# of the nets that a stage did not touch; all routes the whole top again
+# from its guides, since in run M17 the touched route stopped three times
+# with DRT-1231 on pins of nets that the stage had not touched.
+export ECO_REROUTE = all
 export ECO_FLAT_HOLD_FLOOR = 5
 export ECO_HOLD_CELL_FAST_PS = 10
 export ECO_HOLD_CELL_SLOW_PS = 25

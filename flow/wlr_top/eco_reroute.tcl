@@ -8,18 +8,31 @@ proc eco_parasitics_file {path} {
 }
 
 # ROUTE OF THE NETS THAT A STAGE ON THE ROUTED TOP TOUCHED
-# Sourced by the slew and hold stages, which open the incremental global
+# Sourced by the fix and hold stages, which open the incremental global
 # route (global_route -start_incremental) ahead of their edits. The touched
-# nets lose their wires and get new guides. The incremental route leaves a
-# guide on every net of the top, so each untouched net that still has its
-# wire loses its guides before the detailed route, and track assignment
-# lays only the touched nets (on run M16's routed partition with one buffer
-# added: 6 wires, against 82,681 with every guide kept).
-# The router can stop with DRT-1231 on a pin of a net that was not touched
-# (run M17's slew stage: u_rx_fifo/entry[4][28]/SE, 90% through its first
-# round). The stage's make rule then runs the stage again with each such pin
-# listed in access_file, and their nets are touched too: they lose their
-# wires, keep their guides and are routed again.
+# nets lose their wires and get new guides.
+#
+# ECO_REROUTE = touched: every other net keeps its wire. The incremental
+# route leaves a guide on every net of the top, so each untouched net that
+# still has its wire loses its guides before the detailed route, and track
+# assignment lays only the touched nets (on run M16's routed partition with
+# one buffer added: 6 wires, against 82,681 with every guide kept). On run
+# M17's top the router stopped three times with DRT-1231 on a pin of a net
+# that the stage had not touched, each time on a pin that the next attempt
+# routed again, 20 to 45 minutes into each attempt: u_rx_fifo/entry[4][28]/SE
+# (round 0), u_packer/residue[52]/SE (round 2) and, with every net that
+# drives a scan enable pin routed again, u_packer/residue[125]/SI (round 2).
+# The router's later rounds rip up nets round its markers and take their
+# pins' access points inside the worker's box; a kept wire that meets its
+# pin away from the access point that pin access now gives that pin leaves
+# the pin with none there. The stage's make rule runs the stage again with
+# each such pin listed in access_file, whose net is then touched too.
+#
+# ECO_REROUTE = all: every signal net loses its wire and keeps its guides
+# (the touched nets' new ones, the others' from the global route), and the
+# top is routed in detail again from them, as the ECO's route did; a
+# remedy that the sign-off command's closing notes report (slack within
+# 7 ps).
 proc eco_reroute {touched drc_report stage {access_file ""}} {
   set block [ord::get_db_block]
   if {$access_file ne "" && [file exists $access_file]} {
@@ -42,6 +55,10 @@ proc eco_reroute {touched drc_report stage {access_file ""}} {
     }
     close $channel
   }
+  set mode $::env(ECO_REROUTE)
+  if {$mode ni {touched all}} {
+    utl::error FLW 937 "$stage: ECO_REROUTE is '$mode', neither touched nor all."
+  }
   set destroyed 0
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
@@ -53,26 +70,29 @@ proc eco_reroute {touched drc_report stage {access_file ""}} {
   global_route -end_incremental -congestion_iterations 6 -allow_congestion -verbose
   set cleared 0
   set guided 0
+  set unguided {}
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set is_touched [dict exists $touched [$net getName]]
+    if {$mode eq "all" && !$is_touched && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+      set is_touched 1
+    }
+    if {!$is_touched && [$net getWire] ne "NULL"} {
       if {[llength [$net getGuides]] > 0} {
         $net clearGuides
         incr cleared
       }
     } elseif {[llength [$net getGuides]] > 0} {
       incr guided
+    } elseif {$is_touched && [$net getITermCount] + [$net getBTermCount] >= 2} {
+      lappend unguided [$net getName]
     }
   }
-  puts "$stage: guides cleared on $cleared untouched wired nets, $guided nets to route"
-  set unguided {}
-  dict for {name net} $touched {
-    if {[$net getITermCount] + [$net getBTermCount] >= 2 && [llength [$net getGuides]] == 0} {
-      lappend unguided $name
-    }
-  }
+  puts "$stage: ECO_REROUTE $mode, $destroyed wires destroyed in all, guides cleared on $cleared untouched wired nets, $guided nets to route"
   if {[llength $unguided] > 0} {
-    utl::error FLW 932 "$stage: [llength $unguided] touched nets have no guide, first [lrange $unguided 0 4]."
+    utl::error FLW 932 "$stage: [llength $unguided] nets to route have no guide, first [lrange $unguided 0 4]."
   }
   detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 }
