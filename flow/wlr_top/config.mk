@@ -151,6 +151,10 @@ export ECO_GLOBAL_ROUTE = full
 # The threshold-voltage ECO on the routed top (eco_vt.tcl) repairs setup to
 # this margin on extracted parasitics, and takes back any swap on a path
 # whose hold slack falls under the floor, in either mode.
+# Its input and output stages: the ECO's route by default, and the fix
+# stage's database in the second pass (top.mk).
+export ECO_VT_IN ?= 5_4_eco
+export ECO_VT_OUT ?= 5_5_eco_vt
 export ECO_VT_SETUP_MARGIN = 10
 export ECO_VT_HOLD_FLOOR = 5
 # The hold stage on the routed top (eco_hold.tcl) puts delay cells in front

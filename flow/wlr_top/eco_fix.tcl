@@ -437,8 +437,11 @@ if {[llength $added] > 0} {
     set net [[$inst findITerm Y] getNet]
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        set pin [sta::db_to_sta_pin $iterm]
-        puts [format "ECO clock: %s slew %s ps" [get_full_name $pin] [get_property $pin slew_max]]
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[catch {get_property [sta::find_pin $name] slew_max} slew]} {
+          set slew "not read ($slew)"
+        }
+        puts "ECO clock: $name slew $slew ps"
       }
     }
   }

@@ -1,6 +1,6 @@
 utl::set_metrics_stage "eco_vt__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_4_eco.sdc
+load_design $::env(ECO_VT_IN).odb $::env(ECO_VT_IN).sdc
 source [file join [file dirname [info script]] final_layers.tcl]
 source [file join [file dirname [info script]] layers.tcl]
 set block [ord::get_db_block]
@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 # ROUTED PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set ::eco_spef $::env(OBJECTS_DIR)/5_5_eco_vt.spef
+set ::eco_spef $::env(OBJECTS_DIR)/$::env(ECO_VT_OUT).spef
 write_spef $::eco_spef
 file delete $::env(DESIGN_NAME).totCap
 set ::clock_tree_built 1
@@ -315,10 +315,10 @@ report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format
 # swaps, 11 with the guides read instead of the incremental route), while the
 # same swaps on the database read alone kept every wire (50 swaps on the
 # routed partition).
-set swap_file [open $::env(RESULTS_DIR)/5_5_eco_vt_swaps.txt w]
+set swap_file [open $::env(RESULTS_DIR)/$::env(ECO_VT_OUT)_swaps.txt w]
 dict for {name before} $changes {
   puts $swap_file "$name [[[$block findInst $name] getMaster] getName]"
 }
 close $swap_file
 puts "ECO VT swaps written: [dict size $changes]"
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco_vt.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_VT_OUT).sdc

@@ -4,7 +4,7 @@
 # another. It stops with FLW-0922 should a swap name a missing cell or
 # master, or a master that is not a twin of the same size, or should any
 # cell move, any net appear or vanish, or any routed wire be lost.
-read_db $::env(RESULTS_DIR)/5_4_eco.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_VT_IN).odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -20,7 +20,7 @@ foreach net [$block getNets] {
   }
 }
 
-set swap_file [open $::env(RESULTS_DIR)/5_5_eco_vt_swaps.txt]
+set swap_file [open $::env(RESULTS_DIR)/$::env(ECO_VT_OUT)_swaps.txt]
 set swaps [split [string trim [read $swap_file]] "\n"]
 close $swap_file
 set applied 0
@@ -105,4 +105,4 @@ foreach inst [$block getInsts] {
 if {[llength $loose] > 0} {
   utl::error FLW 922 "ECO VT apply: [llength $loose] supply pins on no net, first [lrange $loose 0 4]."
 }
-write_db $::env(RESULTS_DIR)/5_5_eco_vt.odb
+write_db $::env(RESULTS_DIR)/$::env(ECO_VT_OUT).odb

@@ -39,13 +39,15 @@ ECO_GLOBAL_DB := $(TOP_RESULTS)/5_4_eco_global.odb
 ECO_DB := $(TOP_RESULTS)/5_4_eco.odb
 ECO_VT_DB := $(TOP_RESULTS)/5_5_eco_vt.odb
 ECO_FIX_DB := $(TOP_RESULTS)/5_6_eco_fix.odb
+ECO_FIX_VT_DB := $(TOP_RESULTS)/5_6_eco_fix_vt.odb
 ECO_HOLD_DB := $(TOP_RESULTS)/5_7_eco_hold.odb
 
 # ECO_FINAL names the stage whose database the finishing stages read: vt
-# (the threshold-voltage stage's, as run M17 was finished), fix (after the
-# fix stage) or hold (after the fix and hold stages).
-ECO_FINAL ?= fix
-ECO_LAST_DB := $(if $(filter vt,$(ECO_FINAL)),$(ECO_VT_DB),$(if $(filter fix,$(ECO_FINAL)),$(ECO_FIX_DB),$(ECO_HOLD_DB)))
+# (the threshold-voltage stage's, as run M17 was first finished), fix_vt
+# (after the fix stage and the threshold-voltage stage again) or hold (after
+# the fix and hold stages).
+ECO_FINAL ?= fix_vt
+ECO_LAST_DB := $(if $(filter vt,$(ECO_FINAL)),$(ECO_VT_DB),$(if $(filter fix_vt,$(ECO_FINAL)),$(ECO_FIX_VT_DB),$(ECO_HOLD_DB)))
 
 .PHONY: eco-top
 eco-top: $(ECO_BASE)
@@ -63,10 +65,15 @@ $(ECO_GLOBAL_DB): $(ECO_GRT_DB)
 $(ECO_DB): $(ECO_GLOBAL_DB)
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 
+# $(1) input stage, $(2) output stage
+define vt_stage
+	rm -f $(TOP_RESULTS)/$(2)_swaps.txt
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_vt.tcl RUN_LOG_NAME_STEM=$(2) ECO_VT_IN=$(1) ECO_VT_OUT=$(2)
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_vt_apply.tcl RUN_LOG_NAME_STEM=$(2)_apply ECO_VT_IN=$(1) ECO_VT_OUT=$(2)
+endef
+
 $(ECO_VT_DB): $(ECO_DB)
-	rm -f $(TOP_RESULTS)/5_5_eco_vt_swaps.txt
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_apply
+	$(call vt_stage,5_4_eco,5_5_eco_vt)
 
 # A stage whose detailed route stops with DRT-1231 (a pin without access
 # point, on a net that the stage did not touch) runs again with that pin
@@ -94,6 +101,13 @@ endef
 
 $(ECO_FIX_DB): $(ECO_VT_DB)
 	$(call eco_attempts,5_6_eco_fix,eco_fix.tcl)
+
+# The threshold-voltage stage again, on the fix stage's routed top: the fix
+# stage routes the whole top again (ECO_REROUTE = all), and in run M17 its
+# route left func hold at -3.0 ps and two new pins over the slew limit on
+# the stage's own reading.
+$(ECO_FIX_VT_DB): $(ECO_FIX_DB)
+	$(call vt_stage,5_6_eco_fix,5_6_eco_fix_vt)
 
 $(ECO_HOLD_DB): $(ECO_FIX_DB)
 	$(call eco_attempts,5_7_eco_hold,eco_hold.tcl)

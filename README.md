@@ -204,17 +204,16 @@ What is open, from the runs and from reading the results:
   (run M17) misses slew and capacitance on one hold buffer's net, clock
   pin slew on one packer leaf net, and in `make checks` the core insertion
   and skew, the shift leaf spread and flat shift hold (above).
-- The slew and hold stages on the routed top (`eco_slew.tcl`,
-  `eco_hold.tcl`) route the nets that they touch among the kept wires of
-  all others. Extracting the top in the same session before the router
-  made it report every wire (over a million markers in M16 and in a trial
-  on M16's database); they now read the previous stage's extraction.
-  In M17 the slew stage's router then stopped at 90% of its first round
-  with DRT-1231 (a pin of an untouched scan enable net without an access
-  point), so neither stage has yet run through its route. `make
-  final-top` therefore finishes the top from the threshold-voltage
-  stage's database, as M17 was finished (`ECO_FINAL = vt`); `ECO_FINAL =
-  hold` runs the two stages first.
+- The fix stage on the routed top (`eco_fix.tcl`) copies drivers of pins
+  over the slew limit, gives clock sinks behind the keep-out from their
+  leaf buffer a buffer of their own, and puts delay cells in front of the
+  top's endpoints that the flat hold lists (`make flat-hold-lists`) name.
+  Routing only the nets that it touched stopped three times on run M17's
+  top with DRT-1231 on pins of nets that it had not touched, so it routes
+  the whole top again from its guides (`ECO_REROUTE = all`, about 1 hour
+  15 minutes on twelve threads), and the threshold-voltage stage then runs
+  again on its database (`ECO_FINAL = fix_vt`, the default). The hold
+  stage (`eco_hold.tcl`, `ECO_FINAL = hold`) has not run through.
 - After an mc reset the partition takes the write pointer eight `core_clk`
   cycles after it sees the reset, which rests on timing: the pointer steps
   over the lost lines within three `mc_clk` edges and crosses in two more
