@@ -520,3 +520,16 @@ failing endpoint.
      - 0 (0 router markers)
      - 94,736 die
      - ``wlr_top_closure.rst``
+   * - top closure run M17, fix stage
+     - ``wlr_top``
+     - fix stage on M17's routed top (slew copies, clock sinks behind the
+       keep-out, flat hold delay cells), whole top routed again from its
+       guides (0 violations), threshold-voltage stage again: SIGNOFF FAIL, 28
+       passed, hold at FF only
+     - top +13.0
+     -
+     - top -1.0 in sign-off and flat timing (1 endpoint, FF)
+     - 76 (M6 45, M7 27); ECO 85
+     - 0 (0 router markers)
+     - 94,736 die
+     - ``wlr_top_closure.rst``

@@ -16,16 +16,16 @@ wlr_part,timed_endpoints,22746
 wlr_part,wire_length_um,114385
 wlr_top,bench_first_beat_latency_cycles,12.16
 wlr_top,bench_link_cycles_per_8_records,21
-wlr_top,cell_area_um2,8265.24
+wlr_top,cell_area_um2,8131.97
 wlr_top,core_area_um2,93362.4
 wlr_top,die_area_um2,94735.9
 wlr_top,excepted_endpoints,11096
 wlr_top,exceptions,36
-wlr_top,hold_slack_ns,0.010476
+wlr_top,hold_slack_ns,-0.001017
 wlr_top,max_delays_ns,4.878
 wlr_top,period_ns,0.889
-wlr_top,power_mw,166.869
-wlr_top,setup_slack_ns,-0.035175
-wlr_top,synth_cells,41126
-wlr_top,timed_endpoints,42862
-wlr_top,wire_length_um,1.02641e+06
+wlr_top,power_mw,166.719
+wlr_top,setup_slack_ns,0.012986
+wlr_top,synth_cells,41271
+wlr_top,timed_endpoints,42926
+wlr_top,wire_length_um,1.0112e+06

@@ -12,15 +12,16 @@ partition hardened once and placed eight times, and a top around it.
 
 ![Routed top, run M17](runs/wlr_top_route.png)
 
-The routed top (run M17 of `runs/wlr_top_closure.rst`): the eight partitions in
+The routed top (run M17 of `runs/wlr_top_closure.rst`, after its fix stage): the eight partitions in
 two columns, the four log bank columns above the keep-out and the packer and
 transmit FIFO macros below it.
 
 ## State
 
-Figures in this README come from the commit that records run M17 unless
-they name another run. Run M17 is the top's layout; the partition's
-figures are run M16's, whose partition the top reads unchanged.
+Figures in this README come from the commit that records run M17's fix
+stage unless they name another run. Run M17 is the top's layout, with its
+fix stage; the partition's figures are run M16's, whose partition the top
+reads unchanged.
 
 The partition signs off on the mended RTL. In run M16 (`make views-part`
 at 59d9621 on an empty build folder, `runs/wlr_top_closure.rst`, run M16)
@@ -32,23 +33,28 @@ files named; the mode files and the crossing entry now name it.
 
 The top is not signed off. Run M17's top (the flow from synthesis to its
 global route at 14e8424 and 19d38c7, the ECO on the global route's
-parasitics and one detailed route, which ended at 0 violations, then the
-threshold-voltage stage at 5dcd410 and the flow's finishing stages) has
-a die of 235.170 x 402.840 um (94,736 um2). The slew and hold
-stages on the routed database did not run through: the slew stage's
-router stopped with DRT-1231 on a pin of a net that it had not touched.
-Its sign-off (`signoff run signoff/wlr_top.toml`) passes LVS, DRC, grid,
-IR drop, setup (+15.5 ps at SS) and hold in both modes at every corner,
-and fails on slew at SS on 3 pins and capacitance on one hold buffer's net
-(`hold29746`, east of the keep-out, driving a scan input west of it), and
-on clock pin slew at TT (67.1 ps against 60) on one packer leaf net that
-crosses the keep-out. `make checks` misses the core insertion (603.3 ps
-against 600), its skew (146.9 ps against 100), the shift leaf spread
-(146.9 ps) and, read flat with the partition's routed netlist, shift hold
-at FF by 9.8 ps on 13 partition outputs that enter the top's
-synchronizers; every enable reaches its gate within the limit. Its
-open items stand in `signoff/pending`, each keyed to the items that it
-names.
+parasitics and one detailed route, which ended at 0 violations, the
+threshold-voltage stage at 5dcd410, then the fix stage at 328ca39, the
+threshold-voltage stage again at e5788e8 and the flow's finishing stages)
+has a die of 235.170 x 402.840 um (94,736 um2). The fix stage copied the
+drivers of the pins over the slew limit, gave the clock sinks behind the
+keep-out from their leaf buffer a buffer of their own, put delay cells in
+front of the top's synchronizers that flat timing read under the hold
+floor, and routed the whole top again from its guides (12 rounds, 0
+violations). Its sign-off (`signoff run signoff/wlr_top.toml --record`
+at e5788e8) gives SIGNOFF FAIL with 28 checks passed and one failed: hold
+at FF misses by 1.0 ps in both modes on one endpoint
+(`u_registers/range_base[1][20]`, from `u_retention/packet_data[20]`).
+LVS, DRC, grid, IR drop, electrical (slew and capacitance), clocks (clock
+pin slew at TT), setup (+13.0 ps at SS), crossings, levels, power and the
+die area pass.
+`make checks` reads flat func setup +10.3 ps and hold at FF -1.0 ps on
+that same endpoint in both modes (13 endpoints and -9.8 ps before the fix
+stage), and misses the core insertion (615.1 ps against 600), its skew
+(159.4 ps against 100) and the shift leaf spread (159.4 ps), all three
+worse than before the fix stage (603.3, 146.9 and 146.9 ps); every enable
+reaches its gate within the limit. Its open items stand in
+`signoff/pending`, each keyed to the items that it names.
 
 Of the tops before the mends, run M7's is the best with a whole sign-off
 (25 checks passed, setup +18.9 ps SS, hold +11.0 ps, LVS and DRC clean, one
@@ -76,35 +82,37 @@ Partition figures come from run M16: the layout of the mended RTL that
 `make views-part` built from an empty build folder at 59d9621, its whole
 sign-off at 4edda69, and `scripts/targets.tcl` on its placed and final
 databases, except where the row names another run. Top figures come from
-run M17's top (`runs/wlr_top_closure.rst`): the flow at 14e8424 and
-19d38c7 up to its ECO route, the threshold-voltage stage at 5dcd410, then
-the flow's finishing stages alone, without the slew and hold stages, and
-its sign-off and `make checks` at 5dcd410 (its second finish). The SRAM models are typical only and derated by 10% each way,
+run M17's top after its fix stage (`runs/wlr_top_closure.rst`): the flow
+at 14e8424 and 19d38c7 up to its ECO route, the threshold-voltage stage at
+5dcd410, the fix stage at 328ca39, the threshold-voltage stage again and
+the flow's finishing stages, and its sign-off and `make checks` at
+e5788e8. The SRAM models are typical only and derated by 10% each way,
 so every figure at the top that rests on them is an estimate.
 
 | target | specification | partition | top | run |
 |---|---|---|---|---|
-| `core_clk` period at SS | 889 ps | met, +89.4 ps (M16) | met, +15.5 ps in sign-off, +14.2 ps in flat timing | M17 |
-| `mc_clk` period at SS | 1,250 ps | met (M16) | met in flat timing (+265.7 ps) | M17, `make flat-timing` |
-| `lnk_clk` period at SS | 1,000 ps | | met in sign-off and flat timing (+110.3 ps) | M17 |
-| hold, both modes | 0 ps | met, +6.2 ps (M16) | met in sign-off, +0.3 ps (shift, FF); missed in flat timing, -9.8 ps on 13 endpoints (shift, FF) | M17 |
-| sustained rate, `link_cycles_per_8_records` | at most 21 | | 21.00 | bench `workload`, M17 sign-off |
-| first beat to log, `first_beat_latency_cycles` | at most 18 | | 12.16 (exact probes only, 11.25 to 12.22 over seeds 1 to 12) | bench `latency` at b7aa5c3, 12.16 in M17's sign-off |
-| core insertion, skew, gate pin spread | 600, 100, 30 ps | | 603.3, 146.9, 27.3 ps at SS (insertion and skew missed) | M17, `make trunk-report` |
-| mc insertion, skew | 350, 80 ps | 252.3, 49.0 ps at SS (partition alone, partition route run 4, RTL before the mends) | 302.4 to 302.8, 35.8 ps at SS (flat) | partition route run 4, M17 |
-| gated share of core flops and SRAM clock pins | at least 85% | | 89.6% | M17, `make trunk-report` |
-| shift leaf spread | 100 ps | | 146.9 ps at SS, 117.0 ps at FF (missed) | M17, `make trunk-report` |
+| `core_clk` period at SS | 889 ps | met, +89.4 ps (M16) | met, +13.0 ps in sign-off, +10.3 ps in flat timing | M17 fix stage |
+| `mc_clk` period at SS | 1,250 ps | met (M16) | met in flat timing (+265.7 ps) | M17 fix stage, `make flat-timing` |
+| `lnk_clk` period at SS | 1,000 ps | | met in sign-off and flat timing (+109.8 ps) | M17 fix stage |
+| hold, both modes | 0 ps | met, +6.2 ps (M16) | missed at FF by 1.0 ps on one endpoint in both modes, in sign-off and in flat timing | M17 fix stage |
+| sustained rate, `link_cycles_per_8_records` | at most 21 | | 21.00 | bench `workload`, M17 fix stage sign-off |
+| first beat to log, `first_beat_latency_cycles` | at most 18 | | 12.16 (exact probes only, 11.25 to 12.22 over seeds 1 to 12) | bench `latency` at b7aa5c3, 12.16 in M17's fix stage sign-off |
+| core insertion, skew, gate pin spread | 600, 100, 30 ps | | 615.1, 159.4, 27.3 ps at SS (insertion and skew missed) | M17 fix stage, `make trunk-report` |
+| mc insertion, skew | 350, 80 ps | 252.3, 49.0 ps at SS (partition alone, partition route run 4, RTL before the mends) | 302.4 to 302.8, 35.8 ps at SS (flat) | partition route run 4, M17 fix stage |
+| gated share of core flops and SRAM clock pins | at least 85% | | 89.6% | M17 fix stage, `make trunk-report` |
+| shift leaf spread | 100 ps | | 159.4 ps at SS, 128.1 ps at FF (missed) | M17 fix stage, `make trunk-report` |
 | partition utilization | 58% | 58.8% placed, 66.8% routed | | `scripts/targets.tcl`, M16 |
-| top channel width | at most 12 um | | 0.100 to 11.904 um over all 54 channels (met) | `make targets-top`, M17 |
-| SLVT share | at most 32% of cells | 11.2% (routed, M16) | 19.4% | `scripts/targets.tcl`, M17 |
-| static IR drop | 1.0% partition, 2.0% top | 0.16% (M16) | 1.23% worst (estimate, ideal supplies at the M7 pins) | sign-off, M17 |
-| power | | 3.07 mW (M16) | 166.6 mW (estimate) | sign-off, M17 |
-| cells | about 21,000 a partition, 18,000 top | 20,816 in the layout (17,592 synthesized, M16) | 57,469 in the layout (41,271 synthesized) | `make targets-top`, sign-off, M17 |
+| top channel width | at most 12 um | | 0.100 to 11.904 um over all 54 channels (met) | `make targets-top`, M17 fix stage |
+| SLVT share | at most 32% of cells | 11.2% (routed, M16) | 19.4% | `scripts/targets.tcl`, M17 fix stage |
+| static IR drop | 1.0% partition, 2.0% top | 0.16% (M16) | 1.23% worst (estimate, ideal supplies at the M7 pins) | sign-off, M17 fix stage |
+| power | | 3.07 mW (M16) | 166.7 mW (estimate) | sign-off, M17 fix stage |
+| cells | about 21,000 a partition, 18,000 top | 20,816 in the layout (17,592 synthesized, M16) | 57,500 in the layout (41,271 synthesized) | `make targets-top`, sign-off, M17 fix stage |
 | partition outline | from 58% utilization | 59.832 x 94.500 um (5,654.1 um2) | | `flow/wlr_part/floorplan.tcl` |
 | die outline | about 1:2, at most 94,800 um2 | | 235.170 x 402.840 um (94,736 um2, met) | `flow/wlr_top/floorplan.tcl`, M17 sign-off |
 
-The top holds 57,469 cells of its own in run M17 and 8 x 20,816 in the
-partitions, 223,997 placed cells in all against the 186,000 planned. The
+The top holds 57,500 cells of its own in run M17 after its fix stage and
+8 x 20,816 in the partitions, 224,028 placed cells in all against the
+186,000 planned. The
 packer's landing queue, which the sustained rate needs, takes most of the
 top's logic, and hold repair added 3,794 buffers after the tree and 5,293
 in the ECO's shift repair (M17).
@@ -168,7 +176,8 @@ Outside CI, since they need the routed levels:
 
 - `make signoff` builds both levels from a clean checkout to GDS (about 35
   minutes for the partition on 4 threads and 2 hours for the top on 8, run
-  M5), runs
+  M5; the fix stage's route of the whole top adds about 1 hour 15 minutes
+  on twelve threads, run M17), runs
   `signoff run` on each level and then `make checks`. `SIGNOFF_ARGS=--record`
   passes `--record` to both sign-off runs; the command refuses `--release`
   together with `--record`, so a release run follows a recorded one
@@ -201,9 +210,11 @@ Outside CI, since they need the routed levels:
 What is open, from the runs and from reading the results:
 
 - The mended RTL is signed off in the partition only (run M16). Its top
-  (run M17) misses slew and capacitance on one hold buffer's net, clock
-  pin slew on one packer leaf net, and in `make checks` the core insertion
-  and skew, the shift leaf spread and flat shift hold (above).
+  (run M17 after its fix stage) misses hold at FF by 1.0 ps on one
+  endpoint, and in `make checks` the core insertion and skew and the
+  shift leaf spread (above). The endpoint's last data cell has an LVT
+  twin of the same size, a swap that needs no route; it has not been
+  tried.
 - The fix stage on the routed top (`eco_fix.tcl`) copies drivers of pins
   over the slew limit, gives clock sinks behind the keep-out from their
   leaf buffer a buffer of their own, and puts delay cells in front of the
