@@ -181,6 +181,14 @@ export ECO_FLAT_HOLD_FLOOR = 5
 export ECO_HOLD_CELL_FAST_PS = 10
 export ECO_HOLD_CELL_SLOW_PS = 25
 export ECO_FLAT_HOLD_LISTS = $(foreach run,func_fast func_slow shift_fast shift_slow,$(PROJECT)/flow/wlr_top/flat_hold/$(run).txt)
+# The swap stage (eco_swap.tcl) reads the flat hold lists of the routed top
+# after the fix stage (written by make flat-hold-lists into
+# flow/wlr_top/flat_hold_swap/ from run M17's top finished after the fix
+# stage): each endpoint of the top under the floor takes the slower twin of
+# the cell in front of its pin, while its setup slack keeps the margin.
+export ECO_SWAP_FLOOR = 5
+export ECO_SWAP_SETUP_MARGIN = 30
+export ECO_SWAP_LISTS = $(foreach run,func_fast func_slow shift_fast shift_slow,$(PROJECT)/flow/wlr_top/flat_hold_swap/$(run).txt)
 # New and changed cells are kept out of the keep-out's north-west corner by
 # the ECO's legalizer: 3.5 um on both sides of its west edge, from 3.5 um
 # below to 6 um above its north edge (eco.tcl).

@@ -25,11 +25,13 @@ grt-top: cts-top
 # extracted routed top, which change no wire, then the fix stage (a copy of
 # the driver beside each pin still over the slew limit, a buffer of their own
 # for clock sinks behind the keep-out from their leaf buffer, and delay cells
-# in front of the endpoints that the flat hold lists name), and delay cells
-# in front of each endpoint still under the hold floor, each stage with its
-# nets routed again. The
-# last database takes the place of the routed one, and the flow's finishing
-# stages read it without its own route stages ahead of them.
+# in front of the endpoints that the flat hold lists name) with the whole
+# top routed again, the threshold-voltage swaps again, and the swap stage
+# (slower twins in front of the endpoints that the flat hold lists of that
+# routed top still name, no route). The hold stage (delay cells in front of
+# each endpoint still under the hold floor, routed again) is an alternative
+# last stage. The last database takes the place of the routed one, and the
+# flow's finishing stages read it without its own route stages ahead of them.
 ECO_SOURCE ?= global_route
 TOP_ARGS += ECO_SOURCE=$(ECO_SOURCE)
 ECO_START := $(TOP_RESULTS)/$(if $(filter route,$(ECO_SOURCE)),5_3_fillcell,5_1_grt).odb
@@ -40,14 +42,15 @@ ECO_DB := $(TOP_RESULTS)/5_4_eco.odb
 ECO_VT_DB := $(TOP_RESULTS)/5_5_eco_vt.odb
 ECO_FIX_DB := $(TOP_RESULTS)/5_6_eco_fix.odb
 ECO_FIX_VT_DB := $(TOP_RESULTS)/5_6_eco_fix_vt.odb
+ECO_SWAP_DB := $(TOP_RESULTS)/5_6_eco_swap.odb
 ECO_HOLD_DB := $(TOP_RESULTS)/5_7_eco_hold.odb
 
 # ECO_FINAL names the stage whose database the finishing stages read: vt
 # (the threshold-voltage stage's, as run M17 was first finished), fix_vt
-# (after the fix stage and the threshold-voltage stage again) or hold (after
-# the fix and hold stages).
-ECO_FINAL ?= fix_vt
-ECO_LAST_DB := $(if $(filter vt,$(ECO_FINAL)),$(ECO_VT_DB),$(if $(filter fix_vt,$(ECO_FINAL)),$(ECO_FIX_VT_DB),$(ECO_HOLD_DB)))
+# (after the fix stage and the threshold-voltage stage again), swap (after
+# those and the swap stage) or hold (after the fix and hold stages).
+ECO_FINAL ?= swap
+ECO_LAST_DB := $(or $(if $(filter vt,$(ECO_FINAL)),$(ECO_VT_DB)),$(if $(filter fix_vt,$(ECO_FINAL)),$(ECO_FIX_VT_DB)),$(if $(filter swap,$(ECO_FINAL)),$(ECO_SWAP_DB)),$(if $(filter hold,$(ECO_FINAL)),$(ECO_HOLD_DB)),$(error ECO_FINAL = $(ECO_FINAL) names no stage))
 
 .PHONY: eco-top
 eco-top: $(ECO_BASE)
@@ -65,10 +68,11 @@ $(ECO_GLOBAL_DB): $(ECO_GRT_DB)
 $(ECO_DB): $(ECO_GLOBAL_DB)
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 
-# $(1) input stage, $(2) output stage
+# $(1) input stage, $(2) output stage, $(3) the script that chooses the
+# swaps (eco_vt.tcl unless named)
 define vt_stage
 	rm -f $(TOP_RESULTS)/$(2)_swaps.txt
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_vt.tcl RUN_LOG_NAME_STEM=$(2) ECO_VT_IN=$(1) ECO_VT_OUT=$(2)
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/$(or $(3),eco_vt.tcl) RUN_LOG_NAME_STEM=$(2) ECO_VT_IN=$(1) ECO_VT_OUT=$(2)
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_vt_apply.tcl RUN_LOG_NAME_STEM=$(2)_apply ECO_VT_IN=$(1) ECO_VT_OUT=$(2)
 endef
 
@@ -108,6 +112,12 @@ $(ECO_FIX_DB): $(ECO_VT_DB)
 # the stage's own reading.
 $(ECO_FIX_VT_DB): $(ECO_FIX_DB)
 	$(call vt_stage,5_6_eco_fix,5_6_eco_fix_vt)
+
+# The swap stage: endpoints that the flat hold lists of the routed top still
+# put under the floor (ECO_SWAP_LISTS) take a slower twin of the cell in
+# front of their pin, with no route (eco_swap.tcl).
+$(ECO_SWAP_DB): $(ECO_FIX_VT_DB)
+	$(call vt_stage,5_6_eco_fix_vt,5_6_eco_swap,eco_swap.tcl)
 
 $(ECO_HOLD_DB): $(ECO_FIX_DB)
 	$(call eco_attempts,5_7_eco_hold,eco_hold.tcl)
