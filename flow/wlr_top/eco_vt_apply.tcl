@@ -1,6 +1,7 @@
 # THRESHOLD-VOLTAGE SWAPS, APPLIED
 # Reads the ECO's routed database alone (no timing, no global route) and
-# applies the swaps that eco_vt.tcl chose, one twin of the same size for
+# applies the swaps that eco_vt.tcl or eco_swap.tcl chose, or that the clock
+# stage's list names, one twin of the same size for
 # another. It stops with FLW-0922 should a swap name a missing cell or
 # master, or a master that is not a twin of the same size, or should any
 # cell move, any net appear or vanish, or any routed wire be lost.
@@ -43,7 +44,17 @@ foreach line $swaps {
       || [regsub {_(L|R|SL)$} $master_name {}] ne [regsub {_(L|R|SL)$} [$was getName] {}]} {
     utl::error FLW 922 "ECO VT apply: $name would go from [$was getName] to $master_name, not a twin of one size."
   }
+  # The trunk's cells and the clock gates are kept from the repairs
+  # (do-not-touch), and swapMaster refuses such a cell (ODB-0368); a swap
+  # that a list names on purpose lifts the mark for the moment.
+  set kept [$inst isDoNotTouch]
+  if {$kept} {
+    $inst setDoNotTouch 0
+  }
   $inst swapMaster $master
+  if {$kept} {
+    $inst setDoNotTouch 1
+  }
   incr applied
 }
 

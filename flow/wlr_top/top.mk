@@ -26,9 +26,10 @@ grt-top: cts-top
 # the driver beside each pin still over the slew limit, a buffer of their own
 # for clock sinks behind the keep-out from their leaf buffer, and delay cells
 # in front of the endpoints that the flat hold lists name) with the whole
-# top routed again, the threshold-voltage swaps again, and the swap stage
+# top routed again, the threshold-voltage swaps again, the swap stage
 # (slower twins in front of the endpoints that the flat hold lists of that
-# routed top still name, no route). The hold stage (delay cells in front of
+# routed top still name) and the clock stage (twins of clock cells that a
+# committed list names), neither with a route. The hold stage (delay cells in front of
 # each endpoint still under the hold floor, routed again) is an alternative
 # last stage. The last database takes the place of the routed one, and the
 # flow's finishing stages read it without its own route stages ahead of them.
@@ -42,15 +43,17 @@ ECO_DB := $(TOP_RESULTS)/5_4_eco.odb
 ECO_VT_DB := $(TOP_RESULTS)/5_5_eco_vt.odb
 ECO_FIX_DB := $(TOP_RESULTS)/5_6_eco_fix.odb
 ECO_FIX_VT_DB := $(TOP_RESULTS)/5_6_eco_fix_vt.odb
+ECO_CLOCK_DB := $(TOP_RESULTS)/5_6_eco_clock.odb
 ECO_SWAP_DB := $(TOP_RESULTS)/5_6_eco_swap.odb
 ECO_HOLD_DB := $(TOP_RESULTS)/5_7_eco_hold.odb
 
 # ECO_FINAL names the stage whose database the finishing stages read: vt
 # (the threshold-voltage stage's, as run M17 was first finished), fix_vt
 # (after the fix stage and the threshold-voltage stage again), swap (after
-# those and the swap stage) or hold (after the fix and hold stages).
-ECO_FINAL ?= swap
-ECO_LAST_DB := $(or $(if $(filter vt,$(ECO_FINAL)),$(ECO_VT_DB)),$(if $(filter fix_vt,$(ECO_FINAL)),$(ECO_FIX_VT_DB)),$(if $(filter swap,$(ECO_FINAL)),$(ECO_SWAP_DB)),$(if $(filter hold,$(ECO_FINAL)),$(ECO_HOLD_DB)),$(error ECO_FINAL = $(ECO_FINAL) names no stage))
+# those and the swap stage), clock (after the swap and clock stages) or hold
+# (after the fix and hold stages).
+ECO_FINAL ?= clock
+ECO_LAST_DB := $(or $(if $(filter vt,$(ECO_FINAL)),$(ECO_VT_DB)),$(if $(filter fix_vt,$(ECO_FINAL)),$(ECO_FIX_VT_DB)),$(if $(filter clock,$(ECO_FINAL)),$(ECO_CLOCK_DB)),$(if $(filter swap,$(ECO_FINAL)),$(ECO_SWAP_DB)),$(if $(filter hold,$(ECO_FINAL)),$(ECO_HOLD_DB)),$(error ECO_FINAL = $(ECO_FINAL) names no stage))
 
 .PHONY: eco-top
 eco-top: $(ECO_BASE)
@@ -118,6 +121,17 @@ $(ECO_FIX_VT_DB): $(ECO_FIX_DB)
 # front of their pin, with no route (eco_swap.tcl).
 $(ECO_SWAP_DB): $(ECO_FIX_VT_DB)
 	$(call vt_stage,5_6_eco_fix_vt,5_6_eco_swap,eco_swap.tcl)
+
+# The clock stage: the clock buffers, clock gate and scan clock cells that
+# flow/wlr_top/clock_swaps.txt names take the twin that it names (same size,
+# no wire changes), to bring the core clock's leaves within the insertion
+# and skew limits; the file gives the reasons. Its lines without comments
+# are the swap list that eco_vt_apply.tcl reads.
+ECO_CLOCK_SWAPS := $(CURDIR)/flow/wlr_top/clock_swaps.txt
+$(ECO_CLOCK_DB): $(ECO_SWAP_DB) $(ECO_CLOCK_SWAPS)
+	grep -v '^#' $(ECO_CLOCK_SWAPS) | grep . > $(TOP_RESULTS)/5_6_eco_clock_swaps.txt
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/wlr_top/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_6_eco_clock_apply ECO_VT_IN=5_6_eco_swap ECO_VT_OUT=5_6_eco_clock
+	cp $(TOP_RESULTS)/5_6_eco_swap.sdc $(TOP_RESULTS)/5_6_eco_clock.sdc
 
 $(ECO_HOLD_DB): $(ECO_FIX_DB)
 	$(call eco_attempts,5_7_eco_hold,eco_hold.tcl)
