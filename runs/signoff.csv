@@ -21,11 +21,11 @@ wlr_top,core_area_um2,93362.4
 wlr_top,die_area_um2,94735.9
 wlr_top,excepted_endpoints,11096
 wlr_top,exceptions,36
-wlr_top,hold_slack_ns,-0.001017
+wlr_top,hold_slack_ns,0.010123
 wlr_top,max_delays_ns,4.878
 wlr_top,period_ns,0.889
-wlr_top,power_mw,166.719
-wlr_top,setup_slack_ns,0.012986
+wlr_top,power_mw,166.799
+wlr_top,setup_slack_ns,0.003877
 wlr_top,synth_cells,41271
 wlr_top,timed_endpoints,42926
 wlr_top,wire_length_um,1.0112e+06
