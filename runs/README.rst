@@ -533,3 +533,16 @@ failing endpoint.
      - 0 (0 router markers)
      - 94,736 die
      - ``wlr_top_closure.rst``
+   * - top closure run M17, swap and clock stages
+     - ``wlr_top``
+     - swap stage (seven data cells to RVT in front of the flat hold
+       lists' endpoints) and clock stage (36 clock cells to a twin of
+       their size), no wire changed: SIGNOFF PASS, 29 checks; make checks
+       pass (core insertion 576.7 ps, skew 68.4 ps SS, 98.7 ps FF)
+     - top +3.9
+     -
+     - top +10.1 in sign-off, +5.8 in flat timing (shift, FF)
+     - 76 (M6 45, M7 27); ECO 85
+     - 0 (0 router markers)
+     - 94,736 die
+     - ``wlr_top_closure.rst``

@@ -12,16 +12,16 @@ partition hardened once and placed eight times, and a top around it.
 
 ![Routed top, run M17](runs/wlr_top_route.png)
 
-The routed top (run M17 of `runs/wlr_top_closure.rst`, after its fix stage): the eight partitions in
+The routed top (run M17 of `runs/wlr_top_closure.rst`, drawn after its fix stage, whose wires the swap and clock stages kept): the eight partitions in
 two columns, the four log bank columns above the keep-out and the packer and
 transmit FIFO macros below it.
 
 ## State
 
-Figures in this README come from the commit that records run M17's fix
-stage unless they name another run. Run M17 is the top's layout, with its
-fix stage; the partition's figures are run M16's, whose partition the top
-reads unchanged.
+Figures in this README come from commit 6c6ca31, which records run M17
+after its swap and clock stages, unless they name another run. Run M17 is
+the top's layout, with its fix, swap and clock stages; the partition's
+figures are run M16's, whose partition the top reads unchanged.
 
 The partition signs off on the mended RTL. In run M16 (`make views-part`
 at 59d9621 on an empty build folder, `runs/wlr_top_closure.rst`, run M16)
@@ -31,30 +31,38 @@ first layout of the mended RTL missed hold by 133.3 ps on one crossing endpoint,
 synthesis had kept `head_pointer[3]` for the equal Gray bit that the mode
 files named; the mode files and the crossing entry now name it.
 
-The top is not signed off. Run M17's top (the flow from synthesis to its
-global route at 14e8424 and 19d38c7, the ECO on the global route's
-parasitics and one detailed route, which ended at 0 violations, the
-threshold-voltage stage at 5dcd410, then the fix stage at 328ca39, the
-threshold-voltage stage again at e5788e8 and the flow's finishing stages)
-has a die of 235.170 x 402.840 um (94,736 um2). The fix stage copied the
-drivers of the pins over the slew limit, gave the clock sinks behind the
-keep-out from their leaf buffer a buffer of their own, put delay cells in
-front of the top's synchronizers that flat timing read under the hold
-floor, and routed the whole top again from its guides (12 rounds, 0
-violations). Its sign-off (`signoff run signoff/wlr_top.toml --record`
-at e5788e8) gives SIGNOFF FAIL with 28 checks passed and one failed: hold
-at FF misses by 1.0 ps in both modes on one endpoint
-(`u_registers/range_base[1][20]`, from `u_retention/packet_data[20]`).
-LVS, DRC, grid, IR drop, electrical (slew and capacitance), clocks (clock
-pin slew at TT), setup (+13.0 ps at SS), crossings, levels, power and the
-die area pass.
-`make checks` reads flat func setup +10.3 ps and hold at FF -1.0 ps on
-that same endpoint in both modes (13 endpoints and -9.8 ps before the fix
-stage), and misses the core insertion (615.1 ps against 600), its skew
-(159.4 ps against 100) and the shift leaf spread (159.4 ps), all three
-worse than before the fix stage (603.3, 146.9 and 146.9 ps); every enable
-reaches its gate within the limit. Its open items stand in
-`signoff/pending`, each keyed to the items that it names.
+The top gives SIGNOFF PASS. Run M17's top (the flow from synthesis to its global
+route at 14e8424 and 19d38c7, the ECO on the global route's parasitics and
+one detailed route, which ended at 0 violations, the threshold-voltage
+stage at 5dcd410, the fix stage at 328ca39, the threshold-voltage stage
+again at e5788e8, the swap stage at 7d6e44c, the clock stage at 3b6e594
+and the flow's finishing stages) has a die of 235.170 x 402.840 um
+(94,736 um2). The fix stage copied the drivers of the pins over the slew
+limit, gave the clock sinks behind the keep-out from their leaf buffer a
+buffer of their own, put delay cells in front of the top's synchronizers
+that flat timing read under the hold floor, and routed the whole top again
+from its guides (12 rounds, 0 violations). The swap stage took seven data
+cells in front of endpoints under 5 ps of flat hold to their RVT twins, and
+the clock stage 36 cells of the clock network to a twin of their size
+(`flow/wlr_top/clock_swaps.txt`), which brought the core leaves within the
+insertion and skew limits; neither changed a wire. Its sign-off
+(`signoff run signoff/wlr_top.toml --record` at 3b6e594) gives SIGNOFF
+PASS with 29 checks: setup +3.9 ps at SS, hold +10.1 ps at FF, LVS, DRC,
+grid, IR drop, electrical, clocks, crossings, levels, power and the die
+area. `make checks` (flat timing, trunk report, enable report, targets)
+passes: flat func setup +3.9 ps and hold at FF +5.8 ps (shift), core
+insertion 576.7 ps and skew 68.4 ps at SS and 98.7 ps at FF, shift leaf
+spread 75.4 ps at SS and 98.7 ps at FF. The FF skew meets its limit by
+1.3 ps and setup by 3.9 ps (`runs/wlr_top_closure.rst`). `signoff/pending`
+is empty, and `signoff run --release` passes on both levels (the top at
+6c6ca31 on run M17's database, the partition on run M16's).
+
+These are the built databases of stages run one at a time at the commits
+named above. The design is signed off, as the requirements define it, by
+one `make signoff` from a clean checkout; that run has not been made on
+this flow, whose stages together take longer than a working session here,
+and whether it reproduces run M17 cell for cell (which the clock stage's
+list of cell names needs) has not been checked.
 
 Of the tops before the mends, run M7's is the best with a whole sign-off
 (25 checks passed, setup +18.9 ps SS, hold +11.0 ps, LVS and DRC clean, one
@@ -64,7 +72,8 @@ func setup +12.0 ps and hold +15.0 ps but shorts at that corner
 (`runs/wlr_top_closure.rst`). Since M15 the M5 straps stand 1.5 um from
 the keep-out, and M16's ECO route left that corner clean.
 
-Release 1.0 is not named: the top is not signed off.
+Release 1.0 is not named, since the clean-checkout `make signoff` run has
+not been made.
 
 RTL freeze: the RTL (`rtl/`) and the design files (`designs/`) were frozen at
 commit 6f41415, and have since changed only to mend four functional faults
@@ -82,35 +91,36 @@ Partition figures come from run M16: the layout of the mended RTL that
 `make views-part` built from an empty build folder at 59d9621, its whole
 sign-off at 4edda69, and `scripts/targets.tcl` on its placed and final
 databases, except where the row names another run. Top figures come from
-run M17's top after its fix stage (`runs/wlr_top_closure.rst`): the flow
+run M17's top after its clock stage (`runs/wlr_top_closure.rst`): the flow
 at 14e8424 and 19d38c7 up to its ECO route, the threshold-voltage stage at
-5dcd410, the fix stage at 328ca39, the threshold-voltage stage again and
-the flow's finishing stages, and its sign-off and `make checks` at
-e5788e8. The SRAM models are typical only and derated by 10% each way,
+5dcd410, the fix stage at 328ca39, the threshold-voltage stage again at
+e5788e8, the swap stage at 7d6e44c, the clock stage and the flow's
+finishing stages, and its sign-off and `make checks` at 3b6e594. The SRAM models are typical only and derated by 10% each way,
 so every figure at the top that rests on them is an estimate.
 
 | target | specification | partition | top | run |
 |---|---|---|---|---|
-| `core_clk` period at SS | 889 ps | met, +89.4 ps (M16) | met, +13.0 ps in sign-off, +10.3 ps in flat timing | M17 fix stage |
-| `mc_clk` period at SS | 1,250 ps | met (M16) | met in flat timing (+265.7 ps) | M17 fix stage, `make flat-timing` |
-| `lnk_clk` period at SS | 1,000 ps | | met in sign-off and flat timing (+109.8 ps) | M17 fix stage |
-| hold, both modes | 0 ps | met, +6.2 ps (M16) | missed at FF by 1.0 ps on one endpoint in both modes, in sign-off and in flat timing | M17 fix stage |
-| sustained rate, `link_cycles_per_8_records` | at most 21 | | 21.00 | bench `workload`, M17 fix stage sign-off |
-| first beat to log, `first_beat_latency_cycles` | at most 18 | | 12.16 (exact probes only, 11.25 to 12.22 over seeds 1 to 12) | bench `latency` at b7aa5c3, 12.16 in M17's fix stage sign-off |
-| core insertion, skew, gate pin spread | 600, 100, 30 ps | | 615.1, 159.4, 27.3 ps at SS (insertion and skew missed) | M17 fix stage, `make trunk-report` |
-| mc insertion, skew | 350, 80 ps | 252.3, 49.0 ps at SS (partition alone, partition route run 4, RTL before the mends) | 302.4 to 302.8, 35.8 ps at SS (flat) | partition route run 4, M17 fix stage |
-| gated share of core flops and SRAM clock pins | at least 85% | | 89.6% | M17 fix stage, `make trunk-report` |
-| shift leaf spread | 100 ps | | 159.4 ps at SS, 128.1 ps at FF (missed) | M17 fix stage, `make trunk-report` |
+| `core_clk` period at SS | 889 ps | met, +89.4 ps (M16) | met, +3.9 ps in sign-off and in flat timing | M17 clock stage |
+| `mc_clk` period at SS | 1,250 ps | met (M16) | met in flat timing (+265.7 ps) | M17 clock stage, `make flat-timing` |
+| `lnk_clk` period at SS | 1,000 ps | | met in sign-off and flat timing (+109.8 ps) | M17 clock stage |
+| hold, both modes | 0 ps | met, +6.2 ps (M16) | met, +10.1 ps at FF in sign-off, +5.8 ps in flat timing (shift, FF) | M17 clock stage |
+| sustained rate, `link_cycles_per_8_records` | at most 21 | | 21.00 | bench `workload`, M17 clock stage sign-off |
+| first beat to log, `first_beat_latency_cycles` | at most 18 | | 12.16 (exact probes only, 11.25 to 12.22 over seeds 1 to 12) | bench `latency` at b7aa5c3, 12.16 in M17's clock stage sign-off |
+| core insertion, skew, gate pin spread | 600, 100, 30 ps | | 576.7, 68.4, 27.1 ps at SS; 398.5, 98.7, 22.6 ps at FF (met) | M17 clock stage, `make trunk-report` |
+| mc insertion, skew | 350, 80 ps | 252.3, 49.0 ps at SS (partition alone, partition route run 4, RTL before the mends) | 302.4 to 302.8, 35.8 ps at SS (flat) | partition route run 4, M17 clock stage |
+| gated share of core flops and SRAM clock pins | at least 85% | | 89.6% | M17 clock stage, `make trunk-report` |
+| shift leaf spread | 100 ps | | 75.4 ps at SS, 98.7 ps at FF (met) | M17 clock stage, `make trunk-report` |
 | partition utilization | 58% | 58.8% placed, 66.8% routed | | `scripts/targets.tcl`, M16 |
-| top channel width | at most 12 um | | 0.100 to 11.904 um over all 54 channels (met) | `make targets-top`, M17 fix stage |
-| SLVT share | at most 32% of cells | 11.2% (routed, M16) | 19.4% | `scripts/targets.tcl`, M17 fix stage |
-| static IR drop | 1.0% partition, 2.0% top | 0.16% (M16) | 1.23% worst (estimate, ideal supplies at the M7 pins) | sign-off, M17 fix stage |
-| power | | 3.07 mW (M16) | 166.7 mW (estimate) | sign-off, M17 fix stage |
-| cells | about 21,000 a partition, 18,000 top | 20,816 in the layout (17,592 synthesized, M16) | 57,500 in the layout (41,271 synthesized) | `make targets-top`, sign-off, M17 fix stage |
+| top channel width | at most 12 um | | 0.100 to 11.904 um over all 54 channels (met) | `make targets-top`, M17 clock stage |
+| SLVT share | at most 32% of cells | 11.2% (routed, M16) | 19.4% | `scripts/targets.tcl`, M17 clock stage |
+| static IR drop | 1.0% partition, 2.0% top | 0.16% (M16) | 1.23% worst (estimate, ideal supplies at the M7 pins) | sign-off, M17 clock stage |
+| power | | 3.07 mW (M16) | 166.8 mW (estimate) | sign-off, M17 clock stage |
+| cells | about 21,000 a partition, 18,000 top | 20,816 in the layout (17,592 synthesized, M16) | 57,500 in the layout (41,271 synthesized) | `make targets-top`, sign-off, M17 clock stage |
 | partition outline | from 58% utilization | 59.832 x 94.500 um (5,654.1 um2) | | `flow/wlr_part/floorplan.tcl` |
 | die outline | about 1:2, at most 94,800 um2 | | 235.170 x 402.840 um (94,736 um2, met) | `flow/wlr_top/floorplan.tcl`, M17 sign-off |
 
-The top holds 57,500 cells of its own in run M17 after its fix stage and
+The top holds 57,500 cells of its own in run M17 after its clock stage (the
+swap and clock stages add none) and
 8 x 20,816 in the partitions, 224,028 placed cells in all against the
 186,000 planned. The
 packer's landing queue, which the sustained rate needs, takes most of the
@@ -209,12 +219,16 @@ Outside CI, since they need the routed levels:
 
 What is open, from the runs and from reading the results:
 
-- The mended RTL is signed off in the partition only (run M16). Its top
-  (run M17 after its fix stage) misses hold at FF by 1.0 ps on one
-  endpoint, and in `make checks` the core insertion and skew and the
-  shift leaf spread (above). The endpoint's last data cell has an LVT
-  twin of the same size, a swap that needs no route; it has not been
-  tried.
+- Both levels give SIGNOFF PASS on the mended RTL: the partition in run
+  M16 and the top in run M17 after its clock stage. The top's margins are
+  thin:
+  setup +3.9 ps at SS and the FF core skew 1.3 ps inside its limit
+  (98.7 ps), since the faster packer root that the FF skew needs also
+  clocks the landing queue's capture registers earlier; hold has +10.1 ps
+  in sign-off and +5.8 ps flat.
+- No `make signoff` from a clean checkout has run on this flow (above), so
+  the design is not signed off in the requirements' sense, and Release 1.0
+  is not named.
 - The fix stage on the routed top (`eco_fix.tcl`) copies drivers of pins
   over the slew limit, gives clock sinks behind the keep-out from their
   leaf buffer a buffer of their own, and puts delay cells in front of the
@@ -223,8 +237,14 @@ What is open, from the runs and from reading the results:
   top with DRT-1231 on pins of nets that it had not touched, so it routes
   the whole top again from its guides (`ECO_REROUTE = all`, about 1 hour
   15 minutes on twelve threads), and the threshold-voltage stage then runs
-  again on its database (`ECO_FINAL = fix_vt`, the default). The hold
-  stage (`eco_hold.tcl`, `ECO_FINAL = hold`) has not run through.
+  again on its database. The swap stage (`eco_swap.tcl`) then takes the
+  cell in front of each endpoint that the flat hold lists of that routed
+  top put under 5 ps to its RVT twin, and the clock stage applies the
+  committed list `flow/wlr_top/clock_swaps.txt` (`ECO_FINAL = clock`, the
+  default); neither routes. The clock list was chosen on run M17's top
+  read flat and names cells of that layout's tree, so a new layout needs a
+  list of its own. The hold stage (`eco_hold.tcl`, `ECO_FINAL = hold`) has
+  not run through.
 - After an mc reset the partition takes the write pointer eight `core_clk`
   cycles after it sees the reset, which rests on timing: the pointer steps
   over the lost lines within three `mc_clk` edges and crosses in two more
