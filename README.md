@@ -368,10 +368,13 @@ What is open, from the runs and from reading the results:
 - The crossings into the partitions at the top are listed as `other` and
   rest on the partition's own crossing check.
 - The root clock mux wrapper maps to ordinary gates.
-- `make handoff` collects the hand-off views in `build/handoff`, but the top
-  among them is not signed off. The mode files source the sign-off command's
-  own `sdc.tcl` for the mean clock arrival at the port registers, so the
-  hand-off adds a copy of each with that arrival resolved to numbers. Its
-  steps (`handoff-files`, `handoff-reports`) ran on run M7
-  (`runs/handoff.rst`). The `handoff` target itself was not called, since its
-  `final-top` prerequisite would rebuild the top after a finished run.
+- `make handoff` collects the hand-off views in `build/handoff`. The mode
+  files source the sign-off command's own `sdc.tcl` for the mean clock
+  arrival at the port registers, so the hand-off adds a copy of each with
+  that arrival resolved to numbers. Its steps (`handoff-files`,
+  `handoff-reports`) ran on run M7 (`runs/handoff.rst`) and on run M17
+  after its clock stage, where every resolved mode file timed its ports
+  within 0.001 ps of the mode file and the trunk and enable reports passed
+  in both modes at both corners. The `handoff` target itself was not
+  called, since its `final-top` prerequisite would rebuild the top by date
+  after a run built stage by stage.
