@@ -49,8 +49,9 @@ insertion and skew limits; neither changed a wire. Its sign-off
 (`signoff run signoff/wlr_top.toml --record` at 3b6e594) gives SIGNOFF
 PASS with 29 checks: setup +3.9 ps at SS, hold +10.1 ps at FF, LVS, DRC,
 grid, IR drop, electrical, clocks, crossings, levels, power and the die
-area. `make checks` (flat timing, trunk report, enable report, targets)
-passes: flat func setup +3.9 ps and hold at FF +5.8 ps (shift), core
+area. Every part of `make checks` passes (flat timing, trunk report,
+enable report, the scan shift simulation of all 35 chains, the four-state
+simulation and both levels' targets): flat func setup +3.9 ps and hold at FF +5.8 ps (shift), core
 insertion 576.7 ps and skew 68.4 ps at SS and 98.7 ps at FF, shift leaf
 spread 75.4 ps at SS and 98.7 ps at FF. The FF skew meets its limit by
 1.3 ps and setup by 3.9 ps (`runs/wlr_top_closure.rst`). `signoff/pending`
