@@ -407,7 +407,8 @@ Registers
 Registers are 32 bits wide, written and read by link packets. Writes to
 read-only addresses and to unlisted addresses are ignored. Unlisted addresses,
 ``NOTICE`` and bits outside the listed fields read as zero. Every register
-except ``DROP_CORE``\ N resets with ``core_rst_n``. ``DROP_CORE``\ N is kept
+except ``DROP_CORE``\ N resets with ``core_rst_n``, and every read-write
+register resets to zero. ``DROP_CORE``\ N is kept
 through a core reset and cleared by ``mc_rst_nN``. It returns to zero one Gray
 step per ``mc_clkN`` cycle from the first ``mc_clkN`` edge of the reset, and
 drops in that time are still counted. While ``core_rst_n`` is asserted as

@@ -432,6 +432,11 @@ module wlr_tb;
   int mc_reset_cycles [8];
   int lines_logged [8];
   int delivered_by_channel [8];
+  // channel of the last record matched, and the channels of the records
+  // matched while the round robin case watches
+  int last_record_channel = -1;
+  logic round_robin_watch = 1'b0;
+  int round_robin_channels [$];
   logic idle_held [8] = '{default: 1'b0};   // idle cycles drive idle_line and idle_data
   logic [33:0] idle_line [8];
   logic [255:0] idle_data [8];
@@ -1080,6 +1085,10 @@ module wlr_tb;
     end
     entry = scoreboard[found_channel].pop_front();
     delivered_by_channel[found_channel]++;
+    last_record_channel = found_channel;
+    if (round_robin_watch) begin
+      round_robin_channels.push_back(found_channel);
+    end
     if (epoch < entry.epoch_low || epoch > entry.epoch_high) begin
       fail($sformatf("record %0d (channel %0d line %0d) has epoch %0d, expected %0d to %0d",
                      sequence_number, found_channel, entry.number, epoch, entry.epoch_low, entry.epoch_high));
@@ -2702,7 +2711,10 @@ module wlr_tb;
   endtask
 
   task automatic test_logfull();
+    localparam int ROUND_ROBIN_STEPS = 24;
     logic [31:0] status;
+    logic [31:0] head;
+    int previous_channel;
     real deadline;
     int credits_total;
     int lines_before;
@@ -2737,6 +2749,41 @@ module wlr_tb;
     register_read(REG_STATUS, status);
     if (status[9:0] != 10'd512) begin
       fail($sformatf("STATUS shows %0d records held with the log full", status[9:0]));
+    end
+    case_end();
+
+    // Behind a full log every crossing FIFO holds records, so every partition
+    // is eligible at each grant. Each ACK of one record lets one grant through
+    // after a stall, and round robin must take the partition after the last
+    // one granted, whichever partition filled the log.
+    case_begin("round_robin_behind_full_log");
+    register_read(REG_HEAD, head);
+    previous_channel = last_record_channel;
+    round_robin_channels.delete();
+    round_robin_watch = 1'b1;
+    for (int step = 1; step <= ROUND_ROBIN_STEPS; step++) begin
+      send_ack(head + 32'(step), current_gen);
+      wait_ns(120.0);
+    end
+    wait_ns(300.0);
+    round_robin_watch = 1'b0;
+    if (round_robin_channels.size() != ROUND_ROBIN_STEPS) begin
+      fail($sformatf("%0d records arrived for %0d ACKs of one record each behind a full log",
+                     round_robin_channels.size(), ROUND_ROBIN_STEPS));
+    end
+    if (previous_channel < 0) begin
+      fail("no record was matched before the log filled");
+    end
+    foreach (round_robin_channels[i]) begin
+      if (previous_channel >= 0 && round_robin_channels[i] != (previous_channel + 1) % 8) begin
+        fail($sformatf("record %0d after the log filled comes from channel %0d after channel %0d; round robin grants channel %0d",
+                       i, round_robin_channels[i], previous_channel, (previous_channel + 1) % 8));
+      end
+      previous_channel = round_robin_channels[i];
+    end
+    register_read(REG_STATUS, status);
+    if (status[9:0] != 10'd512) begin
+      fail($sformatf("STATUS shows %0d records held after the single ACKs, expected a full log", status[9:0]));
     end
     case_end();
 
@@ -2973,6 +3020,38 @@ module wlr_tb;
     expect_register(REG_READ_DROPPED, 32'hFFFFFFFF, 32'(dropped_before));
     read_retries = 0;
     answers_discarded = 0;
+    case_end();
+
+    // Every read-write register holds ones in all its fields, then a core
+    // reset returns each of them to zero before the standby configures again.
+    case_begin("registers_reset_to_zero");
+    set_traffic(0);
+    wait_drivers_idle();
+    filter.channel_enable = 8'hFF;
+    filter.range_enable = 4'b1111;
+    for (int r = 0; r < 4; r++) begin
+      filter.base[r] = {2'b11, 32'hFFFFFFFF};
+      filter.limit[r] = {2'b11, 32'hFFFFFFFF};
+    end
+    write_filter(filter);
+    wait_ns(FILTER_SETTLE_NS);
+    expect_register(REG_CTRL, 32'hFFFFFFFF, 32'h000000FF);
+    for (int r = 0; r < 4; r++) begin
+      expect_register(REG_RANGE + 8'(4 * r), 32'hFFFFFFFF, 32'hFFFFFFFF);
+      expect_register(REG_RANGE + 8'(4 * r + 1), 32'hFFFFFFFF, 32'h80000003);
+      expect_register(REG_RANGE + 8'(4 * r + 2), 32'hFFFFFFFF, 32'hFFFFFFFF);
+      expect_register(REG_RANGE + 8'(4 * r + 3), 32'hFFFFFFFF, 32'h00000003);
+    end
+    core_reset(random_real(20.0, 60.0));
+    wait_restart(1500.0);
+    expect_register(REG_CTRL, 32'hFFFFFFFF, 32'd0);
+    for (int r = 0; r < 4; r++) begin
+      for (int k = 0; k < 4; k++) begin
+        expect_register(REG_RANGE + 8'(4 * r + k), 32'hFFFFFFFF, 32'd0);
+      end
+    end
+    configure();
+    set_traffic(60);
     case_end();
 
     write_filter(default_filter);

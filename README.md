@@ -169,6 +169,15 @@ It runs, side by side (about 10 minutes on 15 cores):
   fail.
 - `ci-successor-case`, which expects the retention assertions to fire on a bad
   input.
+- `ci-bench-fault-case`, the top bench (Verilator, seed 1) on copies of the
+  RTL with a one-line fault from `tests/cases/fault_*.sed`: range 3's limit
+  left out of the core reset, and bit 1 of the arbiter's granted index read
+  from partition 7 in place of partition 6. Each must fail its case, and no
+  other: `registers_reset_to_zero` of the `config` test (every read-write
+  register read back as zero after a core reset) and
+  `round_robin_behind_full_log` of the `logfull` test (behind a full log,
+  ACKs of one record each let one grant through at a time, and the records
+  must come from partitions in round robin order).
 - The four-state reset run (`make xprop`, Icarus, `tb/wlr_xprop_tb.v`): no
   top output, `if` condition or `case` select may be unknown after reset.
   It runs on copies of the RTL that `scripts/xprop_conditions.tcl` writes.
