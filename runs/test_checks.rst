@@ -326,3 +326,53 @@ Runs: ``signoff run signoff/wlr_top.toml`` and ``signoff/wlr_part.toml
 --only lock,design,bench,coverage,mutants`` at 2145336, every check PASS
 (top bench 24 of 24, partition bench 15 of 15, partition own-bench mutant
 score 86.7%).
+
+One-line faults at the top's ports
+----------------------------------
+
+Two one-line faults in the top's RTL passed every CI test at f6c35fb. Each
+now has a bench case that fails on it, and ``make ci-bench-fault-case``
+(in CI) applies each fault to a copy of the RTL (``tests/cases/fault_*.sed``),
+runs the top bench at seed 1, and requires a failure in that case and in no
+other. No RTL changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - why no test saw it
+     - case that fails on it
+   * - ``wlr_registers.v`` line 63, ``range_limit[3] <= 34'd0`` left out
+       of the reset
+     - every core reset case configures the ranges again before it reads
+       them, so range 3's limit was never read between a reset and a write
+     - ``registers_reset_to_zero`` (``config``): every read-write register
+       holds ones in its fields, a core reset follows, and each must read
+       zero before the ranges are written again. On the fault
+       ``RANGE3_LIMIT_LO`` reads ``ffffffff`` and ``RANGE3_LIMIT_HI`` reads 3
+   * - ``wlr_arbiter.v`` line 42, ``choice_index[1]`` reads ``choice[7]``
+       for ``choice[6]``
+     - a grant to partition 6 records 4 as the last one granted. In
+       streaming traffic the next grant comes two cycles later, while
+       partition 6's row 0 is on the bus and it is skipped, so the order
+       is the same; only a grant after a stall differs
+     - ``round_robin_behind_full_log`` (``logfull``): with the log full and
+       every crossing FIFO holding records, 24 ACKs of one record each let
+       one grant through after each stall, and each record must come from
+       the partition after the one before it. On the fault channel 5
+       follows channel 6
+
+The interface document now states that the read-write registers reset to
+zero, which the RTL does and which only ``CONTROL``'s row said before.
+
+Runs at 8c86a79 (the bench and RTL of that commit):
+
+- the top bench, ``config`` and ``logfull`` at seeds 1 to 7 on the RTL:
+  every case passes; at seeds 1 to 4 on each fault: the bench fails in
+  the case above (Verilator, built as sign-off's bench check builds it)
+- ``signoff run signoff/wlr_top.toml`` and ``signoff/wlr_part.toml --only
+  lock,design,bench,coverage,mutants``: every check PASS (top bench 24 of
+  24, partition bench 15 of 15, mutants 28 of 30 caught on each level with
+  the four survivors of the section above)
+- ``make ci-bench-fault-case``: passes, 5 min 39 s at ``-j 2``; with a
+  fault script that changes nothing in its file it fails at the comparison
