@@ -46,8 +46,9 @@ ci-floorplan: ci-flow
 
 # The top bench on RTL with a one-line fault (tests/cases/fault_*.sed): each
 # fault must change its file and fail its test in the named case. Verilator
-# runs the bench as signoff's bench check does (timescale, timing, unique
-# initial values), with the project's clock gate model.
+# builds the bench with the timescale, timing and unique initial values of
+# sign-off's bench runs and the project's clock gate model, as unoptimized
+# C++ (-O0), since the build takes far longer than the short runs.
 BENCH_FAULT_DIR = build/ci/bench_fault
 BENCH_FAULT_RTL = $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/part/*.v)) \
   $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/macros/*.v))
@@ -62,7 +63,7 @@ sed -f tests/cases/$(1).sed $(2) > $(BENCH_FAULT_DIR)/$(1)/rtl/$(notdir $(2))
 test "$$(diff $(2) $(BENCH_FAULT_DIR)/$(1)/rtl/$(notdir $(2)) | grep -c '^>')" -eq 1
 cd $(BENCH_FAULT_DIR)/$(1) && timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique --top-module wlr_tb --Mdir obj --build-jobs 4 -j 4 \
-  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' -I$(CURDIR)/tb \
+  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0' -I$(CURDIR)/tb \
   $(CURDIR)/scripts/scan_shift/icg.v $(addprefix rtl/,$(notdir $(BENCH_FAULT_RTL))) \
   $(CURDIR)/tb/wlr_tb_pkg.sv $(CURDIR)/tb/wlr_tb.sv > build.log 2>&1
 cd $(BENCH_FAULT_DIR)/$(1) && ln -sfn $(CURDIR)/tests . && (timeout 600 obj/Vwlr_tb +test=$(3) +seed=1 > run.log 2>&1; test $$? -ne 124)

@@ -374,5 +374,6 @@ Runs at 8c86a79 (the bench and RTL of that commit):
   lock,design,bench,coverage,mutants``: every check PASS (top bench 24 of
   24, partition bench 15 of 15, mutants 28 of 30 caught on each level with
   the four survivors of the section above)
-- ``make ci-bench-fault-case``: passes, 5 min 39 s at ``-j 2``; with a
+- ``make ci-bench-fault-case``: passes (5 min 39 s at ``-j 2`` with the C++
+  at -O1, 52 s for each fault alone at -O0, as CI now builds it); with a
   fault script that changes nothing in its file it fails at the comparison
