@@ -156,7 +156,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs, side by side (about 10 minutes on 15 cores):
+It runs, side by side (`.ci/run` in a clean clone with an empty HOME took
+20 minutes 13 seconds on 15 cores at f33c156, installs included):
 
 - `signoff run --only lock,design,bench,coverage,mutants` on both levels. The
   partition is tested where it stands in the top bench, and by its own short
